@@ -1,0 +1,280 @@
+Paired-carrier echo canceller
+=============================
+
+The canceller removes the echo of the terminal's own return carrier from the received
+composite, so that the forward and return carriers can share the band. You feed it two
+streams at one complex sample per clock: the received composite and the transmitted
+reference, which the memory subsystem has already held back by the bulk round-trip delay.
+The reference is written into a ring buffer and read back at an integer delay ``D``, rotated
+by the Doppler and phase of the echo, and passed through a complex filter of ``NUM_TAPS``
+taps whose output is the replica. The replica is subtracted from the aligned composite, and
+the sign of the residual adapts the taps (sign-error LMS). A dwell sequencer saves the state
+of each of 64 hop contexts when illumination stops, and restores it at that context's next
+dwell, with delay, Doppler and phase extrapolated by a second-order fit over the context's
+recent dwells.
+
+The block is one flat level on ASAP7, named ``pcc``. It runs at 1.08 GHz (``clk``) with a
+synchronous 540 MHz AXI4-Lite port (``axi_clk``). Ports and registers are given in
+:doc:`interface`.
+
+Sample timing
+-------------
+
+Every rising edge of ``clk`` is one sample slot on both streams. The slot is numbered by the
+64-bit cycle counter (register ``TIME``), which counts every ``clk`` cycle from the end of
+the core reset. A sample, a hop notice or any other input sampled at the edge at which the
+counter reads ``t`` belongs to slot ``t``.
+
+A slot whose ``ref_valid`` is low stores a zero reference sample marked invalid. A slot whose
+``rx_valid`` is low is processed as a zero composite sample and gives an output slot with
+``out_valid`` low. The ring, the received delay and the rotator phase advance in every slot
+whatever the valid bits, so a missing sample never moves the alignment of later samples.
+Adaptation is suspended for every error sample whose composite sample, or any reference
+sample in its update line, is invalid.
+
+Formats
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Format
+     - Units
+   * - Composite ``r`` and reference ``s``
+     - 10-bit two's complement, I and Q
+     - input LSB
+   * - Rotated reference ``x``
+     - 12-bit two's complement, I and Q
+     - 1/2 input LSB
+   * - Tap ``h``
+     - 16-bit two's complement, I and Q
+     - 2\ :sup:`-14` (range -2 to 2)
+   * - Tap accumulator ``A``
+     - 24-bit two's complement, I and Q, ``h = A[23:8]``
+     - 2\ :sup:`-22`
+   * - Residual ``e`` (``out_i``, ``out_q``)
+     - 12-bit two's complement, saturated
+     - 1/4 input LSB
+   * - Delay ``D``
+     - 13-bit unsigned, 0 to 4,607
+     - samples
+   * - Doppler ``f``
+     - 24-bit two's complement
+     - cycles per sample times 2\ :sup:`24`
+   * - Phase ``p``
+     - 16-bit unsigned
+     - turns times 2\ :sup:`16`
+
+Arithmetic
+----------
+
+The datapath is defined by the equations below, and the reference model follows them bit for
+bit. ``>>>`` is an arithmetic shift right (floor), and ``sat(v, n)`` clamps ``v`` to the
+range of an ``n``-bit two's complement number.
+
+Rotation. The rotator keeps a 32-bit phase accumulator ``P``. In every slot it adds
+``f * 2^8`` (modulo ``2^32``). The table index is ``k = P[31:22]``, and the table holds
+``c(k) = round(2047 cos(2 pi k / 1024))`` and ``sn(k) = round(2047 sin(2 pi k / 1024))``. A
+reference sample ``s`` that meets accumulator value ``P`` becomes::
+
+    x_i = (s_i * c - s_q * sn + 2^9) >>> 10
+    x_q = (s_i * sn + s_q * c + 2^9) >>> 10
+
+Filter. With ``x_k`` the rotated reference on tap ``k`` (``k = 0`` newest)::
+
+    y_i = sum_k (h_k,i * x_k,i - h_k,q * x_k,q)
+    y_q = sum_k (h_k,i * x_k,q + h_k,q * x_k,i)
+    e_i = sat((r_i * 2^15 - y_i + 2^12) >>> 13, 12)
+    e_q = sat((r_q * 2^15 - y_q + 2^12) >>> 13, 12)
+
+Update. With ``g_i = +1`` where ``e_i >= 0`` and ``-1`` otherwise (``g_q`` alike), and ``mu``
+the step shift in force::
+
+    u_k,i = g_i * x_k,i + g_q * x_k,q
+    u_k,q = g_q * x_k,i - g_i * x_k,q
+    A_k   = sat(A_k + ((u_k * 2^8) >>> mu), 24)     for I and Q
+
+``x_k`` here is the rotated reference sample that sat on tap ``k`` for the slot that gave
+``e``, so every tap moves toward its own echo coefficient. The step shift is ``STEP.ACQ_SHIFT``
+for the first ``STEP.ACQ_LENGTH`` slots of a dwell and ``STEP.TRACK_SHIFT`` after.
+
+Alignment. The centre tap is ``c = NUM_TAPS / 2``. The filter sees the reference sample
+``s(t + c - k - D)`` on tap ``k`` for composite slot ``t``. An echo ``r(t) = a s(t - D)``
+therefore sits on the centre tap when the delay register reads ``D``, and taps ``0`` to
+``NUM_TAPS - 1`` cover echo delays ``D - c`` to ``D + NUM_TAPS - 1 - c``. The phase that
+the rotator applies to the sample on tap 0 for composite slot ``t`` is the accumulator value
+of slot ``t`` (see Dwell start below for its load).
+
+Main tap. The main tap is the tap with the largest ``|h_i| + |h_q|``, the lowest index on a
+tie. The measured delay of a dwell is ``D`` plus the main tap's index minus ``c``.
+
+Latency. Output slot ``t`` (``out_valid``, ``out_i``, ``out_q``, ``out_lock``) leaves the
+output registers ``OUTPUT_LATENCY`` clock edges after edge ``t``. The value is fixed by the
+RTL and given in :doc:`interface`.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Contents
+   * - Reference buffer
+     - ``pcc_refbuf``
+     - packer of 3 samples a word, 12 register files as a ring of 1,536 words, read at the
+       write count minus ``D``, write-to-read forwarding, unpacker
+   * - Rotator
+     - ``pcc_rotator``
+     - phase accumulator, sine and cosine table, complex multiply, frequency tracker
+   * - Replica filter
+     - ``pcc_filter``
+     - tap line, update line, complex multiplies, sum, subtractor, sign-error update, live,
+       next and frozen tap banks, main tap search
+   * - Lock detector
+     - ``pcc_lockdet``
+     - leaky averages of residual and composite power, thresholds with hysteresis
+   * - Received delay
+     - in ``pcc``
+     - delay line that aligns the composite with the replica
+   * - Dwell sequencer
+     - ``pcc_sequencer``
+     - notice queue, prefetch, dwell events, freeze and write-back, context valid bits,
+       context memory and its arbitration
+   * - Motion predictor
+     - ``pcc_predictor``
+     - dwell history, least-squares fit, evaluation at dwell start
+   * - Register port
+     - ``pcc_axil``, ``pcc_regs``
+     - AXI4-Lite slave on ``axi_clk``, registers and the record window on ``clk``
+
+Unit contracts
+~~~~~~~~~~~~~~
+
+Each unit keeps a fixed latency, published as a ``localparam int LATENCY`` in the module, so
+that the top can align events with samples.
+
+``pcc_refbuf``. Input sample ``in`` at edge ``t`` (with its valid bit) is written to the
+ring. The output at edge ``t + LATENCY`` is the input sample of edge ``t - D(t)``, with its
+valid bit, where ``D(t)`` is the delay in force at edge ``t``. The delay changes to
+``delay_next`` at the edge of a ``delay_switch`` pulse, and ``delay_next`` is stable from 16
+edges before that pulse until it. ``D = 0`` reads a word in the cycle in which it is
+written, which the buffer serves by forwarding the write word. Each output also carries an
+``epoch`` bit that toggles with every switch, so that the filter can tell old samples from
+new ones.
+
+``pcc_rotator``. The output at edge ``t + LATENCY`` is the input sample of edge ``t``
+rotated by the accumulator value of edge ``t``. A ``load`` pulse at edge ``t`` sets the
+accumulator of edge ``t`` to ``phase_next * 2^16`` and the Doppler word to
+``doppler_next``. The frequency tracker runs while ``track_enable`` is high: every 256
+slots of adaptation it compares the main tap with the same tap 256 slots earlier and adds
+``TRACK.STEP`` to the Doppler word where the tap has turned counterclockwise
+(``Re(h_old) Im(h_new) - Im(h_old) Re(h_new) > 0``), or subtracts it where it has turned
+clockwise. A comparison is skipped when the main tap index changed in between.
+
+``pcc_filter``. It takes the rotated reference with its valid and epoch bits, and the
+composite aligned to it, and gives the residual. ``load_next`` writes the next bank from
+the restored taps, shifted by ``next_shift`` places (new tap ``k`` is old tap ``k +
+next_shift``, zero where that is out of range). ``bank_switch`` makes the next bank live for
+the output slot that it is aligned with; updates from error samples of earlier slots that are
+still in flight are dropped. ``freeze`` stops adaptation from its aligned slot on, and once
+all updates from earlier slots have landed the live bank is copied into the frozen bank and
+``frozen_ready`` pulses. An update is made only when the error sample's slot is inside the
+dwell, adaptation is enabled, the composite sample is valid, and every reference sample of
+its update line is valid and of the current epoch.
+
+``pcc_lockdet``. It averages residual power and composite power, both in residual units,
+with ``avg = avg + ((p - avg) >>> LOCK.AVG_SHIFT)``. Lock rises when ``256 P_res <
+LOCK.ON * P_comp`` and falls when ``256 P_res > LOCK.OFF * P_comp``. At a dwell start the
+averages restart and lock falls, and lock can rise only ``2^LOCK.AVG_SHIFT`` slots later.
+
+Dwell sequencing
+----------------
+
+A hop notice says that context ``hop_context`` starts its dwell ``hop_lead`` slots after the
+notice's slot (64 to 65,535) and stays illuminated for ``hop_length`` slots (at least
+4,096). The dwell of a notice in slot ``T`` covers slots ``S = T + hop_lead`` to
+``F - 1`` with ``F = S + hop_length``. Notices wait in a queue of 16 entries in order of
+start. A notice is dropped, and sets a sticky bit in ``ERROR``, only when the queue is full,
+the lead is under 64, or its dwell would start before the previous dwell (queued or live)
+ends.
+
+Prefetch. The head of the queue is prefetched from slot ``S - 64``, or at once for a notice
+whose lead is 64. Within 40 cycles the sequencer reads the context record, the predictor
+evaluates the stored fit at the switch slot (below), and the result is loaded into the next
+bank of the filter and the next registers of the buffer and rotator. An evaluation preempts a
+fit that is running for another context.
+
+Restored taps. The fit predicts the delay ``P`` at the new dwell. The new delay is ``D_new =
+clamp(P, 0, 4607)``, and the taps are shifted by ``D_new - D_frozen - (P - M)``, where ``M``
+is the measured delay at the last freeze. When ``D_new = P`` this equals the main tap's
+offset at freeze, so the restored main tap sits on the centre tap and the predicted motion of
+the echo is kept.
+
+Dwell start. The buffer switches delay and the rotator loads phase and Doppler at the switch
+slot ``W = max(S - (NUM_TAPS - 1), F_previous)``, so the outgoing dwell is served with its own
+delay to its last sample. The next bank becomes live at slot ``S``. When a gap of at least
+``NUM_TAPS - 1`` slots precedes the dwell, the tap line is filled in the gap and the replica
+is exact from slot ``S``. Otherwise the first ``W + NUM_TAPS - 1 - S`` output slots of the
+dwell are computed with the new taps over a tap line that still holds samples of the old
+delay (the fill transient), and adaptation waits until the update line holds only new
+samples. The transient is counted inside the 2,048-slot acquisition.
+
+Freeze. At slot ``F`` adaptation stops, and the live bank is copied into the frozen bank and
+written back to the context record, with the delay, the rotator's Doppler of slot ``F - 1``,
+and the phase of slot ``F``. The phase of slot ``F`` is taken as the rotator phase of slot
+``F - 1`` plus ``f >>> 8``, because at a back-to-back start the rotator already loads the next
+context's phase for slot ``F``. A history record is appended only if ``out_lock`` was high for slot ``F - 1``.
+Between dwells the live bank keeps its taps and the rotator keeps turning at the live Doppler.
+
+Fit. The predictor fits the history of the context (constant with one record, linear with
+two, least-squares quadratic with three or more) for delay and Doppler, and the sequencer
+writes the result into the context record within 1,024 cycles of the freeze. Time is the
+64-bit slot count. Records more than 2\ :sup:`30` slots older than the newest are ignored by
+the fit, and a fit whose newest record is more than 2\ :sup:`30` slots older than the dwell
+start is not used at prefetch (the frozen values are restored unextrapolated). Phase is
+predicted as the frozen phase plus the integral of the fitted Doppler from the freeze to the
+switch slot, modulo one turn.
+
+Same context. A queue head whose context is the one that froze last, while that context's fit
+is not yet written back or the gap is under 64 slots, is not read from memory. At the freeze
+the live bank is copied into the next bank, ``D`` is kept, the phase runs on through the gap
+at the live Doppler, no switch is made, and the write-back and history record go ahead as
+usual. Adaptation resumes at ``S`` without a fill transient.
+
+Cold context. A context whose valid bit is clear starts from ``DEFAULT_DELAY``,
+``DEFAULT_DOPPLER``, ``DEFAULT_PHASE`` and zero taps, and sets ``ERROR.COLD``. Software gives
+each context its start state (delay, Doppler, phase and calibrated taps, obtained in a longer
+training run before service) through the record window, which sets the valid bit. There is no
+hardware delay search: the terminal's ranging gives the delay.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Store
+     - Macro
+     - Count
+     - Organisation
+   * - Reference ring
+     - ``fakeregfile_128x64``
+     - 12
+     - 1,536 words of 3 samples with their valid bits; word ``w`` is row ``w mod 128`` of
+       register file ``w / 128``
+   * - Context state
+     - ``fakeram7_64x256``
+     - 2
+     - one 512-bit record per context, register file A holding bits 0 to 255 and B 256 to 511
+   * - Dwell history
+     - ``fakeram_256x128``
+     - 4
+     - 16 records of 128 bits per context, record ``j`` of context ``n`` in bank ``j mod 4``
+       at row ``4 n + j / 4``, so 4 are read per cycle
+
+Every memory output is registered with no logic in between. The memories' write masks are
+tied high because every write is a whole word. The context record layout is given in
+:doc:`interface` (window words 0 to 15).
