@@ -278,3 +278,34 @@ Memories
 Every memory output is registered with no logic in between. The memories' write masks are
 tied high because every write is a whole word. The context record layout is given in
 :doc:`interface` (window words 0 to 15).
+
+Operating levels and defaults
+-----------------------------
+
+Sign-error LMS is not normalized, so the step sizes depend on the signal levels. The reset
+values of ``STEP`` (``ACQ_SHIFT`` 8, ``TRACK_SHIFT`` 9, ``ACQ_LENGTH`` 1,024) and ``LOCK``
+(``AVG_SHIFT`` 10, ``ON`` 192, ``OFF`` 218) are chosen with the reference model
+(:doc:`model`) for a reference of 128 LSB rms per component, and an echo and a forward signal
+of 80 LSB rms per component each. Every 6 dB more reference needs both step shifts raised by
+2. The forward signal must not be of constant amplitude (unfiltered QPSK fixes the sign of
+the residual and stops adaptation). ``TRACK.STEP`` resets to 0 and ``CTRL.TRACK`` to 0,
+because over 256 slots the main tap turns by less than its own noise at realistic Doppler
+errors, and the tracker's decisions are then close to random.
+
+Limitations
+-----------
+
+The reference model shows the following weaknesses of this arithmetic. They are listed
+rather than fixed, and each names the model option that shows it.
+
+* The Doppler word resolves 2\ :sup:`-24` cycles per slot (64 Hz). Over a revisit of more
+  than about 200,000 slots the phase error of half an LSB is more than the acquisition
+  step removes within 2,048 slots (``--workload long``: 18.9 dB). A 32-bit Doppler word
+  would reach 24.1 dB there (``--doppler-bits 32``).
+* ``M`` is a whole number taken from the main tap, so it steps by one sample when two taps
+  are nearly equal, and a quadratic fit through such steps can predict a delay several
+  samples away (``--workload cross``).
+* A missing reference sample in the measurement window leaves its echo uncancelled on
+  ``NUM_TAPS`` outputs (``--ref-gap 1900:16``: 9.4 dB).
+* A first dwell from zero taps cannot reach 25 dB by slot 2,047 (``--cold``), so calibrated
+  taps are part of the software start state.
