@@ -1,0 +1,1592 @@
+// Motion predictor
+module pcc_predictor
+  import pcc_pkg::*;
+#(
+  parameter int NUM_TAPS = 8
+) (
+  input  logic                     clk,
+  input  logic                     rst,
+  input  logic                     predict_enable,
+
+  // evaluation at prefetch
+  input  logic                     eval_request,
+  input  logic [5:0]               eval_context,
+  input  logic [63:0]              eval_time,
+  input  logic [255:0]             eval_record,
+  output logic                     eval_done,
+  output logic [12:0]              eval_delay,
+  output logic signed [4:0]        eval_shift,
+  output logic [15:0]              eval_phase,
+  output logic [23:0]              eval_doppler,
+
+  // fit after freeze
+  input  logic                     fit_request,
+  input  logic [5:0]               fit_context,
+  input  logic [63:0]              fit_time,
+  input  logic [12:0]              fit_delay,
+  input  logic [3:0]               fit_main_index,
+  input  logic [15:0]              fit_phase,
+  input  logic [23:0]              fit_doppler,
+  input  logic                     fit_lock,
+  input  logic [199:0]             fit_state_old,
+  output logic                     fit_done,
+  output logic [199:0]             fit_state_new,
+  output logic                     fit_busy
+);
+
+  localparam int CENTRE = NUM_TAPS / 2;
+
+  // Booth rows carry an inverted sign bit, so this constant restores the sign weights
+  localparam logic [63:0] BOOTH_BIAS = 64'hAAAA_AAAB_0000_0000;
+
+  // Writeback actions
+  localparam logic [4:0] OP_NONE   = 5'd0;
+  localparam logic [4:0] OP_ADD    = 5'd1;
+  localparam logic [4:0] OP_SUB    = 5'd2;
+  localparam logic [4:0] OP_SQUARE = 5'd3;
+  localparam logic [4:0] OP_ALPHA1 = 5'd4;
+  localparam logic [4:0] OP_MEANY  = 5'd5;
+  localparam logic [4:0] OP_MEANZ  = 5'd6;
+  localparam logic [4:0] OP_BETA1  = 5'd7;
+  localparam logic [4:0] OP_P2     = 5'd8;
+  localparam logic [4:0] OP_Y2     = 5'd9;
+  localparam logic [4:0] OP_Z2     = 5'd10;
+  localparam logic [4:0] OP_V      = 5'd11;
+  localparam logic [4:0] OP_H1     = 5'd12;
+  localparam logic [4:0] OP_G      = 5'd13;
+  localparam logic [4:0] OP_LINEAR = 5'd14;
+  localparam logic [4:0] OP_PQ     = 5'd15;
+  localparam logic [4:0] OP_FQ     = 5'd16;
+  localparam logic [4:0] OP_M2     = 5'd17;
+  localparam logic [4:0] OP_TURN   = 5'd18;
+
+  // Multiplier operand A sources
+  localparam logic [4:0] A_SUMX    = 5'd0;
+  localparam logic [4:0] A_SUMY    = 5'd1;
+  localparam logic [4:0] A_SUMZ    = 5'd2;
+  localparam logic [4:0] A_P1      = 5'd3;
+  localparam logic [4:0] A_Y       = 5'd4;
+  localparam logic [4:0] A_Z       = 5'd5;
+  localparam logic [4:0] A_P1SQ    = 5'd6;
+  localparam logic [4:0] A_Q1      = 5'd7;
+  localparam logic [4:0] A_U       = 5'd8;
+  localparam logic [4:0] A_C1Y_HI  = 5'd9;
+  localparam logic [4:0] A_C1Z_HI  = 5'd10;
+  localparam logic [4:0] A_P2      = 5'd11;
+  localparam logic [4:0] A_Y2      = 5'd12;
+  localparam logic [4:0] A_Z2      = 5'd13;
+  localparam logic [4:0] A_ALPHA1  = 5'd14;
+  localparam logic [4:0] A_C1Y_LO  = 5'd15;
+  localparam logic [4:0] A_C1Z_LO  = 5'd16;
+  localparam logic [4:0] A_C2Y_HI  = 5'd17;
+  localparam logic [4:0] A_C2Y_LO  = 5'd18;
+  localparam logic [4:0] A_C2Z_HI  = 5'd19;
+  localparam logic [4:0] A_C2Z_LO  = 5'd20;
+  localparam logic [4:0] A_EV_A2   = 5'd21;
+  localparam logic [4:0] A_EV_C2   = 5'd22;
+  localparam logic [4:0] A_EV_F    = 5'd23;
+  localparam logic [4:0] A_EV_H1   = 5'd24;
+  localparam logic [4:0] A_EV_K1   = 5'd25;
+  localparam logic [4:0] A_EV_M1   = 5'd26;
+  localparam logic [4:0] A_EV_M2   = 5'd27;
+
+  // Multiplier operand B sources
+  localparam logic [3:0] B_RECIP   = 4'd0;
+  localparam logic [3:0] B_P1      = 4'd1;
+  localparam logic [3:0] B_P2      = 4'd2;
+  localparam logic [3:0] B_ALPHA1  = 4'd3;
+  localparam logic [3:0] B_ALPHA2  = 4'd4;
+  localparam logic [3:0] B_V       = 4'd5;
+  localparam logic [3:0] B_S       = 4'd6;
+  localparam logic [3:0] B_2E16    = 4'd7;
+  localparam logic [3:0] B_2E20    = 4'd8;
+  localparam logic [3:0] B_THIRD   = 4'd9;
+  localparam logic [3:0] B_DELTA   = 4'd10;
+
+  // Fit sequence
+  typedef enum logic [4:0] {
+    FIT_IDLE,
+    FIT_WRITE,
+    FIT_NEWEST_READ,
+    FIT_NEWEST_WAIT,
+    FIT_NEWEST_TAKE,
+    FIT_GAP,
+    FIT_CHECK,
+    FIT_ROW_READ,
+    FIT_ROW_WAIT,
+    FIT_RECORD,
+    FIT_SCALE,
+    FIT_MEANS,
+    FIT_MEANS_WAIT,
+    FIT_CENTRE,
+    FIT_BASE,
+    FIT_LINEAR_WAIT,
+    FIT_DIVIDE,
+    FIT_DIVIDE_WAIT,
+    FIT_QUADRATIC_WAIT,
+    FIT_CONVERT,
+    FIT_CONVERT_WAIT,
+    FIT_ROUND,
+    FIT_FINISH
+  } fit_state_t;
+
+  localparam logic [1:0] PASS_AGE     = 2'd0;
+  localparam logic [1:0] PASS_TIME    = 2'd1;
+  localparam logic [1:0] PASS_LINEAR  = 2'd2;
+  localparam logic [1:0] PASS_SQUARE  = 2'd3;
+
+  // Kogge-Stone adder, used for every wide sum because the default adder mapping ripples
+  function automatic logic [71:0] fast_add(input logic [71:0] a, input logic [71:0] b, input logic carry_in);
+    logic [71:0] propagate_bits;
+    logic [71:0] g;
+    logic [71:0] p;
+    logic [71:0] g_next;
+    logic [71:0] p_next;
+    propagate_bits = a ^ b;
+    g = a & b;
+    p = propagate_bits;
+    g[0] = g[0] | (p[0] & carry_in);
+    for (int d = 1; d < 72; d = d * 2) begin
+      g_next = g | (p & (g << d));
+      p_next = p & (p << d);
+      g = g_next;
+      p = p_next;
+    end
+    return propagate_bits ^ {g[70:0], carry_in};
+  endfunction
+
+  function automatic logic signed [31:0] saturate32(input logic [71:0] value);
+    if (value[71:31] == '0 || value[71:31] == '1) begin
+      return value[31:0];
+    end
+    return value[71] ? 32'sh8000_0000 : 32'sh7FFF_FFFF;
+  endfunction
+
+  function automatic logic [27:0] saturate_field(input logic [71:0] value, input int width);
+    logic [71:0] upper;
+    logic [27:0] high;
+    upper = 72'($signed(value) >>> (width - 1));
+    high = 28'((28'd1 << (width - 1)) - 28'd1);
+    if (upper == '0 || upper == '1) begin
+      return value[27:0];
+    end
+    return value[71] ? ~high : high;
+  endfunction
+
+  // Reciprocal of the record count, 2^31 / n rounded
+  function automatic logic [31:0] reciprocal(input logic [4:0] count);
+    case (count)
+      5'd1:  return 32'h7FFF_FFFF;
+      5'd2:  return 32'h4000_0000;
+      5'd3:  return 32'h2AAA_AAAB;
+      5'd4:  return 32'h2000_0000;
+      5'd5:  return 32'h1999_999A;
+      5'd6:  return 32'h1555_5555;
+      5'd7:  return 32'h1249_2492;
+      5'd8:  return 32'h1000_0000;
+      5'd9:  return 32'h0E38_E38E;
+      5'd10: return 32'h0CCC_CCCD;
+      5'd11: return 32'h0BA2_E8BA;
+      5'd12: return 32'h0AAA_AAAB;
+      5'd13: return 32'h09D8_9D8A;
+      5'd14: return 32'h0924_9249;
+      5'd15: return 32'h0888_8889;
+      5'd16: return 32'h0800_0000;
+      default: return 32'h7FFF_FFFF;
+    endcase
+  endfunction
+
+  // History memories
+  logic [3:0]   memory_enable;
+  logic [3:0]   memory_write;
+  logic [7:0]   memory_address [4];
+  logic [127:0] memory_write_data;
+  logic [127:0] memory_read_data [4];
+
+  for (genvar bank = 0; bank < 4; bank++) begin : g_bank
+    pcc_ram_256x128 u_history (
+      .clk        (clk),
+      .enable     (memory_enable[bank]),
+      .write      (memory_write[bank]),
+      .address    (memory_address[bank]),
+      .write_data (memory_write_data),
+      .read_data  (memory_read_data[bank])
+    );
+  end
+
+  // Control registers
+  fit_state_t  fit_state;
+  logic [1:0]  pass;
+  logic [1:0]  row;
+  logic [1:0]  slot;
+  logic [3:0]  step;
+  logic [4:0]  convert_step;
+  logic [2:0]  divide_index;
+  logic [2:0]  round_index;
+  logic [1:0]  round_phase;
+  logic        memory_stale;
+  logic        eval_active;
+  logic [4:0]  eval_cycle;
+  logic        working;
+
+  // An evaluation holds the fit where it is
+  assign working = !eval_active;
+
+  // Fit request
+  logic [5:0]         fit_ctx;
+  logic [63:0]        freeze_time;
+  logic signed [13:0] freeze_measured;
+  logic [23:0]        freeze_doppler;
+  logic [15:0]        freeze_phase;
+  logic               freeze_lock;
+  logic [3:0]         freeze_main;
+  logic [3:0]         head_new;
+  logic [4:0]         count_new;
+  logic [3:0]         newest_index;
+  logic [3:0]         old_head;
+  logic [4:0]         old_count;
+  logic               fit_accept;
+
+  assign old_head = fit_state_old[0] ? fit_state_old[4:1] : 4'd0;
+  assign old_count = fit_state_old[0] ? fit_state_old[9:5] : 5'd0;
+  assign fit_accept = fit_request && fit_state == FIT_IDLE;
+
+  always_ff @(posedge clk) begin
+    if (fit_accept) begin
+      fit_ctx         <= fit_context;
+      freeze_time     <= fit_time;
+      freeze_measured <= $signed({1'b0, fit_delay}) + $signed({10'd0, fit_main_index}) - 14'(CENTRE);
+      freeze_doppler  <= fit_doppler;
+      freeze_phase    <= fit_phase;
+      freeze_lock     <= fit_lock;
+      freeze_main     <= fit_main_index;
+      head_new        <= fit_lock ? old_head + 4'd1 : old_head;
+      count_new       <= (fit_lock && old_count != 5'd16) ? old_count + 5'd1 : old_count;
+      newest_index    <= fit_lock ? old_head : old_head - 4'd1;
+    end
+  end
+
+  // Evaluation request
+  logic [5:0]          ev_ctx;
+  logic [63:0]         ev_time;
+  logic [12:0]         ev_delay;
+  logic [15:0]         ev_phase;
+  logic signed [23:0]  ev_doppler;
+  logic                ev_valid;
+  logic [3:0]          ev_newest;
+  logic [4:0]          ev_count;
+  logic [3:0]          ev_main;
+  logic signed [21:0]  ev_a0;
+  logic signed [17:0]  ev_a1;
+  logic signed [17:0]  ev_a2;
+  logic signed [27:0]  ev_b0;
+  logic signed [16:0]  ev_b1;
+  logic signed [17:0]  ev_c2;
+  logic [199:0]        eval_state;
+
+  assign eval_state = eval_record[255:56];
+
+  always_ff @(posedge clk) begin
+    if (eval_request && !eval_active) begin
+      ev_ctx     <= eval_context;
+      ev_time    <= eval_time;
+      ev_delay   <= eval_record[12:0];
+      ev_phase   <= eval_record[31:16];
+      ev_doppler <= eval_record[55:32];
+      ev_valid   <= eval_state[0];
+      ev_newest  <= eval_state[4:1] - 4'd1;
+      ev_count   <= eval_state[9:5];
+      ev_main    <= eval_state[13:10];
+      ev_a0      <= eval_state[99:78];
+      ev_a1      <= eval_state[117:100];
+      ev_a2      <= eval_state[135:118];
+      ev_b0      <= eval_state[163:136];
+      ev_b1      <= eval_state[180:164];
+      ev_c2      <= eval_state[198:181];
+    end
+  end
+
+  // Record selection
+  logic [3:0]         ring_index;
+  logic [3:0]         ring_age;
+  logic               ring_valid;
+  logic [101:0]       record_word;
+  logic [63:0]        record_time;
+  logic signed [13:0] record_measured;
+  logic signed [23:0] record_doppler;
+
+  assign ring_index = {row, slot};
+  assign ring_age = newest_index - ring_index;
+  assign ring_valid = {1'b0, ring_age} < count_new;
+  assign record_word = memory_read_data[slot][101:0];
+  assign record_time = record_word[63:0];
+  assign record_measured = record_word[77:64];
+  assign record_doppler = record_word[101:78];
+
+  // Fit registers
+  logic [63:0]        newest_time;
+  logic signed [13:0] newest_measured;
+  logic signed [23:0] newest_doppler;
+  logic signed [15:0] base_y;
+  logic signed [25:0] base_z;
+  logic               zero_fit;
+  logic [15:0]        used;
+  logic [4:0]         used_count;
+  logic [31:0]        age_bits;
+  logic [5:0]         scale;
+  logic [4:0]         excess;
+  logic signed [35:0] sum_x;
+  logic signed [18:0] sum_y;
+  logic signed [28:0] sum_z;
+  logic [31:0]        recip;
+  logic               rec_pending;
+  logic               rec_used;
+  logic [31:0]        rec_difference;
+  logic signed [31:0] rec_x;
+  logic signed [15:0] rec_y;
+  logic signed [25:0] rec_z;
+  logic signed [31:0] rec_p1;
+  logic signed [31:0] rec_u;
+  logic signed [31:0] p1_square;
+  logic signed [31:0] p2;
+  logic signed [31:0] y2;
+  logic signed [31:0] z2;
+  logic signed [31:0] alpha1;
+  logic signed [31:0] alpha2;
+  logic signed [31:0] beta1;
+  logic signed [31:0] vee;
+  logic signed [31:0] ess;
+  logic signed [31:0] mean_y;
+  logic signed [31:0] mean_z;
+  logic signed [15:0] centre_y;
+  logic signed [27:0] centre_z;
+  logic signed [47:0] c1y;
+  logic signed [47:0] c1z;
+  logic signed [47:0] c2y;
+  logic signed [47:0] c2z;
+  logic signed [67:0] acc [7];
+  logic [35:0]        acc_low [7];
+  logic [31:0]        acc_high [7];
+  logic               acc_write;
+
+  // Shared time subtractor, operands registered one cycle ahead
+  logic [63:0] time_minuend;
+  logic [63:0] time_subtrahend;
+  logic        time_stale;
+  logic [30:0] time_low;
+  logic [33:0] time_high;
+  logic        time_borrow;
+  logic        time_equal;
+  logic        time_recent;
+
+  always_ff @(posedge clk) begin
+    if (eval_request && !eval_active) begin
+      time_minuend <= eval_time;
+      time_subtrahend <= eval_state[77:14];
+    end else if (eval_active && eval_cycle == 5'd3) begin
+      time_minuend <= ev_time;
+      time_subtrahend <= memory_read_data[ev_newest[1:0]][63:0];
+    end else if (working && fit_state == FIT_GAP) begin
+      time_minuend <= freeze_time;
+      time_subtrahend <= newest_time;
+    end else if (working && fit_state == FIT_RECORD && step == 4'd0) begin
+      time_minuend <= newest_time;
+      time_subtrahend <= record_time;
+    end
+  end
+
+  // Note when an evaluation has taken the operands from the fit
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      time_stale <= 1'b0;
+    end else if (eval_request && !eval_active) begin
+      time_stale <= 1'b1;
+    end else if (working && (fit_state == FIT_GAP || (fit_state == FIT_RECORD && step == 4'd0))) begin
+      time_stale <= 1'b0;
+    end
+  end
+
+  always_comb begin
+    time_low = 31'(fast_add(72'(time_minuend[30:0]), ~72'(time_subtrahend[30:0]), 1'b1));
+    time_high = 34'(fast_add(72'(time_minuend[63:30]), ~72'(time_subtrahend[63:30]), 1'b1));
+    time_borrow = fast_add(72'(time_minuend[29:0]), ~72'(time_subtrahend[29:0]), 1'b1) >> 30 != '0;
+    time_equal = time_minuend[29:0] == time_subtrahend[29:0];
+  end
+
+  // Recent means at most 2^30 slots, decided from the upper bits without a 64-bit carry
+  assign time_recent = (!time_borrow && time_high == 34'd0) || (time_borrow && time_high == 34'd1)
+                    || (time_equal && time_high == 34'd1);
+
+  // Record age in pass one, offset from the freeze after
+  logic [31:0]        record_difference;
+  logic signed [31:0] record_x;
+  logic signed [15:0] record_y;
+  logic signed [25:0] record_z;
+
+  always_comb begin
+    if (pass == PASS_AGE) begin
+      record_difference = 32'(fast_add(72'(freeze_time[31:0]), ~72'(record_time[31:0]), 1'b1));
+    end else begin
+      record_difference = 32'(fast_add(72'(record_time[31:0]), ~72'(freeze_time[31:0]), 1'b1));
+    end
+    record_y = 16'(record_measured) - base_y;
+    record_z = 26'(fast_add(72'(record_doppler), ~72'(base_z), 1'b1));
+  end
+
+  // Scale the offset into a fraction of 2^scale slots
+  always_comb begin
+    if (scale == 6'd32) begin
+      record_x = $signed(rec_difference) >>> 1;
+    end else begin
+      record_x = $signed(rec_difference) <<< (5'd31 - scale[4:0]);
+    end
+  end
+
+  logic fit_empty;
+  logic eligible;
+  logic [3:0] step_last;
+  logic record_last;
+
+  assign fit_empty = count_new == 5'd0 || !time_recent;
+  assign eligible = (pass == PASS_AGE) ? ring_valid : used[ring_index];
+
+  always_comb begin
+    case (pass)
+      PASS_AGE:    step_last = 4'd2;
+      PASS_TIME:   step_last = 4'd2;
+      PASS_LINEAR: step_last = 4'd9;
+      default:     step_last = 4'd12;
+    endcase
+  end
+
+  assign record_last = step == step_last || (step == 4'd0 && !eligible);
+
+  // Conversion table
+  logic [4:0] convert_a;
+  logic [3:0] convert_b;
+  logic [2:0] convert_acc;
+  logic [4:0] convert_op;
+  logic [5:0] convert_shift;
+
+  always_comb begin
+    convert_a = A_ALPHA1;
+    convert_b = B_ALPHA2;
+    convert_acc = 3'd0;
+    convert_op = OP_V;
+    convert_shift = 6'd31;
+    case (convert_step)
+      5'd1:  begin convert_a = A_C1Y_HI; convert_b = B_ALPHA1; convert_acc = 3'd0; convert_op = OP_SUB; convert_shift = 6'd19; end
+      5'd2:  begin convert_a = A_C1Y_LO; convert_b = B_ALPHA1; convert_acc = 3'd0; convert_op = OP_SUB; convert_shift = 6'd35; end
+      5'd3:  begin convert_a = A_C1Y_HI; convert_b = B_2E16;   convert_acc = 3'd1; convert_op = OP_ADD; convert_shift = 6'd4 + 6'(excess); end
+      5'd4:  begin convert_a = A_C1Y_LO; convert_b = B_2E16;   convert_acc = 3'd1; convert_op = OP_ADD; convert_shift = 6'd20 + 6'(excess); end
+      5'd5:  begin convert_a = A_C2Y_HI; convert_b = B_S;      convert_acc = 3'd1; convert_op = OP_SUB; convert_shift = 6'd10 + 6'(excess); end
+      5'd6:  begin convert_a = A_C2Y_LO; convert_b = B_S;      convert_acc = 3'd1; convert_op = OP_SUB; convert_shift = 6'd26 + 6'(excess); end
+      5'd7:  begin convert_a = A_C2Y_HI; convert_b = B_2E20;   convert_acc = 3'd2; convert_op = OP_ADD; convert_shift = 6'({excess, 1'b0}); end
+      5'd8:  begin convert_a = A_C2Y_LO; convert_b = B_2E20;   convert_acc = 3'd2; convert_op = OP_ADD; convert_shift = 6'd16 + 6'({excess, 1'b0}); end
+      5'd9:  begin convert_a = A_C1Z_HI; convert_b = B_ALPHA1; convert_acc = 3'd3; convert_op = OP_SUB; convert_shift = 6'd19; end
+      5'd10: begin convert_a = A_C1Z_LO; convert_b = B_ALPHA1; convert_acc = 3'd3; convert_op = OP_SUB; convert_shift = 6'd35; end
+      5'd11: begin convert_a = A_C1Z_HI; convert_b = B_2E16;   convert_acc = 3'd4; convert_op = OP_ADD; convert_shift = 6'd4 + 6'(excess); end
+      5'd12: begin convert_a = A_C1Z_LO; convert_b = B_2E16;   convert_acc = 3'd4; convert_op = OP_ADD; convert_shift = 6'd20 + 6'(excess); end
+      5'd13: begin convert_a = A_C2Z_HI; convert_b = B_S;      convert_acc = 3'd4; convert_op = OP_SUB; convert_shift = 6'd14 + 6'(excess); end
+      5'd14: begin convert_a = A_C2Z_LO; convert_b = B_S;      convert_acc = 3'd4; convert_op = OP_SUB; convert_shift = 6'd30 + 6'(excess); end
+      5'd15: begin convert_a = A_C2Z_HI; convert_b = B_THIRD;  convert_acc = 3'd5; convert_op = OP_ADD; convert_shift = 6'd15 + 6'({excess, 1'b0}); end
+      5'd16: begin convert_a = A_C2Z_LO; convert_b = B_THIRD;  convert_acc = 3'd5; convert_op = OP_ADD; convert_shift = 6'd31 + 6'({excess, 1'b0}); end
+      5'd17: begin convert_a = A_C2Y_HI; convert_b = B_V;      convert_acc = 3'd0; convert_op = OP_ADD; convert_shift = 6'd11; end
+      5'd18: begin convert_a = A_C2Y_LO; convert_b = B_V;      convert_acc = 3'd0; convert_op = OP_ADD; convert_shift = 6'd27; end
+      5'd19: begin convert_a = A_C2Z_HI; convert_b = B_V;      convert_acc = 3'd3; convert_op = OP_ADD; convert_shift = 6'd15; end
+      5'd20: begin convert_a = A_C2Z_LO; convert_b = B_V;      convert_acc = 3'd3; convert_op = OP_ADD; convert_shift = 6'd31; end
+      default: ;
+    endcase
+  end
+
+  localparam logic [4:0] CONVERT_LAST = 5'd20;
+
+  // Evaluation schedule
+  logic        eval_issue;
+  logic [4:0]  eval_a;
+  logic [4:0]  eval_op;
+  logic [5:0]  eval_shift_amount;
+
+  always_comb begin
+    eval_issue = 1'b0;
+    eval_a = A_EV_A2;
+    eval_op = OP_NONE;
+    eval_shift_amount = 6'd16;
+    if (eval_active) begin
+      case (eval_cycle)
+        5'd2:  begin eval_issue = 1'b1; eval_a = A_EV_A2; eval_op = OP_H1;     eval_shift_amount = 6'd16; end
+        5'd3:  begin eval_issue = 1'b1; eval_a = A_EV_C2; eval_op = OP_G;      eval_shift_amount = 6'd16; end
+        5'd4:  begin eval_issue = 1'b1; eval_a = A_EV_F;  eval_op = OP_LINEAR; eval_shift_amount = 6'd8;  end
+        5'd9:  begin eval_issue = 1'b1; eval_a = A_EV_H1; eval_op = OP_PQ;     eval_shift_amount = 6'd16; end
+        5'd11: begin eval_issue = 1'b1; eval_a = A_EV_K1; eval_op = OP_FQ;     eval_shift_amount = 6'd16; end
+        5'd12: begin eval_issue = 1'b1; eval_a = A_EV_M1; eval_op = OP_M2;     eval_shift_amount = 6'd16; end
+        5'd19: begin eval_issue = 1'b1; eval_a = A_EV_M2; eval_op = OP_TURN;   eval_shift_amount = 6'd13; end
+        default: ;
+      endcase
+    end
+  end
+
+  // Issue selection
+  logic        issue;
+  logic [4:0]  issue_a;
+  logic [3:0]  issue_b;
+  logic [4:0]  issue_op;
+  logic [2:0]  issue_acc;
+  logic [5:0]  issue_shift;
+  logic        issue_fit;
+
+  always_comb begin
+    issue = 1'b0;
+    issue_a = A_P1;
+    issue_b = B_P1;
+    issue_op = OP_NONE;
+    issue_acc = 3'd0;
+    issue_shift = 6'd0;
+    issue_fit = 1'b0;
+    if (eval_issue) begin
+      issue = 1'b1;
+      issue_a = eval_a;
+      issue_b = B_DELTA;
+      issue_op = eval_op;
+      issue_shift = eval_shift_amount;
+    end else if (working) begin
+      case (fit_state)
+        FIT_MEANS: begin
+          issue = 1'b1;
+          issue_fit = 1'b1;
+          issue_b = B_RECIP;
+          case (step[1:0])
+            2'd0:    begin issue_a = A_SUMX; issue_op = OP_ALPHA1; issue_shift = 6'd27; end
+            2'd1:    begin issue_a = A_SUMY; issue_op = OP_MEANY;  issue_shift = 6'd19; end
+            default: begin issue_a = A_SUMZ; issue_op = OP_MEANZ;  issue_shift = 6'd27; end
+          endcase
+        end
+        FIT_DIVIDE: begin
+          if (divide_index == 3'd0) begin
+            issue = 1'b1;
+            issue_fit = 1'b1;
+            issue_a = A_Q1;
+            issue_b = B_RECIP;
+            issue_op = OP_BETA1;
+            issue_shift = 6'd27;
+          end
+        end
+        FIT_RECORD: begin
+          if (pass == PASS_LINEAR) begin
+            case (step)
+              4'd3: begin issue = 1'b1; issue_a = A_P1;   issue_op = OP_SQUARE; issue_acc = 3'd0; end
+              4'd4: begin issue = 1'b1; issue_a = A_Y;    issue_op = OP_ADD;    issue_acc = 3'd2; end
+              4'd5: begin issue = 1'b1; issue_a = A_Z;    issue_op = OP_ADD;    issue_acc = 3'd3; end
+              4'd9: begin issue = 1'b1; issue_a = A_P1SQ; issue_op = OP_ADD;    issue_acc = 3'd1; end
+              default: ;
+            endcase
+          end else if (pass == PASS_SQUARE) begin
+            case (step)
+              4'd3:  begin issue = 1'b1; issue_a = A_U;      issue_b = B_P1; issue_op = OP_P2;  issue_shift = 6'd32; end
+              4'd4:  begin issue = 1'b1; issue_a = A_C1Y_HI; issue_b = B_P1; issue_op = OP_Y2;  issue_shift = 6'd15; end
+              4'd5:  begin issue = 1'b1; issue_a = A_C1Z_HI; issue_b = B_P1; issue_op = OP_Z2;  issue_shift = 6'd15; end
+              4'd10: begin issue = 1'b1; issue_a = A_P2;     issue_b = B_P2; issue_op = OP_ADD; issue_acc = 3'd4; issue_shift = 6'd0; end
+              4'd11: begin issue = 1'b1; issue_a = A_Y2;     issue_b = B_P2; issue_op = OP_ADD; issue_acc = 3'd5; issue_shift = 6'd16; end
+              4'd12: begin issue = 1'b1; issue_a = A_Z2;     issue_b = B_P2; issue_op = OP_ADD; issue_acc = 3'd6; issue_shift = 6'd12; end
+              default: ;
+            endcase
+          end
+          issue_fit = issue;
+        end
+        FIT_CONVERT: begin
+          issue = 1'b1;
+          issue_fit = 1'b1;
+          issue_a = convert_a;
+          issue_b = convert_b;
+          issue_op = convert_op;
+          issue_acc = convert_acc;
+          issue_shift = convert_shift;
+        end
+        default: ;
+      endcase
+    end
+  end
+
+  // Evaluation registers
+  logic [30:0]         ev_delta;
+  logic                ev_recent;
+  logic                ev_history_recent;
+  logic                ev_use_fit;
+  logic signed [21:0]  ev_a0_round;
+  logic signed [29:0]  ev_b0_round;
+  logic signed [31:0]  ev_h1;
+  logic signed [35:0]  ev_g;
+  logic signed [35:0]  ev_m1_sum;
+  logic signed [31:0]  ev_k1;
+  logic signed [31:0]  ev_m1;
+  logic signed [31:0]  ev_m2;
+  logic signed [47:0]  ev_pq;
+  logic signed [47:0]  ev_fq;
+  logic [15:0]         ev_linear;
+  logic [15:0]         ev_turn;
+  logic signed [39:0]  ev_predicted;
+  logic [12:0]         ev_delay_new;
+  logic signed [15:0]  ev_offset;
+  logic signed [4:0]   ev_shift_new;
+  logic signed [23:0]  ev_doppler_new;
+
+  // Measure the gaps from the freeze and from the newest record
+  always_ff @(posedge clk) begin
+    if (eval_active && eval_cycle == 5'd1) begin
+      ev_delta <= time_low;
+      ev_recent <= ev_valid && time_recent;
+      ev_a0_round <= 22'(fast_add(72'(ev_a0), 72'd128, 1'b0));
+      ev_b0_round <= 30'(fast_add(72'(ev_b0) <<< 1, 72'd16, 1'b0));
+    end
+    if (eval_active && eval_cycle == 5'd4) begin
+      ev_history_recent <= ev_count != 5'd0 && time_recent;
+    end
+    if (eval_active && eval_cycle == 5'd5) begin
+      ev_use_fit <= predict_enable && ev_recent && ev_history_recent;
+    end
+  end
+
+  // Multiplier operands
+  logic signed [31:0] operand_a;
+  logic signed [31:0] operand_b;
+
+  always_comb begin
+    case (issue_a)
+      A_SUMX:   operand_a = sum_x[35:4];
+      A_SUMY:   operand_a = 32'(sum_y);
+      A_SUMZ:   operand_a = 32'(sum_z);
+      A_P1:     operand_a = rec_p1;
+      A_Y:      operand_a = 32'(rec_y);
+      A_Z:      operand_a = 32'(rec_z);
+      A_P1SQ:   operand_a = p1_square;
+      A_Q1:     operand_a = acc[0][66:35];
+      A_U:      operand_a = rec_u;
+      A_C1Y_HI: operand_a = c1y[47:16];
+      A_C1Z_HI: operand_a = c1z[47:16];
+      A_P2:     operand_a = p2;
+      A_Y2:     operand_a = y2;
+      A_Z2:     operand_a = z2;
+      A_ALPHA1: operand_a = alpha1;
+      A_C1Y_LO: operand_a = {16'd0, c1y[15:0]};
+      A_C1Z_LO: operand_a = {16'd0, c1z[15:0]};
+      A_C2Y_HI: operand_a = c2y[47:16];
+      A_C2Y_LO: operand_a = {16'd0, c2y[15:0]};
+      A_C2Z_HI: operand_a = c2z[47:16];
+      A_C2Z_LO: operand_a = {16'd0, c2z[15:0]};
+      A_EV_A2:  operand_a = 32'(ev_a2);
+      A_EV_C2:  operand_a = 32'(ev_c2);
+      A_EV_F:   operand_a = 32'(ev_doppler);
+      A_EV_H1:  operand_a = ev_h1;
+      A_EV_K1:  operand_a = ev_k1;
+      A_EV_M1:  operand_a = ev_m1;
+      A_EV_M2:  operand_a = ev_m2;
+      default:  operand_a = '0;
+    endcase
+  end
+
+  always_comb begin
+    case (issue_b)
+      B_RECIP:  operand_b = recip;
+      B_P1:     operand_b = rec_p1;
+      B_P2:     operand_b = p2;
+      B_ALPHA1: operand_b = alpha1;
+      B_ALPHA2: operand_b = alpha2;
+      B_V:      operand_b = vee;
+      B_S:      operand_b = ess;
+      B_2E16:   operand_b = 32'h0001_0000;
+      B_2E20:   operand_b = 32'h0010_0000;
+      B_THIRD:  operand_b = 32'h5555_5555;
+      B_DELTA:  operand_b = {1'b0, ev_delta[30:0]};
+      default:  operand_b = '0;
+    endcase
+  end
+
+  // Multiplier pipeline tags
+  typedef struct packed {
+    logic       valid;
+    logic       fit;
+    logic [4:0] op;
+    logic [2:0] index;
+    logic [5:0] shift;
+  } tag_t;
+
+  tag_t tag0;
+  tag_t tag1;
+  tag_t tag2;
+  tag_t tag3;
+  tag_t tag4;
+  tag_t tag5;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      tag0 <= '0;
+      tag1 <= '0;
+      tag2 <= '0;
+      tag3 <= '0;
+      tag4 <= '0;
+      tag5 <= '0;
+    end else begin
+      tag0 <= '{valid: issue, fit: issue_fit, op: issue_op, index: issue_acc, shift: issue_shift};
+      tag1 <= tag0;
+      tag2 <= tag1;
+      tag3 <= tag2;
+      tag4 <= tag3;
+      tag5 <= tag4;
+    end
+  end
+
+  // Register the operands
+  logic signed [31:0] multiplicand;
+  logic signed [31:0] multiplier;
+
+  always_ff @(posedge clk) begin
+    multiplicand <= operand_a;
+    multiplier <= operand_b;
+  end
+
+  // Form the radix-4 Booth rows
+  logic [63:0] row_in [17];
+
+  always_comb begin
+    logic [2:0]  digit;
+    logic        negative;
+    logic [32:0] magnitude;
+    logic [32:0] partial;
+    logic [63:0] corrections;
+    corrections = BOOTH_BIAS;
+    for (int i = 0; i < 16; i++) begin
+      digit = {multiplier[2*i+1], multiplier[2*i], (i == 0) ? 1'b0 : multiplier[2*i-1]};
+      negative = digit[2] && !(digit[1] && digit[0]);
+      case (digit)
+        3'b001, 3'b010, 3'b101, 3'b110: magnitude = {multiplicand[31], multiplicand};
+        3'b011, 3'b100:                 magnitude = {multiplicand, 1'b0};
+        default:                        magnitude = '0;
+      endcase
+      partial = negative ? ~magnitude : magnitude;
+      row_in[i] = 64'({!partial[32], partial[31:0]}) << (2 * i);
+      corrections[2*i] = negative;
+    end
+    row_in[16] = corrections;
+  end
+
+  function automatic logic [63:0] carry_save_sum(input logic [63:0] a, input logic [63:0] b, input logic [63:0] c);
+    return a ^ b ^ c;
+  endfunction
+
+  function automatic logic [63:0] carry_save_carry(input logic [63:0] a, input logic [63:0] b, input logic [63:0] c);
+    return ((a & b) | (a & c) | (b & c)) << 1;
+  endfunction
+
+  // Reduce 17 rows to 4
+  logic [63:0] level1 [12];
+  logic [63:0] level2 [8];
+  logic [63:0] level3 [6];
+  logic [63:0] level4 [4];
+
+  always_comb begin
+    for (int i = 0; i < 5; i++) begin
+      level1[2*i]   = carry_save_sum(row_in[3*i], row_in[3*i+1], row_in[3*i+2]);
+      level1[2*i+1] = carry_save_carry(row_in[3*i], row_in[3*i+1], row_in[3*i+2]);
+    end
+    level1[10] = row_in[15];
+    level1[11] = row_in[16];
+    for (int i = 0; i < 4; i++) begin
+      level2[2*i]   = carry_save_sum(level1[3*i], level1[3*i+1], level1[3*i+2]);
+      level2[2*i+1] = carry_save_carry(level1[3*i], level1[3*i+1], level1[3*i+2]);
+    end
+    for (int i = 0; i < 2; i++) begin
+      level3[2*i]   = carry_save_sum(level2[3*i], level2[3*i+1], level2[3*i+2]);
+      level3[2*i+1] = carry_save_carry(level2[3*i], level2[3*i+1], level2[3*i+2]);
+    end
+    level3[4] = level2[6];
+    level3[5] = level2[7];
+    for (int i = 0; i < 2; i++) begin
+      level4[2*i]   = carry_save_sum(level3[3*i], level3[3*i+1], level3[3*i+2]);
+      level4[2*i+1] = carry_save_carry(level3[3*i], level3[3*i+1], level3[3*i+2]);
+    end
+  end
+
+  logic [63:0] partial_rows [4];
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 4; i++) begin
+      partial_rows[i] <= level4[i];
+    end
+  end
+
+  // Reduce to two rows and add
+  logic [63:0] level5 [3];
+  logic [63:0] level6 [2];
+  logic signed [63:0] product;
+
+  always_comb begin
+    level5[0] = carry_save_sum(partial_rows[0], partial_rows[1], partial_rows[2]);
+    level5[1] = carry_save_carry(partial_rows[0], partial_rows[1], partial_rows[2]);
+    level5[2] = partial_rows[3];
+    level6[0] = carry_save_sum(level5[0], level5[1], level5[2]);
+    level6[1] = carry_save_carry(level5[0], level5[1], level5[2]);
+  end
+
+  // Add the low half, then the high half with its carry
+  logic [32:0] low_sum;
+  logic [31:0] high_rows [2];
+  logic [31:0] product_low;
+  logic        product_carry;
+
+  assign low_sum = 33'(fast_add(72'(level6[0][31:0]), 72'(level6[1][31:0]), 1'b0));
+
+  always_ff @(posedge clk) begin
+    product_low <= low_sum[31:0];
+    product_carry <= low_sum[32];
+    high_rows[0] <= level6[0][63:32];
+    high_rows[1] <= level6[1][63:32];
+  end
+
+  always_ff @(posedge clk) begin
+    product <= {32'(fast_add(72'(high_rows[0]), 72'(high_rows[1]), product_carry)), product_low};
+  end
+
+  // Shift the product
+  logic signed [63:0] shifted;
+
+  always_ff @(posedge clk) begin
+    shifted <= product >>> tag3.shift;
+  end
+
+  // Writeback adder operands, chosen in the shift stage
+  logic [49:0] wb_left;
+  logic        wb_invert;
+  logic        wb_carry;
+  logic [49:0] wb_sum;
+  logic [49:0] wb_result;
+
+  always_ff @(posedge clk) begin
+    wb_left <= '0;
+    wb_invert <= 1'b0;
+    wb_carry <= 1'b0;
+    case (tag3.op)
+      OP_P2: begin
+        wb_left <= ~50'(beta1 >>> 1);
+        wb_carry <= 1'b1;
+      end
+      OP_Y2: begin
+        wb_left <= 50'(rec_y) <<< 16;
+        wb_invert <= 1'b1;
+        wb_carry <= 1'b1;
+      end
+      OP_Z2: begin
+        wb_left <= 50'(rec_z) <<< 12;
+        wb_invert <= 1'b1;
+        wb_carry <= 1'b1;
+      end
+      OP_V: begin
+        wb_left <= ~50'(beta1);
+        wb_carry <= 1'b1;
+      end
+      OP_H1:   wb_left <= 50'(ev_a1);
+      OP_G:    wb_left <= 50'(ev_b1);
+      OP_PQ:   wb_left <= 50'(ev_a0_round);
+      OP_FQ:   wb_left <= 50'(ev_b0_round);
+      OP_M2:   wb_left <= 50'(ev_b0) <<< 1;
+      default: ;
+    endcase
+  end
+
+  // Add in the first writeback stage, saturate and store in the second
+  assign wb_sum = 50'(fast_add(72'(wb_left), 72'(50'(wb_invert ? ~shifted[49:0] : shifted[49:0])), wb_carry));
+
+  always_ff @(posedge clk) begin
+    wb_result <= wb_sum;
+  end
+
+  function automatic logic signed [31:0] wide_saturate32(input logic [49:0] value);
+    return saturate32(72'($signed(value)));
+  endfunction
+
+  // Accumulate in two halves, the high half one cycle later with the low carry
+  logic        acc_subtract;
+  logic [36:0] acc_low_sum;
+  logic        acc_carry;
+  logic [31:0] acc_high_addend;
+
+  assign acc_write = tag4.valid && (tag4.op == OP_ADD || tag4.op == OP_SUB || tag4.op == OP_SQUARE);
+  assign acc_subtract = tag4.op == OP_SUB;
+  assign acc_low_sum = 37'(fast_add(72'(acc_low[tag4.index]), 72'(36'(acc_subtract ? ~shifted[35:0] : shifted[35:0])),
+                                    acc_subtract));
+
+  always_ff @(posedge clk) begin
+    acc_carry <= acc_low_sum[36];
+    acc_high_addend <= acc_subtract ? ~32'(shifted >>> 36) : 32'(shifted >>> 36);
+  end
+
+  always_comb begin
+    for (int i = 0; i < 7; i++) begin
+      acc[i] = {acc_high[i], acc_low[i]};
+    end
+  end
+
+  // Divider
+  typedef enum logic [2:0] {
+    DIVIDE_IDLE,
+    DIVIDE_SCALE,
+    DIVIDE_ALIGN,
+    DIVIDE_RUN,
+    DIVIDE_FINISH
+  } divide_state_t;
+
+  divide_state_t      divide_state;
+  logic               divide_start;
+  logic               divide_busy;
+  logic [5:0]         divide_count;
+  logic [47:0]        divide_remainder;
+  logic [47:0]        divide_low;
+  logic signed [47:0] divide_value;
+  logic [47:0]        divide_quotient;
+  logic               divide_negative;
+  logic               divide_overflow;
+  logic               divide_zero;
+  logic signed [67:0] divide_numerator;
+  logic [67:0]        divide_divisor;
+  logic [4:0]         divide_scale;
+  logic [47:0]        divisor_scaled;
+  logic [67:0]        numerator_scaled;
+  logic [48:0]        divide_shifted;
+  logic [49:0]        divide_trial;
+  logic signed [47:0] divide_result;
+
+  assign divide_busy = divide_state != DIVIDE_IDLE;
+
+  always_comb begin
+    case (divide_index)
+      3'd0:    divide_numerator = acc[1];
+      3'd1:    divide_numerator = acc[2];
+      3'd2:    divide_numerator = acc[3];
+      3'd3:    divide_numerator = acc[5];
+      default: divide_numerator = acc[6];
+    endcase
+    divide_divisor = (divide_index < 3'd3) ? acc[0] : acc[4];
+    divide_scale = '0;
+    for (int i = 48; i < 68; i++) begin
+      if (divide_divisor[i]) begin
+        divide_scale = 5'(i - 47);
+      end
+    end
+    divide_shifted = {divide_remainder[47:0], divide_low[47]};
+    divide_trial = 50'(fast_add(72'(divide_shifted), ~72'(divisor_scaled), 1'b1));
+  end
+
+  // Negative quotients use the one's complement, one LSB low
+  always_comb begin
+    logic [47:0] magnitude;
+    if (divide_zero) begin
+      magnitude = '0;
+    end else if (divide_overflow || divide_quotient[47]) begin
+      magnitude = 48'h7FFF_FFFF_FFFF;
+    end else begin
+      magnitude = divide_quotient;
+    end
+    divide_result = divide_negative ? ~magnitude : magnitude;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      divide_state <= DIVIDE_IDLE;
+      divide_count <= '0;
+    end else begin
+      case (divide_state)
+        DIVIDE_IDLE: begin
+          if (divide_start) begin
+            divide_state <= DIVIDE_SCALE;
+          end
+        end
+        DIVIDE_SCALE: divide_state <= DIVIDE_ALIGN;
+        DIVIDE_ALIGN: begin
+          divide_state <= DIVIDE_RUN;
+          divide_count <= 6'd48;
+        end
+        DIVIDE_RUN: begin
+          divide_count <= divide_count - 6'd1;
+          if (divide_count == 6'd1) begin
+            divide_state <= DIVIDE_FINISH;
+          end
+        end
+        default: divide_state <= DIVIDE_IDLE;
+      endcase
+    end
+  end
+
+  // Scale both operands so the divisor fits 48 bits, then align the dividend as numerator times 2^shift
+  always_ff @(posedge clk) begin
+    case (divide_state)
+      DIVIDE_SCALE: begin
+        divide_negative <= divide_numerator[67];
+        divide_zero <= divide_divisor == '0;
+        divisor_scaled <= 48'(divide_divisor >> divide_scale);
+        numerator_scaled <= (divide_numerator[67] ? ~divide_numerator : divide_numerator) >> divide_scale;
+      end
+      DIVIDE_ALIGN: begin
+        divide_quotient <= '0;
+        case (divide_index)
+          3'd0: begin
+            divide_remainder <= 48'(numerator_scaled >> 17);
+            divide_low <= {numerator_scaled[16:0], 31'd0};
+          end
+          3'd1: begin
+            divide_remainder <= 48'(numerator_scaled >> 1);
+            divide_low <= {numerator_scaled[0], 47'd0};
+          end
+          3'd2: begin
+            divide_remainder <= 48'(numerator_scaled >> 5);
+            divide_low <= {numerator_scaled[4:0], 43'd0};
+          end
+          default: begin
+            divide_remainder <= 48'(numerator_scaled >> 10);
+            divide_low <= {numerator_scaled[9:0], 38'd0};
+          end
+        endcase
+        divide_overflow <= numerator_scaled >> 57 != '0;
+      end
+      DIVIDE_FINISH: begin
+        divide_value <= divide_result;
+      end
+      DIVIDE_RUN: begin
+        divide_low <= divide_low << 1;
+        if (!divide_trial[49]) begin
+          divide_remainder <= divide_trial[47:0];
+          divide_quotient <= {divide_quotient[46:0], 1'b1};
+        end else begin
+          divide_remainder <= divide_shifted[47:0];
+          divide_quotient <= {divide_quotient[46:0], 1'b0};
+        end
+      end
+      default: ;
+    endcase
+  end
+
+  // Fit sequence
+  logic fit_drained;
+  logic divide_ready;
+  logic [2:0] divide_last;
+
+  assign fit_drained = !(tag0.valid && tag0.fit) && !(tag1.valid && tag1.fit) && !(tag2.valid && tag2.fit)
+                    && !(tag3.valid && tag3.fit) && !(tag4.valid && tag4.fit) && !(tag5.valid && tag5.fit);
+  assign divide_ready = fit_state == FIT_DIVIDE_WAIT && !divide_start && !divide_busy;
+  assign divide_last = (pass == PASS_SQUARE) ? 3'd4 : 3'd2;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fit_state <= FIT_IDLE;
+      pass <= PASS_AGE;
+      row <= '0;
+      slot <= '0;
+      step <= '0;
+      convert_step <= '0;
+      divide_index <= '0;
+      round_index <= '0;
+      round_phase <= '0;
+      fit_done <= 1'b0;
+      fit_busy <= 1'b0;
+      divide_start <= 1'b0;
+    end else begin
+      fit_done <= 1'b0;
+      divide_start <= 1'b0;
+      if (fit_accept) begin
+        fit_busy <= 1'b1;
+        fit_state <= FIT_WRITE;
+      end else if (working) begin
+        case (fit_state)
+          FIT_IDLE: ;
+          FIT_WRITE: begin
+            fit_state <= freeze_lock ? FIT_GAP : FIT_NEWEST_READ;
+          end
+          FIT_NEWEST_READ: begin
+            fit_state <= (count_new == 5'd0) ? FIT_GAP : FIT_NEWEST_WAIT;
+          end
+          FIT_NEWEST_WAIT: begin
+            fit_state <= FIT_NEWEST_TAKE;
+          end
+          FIT_NEWEST_TAKE: begin
+            fit_state <= memory_stale ? FIT_NEWEST_READ : FIT_GAP;
+          end
+          FIT_GAP: begin
+            fit_state <= FIT_CHECK;
+          end
+          FIT_CHECK: begin
+            pass <= PASS_AGE;
+            row <= '0;
+            slot <= '0;
+            step <= '0;
+            round_index <= '0;
+            round_phase <= '0;
+            if (time_stale) begin
+              fit_state <= FIT_GAP;
+            end else begin
+              fit_state <= fit_empty ? FIT_ROUND : FIT_ROW_READ;
+            end
+          end
+          FIT_ROW_READ: begin
+            fit_state <= FIT_ROW_WAIT;
+          end
+          FIT_ROW_WAIT: begin
+            fit_state <= FIT_RECORD;
+          end
+          FIT_RECORD: begin
+            if (step == 4'd0 && memory_stale) begin
+              fit_state <= FIT_ROW_READ;
+            end else if (pass == PASS_AGE && step == 4'd1 && time_stale) begin
+              step <= '0;
+            end else if (record_last) begin
+              step <= '0;
+              slot <= slot + 2'd1;
+              if (slot == 2'd3) begin
+                row <= row + 2'd1;
+                if (row == 2'd3) begin
+                  case (pass)
+                    PASS_AGE:    fit_state <= FIT_SCALE;
+                    PASS_TIME:   fit_state <= FIT_MEANS;
+                    PASS_LINEAR: fit_state <= FIT_LINEAR_WAIT;
+                    default:     fit_state <= FIT_QUADRATIC_WAIT;
+                  endcase
+                end else begin
+                  fit_state <= FIT_ROW_READ;
+                end
+              end
+            end else begin
+              step <= step + 4'd1;
+            end
+          end
+          FIT_SCALE: begin
+            pass <= PASS_TIME;
+            fit_state <= FIT_ROW_READ;
+          end
+          FIT_MEANS: begin
+            step <= step + 4'd1;
+            if (step == 4'd2) begin
+              fit_state <= FIT_MEANS_WAIT;
+            end
+          end
+          FIT_MEANS_WAIT: begin
+            if (fit_drained) begin
+              fit_state <= FIT_CENTRE;
+            end
+          end
+          FIT_CENTRE: begin
+            fit_state <= FIT_BASE;
+          end
+          FIT_BASE: begin
+            step <= '0;
+            convert_step <= '0;
+            if (used_count >= 5'd2) begin
+              pass <= PASS_LINEAR;
+              fit_state <= FIT_ROW_READ;
+            end else begin
+              fit_state <= FIT_CONVERT;
+            end
+          end
+          FIT_LINEAR_WAIT: begin
+            if (fit_drained) begin
+              divide_index <= '0;
+              fit_state <= FIT_DIVIDE;
+            end
+          end
+          FIT_QUADRATIC_WAIT: begin
+            if (fit_drained) begin
+              divide_index <= 3'd3;
+              fit_state <= FIT_DIVIDE;
+            end
+          end
+          FIT_DIVIDE: begin
+            divide_start <= 1'b1;
+            fit_state <= FIT_DIVIDE_WAIT;
+          end
+          FIT_DIVIDE_WAIT: begin
+            if (divide_ready) begin
+              if (divide_index == divide_last) begin
+                convert_step <= '0;
+                if (pass == PASS_LINEAR && used_count >= 5'd3) begin
+                  pass <= PASS_SQUARE;
+                  step <= '0;
+                  fit_state <= FIT_ROW_READ;
+                end else begin
+                  fit_state <= FIT_CONVERT;
+                end
+              end else begin
+                divide_index <= divide_index + 3'd1;
+                fit_state <= FIT_DIVIDE;
+              end
+            end
+          end
+          FIT_CONVERT: begin
+            convert_step <= convert_step + 5'd1;
+            if (convert_step == CONVERT_LAST) begin
+              fit_state <= FIT_CONVERT_WAIT;
+            end
+          end
+          FIT_CONVERT_WAIT: begin
+            if (fit_drained) begin
+              round_index <= '0;
+              round_phase <= '0;
+              fit_state <= FIT_ROUND;
+            end
+          end
+          FIT_ROUND: begin
+            round_phase <= (round_phase == 2'd2) ? 2'd0 : round_phase + 2'd1;
+            if (round_phase == 2'd2) begin
+              round_index <= round_index + 3'd1;
+              if (round_index == 3'd5) begin
+                fit_state <= FIT_FINISH;
+              end
+            end
+          end
+          FIT_FINISH: begin
+            fit_done <= 1'b1;
+            fit_busy <= 1'b0;
+            fit_state <= FIT_IDLE;
+          end
+          default: fit_state <= FIT_IDLE;
+        endcase
+      end
+    end
+  end
+
+  // Mark the memory outputs stale once an evaluation has read over them
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      memory_stale <= 1'b0;
+    end else if (eval_active && eval_cycle == 5'd1) begin
+      memory_stale <= 1'b1;
+    end else if (working && (fit_state == FIT_ROW_READ || fit_state == FIT_NEWEST_READ)) begin
+      memory_stale <= 1'b0;
+    end
+  end
+
+  // Highest set bit of the record ages
+  logic [5:0] age_length;
+
+  always_comb begin
+    age_length = 6'd0;
+    for (int i = 0; i < 32; i++) begin
+      if (age_bits[i]) begin
+        age_length = 6'(i + 1);
+      end
+    end
+  end
+
+  // Fit datapath
+  always_ff @(posedge clk) begin
+    if (fit_accept) begin
+      newest_time <= fit_time;
+      newest_measured <= $signed({1'b0, fit_delay}) + $signed({10'd0, fit_main_index}) - 14'(CENTRE);
+      newest_doppler <= fit_doppler;
+    end
+
+    if (working) begin
+      case (fit_state)
+        FIT_NEWEST_TAKE: begin
+          newest_time <= memory_read_data[newest_index[1:0]][63:0];
+          newest_measured <= memory_read_data[newest_index[1:0]][77:64];
+          newest_doppler <= memory_read_data[newest_index[1:0]][101:78];
+        end
+        FIT_CHECK: begin
+          zero_fit <= fit_empty;
+          base_y <= 16'(newest_measured);
+          base_z <= 26'(newest_doppler);
+          used <= '0;
+          used_count <= '0;
+          age_bits <= '0;
+          sum_x <= '0;
+          sum_y <= '0;
+          sum_z <= '0;
+          alpha2 <= '0;
+          c1y <= '0;
+          c1z <= '0;
+          c2y <= '0;
+          c2z <= '0;
+          scale <= 6'd16;
+          excess <= '0;
+        end
+        FIT_RECORD: begin
+          if (step == 4'd0) begin
+            rec_pending <= eligible && !memory_stale;
+            rec_difference <= record_difference;
+            rec_y <= record_y;
+            rec_z <= record_z;
+          end
+          if (step == 4'd1) begin
+            rec_x <= record_x;
+            rec_used <= time_recent;
+          end
+          if (step == 4'd2) begin
+            if (pass == PASS_AGE && rec_pending && rec_used) begin
+              used[ring_index] <= 1'b1;
+              used_count <= used_count + 5'd1;
+              age_bits <= age_bits | rec_difference;
+              sum_y <= sum_y + 19'(rec_y);
+              sum_z <= 29'(fast_add(72'(sum_z), 72'(rec_z), 1'b0));
+            end
+            rec_p1 <= 32'(fast_add(72'(rec_x), ~72'(alpha1), 1'b1));
+            rec_u <= 32'(fast_add(72'(rec_x), ~72'(alpha2), 1'b1));
+            if (pass == PASS_TIME) begin
+              sum_x <= 36'(fast_add(72'(sum_x), 72'(rec_x), 1'b0));
+            end
+          end
+        end
+        FIT_SCALE: begin
+          scale <= (age_length > 6'd16) ? age_length : 6'd16;
+          excess <= (age_length > 6'd16) ? 5'(age_length - 6'd16) : 5'd0;
+        end
+        FIT_CENTRE: begin
+          centre_y <= 16'(fast_add(72'(mean_y >>> 12), 72'(mean_y[11]), 1'b0));
+          centre_z <= 28'(fast_add(72'(mean_z >>> 4), 72'(mean_z[3]), 1'b0));
+        end
+        FIT_BASE: begin
+          base_y <= 16'(newest_measured) + 16'(centre_y);
+          base_z <= 26'(fast_add(72'(newest_doppler), 72'(centre_z), 1'b0));
+        end
+        FIT_CONVERT: begin
+          if (convert_step == 5'd0) begin
+            ess <= 32'(fast_add(72'(alpha1), 72'(alpha2), 1'b0) >> 1);
+          end
+        end
+        default: ;
+      endcase
+    end
+
+    // Quotients
+    if (divide_ready) begin
+      case (divide_index)
+        3'd0:    alpha2 <= 32'(fast_add(72'(alpha1), 72'(divide_value[31:0]), 1'b0));
+        3'd1:    c1y <= divide_value;
+        3'd2:    c1z <= divide_value;
+        3'd3:    c2y <= divide_value;
+        default: c2z <= divide_value;
+      endcase
+    end
+
+    recip <= reciprocal(used_count);
+  end
+
+  // Accumulators
+  always_ff @(posedge clk) begin
+    if (working && (fit_state == FIT_CHECK || fit_state == FIT_BASE)) begin
+      for (int i = 0; i < 7; i++) begin
+        acc_low[i] <= '0;
+        acc_high[i] <= '0;
+      end
+    end else if (working && fit_state == FIT_CONVERT && convert_step == 5'd0) begin
+      for (int i = 0; i < 7; i++) begin
+        acc_low[i] <= '0;
+        acc_high[i] <= '0;
+      end
+      {acc_high[0], acc_low[0]} <= 68'(mean_y);
+      {acc_high[3], acc_low[3]} <= 68'(mean_z) <<< 4;
+    end else begin
+      if (acc_write) begin
+        acc_low[tag4.index] <= acc_low_sum[35:0];
+      end
+      if (tag5.valid && (tag5.op == OP_ADD || tag5.op == OP_SUB || tag5.op == OP_SQUARE)) begin
+        acc_high[tag5.index] <= 32'(fast_add(72'(acc_high[tag5.index]), 72'(acc_high_addend), acc_carry));
+      end
+    end
+  end
+
+  // Writeback into fit and evaluation registers
+  always_ff @(posedge clk) begin
+    if (tag4.valid) begin
+      case (tag4.op)
+        OP_SQUARE: p1_square <= shifted[62:31];
+        OP_ALPHA1: alpha1 <= shifted[31:0];
+        OP_MEANY:  mean_y <= shifted[31:0];
+        OP_MEANZ:  mean_z <= shifted[31:0];
+        OP_BETA1:  beta1 <= shifted[31:0];
+        OP_G:      ev_g <= shifted[35:0];
+        OP_LINEAR: ev_linear <= shifted[15:0];
+        OP_TURN:   ev_turn <= shifted[15:0];
+        default: ;
+      endcase
+    end
+    if (tag5.valid) begin
+      case (tag5.op)
+        OP_P2:   p2 <= wb_result[31:0];
+        OP_Y2:   y2 <= wb_result[31:0];
+        OP_Z2:   z2 <= wide_saturate32(wb_result);
+        OP_V:    vee <= wb_result[31:0];
+        OP_H1:   ev_h1 <= wide_saturate32(wb_result);
+        OP_G:    ev_m1_sum <= wb_result[35:0];
+        OP_PQ:   ev_pq <= wb_result[47:0];
+        OP_FQ:   ev_fq <= wb_result[47:0];
+        OP_M2:   ev_m2 <= wide_saturate32(wb_result);
+        default: ;
+      endcase
+    end
+  end
+
+  // Record write and memory access
+  logic [127:0] new_record;
+  assign new_record = {10'd0, freeze_phase, freeze_doppler, freeze_measured, freeze_time};
+
+  always_comb begin
+    memory_enable = '0;
+    memory_write = '0;
+    memory_write_data = new_record;
+    for (int bank = 0; bank < 4; bank++) begin
+      memory_address[bank] = {fit_ctx, row};
+    end
+    if (eval_active) begin
+      if (eval_cycle == 5'd1) begin
+        memory_enable[ev_newest[1:0]] = 1'b1;
+        memory_address[ev_newest[1:0]] = {ev_ctx, ev_newest[3:2]};
+      end
+    end else begin
+      case (fit_state)
+        FIT_WRITE: begin
+          if (freeze_lock) begin
+            memory_enable[newest_index[1:0]] = 1'b1;
+            memory_write[newest_index[1:0]] = 1'b1;
+            memory_address[newest_index[1:0]] = {fit_ctx, newest_index[3:2]};
+          end
+        end
+        FIT_NEWEST_READ: begin
+          memory_enable[newest_index[1:0]] = 1'b1;
+          memory_address[newest_index[1:0]] = {fit_ctx, newest_index[3:2]};
+        end
+        FIT_ROW_READ: begin
+          memory_enable = 4'hF;
+        end
+        default: ;
+      endcase
+    end
+  end
+
+  // Fit result, each coefficient rounded over three cycles
+  logic signed [21:0] state_a0;
+  logic signed [17:0] state_a1;
+  logic signed [17:0] state_a2;
+  logic signed [27:0] state_b0;
+  logic signed [16:0] state_b1;
+  logic signed [17:0] state_c2;
+  logic signed [67:0] round_source;
+  logic signed [27:0] round_bias;
+  logic               round_carry;
+  logic               round_wide;
+  logic [47:0]        round_sum;
+  logic [71:0]        rounded;
+
+  always_ff @(posedge clk) begin
+    if (working && fit_state == FIT_ROUND) begin
+      if (round_phase == 2'd0) begin
+        round_source <= acc[round_index] >>> 4;
+        round_carry <= acc_low[round_index][3];
+        case (round_index)
+          3'd0:    round_bias <= 28'(newest_measured) <<< 8;
+          3'd3:    round_bias <= 28'(newest_doppler) <<< 4;
+          default: round_bias <= '0;
+        endcase
+      end
+      if (round_phase == 2'd1) begin
+        round_wide <= !(round_source[67:45] == '0 || round_source[67:45] == '1);
+        round_sum <= 48'(fast_add(72'(round_source), 72'(round_bias), round_carry));
+      end
+    end
+  end
+
+  // A sum beyond the adder width saturates by its sign
+  assign rounded = round_wide ? {{23{round_source[67]}}, !round_source[67], 48'd0} : 72'($signed(round_sum));
+
+  always_ff @(posedge clk) begin
+    if (working && fit_state == FIT_ROUND && round_phase == 2'd2) begin
+      case (round_index)
+        3'd0:    state_a0 <= zero_fit ? '0 : 22'(saturate_field(rounded, 22));
+        3'd1:    state_a1 <= zero_fit ? '0 : 18'(saturate_field(rounded, 18));
+        3'd2:    state_a2 <= zero_fit ? '0 : 18'(saturate_field(rounded, 18));
+        3'd3:    state_b0 <= zero_fit ? '0 : 28'(saturate_field(rounded, 28));
+        3'd4:    state_b1 <= zero_fit ? '0 : 17'(saturate_field(rounded, 17));
+        default: state_c2 <= zero_fit ? '0 : 18'(saturate_field(rounded, 18));
+      endcase
+    end
+  end
+
+  assign fit_state_new = {1'b0, state_c2, state_b1, state_b0, state_a2, state_a1, state_a0,
+                          freeze_time, freeze_main, count_new, head_new, 1'b1};
+
+  // Evaluation sequence
+  localparam logic [4:0] EVAL_LAST = 5'd25;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      eval_active <= 1'b0;
+      eval_cycle <= '0;
+      eval_done <= 1'b0;
+    end else begin
+      eval_done <= 1'b0;
+      if (eval_request && !eval_active) begin
+        eval_active <= 1'b1;
+        eval_cycle <= 5'd1;
+      end else if (eval_active) begin
+        eval_cycle <= eval_cycle + 5'd1;
+        if (eval_cycle == EVAL_LAST) begin
+          eval_active <= 1'b0;
+          eval_cycle <= '0;
+          eval_done <= 1'b1;
+        end
+      end
+    end
+  end
+
+  localparam logic signed [71:0] SHIFT_LIMIT = 72'(NUM_TAPS - 1);
+
+  function automatic logic signed [4:0] shift_clamp(input logic [71:0] value);
+    if ($signed(value) > SHIFT_LIMIT) begin
+      return 5'(SHIFT_LIMIT);
+    end else if ($signed(value) < -SHIFT_LIMIT) begin
+      return -5'(SHIFT_LIMIT);
+    end
+    return value[4:0];
+  endfunction
+
+  // Derive Doppler terms, round, clamp and derive the tap shift
+  always_ff @(posedge clk) begin
+    if (eval_active && eval_cycle == 5'd10) begin
+      ev_m1 <= saturate32(72'(ev_m1_sum));
+      ev_k1 <= saturate32(fast_add(72'(ev_m1_sum) <<< 1, 72'(ev_g), 1'b0));
+    end
+    if (eval_active && eval_cycle == 5'd16) begin
+      ev_predicted <= 40'(ev_pq >>> 8);
+    end
+    if (eval_active && eval_cycle == 5'd17) begin
+      if (ev_predicted[39]) begin
+        ev_delay_new <= '0;
+      end else if (ev_predicted > 40'sd4607) begin
+        ev_delay_new <= 13'd4607;
+      end else begin
+        ev_delay_new <= ev_predicted[12:0];
+      end
+      ev_offset <= 16'(ev_main) - 16'(CENTRE);
+    end
+    if (eval_active && eval_cycle == 5'd18) begin
+      ev_doppler_new <= 24'(saturate_field(72'($signed(ev_fq) >>> 5), 24));
+      ev_offset <= ev_offset + 16'(ev_delay_new);
+    end
+    if (eval_active && eval_cycle == 5'd19) begin
+      ev_shift_new <= shift_clamp(fast_add(72'(ev_offset), ~72'(ev_predicted), 1'b1));
+    end
+  end
+
+  // Register the answer
+  always_ff @(posedge clk) begin
+    if (eval_active && eval_cycle == EVAL_LAST) begin
+      if (ev_use_fit) begin
+        eval_delay <= ev_delay_new;
+        eval_shift <= ev_shift_new;
+        eval_doppler <= ev_doppler_new;
+        eval_phase <= ev_phase + ev_turn;
+      end else begin
+        eval_delay <= ev_delay;
+        eval_shift <= '0;
+        eval_doppler <= ev_doppler;
+        eval_phase <= ev_recent ? ev_phase + ev_linear : ev_phase;
+      end
+    end
+  end
+
+endmodule
