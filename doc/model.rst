@@ -52,7 +52,7 @@ of them. The options are listed below.
    * - ``--restore motion``, ``--doppler-bits 32``, ``--predictor phase``
      - changes to the specification that are evaluated below (Faults in the arithmetic)
    * - ``--loop-delay``
-     - slots from an error sample to the first filter output that uses its update (6)
+     - slots from an error sample to the first filter output that uses its update (7)
    * - ``--write-cases DIR``
      - write the workload files for the testbench and stop
 
@@ -89,7 +89,7 @@ choices below, and the RTL must state its own.
      - Choice in the model
    * - Loop delay
      - the update from the error of slot ``t`` is first used by the filter output of slot
-       ``t + 6``
+       ``t + 7``
    * - Tracker timing
      - a decision is taken when the count of adapted slots in the dwell reaches a multiple of
        256, on the taps that include that slot's update, and the new Doppler word is first

@@ -97,7 +97,9 @@ the step shift in force::
 
 ``x_k`` here is the rotated reference sample that sat on tap ``k`` for the slot that gave
 ``e``, so every tap moves toward its own echo coefficient. The step shift is ``STEP.ACQ_SHIFT``
-for the first ``STEP.ACQ_LENGTH`` slots of a dwell and ``STEP.TRACK_SHIFT`` after.
+for the first ``STEP.ACQ_LENGTH`` slots of a dwell and ``STEP.TRACK_SHIFT`` after. The
+update made from the error of slot ``t`` is first used by the output of slot ``t + 7``, which
+is the length of the adaptation loop (:doc:`units/filter`).
 
 Alignment. The centre tap is ``c = NUM_TAPS / 2``. The filter sees the reference sample
 ``s(t + c - k - D)`` on tap ``k`` for composite slot ``t``. An echo ``r(t) = a s(t - D)``

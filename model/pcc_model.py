@@ -50,7 +50,7 @@ def say(text):
 class Settings:
     def __init__(self, **kw):
         self.num_taps = 8
-        self.loop_delay = 6
+        self.loop_delay = 7
         self.adapt = True
         self.track = True
         self.predict = True
@@ -858,7 +858,7 @@ def main():
     parser.add_argument("--avg-shift", type=int, default=DEFAULTS["avg_shift"])
     parser.add_argument("--lock-on", type=int, default=DEFAULTS["lock_on"])
     parser.add_argument("--lock-off", type=int, default=DEFAULTS["lock_off"])
-    parser.add_argument("--loop-delay", type=int, default=6)
+    parser.add_argument("--loop-delay", type=int, default=7)
     parser.add_argument("--restore", default="spec", choices=["spec", "motion"])
     parser.add_argument("--predictor", default="spec", choices=["spec", "phase"])
     parser.add_argument("--doppler-bits", type=int, default=24, choices=[24, 32])
