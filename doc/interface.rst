@@ -23,10 +23,80 @@ Clocks and resets
        ``clk`` edge
    * - ``rst_n``
      - in
-     - core reset, active low, asynchronous assertion, synchronized into ``clk``
+     - core reset, active low, asynchronous, synchronized into ``clk``
    * - ``axi_rst_n``
      - in
-     - AXI reset, active low, asynchronous assertion, synchronized into ``axi_clk``
+     - AXI reset, active low, asynchronous, synchronized into ``axi_clk``
+
+Resets
+~~~~~~
+
+Each reset pin passes through a synchronizer of two flops on its own clock, so you can
+assert and release it at any time. Inside the block every flop has a synchronous reset or
+none.
+
+``rst_n`` clears the datapath, the sequencer and the register file. The registers return to
+their reset values, every context valid bit is cleared and the cycle counter restarts from
+zero. While the core is in reset, the streams are not processed (``out_valid`` is low), hop
+notices are not accepted and the AXI port holds every READY low. The AXI front end is not
+reset by ``rst_n``, so a response that it already presents stays until you take it. The port
+sees the core reset through the clock crossing, up to 3 ``clk`` cycles after the synchronizer
+passes it. A transfer accepted in that time completes with ``SLVERR`` and has no effect (a
+read returns zero), and so does a transfer that the core has not yet answered. The record
+window has no reset, so its contents are undefined after ``rst_n``.
+
+``axi_rst_n`` clears the AXI front end. READY, BVALID and RVALID go low and the transfer in
+progress is forgotten, so you must treat it as lost. The reset also empties the core's request
+slot. The port hands every transfer to the core in the ``clk`` cycle after its handshake, so
+a transfer that it has accepted completes in the core and takes effect, including the memory
+access of a ``WINDOW_CMD`` write. Its response is dropped and never answers a later transfer.
+After the reset the port keeps READY low until the core reports its request slot empty. The
+registers and the record window keep their contents.
+
+Each reset must be held low for the time given below, which is derived from the longest
+path that it must clear. You can assert both resets together or overlapping in any way, each
+for at least its own minimum.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+     - Derivation
+   * - ``rst_n``
+     - 4 ``clk`` cycles (3.7 ns)
+     - The port must see the core reset before it ends. That takes up to 3 ``clk`` cycles
+       after the synchronizer output rises, 1 for the core's ready flag and 2 to reach an
+       ``axi_clk`` edge. One more cycle covers a pin edge that meets a sampling edge.
+   * - ``axi_rst_n``
+     - 102 ``axi_clk`` cycles (188.9 ns)
+     - A ``WINDOW_CMD`` write handed to the core just before the front end clears can wait
+       200 ``clk`` cycles (100 ``axi_clk`` cycles) for the state memories. The core needs one
+       more ``axi_clk`` cycle to take the request and report the slot empty, and one cycle
+       covers a pin edge that meets a sampling edge.
+
+A shorter ``axi_rst_n`` still clears the port, but the first transfer after it can then be
+accepted up to 101 ``axi_clk`` cycles later than the table below gives, while the access in
+the core finishes. A shorter ``rst_n`` is not supported, because a transfer started after
+its release can still meet the reset and end with ``SLVERR``.
+
+The next table gives the rising ``axi_clk`` edge at which the first transfer after a reset is
+accepted. It assumes that VALID is high at the release or rises at the first ``axi_clk`` edge
+after it, counted as edge 1, and that no response is waiting to be taken. READY rises one edge
+earlier. When a pin edge meets a sampling edge of its synchronizer, everything moves one cycle
+of that clock later. When you release both resets, the transfer is accepted at the later of
+the two edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset released
+     - First transfer accepted at
+   * - ``rst_n``
+     - ``axi_clk`` edge 3, or edge 4 when the first ``clk`` edge after the release is also an
+       ``axi_clk`` edge
+   * - ``axi_rst_n``
+     - ``axi_clk`` edge 4
 
 Sample streams
 --------------
@@ -99,6 +169,59 @@ registers exist. ``s_axi_wstrb`` selects the bytes written. ``s_axi_awaddr`` and
    * - ``s_axi_rvalid``, ``s_axi_rdata[31:0]``, ``s_axi_rresp[1:0]``, ``s_axi_rready``
      - out, out, out, in
 
+Transfers
+~~~~~~~~~
+
+The port handles one transfer at a time. It takes a write only when its address and its data
+are both valid, and then raises AWREADY and WREADY together for one cycle, one cycle after it
+sees them. It takes a read the same way with ARREADY. Every READY stays low from then on until
+the response has been taken.
+
+When a complete write and a read are both valid at the same ``axi_clk`` edge, the write is
+taken first and the read follows it. This order is fixed, so a read that arrives together
+with a write to the same register returns the written value.
+
+Each transfer is executed in the core on ``clk``, and its response comes after its effect.
+BVALID or RVALID rises at the second ``axi_clk`` edge after the handshake, when the written
+value is in force or the read value has been captured. A write to ``WINDOW_CMD`` is answered
+only after the sequencer has finished the memory access, which can add up to 200 ``clk``
+cycles. The next transfer can be accepted at the second ``axi_clk`` edge after the response
+handshake, so with VALID and BREADY or RREADY held high the port takes one transfer every 5
+``axi_clk`` cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Transfer
+     - Response
+     - Effect
+   * - read or write of a register
+     - ``OKAY``
+     - a read returns the register, a write changes the writable fields in the bytes that
+       ``s_axi_wstrb`` enables
+   * - write to ``ID``, ``STATUS``, ``TIME_LO`` or ``TIME_HI``
+     - ``OKAY``
+     - none
+   * - read of ``WINDOW_CMD``
+     - ``OKAY``
+     - returns zero
+   * - read or write of an address that holds no register
+     - ``SLVERR``
+     - a read returns zero, a write has no effect
+   * - write to ``WINDOW_CMD`` with byte 0 disabled, or with neither 1 nor 2 in bits 7 to 0
+     - ``SLVERR``
+     - none
+   * - transfer that meets a core reset (see Resets)
+     - ``SLVERR``
+     - none, a read returns zero
+
+Because the port takes one transfer at a time, ``WINDOW`` and ``WINDOW_CONTEXT`` cannot change
+while a window command runs. Where a register write meets an event in the core, the outcome
+is fixed. An ``ERROR`` event in the ``clk`` cycle of a clearing write sets its bit again, so
+no event is lost. A valid bit that the sequencer sets in the cycle of a clearing write stays
+set. ``TIME_HI`` changes only on a read of ``TIME_LO``, so you read ``TIME_LO`` first.
+``STATUS`` is live and read in the ``clk`` cycle in which the core executes the read.
+
 Scan
 ----
 
@@ -122,7 +245,9 @@ Registers
 ---------
 
 Reset values are given in hexadecimal. A read of an address that holds no register returns
-zero with ``SLVERR``, and a write to it has no effect and returns ``SLVERR``.
+zero with ``SLVERR``, and a write to it has no effect and returns ``SLVERR``. Bits outside the
+fields read as zero and ignore writes. In a W1C register a write of 1 clears a bit in the
+bytes that ``s_axi_wstrb`` enables. ``WINDOW`` has no reset value.
 
 .. list-table::
    :header-rows: 1
@@ -140,23 +265,23 @@ zero with ``SLVERR``, and a write to it has no effect and returns ``SLVERR``.
    * - 0x004
      - ``CTRL``
      - RW
-     - 00000007
+     - 00000005
      - [0] ``ADAPT`` adaptation enable, [1] ``TRACK`` frequency tracking enable, [2]
        ``PREDICT`` extrapolate restored state (else restore the frozen values)
    * - 0x008
      - ``STEP``
      - RW
-     - see model
+     - 00040098
      - [3:0] ``ACQ_SHIFT``, [7:4] ``TRACK_SHIFT``, [23:8] ``ACQ_LENGTH`` slots
    * - 0x00C
      - ``TRACK``
      - RW
-     - see model
+     - 00000000
      - [15:0] ``STEP``, added to or taken from the Doppler word per tracker decision
    * - 0x010
      - ``LOCK``
      - RW
-     - see model
+     - 00DAC00A
      - [3:0] ``AVG_SHIFT``, [15:8] ``ON``, [23:16] ``OFF`` (fractions of 256)
    * - 0x014
      - ``DEFAULT_DELAY``
@@ -193,7 +318,7 @@ zero with ``SLVERR``, and a write to it has no effect and returns ``SLVERR``.
    * - 0x02C
      - ``TIME_HI``
      - RO
-     - 
+     - 00000000
      - cycle counter bits 63 to 32, as latched
    * - 0x030
      - ``VALID_LO``
@@ -216,7 +341,7 @@ zero with ``SLVERR``, and a write to it has no effect and returns ``SLVERR``.
      - 
      - writing 1 reads the record into the window, 2 writes the window into the record and
        sets the context's valid bit; the write response is given once the memory access is
-       done
+       done, and any other value returns ``SLVERR``
    * - 0x080 to 0x0BC
      - ``WINDOW[0..15]``
      - RW
