@@ -1,6 +1,6 @@
 // Paired-carrier echo canceller
 module pcc #(
-  parameter int NUM_TAPS = 8
+  parameter int NUM_TAPS = 6
 ) (
   input  logic        clk,
   input  logic        axi_clk,
