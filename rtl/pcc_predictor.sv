@@ -365,9 +365,9 @@ module pcc_predictor
   logic signed [47:0] c2y;
   logic signed [47:0] c2z;
   logic signed [67:0] acc [7];
-  logic [35:0]        acc_low [7];
-  logic [31:0]        acc_high [7];
-  logic               acc_write;
+  logic [22:0]        acc_low [7];
+  logic [22:0]        acc_middle [7];
+  logic [21:0]        acc_high [7];
 
   // Shared time subtractor, operands registered one cycle ahead
   logic [63:0] time_minuend;
@@ -518,8 +518,8 @@ module pcc_predictor
         5'd3:  begin eval_issue = 1'b1; eval_a = A_EV_C2; eval_op = OP_G;      eval_shift_amount = 6'd16; end
         5'd4:  begin eval_issue = 1'b1; eval_a = A_EV_F;  eval_op = OP_LINEAR; eval_shift_amount = 6'd8;  end
         5'd9:  begin eval_issue = 1'b1; eval_a = A_EV_H1; eval_op = OP_PQ;     eval_shift_amount = 6'd16; end
-        5'd11: begin eval_issue = 1'b1; eval_a = A_EV_K1; eval_op = OP_FQ;     eval_shift_amount = 6'd16; end
-        5'd12: begin eval_issue = 1'b1; eval_a = A_EV_M1; eval_op = OP_M2;     eval_shift_amount = 6'd16; end
+        5'd11: begin eval_issue = 1'b1; eval_a = A_EV_M1; eval_op = OP_M2;     eval_shift_amount = 6'd16; end
+        5'd12: begin eval_issue = 1'b1; eval_a = A_EV_K1; eval_op = OP_FQ;     eval_shift_amount = 6'd16; end
         5'd19: begin eval_issue = 1'b1; eval_a = A_EV_M2; eval_op = OP_TURN;   eval_shift_amount = 6'd13; end
         default: ;
       endcase
@@ -617,6 +617,7 @@ module pcc_predictor
   logic signed [31:0]  ev_h1;
   logic signed [35:0]  ev_g;
   logic signed [35:0]  ev_m1_sum;
+  logic signed [37:0]  ev_k1_sum;
   logic signed [31:0]  ev_k1;
   logic signed [31:0]  ev_m1;
   logic signed [31:0]  ev_m2;
@@ -627,6 +628,7 @@ module pcc_predictor
   logic signed [39:0]  ev_predicted;
   logic [12:0]         ev_delay_new;
   logic signed [15:0]  ev_offset;
+  logic signed [40:0]  ev_shift_difference;
   logic signed [4:0]   ev_shift_new;
   logic signed [23:0]  ev_doppler_new;
 
@@ -716,6 +718,7 @@ module pcc_predictor
   tag_t tag3;
   tag_t tag4;
   tag_t tag5;
+  tag_t tag6;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -725,6 +728,7 @@ module pcc_predictor
       tag3 <= '0;
       tag4 <= '0;
       tag5 <= '0;
+      tag6 <= '0;
     end else begin
       tag0 <= '{valid: issue, fit: issue_fit, op: issue_op, index: issue_acc, shift: issue_shift};
       tag1 <= tag0;
@@ -732,6 +736,7 @@ module pcc_predictor
       tag3 <= tag2;
       tag4 <= tag3;
       tag5 <= tag4;
+      tag6 <= tag5;
     end
   end
 
@@ -847,54 +852,73 @@ module pcc_predictor
   end
 
   // Shift the product
+  logic signed [63:0] shift_next;
   logic signed [63:0] shifted;
 
+  assign shift_next = product >>> tag3.shift;
+
   always_ff @(posedge clk) begin
-    shifted <= product >>> tag3.shift;
+    shifted <= shift_next;
   end
 
   // Writeback adder operands, chosen in the shift stage
   logic [49:0] wb_left;
   logic        wb_invert;
   logic        wb_carry;
+  logic [49:0] wb_addend;
+  logic [20:0] wb_low_sum;
+  logic [19:0] wb_low;
+  logic        wb_low_carry;
+  logic [29:0] wb_left_high;
+  logic [29:0] wb_addend_high;
   logic [49:0] wb_sum;
   logic [49:0] wb_result;
 
-  always_ff @(posedge clk) begin
-    wb_left <= '0;
-    wb_invert <= 1'b0;
-    wb_carry <= 1'b0;
+  always_comb begin
+    wb_left = '0;
+    wb_invert = 1'b0;
+    wb_carry = 1'b0;
     case (tag3.op)
       OP_P2: begin
-        wb_left <= ~50'(beta1 >>> 1);
-        wb_carry <= 1'b1;
+        wb_left = ~50'(beta1 >>> 1);
+        wb_carry = 1'b1;
       end
       OP_Y2: begin
-        wb_left <= 50'(rec_y) <<< 16;
-        wb_invert <= 1'b1;
-        wb_carry <= 1'b1;
+        wb_left = 50'(rec_y) <<< 16;
+        wb_invert = 1'b1;
+        wb_carry = 1'b1;
       end
       OP_Z2: begin
-        wb_left <= 50'(rec_z) <<< 12;
-        wb_invert <= 1'b1;
-        wb_carry <= 1'b1;
+        wb_left = 50'(rec_z) <<< 12;
+        wb_invert = 1'b1;
+        wb_carry = 1'b1;
       end
       OP_V: begin
-        wb_left <= ~50'(beta1);
-        wb_carry <= 1'b1;
+        wb_left = ~50'(beta1);
+        wb_carry = 1'b1;
       end
-      OP_H1:   wb_left <= 50'(ev_a1);
-      OP_G:    wb_left <= 50'(ev_b1);
-      OP_PQ:   wb_left <= 50'(ev_a0_round);
-      OP_FQ:   wb_left <= 50'(ev_b0_round);
-      OP_M2:   wb_left <= 50'(ev_b0) <<< 1;
+      OP_H1:   wb_left = 50'(ev_a1);
+      OP_G:    wb_left = 50'(ev_b1);
+      OP_PQ:   wb_left = 50'(ev_a0_round);
+      OP_FQ:   wb_left = 50'(ev_b0_round);
+      OP_M2:   wb_left = 50'(ev_b0) <<< 1;
       default: ;
     endcase
+    wb_addend = wb_invert ? ~shift_next[49:0] : shift_next[49:0];
+    wb_low_sum = 21'(fast_add(72'(wb_left[19:0]), 72'(wb_addend[19:0]), wb_carry));
   end
 
-  // Add in the first writeback stage, saturate and store in the second
-  assign wb_sum = 50'(fast_add(72'(wb_left), 72'(50'(wb_invert ? ~shifted[49:0] : shifted[49:0])), wb_carry));
+  // Add the low 20 bits in the shift stage and the rest in the first writeback stage
+  always_ff @(posedge clk) begin
+    wb_low <= wb_low_sum[19:0];
+    wb_low_carry <= wb_low_sum[20];
+    wb_left_high <= wb_left[49:20];
+    wb_addend_high <= wb_addend[49:20];
+  end
 
+  assign wb_sum = {30'(fast_add(72'(wb_left_high), 72'(wb_addend_high), wb_low_carry)), wb_low};
+
+  // Saturate and store in the second writeback stage
   always_ff @(posedge clk) begin
     wb_result <= wb_sum;
   end
@@ -903,29 +927,56 @@ module pcc_predictor
     return saturate32(72'($signed(value)));
   endfunction
 
-  // Accumulate in two halves, the high half one cycle later with the low carry
+  // Accumulate in three parts, each one cycle after the part below with its carry
   logic        acc_subtract;
-  logic [36:0] acc_low_sum;
-  logic        acc_carry;
-  logic [31:0] acc_high_addend;
+  logic [23:0] acc_low_sum;
+  logic        acc_low_carry;
+  logic [22:0] acc_middle_addend;
+  logic [21:0] acc_high_early;
+  logic [23:0] acc_middle_sum;
+  logic        acc_middle_carry;
+  logic [21:0] acc_high_addend;
+  logic [21:0] acc_high_sum;
 
-  assign acc_write = tag4.valid && (tag4.op == OP_ADD || tag4.op == OP_SUB || tag4.op == OP_SQUARE);
+  function automatic logic accumulates(input tag_t tag);
+    return tag.valid && (tag.op == OP_ADD || tag.op == OP_SUB || tag.op == OP_SQUARE);
+  endfunction
+
   assign acc_subtract = tag4.op == OP_SUB;
-  assign acc_low_sum = 37'(fast_add(72'(acc_low[tag4.index]), 72'(36'(acc_subtract ? ~shifted[35:0] : shifted[35:0])),
+  assign acc_low_sum = 24'(fast_add(72'(acc_low[tag4.index]), 72'(23'(acc_subtract ? ~shifted[22:0] : shifted[22:0])),
                                     acc_subtract));
+  assign acc_middle_sum = 24'(fast_add(72'(acc_middle[tag5.index]), 72'(acc_middle_addend), acc_low_carry));
+  assign acc_high_sum = 22'(fast_add(72'(acc_high[tag6.index]), 72'(acc_high_addend), acc_middle_carry));
+
+  // Decode the accumulator writes a cycle early, one enable per accumulator and part
+  logic [6:0] acc_low_enable;
+  logic [6:0] acc_middle_enable;
+  logic [6:0] acc_high_enable;
 
   always_ff @(posedge clk) begin
-    acc_carry <= acc_low_sum[36];
-    acc_high_addend <= acc_subtract ? ~32'(shifted >>> 36) : 32'(shifted >>> 36);
+    for (int i = 0; i < 7; i++) begin
+      acc_low_enable[i] <= accumulates(tag3) && tag3.index == 3'(i);
+    end
+    acc_middle_enable <= acc_low_enable;
+    acc_high_enable <= acc_middle_enable;
+  end
+
+  always_ff @(posedge clk) begin
+    acc_low_carry <= acc_low_sum[23];
+    acc_middle_addend <= acc_subtract ? ~shifted[45:23] : shifted[45:23];
+    acc_high_early <= acc_subtract ? ~22'(shifted >>> 46) : 22'(shifted >>> 46);
+    acc_middle_carry <= acc_middle_sum[23];
+    acc_high_addend <= acc_high_early;
   end
 
   always_comb begin
     for (int i = 0; i < 7; i++) begin
-      acc[i] = {acc_high[i], acc_low[i]};
+      acc[i] = {acc_high[i], acc_middle[i], acc_low[i]};
     end
   end
 
-  // Divider
+  // Divider, two lanes that share the divisor and alternate through a two-cycle iteration. The
+  // lane registers swap every cycle, so that entry 0 always holds the lane entering the low half.
   typedef enum logic [2:0] {
     DIVIDE_IDLE,
     DIVIDE_SCALE,
@@ -937,27 +988,29 @@ module pcc_predictor
   divide_state_t      divide_state;
   logic               divide_start;
   logic               divide_busy;
-  logic [5:0]         divide_count;
+  logic               divide_lane;
+  logic [6:0]         divide_count;
   logic [47:0]        divide_remainder;
-  logic [47:0]        divide_low;
-  logic signed [47:0] divide_value;
-  logic [47:0]        divide_quotient;
-  logic               divide_negative;
-  logic               divide_overflow;
+  logic [47:0]        divide_waiting;
+  logic [47:0]        divide_low [2];
+  logic [47:0]        divide_quotient [2];
+  logic               divide_negative [2];
+  logic               divide_overflow [2];
+  logic signed [47:0] divide_value [2];
+  logic [2:0]         divide_target;
   logic               divide_zero;
   logic signed [67:0] divide_numerator;
   logic [67:0]        divide_divisor;
   logic [4:0]         divide_scale;
   logic [47:0]        divisor_scaled;
   logic [67:0]        numerator_scaled;
-  logic [48:0]        divide_shifted;
-  logic [49:0]        divide_trial;
-  logic signed [47:0] divide_result;
+  logic signed [47:0] divide_result [2];
 
   assign divide_busy = divide_state != DIVIDE_IDLE;
+  assign divide_target = divide_index + 3'(divide_lane);
 
   always_comb begin
-    case (divide_index)
+    case (divide_target)
       3'd0:    divide_numerator = acc[1];
       3'd1:    divide_numerator = acc[2];
       3'd2:    divide_numerator = acc[3];
@@ -971,42 +1024,51 @@ module pcc_predictor
         divide_scale = 5'(i - 47);
       end
     end
-    divide_shifted = {divide_remainder[47:0], divide_low[47]};
-    divide_trial = 50'(fast_add(72'(divide_shifted), ~72'(divisor_scaled), 1'b1));
   end
 
   // Negative quotients use the one's complement, one LSB low
   always_comb begin
     logic [47:0] magnitude;
-    if (divide_zero) begin
-      magnitude = '0;
-    end else if (divide_overflow || divide_quotient[47]) begin
-      magnitude = 48'h7FFF_FFFF_FFFF;
-    end else begin
-      magnitude = divide_quotient;
+    for (int lane = 0; lane < 2; lane++) begin
+      if (divide_zero) begin
+        magnitude = '0;
+      end else if (divide_overflow[lane] || divide_quotient[1 - lane][47]) begin
+        magnitude = 48'h7FFF_FFFF_FFFF;
+      end else begin
+        magnitude = divide_quotient[1 - lane];
+      end
+      divide_result[lane] = divide_negative[lane] ? ~magnitude : magnitude;
     end
-    divide_result = divide_negative ? ~magnitude : magnitude;
   end
 
+  // Set up lane 0 then lane 1, then run 48 iterations per lane
   always_ff @(posedge clk) begin
     if (rst) begin
       divide_state <= DIVIDE_IDLE;
+      divide_lane <= 1'b0;
       divide_count <= '0;
     end else begin
       case (divide_state)
         DIVIDE_IDLE: begin
+          divide_lane <= 1'b0;
           if (divide_start) begin
             divide_state <= DIVIDE_SCALE;
           end
         end
         DIVIDE_SCALE: divide_state <= DIVIDE_ALIGN;
         DIVIDE_ALIGN: begin
-          divide_state <= DIVIDE_RUN;
-          divide_count <= 6'd48;
+          divide_lane <= !divide_lane;
+          if (divide_lane) begin
+            divide_state <= DIVIDE_RUN;
+            divide_count <= 7'd97;
+          end else begin
+            divide_state <= DIVIDE_SCALE;
+          end
         end
         DIVIDE_RUN: begin
-          divide_count <= divide_count - 6'd1;
-          if (divide_count == 6'd1) begin
+          divide_lane <= !divide_lane;
+          divide_count <= divide_count - 7'd1;
+          if (divide_count == 7'd1) begin
             divide_state <= DIVIDE_FINISH;
           end
         end
@@ -1015,52 +1077,83 @@ module pcc_predictor
     end
   end
 
+  // Iterate, the low 26 bits of the trial in one cycle and the rest with the choice in the next
+  logic [48:0] trial_shifted;
+  logic [26:0] trial_low_sum;
+  logic [25:0] divisor_inverted;
+  logic [48:0] trial_hold;
+  logic [26:0] trial_low;
+  logic        trial_first;
+  logic [22:0] trial_high;
+
+  assign trial_shifted = {divide_remainder, divide_low[0][47]};
+  assign divisor_inverted = ~divisor_scaled[25:0];
+  assign trial_low_sum = 27'(fast_add(72'(trial_shifted[25:0]), 72'(divisor_inverted), 1'b1));
+  assign trial_high = 23'(fast_add(72'(trial_hold[48:26]), ~72'(divisor_scaled[47:26]), trial_low[26]));
+
   // Scale both operands so the divisor fits 48 bits, then align the dividend as numerator times 2^shift
   always_ff @(posedge clk) begin
+    logic [47:0] aligned_remainder;
     case (divide_state)
       DIVIDE_SCALE: begin
-        divide_negative <= divide_numerator[67];
+        divide_negative[divide_lane] <= divide_numerator[67];
         divide_zero <= divide_divisor == '0;
         divisor_scaled <= 48'(divide_divisor >> divide_scale);
         numerator_scaled <= (divide_numerator[67] ? ~divide_numerator : divide_numerator) >> divide_scale;
       end
       DIVIDE_ALIGN: begin
-        divide_quotient <= '0;
-        case (divide_index)
+        divide_quotient[divide_lane] <= '0;
+        case (divide_target)
           3'd0: begin
-            divide_remainder <= 48'(numerator_scaled >> 17);
-            divide_low <= {numerator_scaled[16:0], 31'd0};
+            aligned_remainder = 48'(numerator_scaled >> 17);
+            divide_low[divide_lane] <= {numerator_scaled[16:0], 31'd0};
           end
           3'd1: begin
-            divide_remainder <= 48'(numerator_scaled >> 1);
-            divide_low <= {numerator_scaled[0], 47'd0};
+            aligned_remainder = 48'(numerator_scaled >> 1);
+            divide_low[divide_lane] <= {numerator_scaled[0], 47'd0};
           end
           3'd2: begin
-            divide_remainder <= 48'(numerator_scaled >> 5);
-            divide_low <= {numerator_scaled[4:0], 43'd0};
+            aligned_remainder = 48'(numerator_scaled >> 5);
+            divide_low[divide_lane] <= {numerator_scaled[4:0], 43'd0};
           end
           default: begin
-            divide_remainder <= 48'(numerator_scaled >> 10);
-            divide_low <= {numerator_scaled[9:0], 38'd0};
+            aligned_remainder = 48'(numerator_scaled >> 10);
+            divide_low[divide_lane] <= {numerator_scaled[9:0], 38'd0};
           end
         endcase
-        divide_overflow <= numerator_scaled >> 57 != '0;
+        if (divide_lane) begin
+          divide_waiting <= aligned_remainder;
+        end else begin
+          divide_remainder <= aligned_remainder;
+        end
+        divide_overflow[divide_lane] <= numerator_scaled >> 57 != '0;
       end
       DIVIDE_FINISH: begin
         divide_value <= divide_result;
       end
       DIVIDE_RUN: begin
-        divide_low <= divide_low << 1;
-        if (!divide_trial[49]) begin
-          divide_remainder <= divide_trial[47:0];
-          divide_quotient <= {divide_quotient[46:0], 1'b1};
+        trial_hold <= trial_shifted;
+        trial_low <= trial_low_sum;
+        divide_low[0] <= divide_low[1];
+        divide_low[1] <= divide_low[0] << 1;
+        divide_quotient[1] <= divide_quotient[0];
+        if (trial_first) begin
+          divide_remainder <= divide_waiting;
+          divide_quotient[0] <= divide_quotient[1];
+        end else if (!trial_high[22]) begin
+          divide_remainder <= {trial_high[21:0], trial_low[25:0]};
+          divide_quotient[0] <= {divide_quotient[1][46:0], 1'b1};
         end else begin
-          divide_remainder <= divide_shifted[47:0];
-          divide_quotient <= {divide_quotient[46:0], 1'b0};
+          divide_remainder <= trial_hold[47:0];
+          divide_quotient[0] <= {divide_quotient[1][46:0], 1'b0};
         end
       end
       default: ;
     endcase
+  end
+
+  always_ff @(posedge clk) begin
+    trial_first <= divide_state != DIVIDE_RUN;
   end
 
   // Fit sequence
@@ -1069,7 +1162,8 @@ module pcc_predictor
   logic [2:0] divide_last;
 
   assign fit_drained = !(tag0.valid && tag0.fit) && !(tag1.valid && tag1.fit) && !(tag2.valid && tag2.fit)
-                    && !(tag3.valid && tag3.fit) && !(tag4.valid && tag4.fit) && !(tag5.valid && tag5.fit);
+                    && !(tag3.valid && tag3.fit) && !(tag4.valid && tag4.fit) && !(tag5.valid && tag5.fit)
+                    && !(tag6.valid && tag6.fit);
   assign divide_ready = fit_state == FIT_DIVIDE_WAIT && !divide_start && !divide_busy;
   assign divide_last = (pass == PASS_SQUARE) ? 3'd4 : 3'd2;
 
@@ -1201,7 +1295,7 @@ module pcc_predictor
           end
           FIT_DIVIDE_WAIT: begin
             if (divide_ready) begin
-              if (divide_index == divide_last) begin
+              if (divide_index == divide_last || divide_index + 3'd1 == divide_last) begin
                 convert_step <= '0;
                 if (pass == PASS_LINEAR && used_count >= 5'd3) begin
                   pass <= PASS_SQUARE;
@@ -1211,7 +1305,7 @@ module pcc_predictor
                   fit_state <= FIT_CONVERT;
                 end
               end else begin
-                divide_index <= divide_index + 3'd1;
+                divide_index <= divide_index + 3'd2;
                 fit_state <= FIT_DIVIDE;
               end
             end
@@ -1230,8 +1324,8 @@ module pcc_predictor
             end
           end
           FIT_ROUND: begin
-            round_phase <= (round_phase == 2'd2) ? 2'd0 : round_phase + 2'd1;
-            if (round_phase == 2'd2) begin
+            round_phase <= round_phase + 2'd1;
+            if (round_phase == 2'd3) begin
               round_index <= round_index + 3'd1;
               if (round_index == 3'd5) begin
                 fit_state <= FIT_FINISH;
@@ -1355,11 +1449,15 @@ module pcc_predictor
     // Quotients
     if (divide_ready) begin
       case (divide_index)
-        3'd0:    alpha2 <= 32'(fast_add(72'(alpha1), 72'(divide_value[31:0]), 1'b0));
-        3'd1:    c1y <= divide_value;
-        3'd2:    c1z <= divide_value;
-        3'd3:    c2y <= divide_value;
-        default: c2z <= divide_value;
+        3'd0: begin
+          alpha2 <= 32'(fast_add(72'(alpha1), 72'(divide_value[0][31:0]), 1'b0));
+          c1y <= divide_value[1];
+        end
+        3'd2: c1z <= divide_value[0];
+        default: begin
+          c2y <= divide_value[0];
+          c2z <= divide_value[1];
+        end
       endcase
     end
 
@@ -1371,21 +1469,28 @@ module pcc_predictor
     if (working && (fit_state == FIT_CHECK || fit_state == FIT_BASE)) begin
       for (int i = 0; i < 7; i++) begin
         acc_low[i] <= '0;
+        acc_middle[i] <= '0;
         acc_high[i] <= '0;
       end
     end else if (working && fit_state == FIT_CONVERT && convert_step == 5'd0) begin
       for (int i = 0; i < 7; i++) begin
         acc_low[i] <= '0;
+        acc_middle[i] <= '0;
         acc_high[i] <= '0;
       end
-      {acc_high[0], acc_low[0]} <= 68'(mean_y);
-      {acc_high[3], acc_low[3]} <= 68'(mean_z) <<< 4;
+      {acc_high[0], acc_middle[0], acc_low[0]} <= 68'(mean_y);
+      {acc_high[3], acc_middle[3], acc_low[3]} <= 68'(mean_z) <<< 4;
     end else begin
-      if (acc_write) begin
-        acc_low[tag4.index] <= acc_low_sum[35:0];
-      end
-      if (tag5.valid && (tag5.op == OP_ADD || tag5.op == OP_SUB || tag5.op == OP_SQUARE)) begin
-        acc_high[tag5.index] <= 32'(fast_add(72'(acc_high[tag5.index]), 72'(acc_high_addend), acc_carry));
+      for (int i = 0; i < 7; i++) begin
+        if (acc_low_enable[i]) begin
+          acc_low[i] <= acc_low_sum[22:0];
+        end
+        if (acc_middle_enable[i]) begin
+          acc_middle[i] <= acc_middle_sum[22:0];
+        end
+        if (acc_high_enable[i]) begin
+          acc_high[i] <= acc_high_sum;
+        end
       end
     end
   end
@@ -1458,7 +1563,7 @@ module pcc_predictor
     end
   end
 
-  // Fit result, each coefficient rounded over three cycles
+  // Fit result, each coefficient rounded over four cycles
   logic signed [21:0] state_a0;
   logic signed [17:0] state_a1;
   logic signed [17:0] state_a2;
@@ -1469,6 +1574,7 @@ module pcc_predictor
   logic signed [27:0] round_bias;
   logic               round_carry;
   logic               round_wide;
+  logic [24:0]        round_low;
   logic [47:0]        round_sum;
   logic [71:0]        rounded;
 
@@ -1485,7 +1591,10 @@ module pcc_predictor
       end
       if (round_phase == 2'd1) begin
         round_wide <= !(round_source[67:45] == '0 || round_source[67:45] == '1);
-        round_sum <= 48'(fast_add(72'(round_source), 72'(round_bias), round_carry));
+        round_low <= 25'(fast_add(72'(round_source[23:0]), 72'(round_bias[23:0]), round_carry));
+      end
+      if (round_phase == 2'd2) begin
+        round_sum <= {24'(fast_add(72'(round_source[47:24]), 72'($signed(round_bias) >>> 24), round_low[24])), round_low[23:0]};
       end
     end
   end
@@ -1494,7 +1603,7 @@ module pcc_predictor
   assign rounded = round_wide ? {{23{round_source[67]}}, !round_source[67], 48'd0} : 72'($signed(round_sum));
 
   always_ff @(posedge clk) begin
-    if (working && fit_state == FIT_ROUND && round_phase == 2'd2) begin
+    if (working && fit_state == FIT_ROUND && round_phase == 2'd3) begin
       case (round_index)
         3'd0:    state_a0 <= zero_fit ? '0 : 22'(saturate_field(rounded, 22));
         3'd1:    state_a1 <= zero_fit ? '0 : 18'(saturate_field(rounded, 18));
@@ -1548,7 +1657,10 @@ module pcc_predictor
   always_ff @(posedge clk) begin
     if (eval_active && eval_cycle == 5'd10) begin
       ev_m1 <= saturate32(72'(ev_m1_sum));
-      ev_k1 <= saturate32(fast_add(72'(ev_m1_sum) <<< 1, 72'(ev_g), 1'b0));
+      ev_k1_sum <= 38'(fast_add(72'(ev_m1_sum) <<< 1, 72'(ev_g), 1'b0));
+    end
+    if (eval_active && eval_cycle == 5'd11) begin
+      ev_k1 <= saturate32(72'($signed(ev_k1_sum)));
     end
     if (eval_active && eval_cycle == 5'd16) begin
       ev_predicted <= 40'(ev_pq >>> 8);
@@ -1564,11 +1676,14 @@ module pcc_predictor
       ev_offset <= 16'(ev_main) - 16'(CENTRE);
     end
     if (eval_active && eval_cycle == 5'd18) begin
-      ev_doppler_new <= 24'(saturate_field(72'($signed(ev_fq) >>> 5), 24));
       ev_offset <= ev_offset + 16'(ev_delay_new);
     end
     if (eval_active && eval_cycle == 5'd19) begin
-      ev_shift_new <= shift_clamp(fast_add(72'(ev_offset), ~72'(ev_predicted), 1'b1));
+      ev_doppler_new <= 24'(saturate_field(72'($signed(ev_fq) >>> 5), 24));
+      ev_shift_difference <= 41'(fast_add(72'(ev_offset), ~72'(ev_predicted), 1'b1));
+    end
+    if (eval_active && eval_cycle == 5'd20) begin
+      ev_shift_new <= shift_clamp(72'($signed(ev_shift_difference)));
     end
   end
 

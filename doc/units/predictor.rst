@@ -147,9 +147,13 @@ passes over the ring (4 records are read per cycle, one is processed at a time):
 One record gives a constant, two give a line, and three or more a quadratic, because the
 later passes are skipped. Removing the linear part before the last projection keeps the
 quadratic coefficient accurate when the records lie in a tight cluster far from ``F``. The
-products are accumulated at full width (68 bits), and quotients have 48 bits. The divider
-scales divisor and dividend together so that the divisor fits 48 bits, and runs one quotient
-bit per cycle.
+products are accumulated at full width (68 bits) in three parts of 23, 23 and 22 bits, each
+part one cycle after the part below it, and quotients have 48 bits. The divider scales divisor
+and dividend together so that the divisor fits 48 bits. It has two lanes that share the
+divisor, so it runs two divisions at once, ``alpha2`` with ``c1y`` and ``c2y`` with ``c2z``,
+and ``c1z`` alone. Each quotient bit takes two cycles, the low 26 bits of the trial difference
+in the first and the rest with the choice of the new remainder in the second, and the two
+lanes take turns so that the divider still yields one quotient bit per cycle.
 
 The monomial coefficients at ``F`` are
 
@@ -255,21 +259,21 @@ Cycle counts
    * - pass 3
      - 168 with 16 records
    * - three divisions
-     - 159
+     - 210
    * - pass 4
      - 216 with 16 records
    * - two divisions
-     - 106
+     - 105
    * - conversion and rounding
-     - about 50
+     - about 56
    * - fit with 16 records
-     - about 850
+     - about 910
    * - evaluation
      - 25
 
 An evaluation during a fit delays the fit by its own 25 cycles and by the reread of one
 memory row. The longest fit measured by the testbench, with an evaluation inside it, took
-875 cycles.
+930 cycles, within the 1,024 that the sequencer allows.
 
 Accuracy achieved
 -----------------
