@@ -1,0 +1,282 @@
+# Clock tree
+source flow/config.tcl
+source flow/common.tcl
+source flow/post_config.tcl
+source flow/post_common.tcl
+set_thread_count $threads
+
+# Read the placed design at both corners
+read_db $place_db
+read_corner_views
+read_constraints constraints/func.sdc
+set_wire_estimates
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set_dont_use $place_dont_use
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set core [$block getCoreArea]
+
+# Take the memory clock pins off the clock net. The tree builder would otherwise give the memories a macro tree of
+# their own, clocked well before the registers that they talk to.
+set memory_pins {}
+foreach iterm [memory_clock_pins] {
+  dict lappend memory_pins [$iterm getInst] $iterm
+  $iterm disconnect
+}
+puts "[llength [concat {*}[dict values $memory_pins]]] clock pins of [dict size $memory_pins] memories taken off the clock net"
+
+# Build the trees from the clock pins
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+  -sink_clustering_enable -sink_clustering_size $cluster_size -sink_clustering_max_diameter $cluster_diameter \
+  -dont_use_dummy_load
+set_propagated_clock [all_clocks]
+
+# Double width and spacing for the trunk
+create_ndr -name $trunk_rule -spacing [list [join $trunk_layers :] *2] -width [list [join $trunk_layers :] *2]
+
+# Buffer a trunk from a clock pin to the tree roots, north first and then east. The tree builder leaves one long
+# wire from the pin at the southwest corner to the roots near the middle of the sinks.
+proc build_trunk {port} {
+  global block core dbu trunk_buffer trunk_spacing trunk_rule
+  set net [[$block findBTerm $port] getNet]
+  set points [lmap iterm [$net getITerms] {shape_centre $iterm}]
+  set end_x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
+  set end_y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
+  lassign [shape_centre [$block findBTerm $port]] start_x start_y
+  set start_y [expr {max($start_y, [$core yMin] / double($dbu) + 1.0)}]
+  set rise [expr {$end_y - $start_y}]
+  set run [expr {$end_x - $start_x}]
+  set length [expr {abs($rise) + abs($run)}]
+  set stages [expr {max(1, int(ceil($length / $trunk_spacing)))}]
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    set distance [expr {$length * $stage / $stages}]
+    if {$distance <= abs($rise)} {
+      set x $start_x
+      set y [expr {$start_y + ($rise < 0 ? -$distance : $distance)}]
+    } else {
+      set x [expr {$start_x + ($run < 0 ? -1 : 1) * ($distance - abs($rise))}]
+      set y $end_y
+    }
+    set net [insert_stage $trunk_buffer ${port}_trunk_$stage $net $x $y]
+    assign_ndr -ndr $trunk_rule -net [$net getName]
+  }
+  puts [format "Trunk of %s: %d buffers over %.1f um to the tree roots at (%.1f, %.1f)" $port $stages $length $end_x $end_y]
+  return $net
+}
+set clock_tap [build_trunk clk]
+set axi_tap [build_trunk axi_clk]
+
+# Find the tree buffers that drive register clock pins
+proc leaf_buffers {root} {
+  set leaves {}
+  set frontier [list $root]
+  while {[llength $frontier]} {
+    set next {}
+    foreach net $frontier {
+      set driver [$net getFirstOutput]
+      foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        if {[$master isSequential]} {
+          if {$driver ne "NULL" && [$driver getInst] ni $leaves} {
+            lappend leaves [$driver getInst]
+          }
+        } elseif {[string match BUF* [$master getName]]} {
+          set output [[$iterm getInst] findITerm Y]
+          if {[$output getNet] ne "NULL"} {
+            lappend next [$output getNet]
+          }
+        }
+      }
+    }
+    set frontier $next
+  }
+  return $leaves
+}
+
+# Hang each memory on the register tree: a buffer beside its clock pins, fed from the net that feeds the nearest
+# leaf buffer, so that the memory sees as many buffer stages as the registers around it
+set leaves [leaf_buffers $clock_tap]
+puts "[llength $leaves] leaf buffers on the core tree"
+set index 0
+set memory_buffers {}
+dict for {memory pins} $memory_pins {
+  lassign [shape_centre [lindex $pins 0]] pin_x pin_y
+  set nearest ""
+  set best 1e9
+  foreach leaf $leaves {
+    set box [$leaf getBBox]
+    set distance [expr {abs(([$box xMin] + [$box xMax]) / 2.0 / $dbu - $pin_x) + abs(([$box yMin] + [$box yMax]) / 2.0 / $dbu - $pin_y)}]
+    if {$distance < $best} {
+      set best $distance
+      set nearest $leaf
+    }
+  }
+  set parent [[$nearest findITerm A] getNet]
+  set box [$memory getBBox]
+  set outside [expr {abs($pin_x - [$box xMin] / double($dbu)) < abs($pin_x - [$box xMax] / double($dbu)) ? -$memory_pin_clearance : $memory_pin_clearance}]
+  set edge [expr {($outside < 0 ? [$box xMin] : [$box xMax]) / double($dbu)}]
+  set name memory_clock_$index
+  set buffer [add_cell $memory_clock_buffer $name [expr {$edge + $outside}] $pin_y]
+  set output [odb::dbNet_create $block $name]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $output
+  foreach iterm $pins {
+    $iterm connect $output
+  }
+  puts [format "  %s on %s (leaf %s, %.1f um away)" [$memory getName] [$parent getName] [$nearest getName] $best]
+  dict set memory_buffers $memory $buffer
+  incr index
+}
+global_connect
+estimate_parasitics -placement
+
+# Mean clock arrival over a set of clock pins at the slow corner
+proc mean_arrival {pins} {
+  global corners
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [dict get [clock_arrivals $pin] [lindex $corners 0]]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+# Move a memory buffer one level up the tree where the memory is clocked more than half a stage after the flops
+# around the mean. A memory pin loads its buffer like fifty flops, so that stage is slower than a leaf.
+sta::worst_slack_cmd max
+set flop_pins {}
+foreach pin [all_registers -clock clk -clock_pins] {
+  if {![[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} {
+    lappend flop_pins $pin
+  }
+}
+set flop_mean [mean_arrival $flop_pins]
+set moved 0
+dict for {memory pins} $memory_pins {
+  set arrival [mean_arrival [lmap iterm $pins {sta::find_pin [$memory getName]/[[$iterm getMTerm] getName]}]]
+  if {$arrival - $flop_mean > $memory_late_limit} {
+    set input [[dict get $memory_buffers $memory] findITerm A]
+    set upper [[[[$input getNet] getFirstOutput] getInst] findITerm A]
+    $input disconnect
+    $input connect [$upper getNet]
+    incr moved
+  }
+}
+puts [format "Flops at %.1f ps on average; %d memory buffers moved a level up" $flop_mean $moved]
+estimate_parasitics -placement
+
+# Find the registers that a register reaches through logic, forward or back
+proc partners {register forward} {
+  set found {}
+  set seen {}
+  set frontier {}
+  foreach iterm [$register getITerms] {
+    if {[$iterm getNet] ne "NULL" && ($forward ? [$iterm isOutputSignal] : [$iterm isInputSignal] && ![$iterm isClocked])} {
+      lappend frontier [$iterm getNet]
+    }
+  }
+  while {[llength $frontier]} {
+    set next {}
+    foreach net $frontier {
+      if {[dict exists $seen [$net getName]] || [$net getSigType] in {POWER GROUND CLOCK}} {
+        continue
+      }
+      dict set seen [$net getName] 1
+      foreach iterm [$net getITerms] {
+        if {$forward ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isSequential]} {
+          dict set found $inst 1
+        } elseif {![$master isBlock]} {
+          foreach other [$inst getITerms] {
+            if {[$other getNet] ne "NULL" && ($forward ? [$other isOutputSignal] : [$other isInputSignal])} {
+              lappend next [$other getNet]
+            }
+          }
+        }
+      }
+    }
+    set frontier $next
+  }
+  return [dict keys $found]
+}
+
+# Find the registers on each side of the crossing between the clocks
+set core_registers {}
+foreach pin [all_registers -clock clk -clock_pins] {
+  dict set core_registers [sta::sta_to_db_inst [get_cells -of_objects $pin]] $pin
+}
+set axi_crossing {}
+set core_crossing {}
+foreach pin [all_registers -clock axi_clk -clock_pins] {
+  set register [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  foreach other [concat [partners $register 1] [partners $register 0]] {
+    if {[dict exists $core_registers $other]} {
+      dict set core_crossing $other [dict get $core_registers $other]
+      dict set axi_crossing $register $pin
+    }
+  }
+}
+puts "[dict size $axi_crossing] axi_clk registers cross to [dict size $core_crossing] clk registers"
+
+# Delay the AXI tree at its root until its crossing registers are clocked with the core ones
+set step 0
+while 1 {
+  sta::worst_slack_cmd max
+  set core_mean [mean_arrival [dict values $core_crossing]]
+  set axi_mean [mean_arrival [dict values $axi_crossing]]
+  puts [format "Crossing registers: clk %.1f ps, axi_clk %.1f ps" $core_mean $axi_mean]
+  if {$core_mean - $axi_mean <= $balance_tolerance} {
+    break
+  }
+  set driver [[$axi_tap getFirstOutput] getInst]
+  lassign [$driver getLocation] x y
+  set axi_tap [insert_stage $balance_buffer axi_clk_balance_$step $axi_tap [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  global_connect
+  estimate_parasitics -placement
+  incr step
+}
+if {$axi_mean - $core_mean > $balance_tolerance} {
+  puts [format "Warning: the axi_clk crossing registers are clocked %.1f ps after the clk ones" [expr {$axi_mean - $core_mean}]]
+}
+
+# Legalize the tree
+detailed_placement
+estimate_parasitics -placement
+report_clock_skew
+report_clock_latency
+
+# Read the constraints again, now that port budgets can count from the built tree
+read_tree_constraints
+report_stage tree
+
+# Repair slew, capacitance and fanout with the scan enable free, since its net reaches every flop
+unset_case_analysis [get_ports scan_en]
+repair_design -max_utilization $repair_max_utilization
+set_case_analysis 0 [get_ports scan_en]
+
+# Repair setup
+repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_max_utilization
+
+# Repair hold at both corners with the delay cells, which the platform bars. The scan enable is freed for it, so
+# that the shift paths are repaired too, and held low again after.
+unset_dont_use $hold_cells
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -max_utilization $repair_max_utilization
+set_case_analysis 0 [get_ports scan_en]
+set_dont_use $hold_cells
+
+# Legalize and write
+detailed_placement
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+report_stage cts
+report_units "clock tree" $reports/cells.txt
+write_db $cts_db

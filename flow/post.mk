@@ -1,0 +1,58 @@
+# Stages after placement, included by the Makefile after its placement rules
+
+POST_COMMON := flow/config.tcl flow/common.tcl flow/post_config.tcl flow/post_common.tcl constraints/func.sdc
+CTS_KEY := $(PLACE_KEY)-$(call hash,flow/cts.tcl $(POST_COMMON))
+GRT_KEY := $(CTS_KEY)-$(call hash,flow/grt.tcl $(POST_COMMON))
+ROUTE_KEY := $(GRT_KEY)-$(call hash,flow/route.tcl $(POST_COMMON))
+ECO_KEY := $(ROUTE_KEY)-$(call hash,flow/eco.tcl $(POST_COMMON))
+FINAL_KEY := $(ECO_KEY)-$(call hash,flow/final.tcl flow/liberty.tcl flow/gds.py constraints/shift.sdc $(POST_COMMON))
+
+.PHONY: cts grt route eco final clock-report clock-report-selftest cell-mix cell-mix-selftest scan-sim reset-sim
+
+cts: $(BUILD)/cts.odb
+grt: $(BUILD)/grt.odb
+route: $(BUILD)/route.odb
+eco: $(BUILD)/eco.odb
+final: $(BUILD)/final.odb
+
+$(BUILD)/cts.odb: $(BUILD)/place.odb FORCE
+	$(call stage,cts,$(CTS_KEY),$(OPENROAD) flow/cts.tcl)
+
+$(BUILD)/grt.odb: $(BUILD)/cts.odb FORCE
+	$(call stage,grt,$(GRT_KEY),$(OPENROAD) flow/grt.tcl)
+
+$(BUILD)/route.odb: $(BUILD)/grt.odb FORCE
+	$(call stage,route,$(ROUTE_KEY),$(OPENROAD) flow/route.tcl)
+
+$(BUILD)/eco.odb: $(BUILD)/route.odb FORCE
+	$(call stage,eco,$(ECO_KEY),$(OPENROAD) flow/eco.tcl)
+
+# Final layout, netlist, SPEF, SDC, LEF, GDS, and one Liberty view a corner, each from a session of its own
+$(BUILD)/final.odb: $(BUILD)/eco.odb FORCE
+	$(call stage,final,$(FINAL_KEY),{ $(OPENROAD) flow/final.tcl && VIEW_CORNER=SS $(OPENROAD) flow/liberty.tcl && VIEW_CORNER=FF $(OPENROAD) flow/liberty.tcl; })
+
+# Skew and insertion delay per sink group at each corner
+clock-report: $(BUILD)/final.odb
+	$(OPENROAD) scripts/clock_report.tcl
+
+# Show that the clock report fails on a skew limit of 1 ps
+clock-report-selftest: $(BUILD)/final.odb
+	! CLOCK_SKEW_LIMIT=1 $(OPENROAD) scripts/clock_report.tcl
+	@echo "clock-report-selftest: the report failed on a 1 ps skew limit, as it should"
+
+# Hold buffer area and SLVT share
+cell-mix: $(BUILD)/final.odb
+	$(OPENROAD) scripts/cell_mix.tcl
+
+# Show that the cell mix check fails on a hold buffer limit of 0.1%
+cell-mix-selftest: $(BUILD)/final.odb
+	! HOLD_AREA_LIMIT=0.1 $(OPENROAD) scripts/cell_mix.tcl
+	@echo "cell-mix-selftest: the check failed on a 0.1% hold buffer limit, as it should"
+
+# Flush every scan chain of the routed netlist
+scan-sim: $(BUILD)/final.odb
+	BUILD=$(BUILD) tests/scan/run.sh
+
+# Four-state reset of the RTL
+reset-sim:
+	BUILD=$(BUILD) tests/reset/run.sh

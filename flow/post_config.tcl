@@ -1,0 +1,61 @@
+# Settings after placement
+
+# Stage databases
+set place_db $build/place.odb
+set cts_db $build/cts.odb
+set grt_db $build/grt.odb
+set route_db $build/route.odb
+set eco_db $build/eco.odb
+set final_db $build/final.odb
+
+# Timing corners, slow first
+set corners {SS FF}
+set rcx_rules $platform/rcx_patterns.rules
+
+# Clock wire estimate
+set clock_wire_layer M5
+
+# Clock trunk
+set trunk_buffer BUFx16f_ASAP7_75t_L
+set trunk_spacing 100.0
+set trunk_layers {M6 M7}
+set trunk_rule clock_trunk
+
+# Clock tree
+set clock_buffers {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set cluster_size 30
+set cluster_diameter 60
+set memory_clock_buffer BUFx16f_ASAP7_75t_L
+set memory_pin_clearance 3.0
+set memory_late_limit 15.0
+set insertion_target 350.0
+set skew_target 80.0
+set memory_groups {fakeregfile_128x64 "register files" fakeram7_64x256 "context memories" fakeram_256x128 "history memories"}
+
+# Balance of axi_clk against clk at the crossing registers
+set balance_tolerance 15.0
+set balance_buffer BUFx4_ASAP7_75t_L
+
+# Repair
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+set hold_margin 10.0
+set hold_buffer_percent 8
+set repair_max_utilization 75
+
+# Global route
+set route_signal_layers {M2 M7}
+set route_clock_layers {M4 M7}
+set route_adjustment 0.25
+
+# Detailed route
+set route_threads 8
+
+# Final views. Fill has no decap, since decap cells put in beside routed wires can break spacing.
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+set gds_files [list $platform/gds/asap7sc7p5t_28_L_220121a.gds $platform/gds/asap7sc7p5t_28_SL_220121a.gds]
+set gds_allow_empty {fake.*}
+
+# Cell mix
+set hold_area_limit 10.0
+set slvt_share_limit 28.0

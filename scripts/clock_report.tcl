@@ -1,0 +1,150 @@
+# Clock report
+source flow/config.tcl
+source flow/common.tcl
+source flow/post_config.tcl
+source flow/post_common.tcl
+set_thread_count 4
+
+# Limits, tightened from the environment to see the report fail
+set skew_limit [expr {[info exists ::env(CLOCK_SKEW_LIMIT)] ? $::env(CLOCK_SKEW_LIMIT) : $skew_target}]
+set insertion_limit [expr {[info exists ::env(CLOCK_INSERTION_LIMIT)] ? $::env(CLOCK_INSERTION_LIMIT) : $insertion_target}]
+
+# Read the layout with its extracted parasitics, or with estimated ones before routing
+set layout [expr {[info exists ::env(CLOCK_DB)] ? $::env(CLOCK_DB) : $final_db}]
+puts "Reading $layout"
+read_db $layout
+read_corner_views
+set ::clock_tree_built 1
+read_constraints constraints/func.sdc
+set stem [file rootname $layout]
+if {[file exists ${stem}_[lindex $corners 0].spef]} {
+  puts "Reading parasitics ${stem}_*.spef"
+  read_corner_parasitics $stem
+} else {
+  puts "No extracted parasitics beside $layout; estimating them from placement"
+  set_wire_estimates
+  estimate_parasitics -placement
+}
+sta::worst_slack_cmd max
+
+# Sort the sinks into groups: flops of each clock and memories by kind
+set groups {}
+foreach clock {clk axi_clk} {
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    if {![[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} {
+      dict lappend groups "$clock flops" $pin
+    }
+  }
+}
+foreach iterm [memory_clock_pins] {
+  set kind [dict get $memory_groups [[[$iterm getInst] getMaster] getName]]
+  dict lappend groups $kind [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+}
+
+# Measure each sink at each corner
+set arrivals {}
+dict for {group pins} $groups {
+  puts "Measuring [llength $pins] sinks of $group"
+  foreach pin $pins {
+    dict for {corner time} [clock_arrivals $pin] {
+      dict lappend arrivals [list $corner $group] $time
+    }
+  }
+}
+
+# Judge a set of arrivals against the limits
+set failures 0
+set report [open $reports/clock_report.txt w]
+proc judge {label times} {
+  global skew_limit insertion_limit failures report
+  set earliest [tcl::mathfunc::min {*}$times]
+  set latest [tcl::mathfunc::max {*}$times]
+  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  set skew [expr {$latest - $earliest}]
+  set verdict ok
+  if {$skew > $skew_limit || $latest > $insertion_limit} {
+    set verdict OVER
+    incr failures
+  }
+  set line [format "  %-22s %6d %8.1f %8.1f %8.1f %8.1f  %s" $label [llength $times] $earliest $mean $latest $skew $verdict]
+  puts $line
+  puts $report $line
+}
+
+# Report each corner
+puts $report "Clock arrival in ps, midway between early and late, against skew $skew_limit ps and insertion $insertion_limit ps"
+foreach corner $corners {
+  set header [format "%s\n  %-22s %6s %8s %8s %8s %8s" $corner group sinks earliest mean latest skew]
+  puts $header
+  puts $report $header
+  set core_times {}
+  foreach group [dict keys $groups] {
+    set times [dict get $arrivals [list $corner $group]]
+    judge $group $times
+    if {$group ne "axi_clk flops"} {
+      lappend core_times {*}$times
+    }
+  }
+  judge "clk, all sinks" $core_times
+}
+
+# Measure the slew at every pin of the clock trees if the constraints limit it
+set limit ""
+set channel [open constraints/func.sdc]
+foreach line [split [read $channel] \n] {
+  if {[regexp {^\s*set_max_transition\s+(\S+).*-clock_path} $line -> value]} {
+    set limit $value
+  }
+}
+close $channel
+set worst 0.0
+set worst_pin ""
+set over 0
+set pins_seen 0
+set seen {}
+set frontier [lmap port {clk axi_clk} {[[ord::get_db_block] findBTerm $port] getNet}]
+while {[llength $frontier]} {
+  set next {}
+  foreach net $frontier {
+    foreach iterm [$net getITerms] {
+      set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      set vertex [lindex [$pin vertices] 0]
+      set slew [sta::time_sta_ui [expr {max([$vertex slew rise max], [$vertex slew fall max])}]]
+      if {$slew > $worst} {
+        set worst $slew
+        set worst_pin [get_full_name $pin]
+      }
+      if {$limit ne "" && $slew > $limit} {
+        incr over
+      }
+      incr pins_seen
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && ![[$inst getMaster] isBlock] && ![dict exists $seen [$inst getName]]} {
+        dict set seen [$inst getName] 1
+        foreach output [$inst getITerms] {
+          set output_pin [sta::find_pin [$inst getName]/[[$output getMTerm] getName]]
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [llength [get_property $output_pin clocks]]} {
+            lappend next [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  set frontier $next
+}
+if {$limit eq ""} {
+  set line [format "Worst slew over %d clock pins %.1f ps at %s; the constraints set no clock-path limit, so it is not judged" $pins_seen $worst $worst_pin]
+} else {
+  set line [format "Worst slew over %d clock pins %.1f ps at %s against %s ps: %d pins over" $pins_seen $worst $worst_pin $limit $over]
+  incr failures $over
+}
+puts $line
+puts $report $line
+close $report
+
+# Fail on any group over its limits
+if {$failures} {
+  puts "Clock report: FAIL, $failures over the limits"
+  exit 1
+}
+puts "Clock report: PASS"
