@@ -1699,7 +1699,7 @@ module pcc_predictor
         eval_delay <= ev_delay;
         eval_shift <= '0;
         eval_doppler <= ev_doppler;
-        eval_phase <= ev_recent ? ev_phase + ev_linear : ev_phase;
+        eval_phase <= (predict_enable && ev_recent) ? ev_phase + ev_linear : ev_phase;
       end
     end
   end

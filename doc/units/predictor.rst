@@ -196,7 +196,8 @@ at most 2\ :sup:`30` and the newest record is at most 2\ :sup:`30` slots older t
    * - ``eval_phase``
      - frozen phase plus ``floor(delta (b0 + b1 tau / 2 + c2 tau^2) / 2^8)``
      - frozen phase plus ``floor(f delta / 2^8)`` with ``f`` the frozen Doppler, or the frozen
-       phase when ``delta`` exceeds 2\ :sup:`30` or the state is empty
+       phase when ``predict_enable`` is low, ``delta`` exceeds 2\ :sup:`30` or the state is
+       empty
 
 The shift equals ``D_new - D_frozen - (P - M)`` of the specification, because
 ``M - D_frozen`` is the main tap offset held in the fit state. A negative or very large
