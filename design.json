@@ -56,7 +56,18 @@
     "seconds": 40,
     "timescale": "1ps/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=ring",
+      "+test=converge",
+      "+test=gaps",
+      "+test=queue",
+      "+test=axi_reset",
+      "+test=core_reset",
+      "+test=resets",
+      "+test=valid",
+      "+test=regs",
+      "+test=back_to_back",
+      "+test=cold"
     ]
   },
   "spec": "doc/spec.rst",

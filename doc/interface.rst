@@ -120,7 +120,7 @@ Sample streams
      - out
      - lock detector state, aligned with the output slot
 
-Output slot ``t`` leaves the output registers ``OUTPUT_LATENCY`` = 30 clock edges after the
+Output slot ``t`` leaves the output registers ``OUTPUT_LATENCY`` = 29 clock edges after the
 edge that sampled composite slot ``t``. A hop notice sampled at the edge of slot ``T`` with
 lead ``L`` makes slot ``T + L`` the first slot of the dwell.
 

@@ -235,12 +235,22 @@ module pcc #(
   );
 
   // Align the composite with the replica
-  logic [20:0] rx_line [RX_DELAY];
+  logic [19:0]       rx_line [RX_DELAY];
+  logic [RX_DELAY:1] rx_valid_line;
 
   always_ff @(posedge clk) begin
-    rx_line[0] <= {rx_valid_pin, rx_i_pin, rx_q_pin};
+    rx_line[0] <= {rx_i_pin, rx_q_pin};
     for (int stage = 1; stage < RX_DELAY; stage++) begin
       rx_line[stage] <= rx_line[stage-1];
+    end
+  end
+
+  // Clear samples in flight at reset
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rx_valid_line <= '0;
+    end else begin
+      rx_valid_line <= {rx_valid_line[RX_DELAY-1:1], rx_valid_pin};
     end
   end
 
@@ -263,7 +273,7 @@ module pcc #(
     .x_epoch       (rotated_epoch),
     .x_i           (rotated_i),
     .x_q           (rotated_q),
-    .r_valid       (rx_line[RX_DELAY-1][20]),
+    .r_valid       (rx_valid_line[RX_DELAY]),
     .r_i           (rx_line[RX_DELAY-1][19:10]),
     .r_q           (rx_line[RX_DELAY-1][9:0]),
     .load_next     (load_next),
@@ -308,12 +318,21 @@ module pcc #(
   );
 
   // Align the residual with its lock state
-  logic [24:0] e_line [OUTPUT_DELAY];
+  logic [23:0]           e_line [OUTPUT_DELAY];
+  logic [OUTPUT_DELAY:1] e_valid_line;
 
   always_ff @(posedge clk) begin
-    e_line[0] <= {e_valid, e_i, e_q};
+    e_line[0] <= {e_i, e_q};
     for (int stage = 1; stage < OUTPUT_DELAY; stage++) begin
       e_line[stage] <= e_line[stage-1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      e_valid_line <= '0;
+    end else begin
+      e_valid_line <= {e_valid_line[OUTPUT_DELAY-1:1], e_valid};
     end
   end
 
@@ -328,7 +347,7 @@ module pcc #(
       out_valid <= 1'b0;
       out_lock  <= 1'b0;
     end else begin
-      out_valid <= e_line[OUTPUT_DELAY-1][24];
+      out_valid <= e_valid_line[OUTPUT_DELAY];
       out_lock  <= lock;
     end
   end

@@ -143,10 +143,12 @@ module pcc_lockdet
     fraction_off <= off_fraction;
   end
 
+  // Hold a restart through reset, because the averages keep their old values and would
+  // otherwise raise lock on the state from before the reset.
   always_ff @(posedge clk) begin
     if (rst) begin
       pipe_valid   <= '0;
-      pipe_restart <= '0;
+      pipe_restart <= '1;
     end else begin
       pipe_valid   <= {pipe_valid[1:0], e_valid};
       pipe_restart <= {pipe_restart[2:0], restart};
