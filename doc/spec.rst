@@ -241,10 +241,13 @@ predicted as the frozen phase plus the integral of the fitted Doppler from the f
 switch slot, modulo one turn.
 
 Same context. A queue head whose context is the one that froze last, while that context's fit
-is not yet written back or the gap is under 64 slots, is not read from memory. At the freeze
-the live bank is copied into the next bank, ``D`` is kept, the phase runs on through the gap
-at the live Doppler, no switch is made, and the write-back and history record go ahead as
-usual. Adaptation resumes at ``S`` without a fill transient.
+is not yet written back or the gap is under 64 slots, is not read from memory. The live bank
+carries on into the dwell, ``D`` is kept, the phase runs on through the gap at the live
+Doppler, no switch is made, and the write-back and history record go ahead as usual. Updates
+of the outgoing dwell that are still in flight at ``S`` land in the live bank at their usual
+slots, so across a gap under 6 slots the update of slot ``t`` is still first used by slot
+``t + 7``. Whether the eight fraction bits of the tap accumulators are cleared at ``S`` is left
+to the design. Adaptation resumes at ``S`` without a fill transient.
 
 Cold context. A context whose valid bit is clear starts from ``DEFAULT_DELAY``,
 ``DEFAULT_DOPPLER``, ``DEFAULT_PHASE`` and zero taps, and sets ``ERROR.COLD``. Software gives

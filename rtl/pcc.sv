@@ -238,8 +238,9 @@ module pcc #(
   logic [19:0]       rx_line [RX_DELAY];
   logic [RX_DELAY:1] rx_valid_line;
 
+  // Take a missing composite sample as zero
   always_ff @(posedge clk) begin
-    rx_line[0] <= {rx_i_pin, rx_q_pin};
+    rx_line[0] <= rx_valid_pin ? {rx_i_pin, rx_q_pin} : 20'd0;
     for (int stage = 1; stage < RX_DELAY; stage++) begin
       rx_line[stage] <= rx_line[stage-1];
     end

@@ -786,20 +786,19 @@ module pcc_tb;
     record_phase[context_index] = phase;
   endfunction
 
-  // Load the next bank from a record or from the frozen bank
+  // Tell whether a candidate keeps the live bank for a dwell
+  function automatic bit model_same_path(input int index, input int c);
+    return schedule[index].path == PATH_SAME
+           || (schedule[index].path == PATH_EITHER && !candidate_memory_path[c]);
+  endfunction
+
+  // Load the next bank from a record, or zero for a cold context
   function automatic void model_load_next(input int index);
     int context_index;
-    bit same;
     context_index = schedule[index].context_index;
     for (int c = 0; c < candidate_count; c++) begin
-      same = schedule[index].path == PATH_SAME
-             || (schedule[index].path == PATH_EITHER && !candidate_memory_path[c]);
       for (int k = 0; k < NUM_TAPS; k++) begin
-        if (same) begin
-          next_i[c][k] = candidate_keep_fraction[c] ? frozen_i[c][k] : ((frozen_i[c][k] >>> 8) <<< 8);
-          next_q[c][k] = candidate_keep_fraction[c] ? frozen_q[c][k] : ((frozen_q[c][k] >>> 8) <<< 8);
-        end
-        else if (record_valid[context_index]) begin
+        if (record_valid[context_index]) begin
           next_i[c][k] = record_tap_i[c][context_index][k] <<< 8;
           next_q[c][k] = record_tap_q[c][context_index][k] <<< 8;
         end
@@ -860,10 +859,6 @@ module pcc_tb;
       model_switch(next_dwell);
       switched = 1'b1;
     end
-    if (next_dwell < schedule.size() && schedule[next_dwell].path == PATH_SAME
-        && schedule[next_dwell].start == slot) begin
-      model_load_next(next_dwell);
-    end
 
     // Rotator
     if (!switched) begin
@@ -871,15 +866,25 @@ module pcc_tb;
     end
 
     // Bank switch
+    // A same-context dwell keeps the live bank, and updates of the outgoing dwell that are
+    // still in flight land in it at their usual slots.
     if (next_dwell < schedule.size() && schedule[next_dwell].start == slot) begin
       for (int c = 0; c < candidate_count; c++) begin
-        for (int k = 0; k < NUM_TAPS; k++) begin
-          live_i[c][k] = next_i[c][k];
-          live_q[c][k] = next_q[c][k];
+        if (model_same_path(next_dwell, c)) begin
+          for (int k = 0; k < NUM_TAPS; k++) begin
+            live_i[c][k] = candidate_keep_fraction[c] ? live_i[c][k] : ((live_i[c][k] >>> 8) <<< 8);
+            live_q[c][k] = candidate_keep_fraction[c] ? live_q[c][k] : ((live_q[c][k] >>> 8) <<< 8);
+          end
         end
-        for (p = 0; p < PENDING; p++) begin
-          if (pending_slot[c][p] < slot) begin
-            pending_valid[c][p] = 1'b0;
+        else begin
+          for (int k = 0; k < NUM_TAPS; k++) begin
+            live_i[c][k] = next_i[c][k];
+            live_q[c][k] = next_q[c][k];
+          end
+          for (p = 0; p < PENDING; p++) begin
+            if (pending_slot[c][p] < slot) begin
+              pending_valid[c][p] = 1'b0;
+            end
           end
         end
       end

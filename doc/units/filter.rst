@@ -29,7 +29,8 @@ Filter ports
      - rotated reference with its valid and epoch bits
    * - ``r_valid``, ``r_i``, ``r_q``
      - in
-     - composite sample of the same slot as ``x``
+     - composite sample of the same slot as ``x``, used as given whatever ``r_valid`` (the top
+       zeroes a missing sample)
    * - ``load_next``, ``next_taps``, ``next_shift``
      - in
      - loads the next bank, tap ``k`` in ``next_taps[32k+31:32k]`` with I in the low half
