@@ -6,7 +6,7 @@ against :doc:`spec` and :doc:`interface`. It instantiates the design as ``dut`` 
 default parameters, together with the memory models in ``models/``. It uses no DPI, writes no
 file and does not look inside the design. Each run is chosen with ``+test=NAME`` and ends with
 the line ``BENCH PASS``, or prints ``BENCH FAIL`` and raises ``$error``. All twelve runs take
-about 8 seconds together on the RTL.
+about 10 seconds together on the RTL.
 
 Building and running
 --------------------
@@ -59,7 +59,9 @@ also keeps every context record, so each record read back through the window is 
 by word. Slots of invalid composite are compared too, since the specification processes them
 as a zero composite. The model runs in every directed run with ``CTRL.TRACK`` and
 ``CTRL.PREDICT`` at zero, where the restored state is exactly the frozen state. The workload
-uses prediction and is judged by its figures.
+uses prediction and is judged by its figures. The second parts of the ``converge`` and
+``cold`` runs turn the model off and judge the predictor, the tracker and the lock detector
+through the records and ``out_lock`` instead (see Predictor, tracker and lock checks).
 
 Where the specification leaves a detail to the design, the model carries each allowed choice
 as a candidate and drops a candidate at its first mismatch. A run fails only when no candidate
@@ -101,8 +103,13 @@ Runs
      - 5
    * - ``converge``
      - White reference, an echo of eight distinct complex coefficients at delay 1,500, zero
-       start taps, one dwell of 12,000 slots
-     - each frozen tap within 64 LSB of its own coefficient, and bit-exact against the model
+       start taps, one dwell of 12,000 slots. Then two contexts alternate for nine visits each
+       with adaptation off, each visit given its own main tap and Doppler through the window,
+       followed by one predicted dwell of each
+     - each frozen tap within 64 LSB of its own coefficient, and bit-exact against the model.
+       Every fit state against a least-squares fit of its records, the record read between the
+       freeze write-back and the fit store, the restored delay, Doppler, phase and tap shift
+       against the stored fit, and a fit more than 2\ :sup:`30` slots old left unused
      - 8
    * - ``gaps``
      - Context 20 following itself after gaps of 0, 8, 56 and 300 slots, then contexts 21,
@@ -143,10 +150,11 @@ Runs
      - 14
    * - ``regs``
      - Every register, strobes, unaligned addresses, unmapped addresses, refused window
-       commands, a window round trip, valid and error bits, and a window write to the live
-       context
-     - reset values, access types, ``SLVERR`` rules, ``TIME`` counting and latching, W1C,
-       the freeze writing the live state over the window write
+       commands, a window round trip, a window write after a window read of another record,
+       valid and error bits, and a window write to the live context
+     - reset values, access types, ``SLVERR`` rules, ``TIME`` counting and latching, the
+       buffer unchanged by a window write, W1C, the freeze writing the live state over the
+       window write
      - 4
    * - ``back_to_back``
      - Five contexts back to back with ``D`` from 12 to 4,500, then two of them again
@@ -155,9 +163,13 @@ Runs
      - 7
    * - ``cold``
      - A context with its valid bit clear and non-zero defaults, then the same context warm,
-       then cold again after clearing its valid bit
+       then cold again after clearing its valid bit. Then two tracked dwells with a residual
+       Doppler of plus and minus 1,000 LSB, and a dwell of large residual followed by a
+       cancelled one with ``LOCK.AVG_SHIFT`` 12 and its first composite samples missing
      - ``ERROR.COLD`` set only by the cold starts, the default delay, Doppler and phase with
-       zero taps (model), the valid bit set by the freeze
+       zero taps (model), the valid bit set by the freeze. The frozen Doppler moved by 15
+       steps of ``TRACK.STEP`` the right way, and ``out_lock`` high 4,396 slots into the
+       cancelled dwell
      - 6
 
 Workload
@@ -181,6 +193,85 @@ power over the residual echo power at output slots 1,792 to 2,047 of each dwell,
 residual echo is the output minus four times the forward signal, and the figure is the worst
 dwell. The run keeps the AXI port busy with start states, status reads and record reads, so
 it also gives the activity for power.
+
+Predictor, tracker and lock checks
+----------------------------------
+
+The second part of the ``converge`` run gives contexts 12 and 45 a start state before each
+visit through the window, with the fit state read back after the previous visit left in
+place. Adaptation is off, so each frozen record holds the delay, Doppler and main tap that the
+bench wrote, and the echo is cancelled well enough for every freeze to add a history record.
+Context 12 moves gently. Context 45 jumps between main taps and follows a Doppler of
+``900 n - 250 n^2`` LSB at visit ``n``, which drives ``b1`` and ``c2`` into saturation both
+ways. The visits are 8,848 slots apart, so nine records span more than 2\ :sup:`16` slots.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Check
+     - Rule
+   * - fit state fields
+     - valid bit, head, count, main tap and freeze time exactly as :doc:`units/predictor`
+       defines them
+   * - coefficients
+     - ``a0`` and ``b0`` within 2 LSB of a floating-point least-squares fit of the records,
+       the rates and curvatures within 2 LSB plus 0.1% or 0.2% of their value, and exactly the
+       saturated value where the fit lies outside the field
+   * - early record read
+     - read 40 slots after the freeze, the record holds the frozen state with the old fit
+       state, or else the stored new record. At least nine of the 18 reads must fall before
+       the fit store
+   * - predicted dwell
+     - delay, tap shift and Doppler from the stored coefficients at the switch slot, and the
+       phase at the freeze within 4 LSB of the restored phase carried forward
+   * - stale fit
+     - with the freeze time in the fit state moved back by 2\ :sup:`31` slots, the frozen
+       delay, Doppler and phase are restored unchanged and the taps are not shifted
+   * - tracker
+     - with ``CTRL.TRACK`` on and ``TRACK.STEP`` 16, a 4,224-slot dwell makes 15 comparisons,
+       so the frozen Doppler is the loaded one plus or minus 240
+   * - lock restart
+     - a dwell whose residual power is about six times the next dwell's composite power,
+       then a cancelled dwell with ``LOCK.AVG_SHIFT`` 12 whose first composite samples are
+       missing. ``out_lock`` must be low at the start and high 4,396 slots in
+
+The largest coefficient difference that the RTL shows is 1 LSB. With ``LOCK.AVG_SHIFT`` 12 the
+old residual would still keep the averages from meeting the ``ON`` threshold 4,396 slots
+into the dwell, so only a restart from zero raises lock there.
+
+Mutation check
+--------------
+
+The bench catches 26 of the 30 mutants drawn over all modules and 18 of the 20 drawn in
+control logic. The table gives the survivors and why no run catches them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Survivor
+     - Reason
+   * - reference buffer reads a register file while it forwards
+     - The forwarded lane replaces the file output, so the extra read reaches no output.
+   * - rotator valid line, one write address bit inverted
+     - No run shows a difference. The only write that can move without breaking every run
+       is the reset of a valid bit, and that bit leaves the line within five cycles of the
+       release, long before a dwell can start and use it.
+   * - predictor record age, a carry at bit 20 forced
+     - It shows only when a record and the freeze lie on two sides of a multiple of
+       2\ :sup:`21` slots of ``TIME``. Reaching that takes about 30 seconds of simulation,
+       more than the run time allows.
+   * - sequencer reads the record memory at a cold decision
+     - The cold path uses default values and zero taps, so the read data reaches no output.
+       The read can delay a fit store by one cycle, which moves a waiting window command by
+       one cycle within its bound.
+   * - sequencer loads the head offset in every cycle
+     - A queue entry never changes while it is the head, so the offset is the same value.
+   * - predictor sums ``y`` outside pass one
+     - The sum differs only where pass one skips a record, which happens for a record more
+       than 2\ :sup:`30` slots old or one that an evaluation makes stale during pass one.
+       Neither happens in the runs.
 
 Tolerance of the converge run
 -----------------------------
@@ -211,3 +302,5 @@ The bench takes these readings where the documents are silent.
 * The freeze sets the context's valid bit.
 * ``STATUS`` queue entries do not count a dwell that has started.
 * Outputs of slots that were in flight when a core reset arrived are not judged.
+* The tracker counts slots of adaptation from the load at the switch slot, so a dwell of
+  4,224 slots after a gap of more than ``NUM_TAPS - 1`` slots makes 15 comparisons.

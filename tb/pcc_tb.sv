@@ -319,6 +319,8 @@ module pcc_tb;
   int drop_burst_permille;
   int ref_burst_left;
   int rx_burst_left;
+  longint rx_gap_from;
+  longint rx_gap_to;
   bit echo_enable;
   bit moving_echo;
 
@@ -536,6 +538,9 @@ module pcc_tb;
       valid = 1'b0;
     end
     else if (rx_drop_permille > 0 && misc_range(0, 999) < rx_drop_permille) begin
+      valid = 1'b0;
+    end
+    if (slot >= rx_gap_from && slot <= rx_gap_to) begin
       valid = 1'b0;
     end
     rx_valid_history[index] = valid;
@@ -3238,6 +3243,30 @@ module pcc_tb;
         fail($sformatf("window word %0d of record 5 reads %08h, written %08h", n, words[n], record[n]));
       end
     end
+
+    // A window write leaves the buffer as written, even after a read of another record
+    for (int n = 0; n < 16; n++) begin
+      first = 32'(misc_random());
+      write_register(ADDR_WINDOW + 12'(4 * n), first);
+      written_words[37][n] = first;
+    end
+    written_words[37][8][15:13] = 3'b000;
+    write_register(ADDR_WINDOW + 12'(4 * 8), written_words[37][8]);
+    write_register(ADDR_WINDOW_CONTEXT, 32'd37);
+    write_register(ADDR_WINDOW_CMD, 32'd2);
+    for (int n = 0; n < 16; n++) begin
+      expect_register(ADDR_WINDOW + 12'(4 * n), written_words[37][n], 32'hffff_ffff,
+                      $sformatf("WINDOW[%0d] after a window write", n));
+    end
+    for (int n = 0; n < 16; n++) begin
+      write_register(ADDR_WINDOW + 12'(4 * n), ~written_words[37][n]);
+    end
+    window_read(37, words);
+    for (int n = 0; n < 16; n++) begin
+      if (words[n] !== written_words[37][n]) begin
+        fail($sformatf("window word %0d of record 37 reads %08h, written %08h", n, words[n], written_words[37][n]));
+      end
+    end
     expect_register(ADDR_VALID_LO, 32'h0000_0020, 32'hffff_ffff, "VALID_LO after a window write");
     expect_register(ADDR_VALID_HI, 32'h0000_0020, 32'hffff_ffff, "VALID_HI after a window write");
     write_register(ADDR_VALID_HI, 32'hffff_ffdf);
@@ -3572,6 +3601,552 @@ module pcc_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Run cold, second part: frequency tracker and lock restart
+
+  // Read a frozen record once its fit is stored
+  task automatic read_frozen(input int context_index, input longint finish, output logic [31:0] words[16]);
+    wait_slot(finish + FIT_CYCLES + 100);
+    window_read(context_index, words);
+  endtask
+
+  task automatic test_track_and_lock();
+    localparam int TRACK_CONTEXT = 20;
+    localparam int TRACK_LENGTH = 4224;
+    localparam int TRACK_STEP = 16;
+    localparam int TRACK_DECISIONS = 15;
+    localparam int BAD_CONTEXT = 21;
+    localparam int GOOD_CONTEXT = 22;
+    localparam int SETTLE_SHIFT = 12;
+    int offsets[2];
+    int tap_i[NUM_TAPS];
+    int tap_q[NUM_TAPS];
+    int doppler;
+    int expected;
+    logic [31:0] words[16];
+    longint start;
+    longint good_start;
+    model_enable = 1'b0;
+    forward_sigma = 20.0;
+
+    // Tracker against a known residual Doppler
+    // The echo turns 1,000 LSB faster or slower than the loaded Doppler, so every one of the
+    // 15 comparisons of a 4,224-slot dwell moves the word the same way by TRACK.STEP.
+    progress("track: residual Doppler of +1000 and -1000 LSB with TRACK.STEP 16");
+    configure(3'b011, 4, 4, 8192);
+    write_register(ADDR_TRACK, 32'(TRACK_STEP));
+    make_channel(TRACK_CONTEXT, 1800, 0.7);
+    offsets = '{1000, -1000};
+    for (int n = 0; n < 2; n++) begin
+      doppler = 3000 - 500 * n;
+      start = cycle + 1500;
+      start_context(TRACK_CONTEXT, doppler, misc_range(0, 65535), start - (NUM_TAPS - 1));
+      echo_doppler[TRACK_CONTEXT] = real'(doppler + offsets[n]) / 16777216.0;
+      announce(TRACK_CONTEXT, start, TRACK_LENGTH, 600);
+      read_frozen(TRACK_CONTEXT, start + TRACK_LENGTH, words);
+      expected = doppler + (offsets[n] > 0 ? TRACK_DECISIONS : -TRACK_DECISIONS) * TRACK_STEP;
+      if (int'($signed(words[9][23:0])) != expected) begin
+        fail($sformatf("track: frozen Doppler %0d after a dwell loaded with %0d, expected %0d",
+                       int'($signed(words[9][23:0])), doppler, expected));
+      end
+      else begin
+        progress($sformatf("track: Doppler moved from %0d to %0d", doppler, expected));
+      end
+    end
+
+    // Lock restart after a dwell whose residual is far above its composite
+    // The averages must start again from zero, so lock rises 2^AVG_SHIFT slots into the next
+    // dwell, long before the old residual would have decayed. The composite is missing around
+    // the start, because a restart on a missing sample clears the averages by a path of its own.
+    progress("lock: a dwell of large residual, then a cancelled one with LOCK.AVG_SHIFT 12");
+    configure(3'b000, 4, 8, 1024);
+    write_register(ADDR_LOCK, {8'h00, 8'd218, 8'd192, 4'h0, 4'(SETTLE_SHIFT)});
+    make_channel(BAD_CONTEXT, 2500, 0.02);
+    make_channel(GOOD_CONTEXT, 700, 0.7);
+    for (int k = 0; k < NUM_TAPS; k++) begin
+      tap_i[k] = k == CENTRE ? 31000 : 0;
+      tap_q[k] = 0;
+    end
+    start = cycle + 1500;
+    give_start_state(BAD_CONTEXT, 2500, 0, 0, tap_i, tap_q);
+    good_start = start + 8192 + 100;
+    start_context(GOOD_CONTEXT, 0, misc_range(0, 65535), good_start - (NUM_TAPS - 1));
+    rx_gap_from = good_start - 2;
+    rx_gap_to = good_start + 2;
+    lock_check = 1'b1;
+    announce(BAD_CONTEXT, start, 8192, 600);
+    announce(GOOD_CONTEXT, good_start, 4096 + 1024, 600);
+    wait_slot(good_start + OUTPUT_LATENCY + 16);
+    if (out_lock !== 1'b0) begin
+      fail("lock: out_lock high at the start of a dwell");
+    end
+    wait_slot(good_start + (1 << SETTLE_SHIFT) + 300 + OUTPUT_LATENCY);
+    if (out_lock !== 1'b1) begin
+      fail($sformatf("lock: out_lock low %0d slots into a cancelled dwell with LOCK.AVG_SHIFT %0d",
+                     (1 << SETTLE_SHIFT) + 300, SETTLE_SHIFT));
+    end
+    else begin
+      progress("lock: out_lock high after the averages restarted");
+    end
+    wait_slot(good_start + 4096 + 1024 + 100);
+    lock_check = 1'b0;
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Run converge, second part: the predictor's fit and evaluation
+  // Two contexts alternate with adaptation off, so that every frozen record holds the delay,
+  // Doppler and main tap that software gave it. Each fit state is compared with a
+  // floating-point least-squares fit of the records, and two predicted dwells with the
+  // evaluation of the stored fit.
+
+  localparam int FIT_VISITS = 9;
+  localparam int FIT_LENGTH = 4224;
+  localparam int FIT_GAP = 200;
+  localparam int FIT_LEAD = 300;
+  localparam int FIT_EARLY_SLOT = 40;
+  localparam int FIT_PHASE_TOLERANCE = 4;
+
+  // Fit state fields
+  typedef struct {
+    bit valid;
+    int head;
+    int count;
+    int main_index;
+    longint freeze_time;
+    longint a0;
+    longint a1;
+    longint a2;
+    longint b0;
+    longint b1;
+    longint c2;
+  } fit_state_t;
+
+  function automatic longint signed_field(input logic [199:0] state, input int low, input int width);
+    longint value;
+    value = 0;
+    for (int b = 0; b < width; b++) begin
+      value[b] = state[low + b];
+    end
+    if (state[low + width - 1]) begin
+      value = value - (longint'(1) <<< width);
+    end
+    return value;
+  endfunction
+
+  function automatic logic [199:0] state_bits(input logic [31:0] words[16]);
+    logic [511:0] record;
+    for (int n = 0; n < 16; n++) begin
+      record[32 * n +: 32] = words[n];
+    end
+    return record[511:312];
+  endfunction
+
+  function automatic fit_state_t decode_state(input logic [31:0] words[16]);
+    logic [199:0] state;
+    fit_state_t fields;
+    state = state_bits(words);
+    fields.valid = state[0];
+    fields.head = int'(state[4:1]);
+    fields.count = int'(state[9:5]);
+    fields.main_index = int'(state[13:10]);
+    fields.freeze_time = longint'(state[77:14]);
+    fields.a0 = signed_field(state, 78, 22);
+    fields.a1 = signed_field(state, 100, 18);
+    fields.a2 = signed_field(state, 118, 18);
+    fields.b0 = signed_field(state, 136, 28);
+    fields.b1 = signed_field(state, 164, 17);
+    fields.c2 = signed_field(state, 181, 18);
+    return fields;
+  endfunction
+
+  // Least-squares polynomial of up to second order through points (x, y)
+  function automatic void least_squares(input real x[16], input real y[16], input int count,
+                                        output real c0, output real c1, output real c2);
+    real m[3][4];
+    real factor;
+    int order;
+    c0 = 0.0;
+    c1 = 0.0;
+    c2 = 0.0;
+    if (count == 1) begin
+      c0 = y[0];
+      return;
+    end
+    order = count == 2 ? 2 : 3;
+    for (int r = 0; r < 3; r++) begin
+      for (int c = 0; c < 4; c++) begin
+        m[r][c] = 0.0;
+      end
+    end
+    for (int j = 0; j < count; j++) begin
+      real power[3];
+      power[0] = 1.0;
+      power[1] = x[j];
+      power[2] = x[j] * x[j];
+      for (int r = 0; r < order; r++) begin
+        for (int c = 0; c < order; c++) begin
+          m[r][c] += power[r] * power[c];
+        end
+        m[r][3] += power[r] * y[j];
+      end
+    end
+    for (int p = 0; p < order; p++) begin
+      for (int r = p + 1; r < order; r++) begin
+        factor = m[r][p] / m[p][p];
+        for (int c = p; c < 4; c++) begin
+          if (c < order || c == 3) begin
+            m[r][c] -= factor * m[p][c];
+          end
+        end
+      end
+    end
+    if (order == 3) begin
+      c2 = m[2][3] / m[2][2];
+      c1 = (m[1][3] - m[1][2] * c2) / m[1][1];
+    end
+    else begin
+      c1 = m[1][3] / m[1][1];
+    end
+    c0 = (m[0][3] - m[0][1] * c1 - m[0][2] * c2) / m[0][0];
+  endfunction
+
+  function automatic real magnitude(input real value);
+    return value < 0.0 ? -value : value;
+  endfunction
+
+  // Expected stored value of a coefficient, saturated to its field
+  function automatic longint stored_value(input real value, input int width);
+    longint rounded;
+    longint high;
+    rounded = longint'($floor(value + 0.5));
+    high = (longint'(1) <<< (width - 1)) - 1;
+    if (rounded > high) return high;
+    if (rounded < -high - 1) return -high - 1;
+    return rounded;
+  endfunction
+
+  function automatic void check_coefficient(input string name, input int context_index, input longint got,
+                                            input real expected, input int width, input real tolerance);
+    longint want;
+    real difference;
+    real high;
+    want = stored_value(expected, width);
+    high = real'((longint'(1) <<< (width - 1)) - 1);
+
+    // A coefficient well outside its range must hold the saturated value exactly
+    if (expected > high + tolerance + 1.0 || expected < -high - tolerance - 2.0) begin
+      tolerance = 0.0;
+    end
+    difference = real'(got - want);
+    if (difference < 0.0) difference = -difference;
+    if (difference > tolerance) begin
+      fail($sformatf("context %0d fit %s %0d, least squares gives %0d (%0.2f), tolerance %0.1f", context_index,
+                     name, got, want, expected, tolerance));
+    end
+    if (difference > fit_worst) begin
+      fit_worst = difference;
+    end
+  endfunction
+
+  real fit_worst;
+  real fit_times[2][16];
+  real fit_delays[2][16];
+  real fit_dopplers[2][16];
+  int fit_records[2];
+
+  // Compare a fit state with the least-squares fit of the records behind it
+  function automatic void check_fit(input int lane, input int context_index, input fit_state_t fields);
+    real x[16];
+    real y[16];
+    real z[16];
+    real a0;
+    real a1;
+    real a2;
+    real b0;
+    real b1;
+    real b2;
+    int count;
+    count = fit_records[lane];
+    for (int j = 0; j < count; j++) begin
+      x[j] = (fit_times[lane][j] - real'(fields.freeze_time)) / 65536.0;
+      y[j] = fit_delays[lane][j];
+      z[j] = fit_dopplers[lane][j];
+    end
+    least_squares(x, y, count, a0, a1, a2);
+    least_squares(x, z, count, b0, b1, b2);
+    check_coefficient("a0", context_index, fields.a0, 256.0 * a0, 22, 2.0);
+    check_coefficient("a1", context_index, fields.a1, 256.0 * a1, 18, 2.0 + 0.001 * magnitude(256.0 * a1));
+    check_coefficient("a2", context_index, fields.a2, 256.0 * a2, 18, 2.0 + 0.002 * magnitude(256.0 * a2));
+    check_coefficient("b0", context_index, fields.b0, 16.0 * b0, 28, 2.0);
+    check_coefficient("b1", context_index, fields.b1, 16.0 * b1, 17, 2.0 + 0.001 * magnitude(16.0 * b1));
+    check_coefficient("c2", context_index, fields.c2, 32.0 * b2 / 3.0, 18, 2.0 + 0.002 * magnitude(32.0 * b2 / 3.0));
+    $display("  context %0d fit of %0d records: a0 %0d a1 %0d a2 %0d b0 %0d b1 %0d c2 %0d", context_index,
+             count, fields.a0, fields.a1, fields.a2, fields.b0, fields.b1, fields.c2);
+    $display("    least squares: a0 %0.1f a1 %0.1f a2 %0.1f b0 %0.1f b1 %0.1f c2 %0.1f", 256.0 * a0, 256.0 * a1,
+             256.0 * a2, 16.0 * b0, 16.0 * b1, 32.0 * b2 / 3.0);
+  endfunction
+
+  // Record words of a fixed echo on tap main_index with the given fit state
+  task automatic fit_record(input int context_index, input int delay, input int main_index, input int doppler,
+                            input int phase, input longint switch_slot, input logic [199:0] state,
+                            output logic [31:0] words[16]);
+    int tap_i[NUM_TAPS];
+    int tap_q[NUM_TAPS];
+    logic [511:0] record;
+    real angle;
+    echo_delay[context_index] = delay;
+    angle = 6.283185307179586 * misc_uniform();
+    for (int k = 0; k < NUM_TAPS; k++) begin
+      echo_re[context_index][k] = k == main_index ? 0.7 * $cos(angle) : 0.0;
+      echo_im[context_index][k] = k == main_index ? 0.7 * $sin(angle) : 0.0;
+    end
+    echo_doppler[context_index] = real'(doppler) / 16777216.0;
+    echo_phase[context_index] = real'(phase) / 65536.0;
+    echo_phase_slot[context_index] = switch_slot;
+    calibrated_taps(context_index, doppler, tap_i, tap_q);
+    record = '0;
+    for (int k = 0; k < NUM_TAPS; k++) begin
+      record[32 * k +: 32] = {tap_q[k][15:0], tap_i[k][15:0]};
+    end
+    record[256 +: 32] = {phase[15:0], 3'b000, delay[12:0]};
+    record[288 +: 24] = doppler[23:0];
+    record[511:312] = state;
+    for (int n = 0; n < 16; n++) begin
+      words[n] = record[32 * n +: 32];
+    end
+  endtask
+
+  // Phase of slot F after a load of phase and Doppler at the switch slot
+  function automatic int phase_at_freeze(input int phase, input int doppler, input longint switch_slot,
+                                         input longint finish);
+    logic [31:0] accumulator;
+    accumulator = {phase[15:0], 16'h0} + 32'(longint'(doppler) * 256 * (finish - 1 - switch_slot));
+    return (int'(accumulator[31:16]) + (doppler >>> 8)) & 16'hffff;
+  endfunction
+
+  // Compare a predicted dwell with the evaluation of the fit state that it was restored from
+  function automatic void check_evaluation(input int context_index, input bit use_fit, input logic [31:0] restored_from[16],
+                                           input logic [31:0] frozen[16], input longint switch_time,
+                                           input longint switch_slot, input longint finish);
+    fit_state_t fields;
+    real tau;
+    real delta;
+    real predicted;
+    real doppler;
+    real turns;
+    int delay;
+    int rounded;
+    int shift;
+    int want_doppler;
+    int want_phase;
+    int got_phase;
+    int got_doppler;
+    int difference;
+    fields = decode_state(restored_from);
+    delta = real'(switch_time - fields.freeze_time);
+    tau = delta / 65536.0;
+    if (use_fit) begin
+      predicted = (real'(fields.a0) + real'(fields.a1) * tau + real'(fields.a2) * tau * tau) / 256.0;
+      rounded = $rtoi($floor(predicted + 0.5));
+      delay = rounded < 0 ? 0 : (rounded > MAX_DELAY ? MAX_DELAY : rounded);
+      shift = delay - rounded + fields.main_index - CENTRE;
+      shift = shift > NUM_TAPS - 1 ? NUM_TAPS - 1 : (shift < 1 - NUM_TAPS ? 1 - NUM_TAPS : shift);
+      doppler = real'(fields.b0) / 16.0 + real'(fields.b1) / 16.0 * tau + 3.0 * real'(fields.c2) / 32.0 * tau * tau;
+      want_doppler = $rtoi($floor(doppler + 0.5));
+      turns = delta * (real'(fields.b0) / 16.0 + real'(fields.b1) / 32.0 * tau + real'(fields.c2) / 32.0 * tau * tau)
+              / 256.0;
+      want_phase = int'(restored_from[8][31:16]) + $rtoi($floor(turns - 65536.0 * $floor(turns / 65536.0)));
+      $display("  context %0d evaluated at tau %0.4f: delay %0.3f, Doppler %0.3f, phase advance %0.2f", context_index,
+               tau, predicted, doppler, turns);
+    end
+    else begin
+      delay = int'(restored_from[8][12:0]);
+      shift = 0;
+      want_doppler = int'($signed(restored_from[9][23:0]));
+      want_phase = int'(restored_from[8][31:16]);
+    end
+    got_doppler = int'($signed(frozen[9][23:0]));
+    if (int'(frozen[8][12:0]) != delay) begin
+      fail($sformatf("context %0d restored delay %0d, expected %0d", context_index, frozen[8][12:0], delay));
+    end
+    if (got_doppler - want_doppler > 1 || want_doppler - got_doppler > 1) begin
+      fail($sformatf("context %0d restored Doppler %0d, expected %0d", context_index, got_doppler, want_doppler));
+    end
+    got_phase = int'(frozen[8][31:16]);
+    want_phase = phase_at_freeze(want_phase, got_doppler, switch_slot, finish);
+    difference = (got_phase - want_phase) & 16'hffff;
+    difference = difference >= 32768 ? difference - 65536 : difference;
+    if (difference > FIT_PHASE_TOLERANCE || difference < -FIT_PHASE_TOLERANCE) begin
+      fail($sformatf("context %0d phase at the freeze %0h, expected %0h from the restored phase", context_index,
+                     got_phase, want_phase));
+    end
+    for (int k = 0; k < NUM_TAPS; k++) begin
+      logic [31:0] want_tap;
+      want_tap = (k + shift >= 0 && k + shift < NUM_TAPS) ? restored_from[k + shift] : 32'h0;
+      if (frozen[k] != want_tap) begin
+        fail($sformatf("context %0d restored tap %0d %08h, expected %08h (shift %0d)", context_index, k, frozen[k],
+                       want_tap, shift));
+      end
+    end
+    progress($sformatf("context %0d restored delay %0d, Doppler %0d, shift %0d, phase within %0d", context_index,
+                       frozen[8][12:0], got_doppler, shift, difference));
+  endfunction
+
+  task automatic test_fit();
+    int contexts[2];
+    int delays[2];
+    int mains[2][FIT_VISITS];
+    int dopplers[2][FIT_VISITS];
+    int phases[2][FIT_VISITS + 1];
+    logic [199:0] states[2];
+    logic [31:0] words[16];
+    logic [31:0] early[16];
+    logic [31:0] last_words[2][16];
+    fit_state_t fields;
+    longint starts[2 * FIT_VISITS + 2];
+    longint time_offset;
+    longint base;
+    int early_hits;
+    int lane;
+    int visit;
+    contexts = '{12, 45};
+    delays = '{1000, 3000};
+    mains[0] = '{2, 2, 3, 3, 3, 4, 4, 5, 5};
+    mains[1] = '{5, 1, 0, 4, 2, 3, 0, 5, 1};
+    for (int n = 0; n < FIT_VISITS; n++) begin
+      dopplers[0][n] = 200 + 60 * n + 3 * n * n;
+      dopplers[1][n] = 900 * n - 250 * n * n;
+    end
+    progress("fit: two contexts alternate with adaptation off");
+    model_enable = 1'b0;
+    ref_sigma = 100.0;
+    forward_sigma = 10.0;
+    echo_enable = 1'b1;
+    fit_worst = 0.0;
+    early_hits = 0;
+    time_offset = 0;
+    configure(3'b000, 4, 8, 4096);
+
+    // Announce every dwell at once, since the notices wait in the bench
+    base = cycle + 3000;
+    for (int d = 0; d < 2 * FIT_VISITS + 2; d++) begin
+      starts[d] = base + longint'(d) * (FIT_LENGTH + FIT_GAP);
+      announce(contexts[d % 2], starts[d], FIT_LENGTH, FIT_LEAD);
+    end
+
+    // Start states with empty fit state
+    for (lane = 0; lane < 2; lane++) begin
+      states[lane] = '0;
+      fit_records[lane] = 0;
+      phases[lane][0] = misc_range(0, 65535);
+      fit_record(contexts[lane], delays[lane], mains[lane][0], dopplers[lane][0], phases[lane][0],
+                 starts[lane] - (NUM_TAPS - 1), states[lane], words);
+      window_write(contexts[lane], words);
+    end
+
+    for (int d = 0; d < 2 * FIT_VISITS; d++) begin
+      lane = d % 2;
+      visit = d / 2;
+
+      // Turn prediction on for the last two dwells
+      if (d == 2 * FIT_VISITS - 1) begin
+        wait_slot(starts[d] + FIT_LENGTH - 100);
+        write_register(ADDR_CTRL, 32'h4);
+      end
+
+      // Read the record between the freeze write-back and the fit store
+      wait_slot(starts[d] + FIT_LENGTH - 20);
+      write_register(ADDR_WINDOW_CONTEXT, 32'(contexts[lane]));
+      wait_slot(starts[d] + FIT_LENGTH + FIT_EARLY_SLOT);
+      write_register(ADDR_WINDOW_CMD, 32'd1);
+      for (int n = 0; n < 16; n++) begin
+        read_register(ADDR_WINDOW + 12'(4 * n), early[n]);
+      end
+
+      // Read the fitted record
+      wait_slot(starts[d] + FIT_LENGTH + FIT_CYCLES + 100);
+      window_read(contexts[lane], words);
+      fields = decode_state(words);
+      if (visit == 0) begin
+        time_offset = fields.freeze_time - (starts[d] + FIT_LENGTH);
+      end
+      if (fields.freeze_time - time_offset != starts[d] + FIT_LENGTH) begin
+        fail($sformatf("context %0d fit freeze time %0d, expected %0d", contexts[lane], fields.freeze_time,
+                       starts[d] + FIT_LENGTH + time_offset));
+      end
+      if (!fields.valid || fields.count != visit + 1 || fields.head != (visit + 1) % 16
+          || fields.main_index != mains[lane][visit]) begin
+        fail($sformatf("context %0d fit state valid %0d head %0d count %0d main %0d after visit %0d (main %0d)",
+                       contexts[lane], fields.valid, fields.head, fields.count, fields.main_index, visit,
+                       mains[lane][visit]));
+      end
+      if (words[8][12:0] != 13'(delays[lane]) || words[9][23:0] != 24'(dopplers[lane][visit])) begin
+        fail($sformatf("context %0d record delay %0d Doppler %0d, expected %0d and %0d", contexts[lane],
+                       words[8][12:0], $signed(words[9][23:0]), delays[lane], dopplers[lane][visit]));
+      end
+      if (int'(words[8][31:16]) != phase_at_freeze(phases[lane][visit], dopplers[lane][visit],
+                                                   starts[d] - (NUM_TAPS - 1), starts[d] + FIT_LENGTH)) begin
+        fail($sformatf("context %0d record phase %0h, expected %0h", contexts[lane], words[8][31:16],
+                       phase_at_freeze(phases[lane][visit], dopplers[lane][visit], starts[d] - (NUM_TAPS - 1),
+                                       starts[d] + FIT_LENGTH)));
+      end
+
+      // The early read holds the frozen state with the old fit state, or the new record
+      if (words[8] == early[8] && state_bits(early) == states[lane]) begin
+        early_hits++;
+      end
+      else if (state_bits(early) != state_bits(words) || early[8] != words[8]) begin
+        fail($sformatf("context %0d record read %0d slots after the freeze holds neither the old nor the new fit state",
+                       contexts[lane], FIT_EARLY_SLOT));
+      end
+
+      // Least squares over the records so far
+      fit_times[lane][visit] = real'(fields.freeze_time);
+      fit_delays[lane][visit] = real'(delays[lane] + mains[lane][visit] - CENTRE);
+      fit_dopplers[lane][visit] = real'(dopplers[lane][visit]);
+      fit_records[lane] = visit + 1;
+      check_fit(lane, contexts[lane], fields);
+      states[lane] = state_bits(words);
+      last_words[lane] = words;
+
+      // Next start state of this context, keeping its fit state
+      if (visit + 1 < FIT_VISITS) begin
+        phases[lane][visit + 1] = misc_range(0, 65535);
+        fit_record(contexts[lane], delays[lane], mains[lane][visit + 1], dopplers[lane][visit + 1],
+                   phases[lane][visit + 1], starts[d + 2] - (NUM_TAPS - 1), states[lane], words);
+        window_write(contexts[lane], words);
+      end
+    end
+    progress($sformatf("fit: largest coefficient difference %0.1f LSB, %0d of %0d early reads before the fit store",
+                       fit_worst, early_hits, 2 * FIT_VISITS));
+    if (early_hits < FIT_VISITS) begin
+      fail("fit: too few record reads fell between the freeze write-back and the fit store");
+    end
+
+    // Move the freeze time of the second context 2^31 slots back, so that its fit is too old
+    words = last_words[1];
+    begin
+      logic [511:0] record;
+      for (int n = 0; n < 16; n++) begin
+        record[32 * n +: 32] = words[n];
+      end
+      record[312 + 14 +: 64] = record[312 + 14 +: 64] - 64'h8000_0000;
+      for (int n = 0; n < 16; n++) begin
+        words[n] = record[32 * n +: 32];
+      end
+    end
+    window_write(contexts[1], words);
+    last_words[1] = words;
+
+    // Predicted dwell from the stored fit, and one whose fit is too old to use
+    for (int d = 2 * FIT_VISITS; d < 2 * FIT_VISITS + 2; d++) begin
+      wait_slot(starts[d] + FIT_LENGTH + FIT_CYCLES + 100);
+      window_read(contexts[d % 2], words);
+      check_evaluation(contexts[d % 2], d % 2 == 0, last_words[d % 2], words, starts[d] - (NUM_TAPS - 1) + time_offset,
+                       starts[d] - (NUM_TAPS - 1), starts[d] + FIT_LENGTH);
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Run selection
 
   initial begin
@@ -3632,6 +4207,8 @@ module pcc_tb;
     drop_burst_permille = 0;
     ref_burst_left = 0;
     rx_burst_left = 0;
+    rx_gap_from = -1;
+    rx_gap_to = -2;
     echo_enable = 1'b0;
     moving_echo = 1'b0;
     ring_check = 1'b0;
@@ -3700,8 +4277,9 @@ module pcc_tb;
         test_ring();
       end
       "converge": begin
-        watchdog_cycles = 30000;
+        watchdog_cycles = 130000;
         test_converge();
+        test_fit();
       end
       "gaps": begin
         watchdog_cycles = 60000;
@@ -3736,8 +4314,9 @@ module pcc_tb;
         test_back_to_back();
       end
       "cold": begin
-        watchdog_cycles = 40000;
+        watchdog_cycles = 90000;
         test_cold();
+        test_track_and_lock();
       end
       default: fail($sformatf("no run named %s", test_name));
     endcase
