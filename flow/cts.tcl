@@ -16,6 +16,21 @@ set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set core [$block getCoreArea]
 
+# Remove the buffers that synthesis left on nets named after the scan outputs. Stitching moved the ports to new
+# nets, so these drive nothing, and the netlist would give each scan output a second driver.
+foreach net [$block getNets] {
+  if {![regexp {^scan_out\\\[[0-9]+\\\]$} [$net getName]] || [llength [$net getBTerms]]} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      puts "Removing [[$iterm getInst] getName], which drives only [$net getName]"
+      odb::dbInst_destroy [$iterm getInst]
+    }
+  }
+  odb::dbNet_destroy $net
+}
+
 # Take the memory clock pins off the clock net. The tree builder would otherwise give the memories a macro tree of
 # their own, clocked well before the registers that they talk to.
 set memory_pins {}
@@ -268,6 +283,40 @@ repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_max_ut
 # that the shift paths are repaired too, and held low again after.
 unset_dont_use $hold_cells
 unset_case_analysis [get_ports scan_en]
+
+# Delay the memory inputs on their shared nets first, one chain for all the memory pins of a net. Hold repair
+# would otherwise put a chain on each memory pin.
+set memory_nets {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isInputSignal] && $net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      dict lappend memory_nets [$net getName] [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+}
+set delayed 0
+for {set stage 0} {$stage < $memory_hold_stages} {incr stage} {
+  set added 0
+  dict for {net pins} $memory_nets {
+    set slack [tcl::mathfunc::min {*}[lmap pin $pins {get_property $pin slack_min}]]
+    if {$slack < $hold_margin} {
+      insert_buffer -buffer_cell $memory_hold_cell -load_pins $pins \
+        -buffer_name memory_hold_${stage}_$added -net_name memory_hold_net_${stage}_$added
+      incr added
+    }
+  }
+  puts "Memory hold stage $stage: $added delay cells on [dict size $memory_nets] shared nets"
+  incr delayed $added
+  if {!$added} {
+    break
+  }
+  estimate_parasitics -placement
+}
+puts "$delayed delay cells on the shared memory input nets"
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -max_utilization $repair_max_utilization
 set_case_analysis 0 [get_ports scan_en]
 set_dont_use $hold_cells

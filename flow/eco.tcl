@@ -77,7 +77,8 @@ puts "[dict size $touched] nets to route again"
 # Route the touched nets
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 global_connect
-detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+detailed_route -bottom_routing_layer [lindex $route_signal_layers 0] -top_routing_layer [lindex $route_signal_layers end] \
+  -output_drc $reports/eco_drc.rpt -verbose 1
 if {![design_is_routed]} {
   error "the ECO route left nets unrouted"
 }

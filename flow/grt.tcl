@@ -12,9 +12,9 @@ read_tree_constraints
 set_wire_estimates
 set_dont_use $place_dont_use
 
-# Route signals on M2 to M7 and the clock above its leaves on the trunk layers. M1 carries the cell pins and
-# rails, and the detailed router reaches it only for pin access.
-set_routing_layers -signal [join $route_signal_layers -] -clock [join $trunk_layers -]
+# Route signals on M2 to M7 and clocks on M4 to M7. M1 carries the cell pins and rails, and the detailed router
+# reaches it only for pin access.
+set_routing_layers -signal [join $route_signal_layers -] -clock [join $route_clock_layers -]
 set_global_routing_layer_adjustment [join $route_signal_layers -] $route_adjustment
 
 # Route
@@ -33,6 +33,10 @@ unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -max_utilization $repair_max_utilization
 set_case_analysis 0 [get_ports scan_en]
 set_dont_use $hold_cells
+
+# Repair setup once more. Hold repair on the routed estimates put delay cells on paths that were setup critical
+# at another endpoint, and left the slow corner 133 ps short.
+repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_max_utilization
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/grt_congestion_repair.rpt

@@ -41,6 +41,8 @@ set balance_buffer BUFx4_ASAP7_75t_L
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set hold_margin 10.0
 set hold_buffer_percent 8
+set memory_hold_cell HB4xp67_ASAP7_75t_L
+set memory_hold_stages 4
 set repair_max_utilization 75
 
 # Global route
@@ -48,8 +50,9 @@ set route_signal_layers {M2 M7}
 set route_clock_layers {M4 M7}
 set route_adjustment 0.25
 
-# Detailed route
-set route_threads 8
+# Threads, as make started OpenROAD, in place of the placement's fixed count
+set threads [ord::thread_count]
+set route_threads $threads
 
 # Final views. Fill has no decap, since decap cells put in beside routed wires can break spacing.
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

@@ -3,7 +3,7 @@ source flow/config.tcl
 source flow/common.tcl
 source flow/post_config.tcl
 source flow/post_common.tcl
-set_thread_count 4
+set_thread_count [ord::thread_count]
 
 # Limits, tightened from the environment to see the report fail
 set skew_limit [expr {[info exists ::env(CLOCK_SKEW_LIMIT)] ? $::env(CLOCK_SKEW_LIMIT) : $skew_target}]

@@ -1,0 +1,86 @@
+# Paired-carrier echo canceller
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+export TMPDIR := /tmp
+
+BUILD ?= build/pcc
+THREADS := 8
+RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
+export BUILD_DIR := $(BUILD)
+export RTL_FILES := $(RTL)
+
+# Stage keys, a hash of each stage's inputs and of the key before it
+hash = $(shell cat $(1) | sha256sum | cut -c1-16)
+SYNTH_KEY := $(call hash,flow/synth.tcl flow/config.tcl flow/pcc_clock_gate.v design.json $(RTL))
+FLOORPLAN_KEY := $(SYNTH_KEY)-$(call hash,flow/floorplan.tcl flow/config.tcl flow/common.tcl)
+SCAN_KEY := $(FLOORPLAN_KEY)-$(call hash,flow/scan.tcl flow/config.tcl flow/common.tcl)
+PLACE_KEY := $(SCAN_KEY)-$(call hash,flow/place.tcl flow/config.tcl flow/common.tcl constraints/func.sdc)
+
+# Run a stage unless its output exists and was built from the same key
+define stage
+@mkdir -p $(BUILD)/logs
+@if [ -f $@ ] && [ "$$(cat $@.key 2>/dev/null)" = "$(2)" ]; then \
+  echo "$(1): $@ is up to date"; \
+else \
+  echo "$(1): building $@"; rm -f $@.key; \
+  $(3) 2>&1 | tee $(BUILD)/logs/$(1).log && echo "$(2)" > $@.key; \
+fi
+endef
+
+.PHONY: synth floorplan scan place ci-flow check-floorplan check-floorplan-selftest early picture lint ci FORCE
+
+synth: $(BUILD)/synth.v
+floorplan: $(BUILD)/floorplan.odb
+scan: $(BUILD)/scan.odb
+place: $(BUILD)/place.odb
+
+$(BUILD)/synth.v: FORCE
+	$(call stage,synth,$(SYNTH_KEY),yosys -c flow/synth.tcl)
+
+$(BUILD)/floorplan.odb: $(BUILD)/synth.v FORCE
+	$(call stage,floorplan,$(FLOORPLAN_KEY),$(OPENROAD) flow/floorplan.tcl)
+
+$(BUILD)/scan.odb: $(BUILD)/floorplan.odb FORCE
+	$(call stage,scan,$(SCAN_KEY),$(OPENROAD) flow/scan.tcl)
+
+$(BUILD)/place.odb: $(BUILD)/scan.odb FORCE
+	$(call stage,place,$(PLACE_KEY),$(OPENROAD) flow/place.tcl)
+
+# Flow through global placement and scan stitching, failing on unconstrained endpoints, constraints that match
+# nothing, illegal memories or unconnected supplies
+ci-flow: $(BUILD)/place_global.odb
+
+$(BUILD)/place_global.odb: $(BUILD)/scan.odb FORCE
+	$(call stage,place_global,$(PLACE_KEY),PLACE_STOP=global $(OPENROAD) flow/place.tcl)
+
+# Floorplan and scan targets on the placed database
+PLACED ?= $(BUILD)/place_global.odb
+check-floorplan: $(PLACED)
+	PLACED=$(PLACED) $(OPENROAD) scripts/check_floorplan.tcl
+
+# Show that the floorplan check fails on a bad database
+check-floorplan-selftest: $(PLACED)
+	PLACED=$(PLACED) BAD=$(BUILD)/bad_floorplan.odb $(OPENROAD) tests/cases/bad_floorplan.tcl
+	! PLACED=$(BUILD)/bad_floorplan.odb $(OPENROAD) scripts/check_floorplan.tcl
+	@echo "check-floorplan-selftest: the check failed on the bad database, as it should"
+
+# Constraints and taps before routing
+early: $(PLACED)
+	signoff run signoff/pcc.toml --early $(PLACED)
+
+# Placement picture, cells coloured by unit
+picture: $(BUILD)/place.odb
+	PLACED=$(BUILD)/place.odb PICTURE=runs/pcc_place.png $(OPENROAD) scripts/place_picture.tcl
+
+# RTL lint with the memory models. Unused signals are allowed, since the RTL leaves scan_in unread until
+# placement stitches the chains, and each unit publishes a latency that only the top reads.
+lint:
+	verilator --lint-only -Wall -Wno-UNUSED --top-module pcc $(RTL) models/*.v
+
+# Checks run on every landing
+ci:
+	scripts/ci.sh
+
+include flow/post.mk

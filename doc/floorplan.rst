@@ -1,0 +1,182 @@
+Floorplan
+=========
+
+The block is one flat rectangle with the 18 memories along its north edge, the clock pins at
+its southwest corner and the datapath in the south and east. The floorplan stage draws it
+from the synthesized netlist every time it runs, so its sizes follow the RTL. The sizes below
+are those of the current run, which the stage prints and writes to ``build/pcc/reports``. You
+rebuild the floorplan with ``make floorplan``, and ``make place`` carries it through scan
+insertion and placement.
+
+Outline
+-------
+
+The core is sized so that the standard cells and the memories fill 53% of it, with every flop
+counted at the area of its scan twin (SDFHx1, 0.3645 um2, against 0.2916 um2 for DFFHQNx1),
+because the scan stage swaps the flops after the floorplan is drawn. The core is 1.6 times as
+wide as it is tall. Both sides are rounded up to 1.08 um, four rows, and the die adds a
+1.08 um margin on every side for the pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - Synthesized cells
+     - 97,393, of which 15,443 flops
+   * - Cell area, flops at SDFHx1 area
+     - 14,283 um2
+   * - Memory area
+     - 12,101 um2
+   * - Core
+     - 282.96 x 176.04 um (aspect 1.61)
+   * - Die
+     - 285.12 x 178.20 um
+   * - Utilization at the floorplan
+     - 53.0%
+
+Memories
+--------
+
+Every memory has its signal pins on its west edge on M4 and its clock pin near its north end.
+Each memory is therefore placed R0 (pins west) or MY (pins east) so that its pins face a
+channel, and it is never turned by 90 degrees. Each one is also flipped in Y (MX or R180),
+which puts its clock pin at its south end, nearer the clock pins at the southwest corner. The
+stage finds the memories by master and checks that they lie in the unit that owns them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Memories
+     - Arrangement
+   * - Northwest
+     - 4 history memories (``fakeram_256x128``, ``u_predictor``)
+     - two facing pairs on the north edge, the predictor below them
+   * - North centre
+     - 2 context memories (``fakeram7_64x256``, ``u_sequencer``)
+     - stacked, pins east into one channel
+   * - Northeast
+     - 12 ring register files (``fakeregfile_128x64``, ``u_refbuf``)
+     - 2 rows of 3 facing pairs, against the east edge
+
+A channel is sized from the nets that leave its memories. Nets that a tie cell drives, such
+as the 768 write masks, are left out, and a net shared by several memories counts once. The
+vertical layers M3, M5 and M7 give 64.2 tracks per um, and half of them are taken for these
+nets, so a channel needs 1 um for every 32.1 nets. The channel must also hold the flops that
+register the memory outputs, at half density, inside a 2.16 um keep-out on each side. The
+width is rounded up to 1.08 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Channel
+     - Nets
+     - Output flops
+     - Width
+   * - Each history pair
+     - 395
+     - 204
+     - 12.96 um
+   * - Context stack
+     - 1,035
+     - 512
+     - 32.40 um
+   * - Each ring pair column
+     - 342
+     - 252
+     - 10.80 um
+
+The north band adds up the three groups with their channels and a 1.08 um gap between groups.
+It measures 245.3 um (history 92.8 um, context 65.7 um, ring 84.7 um) against a core width of
+283.0 um. The context stack is centred in what is left, with 19.4 um between it and each
+neighbour. If the band is ever wider than the core, the stage moves the ring down the east
+edge instead, three pairs to a column, which keeps the south quarter of the east edge free for
+the output pins, and it stops with an error if even that does not fit.
+
+Every memory has a keep-out of 2.16 um on each side, in which the rows are cut. Tap cells are
+placed every 25 um along each row.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Edge
+   * - ``clk``, ``axi_clk``, ``rst_n``
+     - south, between 3 and 11 um from the southwest corner of the core
+   * - ``rx_*``, ``scan_en``, ``scan_in[7:0]``
+     - west, below the memories
+   * - ``ref_*``
+     - south, east of the clock pins
+   * - ``out_*``, ``scan_out[7:0]``
+     - east, below the ring
+   * - ``hop_*``, ``s_axi_*``, ``axi_rst_n``
+     - north, between the history memories and the ring
+
+Pins on the west and east edges are on M4 and those on the north and south edges are on M5.
+The north pins reach their logic over the memories on M5 to M7. Signals are routed on M1 to M7.
+
+Power grid
+----------
+
+Each row has VDD and VSS rails on M1 and M2. M8 carries horizontal straps and M9 vertical
+straps, 2.0 um wide, with one VDD and one VSS strap in every 8 um. M8 runs parallel to the
+rails and would cover whole rails, so a 0.288 um M7 strap under each M9 strap takes the via
+stacks from the rails up to M8. Above each memory, M5 straps 0.12 um wide at a 2.16 um pitch
+cross the memory's M4 supply pins and are tied up to M8. Every via above M6 is placed on a
+0.114 um cut pitch, since the default arrays break the kit's via spacing.
+
+The supply is fed from bumps on M9. The VDD bumps start at (10, 10) um and the VSS bumps at
+(30, 30) um, each every 40 um in both directions. With 8 um straps each bump lands on a strap
+of its own net on both M8 and M9, which the stage checks. The current outline holds 35 VDD and
+28 VSS bumps, and the sign-off configuration lists them as the feed points. The grid is sized
+for 60 mW of memories (3 mW for each register file and 4 mW for each other memory) plus the
+logic, at 3% static drop, and the drop is judged on the routed layout.
+
+Scan chains
+-----------
+
+The scan stage replaces every flop by its SDFH twin and ties its enable to ``scan_en``.
+Placement stitches 8 chains after global placement. Chains 0 to 6 take the ``clk`` flops,
+split into seven bands of equal count from south to north, and chain 7 takes the ``axi_clk``
+flops, so no chain changes clock. Within a band the chain runs from west to east in 10 um
+columns, alternately north and south. The stages of each reset synchronizer stay together in
+their own order, so that no chain ends on a first stage. SDFH has only an inverted output, so
+every chain inverts at each flop. The order is written to ``build/pcc/reports/scan_chains.txt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops each
+   * - 0 to 6
+     - ``clk``
+     - 2,193 or 2,194
+   * - 7
+     - ``axi_clk``
+     - 88
+
+Placement
+---------
+
+Global placement is timing and routability driven, at a target density of 0.62. After the
+chains are stitched, the ports are buffered and slew, capacitance and fanout (24 at most) are
+repaired with LVT cells only. Setup repair may then use SLVT cells, and detailed placement
+legalizes the result. The flow times the functional mode at the slow corner with the SDC's
+derates and uncertainty, with ideal clocks. At 6 taps the placed design has 104,298 cells,
+54.5% of the core, and a worst setup slack of -39.6 ps. The cell count of each unit is written to
+``build/pcc/reports/cells.txt`` at synthesis, scan insertion, global placement and placement.
+
+Checks
+------
+
+``make check-floorplan`` holds the placed database and the flow settings to this page. It
+checks the aspect ratio and the 53% start, the orientation of every memory and the side its
+pins face, its clock pin in the southern half, the keep-outs, the pin edges, the clock pins
+near the southwest corner, all 8 chains with their clocks and ends, the routing layers and
+the straps on M1, M2, M8 and M9. ``make check-floorplan-selftest`` turns a memory by 90
+degrees, moves ``rx_i[0]`` to the east edge and cuts a chain, and shows that the check fails.

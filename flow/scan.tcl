@@ -1,0 +1,39 @@
+# Scan insertion
+source flow/config.tcl
+source flow/common.tcl
+set_thread_count $threads
+
+# Read the floorplan
+read_db $build/floorplan.odb
+set db [ord::get_db]
+set block [ord::get_db_block]
+set scan_enable [[$block findBTerm scan_en] getNet]
+
+# Replace each flop by its scan twin, with the enable on scan_en; the masters differ in pins, so each flop is rebuilt
+set swapped 0
+foreach inst [$block getInsts] {
+  set name [[$inst getMaster] getName]
+  if {![dict exists $scan_swap $name]} {
+    continue
+  }
+  set connections {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL"} {
+      lappend connections [[$iterm getMTerm] getName] [$iterm getNet]
+    }
+  }
+  set inst_name [$inst getName]
+  odb::dbInst_destroy $inst
+  set scan_inst [odb::dbInst_create $block [$db findMaster [dict get $scan_swap $name]] $inst_name]
+  foreach {pin net} $connections {
+    [$scan_inst findITerm $pin] connect $net
+  }
+  [$scan_inst findITerm SE] connect $scan_enable
+  incr swapped
+}
+global_connect
+puts "$swapped flops swapped to scan flops, enable on scan_en"
+
+# Count cells by unit
+report_units "scan insertion" $reports/cells.txt
+write_db $build/scan.odb

@@ -1,0 +1,66 @@
+# Synthesis
+yosys -import
+source flow/config.tcl
+
+# Read cells and macros
+set cell_libs [corner_libs SS LVT]
+foreach lib [concat $cell_libs $macro_libs] {
+  read_liberty -lib $lib
+}
+
+# Swap the RTL clock gate for one on the kit's ICG cell, so that each gate is one cell with its test enable on SE
+set sources {}
+foreach file $::env(RTL_FILES) {
+  if {[file tail $file] ne "pcc_clock_gate.sv"} {
+    lappend sources $file
+  }
+}
+lappend sources flow/pcc_clock_gate.v
+
+# Elaborate
+set parameters {}
+if {[info exists ::env(NUM_TAPS)] && $::env(NUM_TAPS) ne ""} {
+  lappend parameters -G NUM_TAPS=$::env(NUM_TAPS)
+}
+read_slang {*}$sources --top $design --keep-hierarchy {*}$parameters
+hierarchy -check -top $design
+
+# Map to generic gates, with Booth multipliers and carries on a Kogge-Stone tree. Against the default carries the
+# tree halved the sum of negative slack after placement.
+synth -top $design -booth -noabc -extra-map +/choices/kogge-stone.v
+
+# Name each flop after its register bit
+splitnets
+yosys rename -wire {t:$_*DFF*}
+
+# Map flops
+set dont_use {}
+foreach cell $synth_dont_use {
+  lappend dont_use -dont_use $cell
+}
+dfflibmap -liberty [lindex $cell_libs end] {*}$dont_use
+
+# Map logic for the core period at the slow corner
+set liberty_args {}
+foreach lib $cell_libs {
+  lappend liberty_args -liberty $lib
+}
+abc -D $clock_period_ps {*}$liberty_args {*}$dont_use
+opt_clean -purge
+
+# Flatten, keeping the unit path in every name
+yosys rename -enumerate -pattern cell% {t:*}
+flatten
+opt_clean -purge
+
+# Tie constants, one cell per pin
+setundef -zero
+hilomap -hicell {*}$tie_high -locell {*}$tie_low
+splitnets -ports
+insbuf -buf {*}$synth_buffer
+opt_clean -purge
+
+# Check and write
+tee -o $reports/synth_check.txt check -assert -mapped
+tee -o $reports/synth_stat.txt stat {*}$liberty_args {*}[concat {*}[lmap lib $macro_libs {list -liberty $lib}]]
+write_verilog -noattr -noexpr -nohex -nodec $build/synth.v

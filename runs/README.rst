@@ -1,0 +1,66 @@
+Runs
+====
+
+Each row is one run of the flow on the full design, with the figures from its own reports.
+Slack is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and the specification's
+uncertainty, in ps. A record of each run that decided something follows the table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - First placement, 8 taps (:doc:`pcc_place_1`)
+     - placement
+     - -863.6
+     - -4,647
+     - not run
+     - not run
+     - not run
+     - 28,356
+   * - 6 taps, carry tree (:doc:`pcc_place_2`)
+     - placement
+     - -18.3
+     - -130
+     - not run
+     - not run
+     - not run
+     - 27,121
+   * - 6 taps, zeroed missing sample, default carries (:doc:`pcc_place_2`)
+     - placement
+     - -25.3
+     - -845
+     - not run
+     - not run
+     - not run
+     - 27,058
+   * - 6 taps, zeroed missing sample, carry tree (:doc:`pcc_place_2`)
+     - placement
+     - -39.6
+     - -469
+     - not run
+     - not run
+     - not run
+     - 27,136
+   * - Clock tree on the last placement (:doc:`route1`)
+     - clock tree
+     - -1.0
+     - -2
+     - 7.9 (FF)
+     - not run
+     - not run
+     - 27,919
+   * - Same, first global route (:doc:`route1`)
+     - global route
+     - -133.4
+     - -1,113
+     - 7.7 (FF)
+     - 0
+     - not run
+     - 28,038
