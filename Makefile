@@ -29,7 +29,7 @@ else \
 fi
 endef
 
-.PHONY: synth floorplan scan place ci-flow check-floorplan check-floorplan-selftest early picture lint ci FORCE
+.PHONY: synth floorplan scan place ci-flow check-floorplan check-floorplan-selftest early picture lint ci signoff unit FORCE
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
@@ -84,3 +84,17 @@ ci:
 	scripts/ci.sh
 
 include flow/post.mk
+
+# Whole sign-off from the final layout, then the project's own checks; every step runs and any failure fails
+signoff: $(BUILD)/final.odb
+	status=0; \
+	signoff run signoff/pcc.toml || status=1; \
+	for target in scan-sim reset-sim clock-report cell-mix; do $(MAKE) $$target || status=1; done; \
+	$(MAKE) check-floorplan PLACED=$(BUILD)/final.odb || status=1; \
+	exit $$status
+
+# Unit testbenches
+UNITS := refbuf rotator filter lockdet sequencer predictor regport
+unit:
+	tests/unit/run.sh $(UNITS)
+

@@ -308,7 +308,7 @@ module pcc_predictor_tb;
                   && at - history_time[ctx][(history_head[ctx] + 15) % 16] <= WINDOW;
     use_fit = predict_enable && recent && history_recent;
     if (!use_fit) begin
-      product = recent ? (longint'($signed(record_doppler[ctx])) * gap) >>> 8 : 0;
+      product = (predict_enable && recent) ? (longint'($signed(record_doppler[ctx])) * gap) >>> 8 : 0;
       expected_phase = record_phase[ctx] + 16'(product);
       check(eval_delay == record_delay[ctx] && eval_shift == 0 && eval_doppler == record_doppler[ctx]
             && eval_phase == expected_phase,
