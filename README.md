@@ -36,7 +36,7 @@ routing, the hand-off views and a whole `signoff run` have not completed.
 ## Building and testing
 
 You need the tools installed on the build machine: the `signoff` command (the project's
-sign-off; only its SIGNOFF PASS counts as signed off), Yosys with `read_slang`, OpenROAD,
+sign-off, of which only SIGNOFF PASS counts as signed off), Yosys with `read_slang`, OpenROAD,
 Verilator 5, Icarus Verilog, KLayout, Python 3 with numpy, and the ORFS ASAP7 platform under
 `$FLOW_HOME`. The test command, which CI runs on every landing, is:
 
