@@ -155,6 +155,10 @@ Units
 Unit contracts
 ~~~~~~~~~~~~~~
 
+The block is built with ``NUM_TAPS`` = 6. Every accepted tap count from 6 to 10 synthesizes
+to well over the planned 50,000 cells, and 6 comes nearest (the counts are in the run records).
+With 6 taps the centre tap is 3, so the taps cover echo delays from 3 before to 2 after ``D``.
+
 Each unit keeps a fixed latency, published as a ``localparam int LATENCY`` in the module, so
 that the top can align events with samples.
 
