@@ -56,7 +56,7 @@ opt_clean -purge
 # Tie constants, one cell per pin
 setundef -zero
 hilomap -hicell {*}$tie_high -locell {*}$tie_low
-splitnets -ports
+splitnets
 insbuf -buf {*}$synth_buffer
 opt_clean -purge
 
