@@ -12,6 +12,7 @@ read_tree_constraints
 read_corner_parasitics [file rootname $route_db]
 set_wire_estimates
 set_dont_use $place_dont_use
+set_routing_layers -signal [join $route_signal_layers -] -clock [join $route_clock_layers -]
 report_stage eco_before
 set block [ord::get_db_block]
 
@@ -77,8 +78,7 @@ puts "[dict size $touched] nets to route again"
 # Route the touched nets
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 global_connect
-detailed_route -bottom_routing_layer [lindex $route_signal_layers 0] -top_routing_layer [lindex $route_signal_layers end] \
-  -output_drc $reports/eco_drc.rpt -verbose 1
+detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
 if {![design_is_routed]} {
   error "the ECO route left nets unrouted"
 }

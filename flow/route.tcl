@@ -10,9 +10,9 @@ read_db $grt_db
 read_corner_views
 read_tree_constraints
 
-# Route
-detailed_route -bottom_routing_layer [lindex $route_signal_layers 0] -top_routing_layer [lindex $route_signal_layers end] \
-  -output_drc $reports/route_drc.rpt -output_maze $reports/route_maze.log -verbose 1
+# Route on the layers of the global route
+set_routing_layers -signal [join $route_signal_layers -] -clock [join $route_clock_layers -]
+detailed_route -output_drc $reports/route_drc.rpt -output_maze $reports/route_maze.log -verbose 1
 
 # Fail on any open net or marker left
 if {![design_is_routed]} {

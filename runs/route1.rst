@@ -33,7 +33,7 @@ before the run.
 * Hold repair put a chain of delay cells on each memory pin. The stage now first puts
   ``HB4xp67`` cells on the nets that feed memory inputs, one cell for all the memory pins of a
   net, until the net's worst hold slack passes the margin, and only then runs hold repair. Of
-  1,932 such nets, 492 feed 2 to 4 memory pins. It added 603 cells in the first round and 37
+  1,932 such nets, about 490 feed 2 to 4 memory pins. It added 603 cells in the first round and 37
   in the second.
 * The stages took 8 threads from the placement settings whatever make asked for. They now
   use the count that OpenROAD was started with.
@@ -69,9 +69,10 @@ Five ``BUFx4`` cells were put at the root of ``axi_clk`` to bring its crossing r
      - 23.4
      - 7.9
 
-Setup repair resized 465 cells (339 of them by Vt) and added 12 buffers. Hold repair with
-the memory delay cells left 3,054 hold cells in the design (delay cells and cells named as hold buffers), 311.6 um2 or 2.0% of the cell area
-(``scripts/cell_mix.tcl`` on the database), against the limit of 10%. SLVT cells are 0.4%.
+Setup repair resized 465 cells (339 of them by Vt) and added 12 buffers. After hold repair
+the design holds 3,054 hold cells (delay cells and cells named as hold buffers), 311.6 um2 or
+2.0% of the cell area (``scripts/cell_mix.tcl`` on the database), against the limit of 10%.
+SLVT cells are 0.4%.
 Hold repair stopped with ``RSZ-0064`` at -54.5 ps on ``rx_q_pin[1]$_DFF_P_/SE``. The
 ``scan_en`` port drives that pin directly, and the check exists only while the stage frees
 ``scan_en``. Both modes hold ``scan_en`` by case analysis, so sign-off does not time it.
@@ -202,9 +203,73 @@ path short of both setup and hold. The stage now repairs setup once more after h
 That may take some hold delay cells out again; the ECO stage repairs what is left on the
 routed layout.
 
-PLACEHOLDER_GRT2
+.. list-table:: Global route stage, second run
+   :header-rows: 1
+
+   * - Step
+     - WNS
+     - TNS
+     - Hold WNS, SS
+     - Hold WNS, FF
+   * - after hold repair, before the new setup repair
+     - -108.6
+     - -754
+     -
+     -
+   * - after the new setup repair
+     - 0.008
+     -
+     -
+     -
+   * - after legalization and incremental route
+     - -50.3
+     - -262
+     - 23.9
+     - -13.4
+
+The new setup repair found 11 endpoints and mended them by taking out 6 buffers and resizing 12
+cells. Legalization and the incremental route then cost 50 ps again on the same paths. With
+wires estimated from placement the database reads -49.9 ps (TNS -119) on 4 endpoints, all
+``u_maintap.magnitude[0][*]`` fed from the late gated registers ``u_filter.frozen_bank``
+through three ``HB4xp67`` cells. Hold at FF is -13.4 ps on the routed estimate and -1.2 ps on
+the placement estimate, at a register file's write data (``ring[7]``, ``wdata_in[47]``).
+Overflow stayed 0 (usage 22.48%). Delay cells are now 3,801, 387.8 um2 or 2.5% of the cell
+area, and SLVT cells 0.8%.
+
+Since the misses are 4 setup endpoints within about 50 ps and hold within 14 ps, detailed
+routing was started, and the ECO stage is left to repair them on the extracted layout.
+
+Detailed route
+--------------
+
+The first start stopped at once on a change made to ``flow/route.tcl`` before it ran::
+
+    [ERROR DRT-0509] -bottom_routing_layer is deprecated. Use set_routing_layers command instead.
+
+The stage now sets the routing layers with ``set_routing_layers`` (M2 to M7, clocks M4 to
+M7) before ``detailed_route``, so that no signal wire goes above M7. ``flow/eco.tcl`` sets them
+the same way before its incremental global route, which had no layers set before.
+
+DETAILED_ROUTE_STATUS
 
 Not run or not checked
 ----------------------
 
-PLACEHOLDER_OPEN
+* Detailed route was not finished within the time of this run (see above). ECO, final
+  views, GDS, the timing views, ``make clock-report`` on extracted parasitics, ``make
+  scan-sim`` and ``make reset-sim`` on the routed netlist were not run. The routed picture
+  was not made.
+* The clock targets are missed at SS with placement estimates (397 ps insertion, 94.5 ps
+  skew). The gated registers' tree and the register file hung on a delay buffer's input are
+  the next fixes in ``flow/cts.tcl``.
+* ``repair_design`` buffered ``scan_en`` as one chain of about 45 ``BUFx24`` and ``BUFx16f``
+  cells in series, each driving about 30 pins, 780 ps from the port to the last ``SE`` pin at
+  FF. Neither mode times ``scan_en``, since both hold it by case analysis, so the chain's
+  delay is not checked anywhere. A tree would suit it better.
+* The clock trunks were routed on M4 and M5 without their double-width rule.
+* ``flow/gds.py`` was tried on a DEF of the clock tree database. It streamed with no error,
+  the 18 memories as black boxes. It has not been run on a routed layout.
+* The netlist of the final stage was not written. A netlist written from the global route
+  database gives each ``scan_out`` one driver, an ``assign`` from the output buffer's net.
+* Stage keys were not written for the global route and later stages, because they were run
+  by hand.

@@ -71,6 +71,4 @@ Each miss stands in `signoff/pending` with its figure. The main ones are listed 
 - The clock tree misses the insertion and skew targets at SS.
 - Detailed routing, the ECO stage, the hand-off views and a whole `signoff run` have not
   completed on the full design, so the static IR drop, DRC and LVS are not measured.
-- The synthesized netlist splits its ports into bits, which the gate-level simulation of
-  `signoff` rejects.
 - The reference model shows the limits of the arithmetic (doc/spec.rst, Limitations).
