@@ -64,3 +64,19 @@ uncertainty, in ps. A record of each run that decided something follows the tabl
      - 0
      - not run
      - 28,038
+   * - Same, global route with setup repaired after hold (:doc:`route1`)
+     - global route
+     - -50.3
+     - -262
+     - -13.4 (FF)
+     - 0
+     - not run
+     - 28,037
+   * - Same, detailed route, first pass (:doc:`route1`)
+     - detailed route, first pass (stopped)
+     - not run
+     - not run
+     - not run
+     - 0
+     - 40,331
+     - 28,037

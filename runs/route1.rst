@@ -136,7 +136,8 @@ The tree misses both targets at SS. The insertion delay reaches 397 ps against 3
 skew over all core sinks is 94.5 ps against 80. Clock slew is at most 114 ps
 (``clkbuf_0_clk/A``). Three causes are visible in the paths.
 
-* The register tree has nine levels of ``BUFx16f`` under the trunk, each 25 to 45 ps at SS.
+* The register tree has eight levels of ``BUFx16f`` under the trunk, 23 to 40 ps each at SS,
+  and 62 ps for the first, which drives the wire from the trunk's end.
 * The tree builder puts the four clock gates on a tree of their own, balanced with delay
   buffers (``delaybuf_*``). The gated registers sit one gate and two buffer levels below it, so
   they are clocked about 55 ps after the plain registers (411.8 against 355.0 ps on the worst
@@ -157,7 +158,7 @@ The first global route had no overflow::
     [INFO GRT-0018] Total wirelength: 1014841 um
     [INFO GRT-0303] Global routing runtime = 00:02:13
 
-Before the run, the stage routed every clock net on M6 and M7, the trunk layers. That put the
+As written, the stage routed every clock net on M6 and M7, the trunk layers. That put the
 leaves of all 15,385 sinks on the two top layers. The stage now routes clocks on M4 to M7, as
 placement estimates them. The trunks then went to M4 and M5, where their double-width rule
 does not apply (the rule is defined for M6 and M7 only).
@@ -231,8 +232,9 @@ The new setup repair found 11 endpoints and mended them by taking out 6 buffers 
 cells. Legalization and the incremental route then cost 50 ps again on the same paths. With
 wires estimated from placement the database reads -49.9 ps (TNS -119) on 4 endpoints, all
 ``u_maintap.magnitude[0][*]`` fed from the late gated registers ``u_filter.frozen_bank``
-through three ``HB4xp67`` cells. Hold at FF is -13.4 ps on the routed estimate and -1.2 ps on
-the placement estimate, at a register file's write data (``ring[7]``, ``wdata_in[47]``).
+through three ``HB4xp67`` cells. Hold at FF is -13.4 ps on the routed estimate. With
+placement estimates it is -1.2 ps, at a register file's write data (``ring[7]``,
+``wdata_in[47]``).
 Overflow stayed 0 (usage 22.48%). Delay cells are now 3,801, 387.8 um2 or 2.5% of the cell
 area, and SLVT cells 0.8%.
 
@@ -250,12 +252,23 @@ The stage now sets the routing layers with ``set_routing_layers`` (M2 to M7, clo
 M7) before ``detailed_route``, so that no signal wire goes above M7. ``flow/eco.tcl`` sets them
 the same way before its incremental global route, which had no layers set before.
 
-DETAILED_ROUTE_STATUS
+The second start did not finish and was stopped with the session. Pin access and the first pass
+took 25 minutes on 6 threads, and the router held 35 to 38 GB of memory::
+
+    [INFO DRT-0199]   Number of violations = 40331.
+    Total wire length = 803308 um.
+    Total number of vias = 1265027.
+
+Most of the first pass's markers are on M2 and M3 (``eolKeepOut`` 11,481 on M2, shorts 3,307 on
+M2 and 2,103 on M3, and ``Recheck`` markers that later passes look at again). Whether the
+later passes bring them to zero, and in what time, was not seen. The router writes
+``build/route1/route.odb`` and the two SPEF files when it ends, and the stage fails if any
+marker is left.
 
 Not run or not checked
 ----------------------
 
-* Detailed route was not finished within the time of this run (see above). ECO, final
+* Detailed route did not finish (see above). ECO, final
   views, GDS, the timing views, ``make clock-report`` on extracted parasitics, ``make
   scan-sim`` and ``make reset-sim`` on the routed netlist were not run. The routed picture
   was not made.

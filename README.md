@@ -12,16 +12,16 @@ block is one flat level on ASAP7 at 1.08 GHz, with 18 SRAM macros.
 
 The design is **not signed off**. The RTL, its testbench, coverage and mutation checks pass,
 and the full design is placed with scan on its designed floorplan within about 4% of the
-clock period. The clock tree and global route have run once on the full design, but detailed
-routing, the hand-off views and a whole `signoff run` have not completed.
+clock period. The clock tree and global route (no overflow) have run once on the full design, but
+detailed routing, the hand-off views and a whole `signoff run` have not completed.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.08 GHz (925.9 ps) at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | WNS -39.6 ps, TNS -469 ps after placement, and -1.0 ps after the tree with estimated wires | runs/pcc_place_2.rst, runs/route1.rst |
+| Core clock | 1.08 GHz (925.9 ps) at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | WNS -39.6 ps, TNS -469 ps after placement, -1.0 ps after the tree, -50.3 ps after global route | runs/pcc_place_2.rst, runs/route1.rst |
 | AXI4-Lite clock | 540 MHz, synchronous 2:1 | no failing path after placement | runs/pcc_place_2.rst |
-| Hold | 8 ps uncertainty at SS and FF | +23.4 ps at SS and +7.9 ps at FF after the tree | runs/route1.rst |
+| Hold | 8 ps uncertainty at SS and FF | +23.4 ps at SS and +7.9 ps at FF after the tree, -13.4 ps at FF after global route | runs/route1.rst |
 | Throughput | 1 sample per clock | 1.0000 | bench `workload`, seed 1 |
 | Cancellation | 25 dB within the first 2,048 samples of a dwell | 25.13 dB (worst dwell), 27.69 dB with seed 2 | bench `workload` |
 | Size | about 50,000 cells, `NUM_TAPS` 6 to 10 | 97,393 cells at synthesis, 104,298 placed, `NUM_TAPS` = 6 | runs/size.rst, runs/pcc_place_2.rst |
