@@ -252,7 +252,7 @@ The stage now sets the routing layers with ``set_routing_layers`` (M2 to M7, clo
 M7) before ``detailed_route``, so that no signal wire goes above M7. ``flow/eco.tcl`` sets them
 the same way before its incremental global route, which had no layers set before.
 
-The second start did not finish and was stopped with the session. Pin access and the first pass
+The second start was stopped unfinished, 28 minutes in, early in its first optimization iteration. Pin access and the first pass
 took 25 minutes on 6 threads, and the router held 35 to 38 GB of memory::
 
     [INFO DRT-0199]   Number of violations = 40331.
