@@ -171,6 +171,35 @@ derates and uncertainty, with ideal clocks. At 6 taps the placed design has 104,
 54.5% of the core, and a worst setup slack of -39.6 ps. The cell count of each unit is written to
 ``build/pcc/reports/cells.txt`` at synthesis, scan insertion, global placement and placement.
 
+Clock tree
+----------
+
+``flow/cts.tcl`` builds the tree on the placed design, with wires estimated on M5.
+
+* The memory clock pins are taken off the clock net before the tree is built, so that the
+  tree builder does not give the memories a tree of their own. Each memory is then hung on
+  the register tree by a buffer beside its clock pin, fed from the net that feeds the nearest
+  leaf buffer, and moved one level up where it is clocked more than 15 ps after the mean of
+  the flops.
+* The tree builder clusters up to 30 sinks within 60 um and uses SLVT ``BUFx8``, ``BUFx12``
+  and ``BUFx16f`` cells. A first tree of LVT buffers had ten levels and 397 ps of insertion
+  at SS.
+* The tree builder puts the four clock gates on a tree of their own. Where a gate's registers
+  are clocked more than 15 ps after the free registers, the gate's clock input is moved up
+  its tree one buffer at a time, and a move is kept only where it brings them closer.
+* A trunk of SLVT ``BUFx16f`` cells, one at least every 100 um, leads each clock from its pin
+  at the southwest corner north and then east to the centroid of its sinks. The trunk nets
+  carry a rule of double width and spacing on M4 to M7, the layers that clock nets are
+  routed on.
+* ``axi_clk`` is delayed at its root by ``BUFx4`` stages until its registers that exchange
+  data with ``clk`` registers are clocked within 15 ps of them.
+
+``scripts/clock_report.tcl`` (``make clock-report``) gives the clock arrival at every sink,
+midway between its early and late arrival, in groups: the flops of each clock, each kind of
+memory, and all ``clk`` sinks together. It judges each group at each corner against 80 ps of
+skew and 350 ps of insertion, and reads the extracted parasitics beside the database when
+they exist. ``make clock-report-selftest`` shows that it fails on a skew limit of 1 ps.
+
 Checks
 ------
 

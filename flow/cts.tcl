@@ -94,7 +94,7 @@ proc leaf_buffers {root} {
         if {![$iterm isInputSignal]} {
           continue
         }
-        if {[$master isSequential]} {
+        if {[$master isSequential] && ![is_clock_gate $master]} {
           if {$driver ne "NULL" && [$driver getInst] ni $leaves} {
             lappend leaves [$driver getInst]
           }
@@ -109,6 +109,106 @@ proc leaf_buffers {root} {
     set frontier $next
   }
   return $leaves
+}
+
+# Mean clock arrival over a set of clock pins at the slow corner
+proc mean_arrival {pins} {
+  global corners
+  sta::worst_slack_cmd max
+  set sum 0.0
+  set count 0
+  set untimed {}
+  foreach pin $pins {
+    set arrivals [clock_arrivals $pin]
+    if {![dict exists $arrivals [lindex $corners 0]]} {
+      lappend untimed [get_full_name $pin]
+      continue
+    }
+    set sum [expr {$sum + [dict get $arrivals [lindex $corners 0]]}]
+    incr count
+  }
+  if {[llength $untimed]} {
+    puts "Warning: no clock arrival at [llength $untimed] of [llength $pins] clock pins, such as [lrange $untimed 0 2]"
+  }
+  if {!$count} {
+    return 0.0
+  }
+  return [expr {$sum / $count}]
+}
+
+# Clock pins of the registers below a clock gate, through the buffers of its tree
+proc gated_pins {gate} {
+  set found {}
+  set frontier [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $frontier]} {
+    set next {}
+    foreach net $frontier {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isSequential]} {
+          lappend found [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
+        } elseif {[string match BUF* [$master getName]]} {
+          lappend next [[$inst findITerm Y] getNet]
+        }
+      }
+    }
+    set frontier $next
+  }
+  return $found
+}
+
+# The tree builder puts the clock gates on a tree of their own, balanced with delay buffers, and the registers
+# below a gate came out about 55 ps after the others. Move each gate's clock input up its tree, one buffer at a
+# time, while its registers are clocked more than a limit after the free registers, and keep a move only where
+# it brings them closer.
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+set gates [lmap inst [$block getInsts] {expr {[is_clock_gate [$inst getMaster]] ? $inst : [continue]}}]
+set gated {}
+foreach gate $gates {
+  dict set gated $gate [gated_pins $gate]
+}
+set free_pins {}
+set all_gated {}
+foreach pin [concat {*}[dict values $gated]] {
+  dict set all_gated $pin 1
+}
+foreach pin [all_registers -clock clk -clock_pins] {
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  if {![[$inst getMaster] isBlock] && ![is_clock_gate [$inst getMaster]] && ![dict exists $all_gated $pin]} {
+    lappend free_pins $pin
+  }
+}
+set free_mean [mean_arrival $free_pins]
+dict for {gate pins} $gated {
+  set input [$gate findITerm CLK]
+  set late [expr {[mean_arrival $pins] - $free_mean}]
+  set moves 0
+  while {$late > $gated_late_limit} {
+    set driver [[$input getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set below [$input getNet]
+    $input disconnect
+    $input connect [[[$driver getInst] findITerm A] getNet]
+    estimate_parasitics -placement
+    set moved [expr {[mean_arrival $pins] - $free_mean}]
+    if {abs($moved) >= abs($late)} {
+      $input disconnect
+      $input connect $below
+      estimate_parasitics -placement
+      break
+    }
+    set late $moved
+    incr moves
+  }
+  puts [format "Clock gate %s: %d registers, %.1f ps after the free registers, moved up %d buffers" \
+    [$gate getName] [llength $pins] $late $moves]
 }
 
 # Hang each memory on the register tree: a buffer beside its clock pins, fed from the net that feeds the nearest
@@ -148,16 +248,6 @@ dict for {memory pins} $memory_pins {
 }
 global_connect
 estimate_parasitics -placement
-
-# Mean clock arrival over a set of clock pins at the slow corner
-proc mean_arrival {pins} {
-  global corners
-  set sum 0.0
-  foreach pin $pins {
-    set sum [expr {$sum + [dict get [clock_arrivals $pin] [lindex $corners 0]]}]
-  }
-  return [expr {$sum / [llength $pins]}]
-}
 
 # Move a memory buffer one level up the tree where the memory is clocked more than half a stage after the flops
 # around the mean. A memory pin loads its buffer like fifty flops, so that stage is slower than a leaf.

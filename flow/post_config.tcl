@@ -16,19 +16,20 @@ set rcx_rules $platform/rcx_patterns.rules
 set clock_wire_layer M5
 
 # Clock trunk
-set trunk_buffer BUFx16f_ASAP7_75t_L
+set trunk_buffer BUFx16f_ASAP7_75t_SL
 set trunk_spacing 100.0
-set trunk_layers {M6 M7}
+set trunk_layers {M4 M7}
 set trunk_rule clock_trunk
 
-# Clock tree
-set clock_buffers {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
-set clock_root_buffer BUFx16f_ASAP7_75t_L
+# Clock tree, in SLVT: the first tree in LVT had ten buffer levels at 23 to 62 ps each and 397 ps of insertion
+set clock_buffers {BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set cluster_size 30
 set cluster_diameter 60
-set memory_clock_buffer BUFx16f_ASAP7_75t_L
+set memory_clock_buffer BUFx16f_ASAP7_75t_SL
 set memory_pin_clearance 3.0
 set memory_late_limit 15.0
+set gated_late_limit 15.0
 set insertion_target 350.0
 set skew_target 80.0
 set memory_groups {fakeregfile_128x64 "register files" fakeram7_64x256 "context memories" fakeram_256x128 "history memories"}
