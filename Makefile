@@ -89,7 +89,7 @@ include flow/post.mk
 signoff: $(BUILD)/final.odb
 	status=0; \
 	signoff run signoff/pcc.toml || status=1; \
-	for target in scan-sim reset-sim clock-report cell-mix; do $(MAKE) $$target || status=1; done; \
+	for target in scan-sim scan-sim-selftest reset-sim reset-sim-selftest clock-report clock-report-selftest cell-mix cell-mix-selftest; do $(MAKE) $$target || status=1; done; \
 	$(MAKE) check-floorplan PLACED=$(BUILD)/final.odb || status=1; \
 	exit $$status
 

@@ -16,6 +16,42 @@ set_routing_layers -signal [join $route_signal_layers -] -clock [join $route_clo
 report_stage eco_before
 set block [ord::get_db_block]
 
+# Remove the buffers that synthesis left on nets named after the scan outputs. Stitching moved the ports to new
+# nets, so these drive nothing, and the written netlist would give each scan output a second driver.
+set cleared {}
+foreach net [$block getNets] {
+  if {![regexp {^scan_out\\?\[[0-9]+\\?\]$} [$net getName]] || [llength [$net getBTerms]]} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set inst [$iterm getInst]
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+          dict set cleared [[$input getNet] getName] [$input getNet]
+        }
+      }
+      puts "Removing [$inst getName], which drives only [$net getName]"
+      odb::dbInst_destroy $inst
+    }
+  }
+  odb::dbNet_destroy $net
+}
+
+# Remove the tie cells that fed only those buffers
+dict for {name net} $cleared {
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {![llength $loads] && ![llength [$net getBTerms]]} {
+    foreach iterm [$net getITerms] {
+      puts "Removing [[$iterm getInst] getName], which drove only the removed buffer"
+      odb::dbInst_destroy [$iterm getInst]
+    }
+    odb::dbNet_destroy $net
+    dict unset cleared $name
+    dict set cleared $name removed
+  }
+}
+
 # Stop here when nothing is left to fix
 set missing 0
 foreach corner $corners {
@@ -24,21 +60,16 @@ foreach corner $corners {
     set missing 1
   }
 }
-if {!$missing} {
+if {!$missing && ![dict size $cleared]} {
   puts "No setup or hold miss at any corner; the routed layout stands"
   write_db $eco_db
   exit
 }
 
-# Note every cell's master and place, and lock them, so that only new and resized cells move
-set locked {}
+# Note every cell's master and place
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
 }
 
 # Repair setup, then hold with the delay cells
@@ -49,13 +80,25 @@ unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -max_utilization $repair_max_utilization
 set_case_analysis 0 [get_ports scan_en]
 set_dont_use $hold_cells
+
+# Lock the cells that the repairs left as they were, so that only new and resized cells move
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+      && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+puts "[llength $locked] cells locked; the rest are new or resized"
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-# Take the wires off every net whose cells were added, resized or moved
-set touched {}
+# Take the wires off every net whose cells were added, resized, moved or removed
+set touched $cleared
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
@@ -69,7 +112,7 @@ foreach inst [$block getInsts] {
   }
 }
 foreach net [dict values $touched] {
-  if {[$net getWire] ne "NULL"} {
+  if {$net ne "removed" && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }

@@ -17,6 +17,19 @@ global_connect
 check_placement -verbose
 check_supplies
 
+# Rename the nets that share a name with a cell. The tree stage names each buffer that it adds and its output net
+# alike, and Verilog keeps nets and instances in one scope.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] ne "NULL" && ![llength [$net getBTerms]]} {
+    $net rename ${name}_net
+    incr renamed
+  }
+}
+puts "$renamed nets renamed apart from the cells of the same name"
+
 # Write the layout and netlist before extraction, which drops the router's patches
 set stem [file rootname $final_db]
 write_db $final_db

@@ -7,7 +7,8 @@ ROUTE_KEY := $(GRT_KEY)-$(call hash,flow/route.tcl $(POST_COMMON))
 ECO_KEY := $(ROUTE_KEY)-$(call hash,flow/eco.tcl $(POST_COMMON))
 FINAL_KEY := $(ECO_KEY)-$(call hash,flow/final.tcl flow/liberty.tcl flow/gds.py constraints/shift.sdc $(POST_COMMON))
 
-.PHONY: cts grt route eco final clock-report clock-report-selftest cell-mix cell-mix-selftest scan-sim reset-sim
+.PHONY: cts grt route eco final clock-report clock-report-selftest cell-mix cell-mix-selftest scan-sim scan-sim-selftest \
+  reset-sim reset-sim-selftest
 
 cts: $(BUILD)/cts.odb
 grt: $(BUILD)/grt.odb
@@ -53,6 +54,17 @@ cell-mix-selftest: $(BUILD)/final.odb
 scan-sim: $(BUILD)/final.odb
 	BUILD=$(BUILD) tests/scan/run.sh
 
+# Show that the flush fails when chain 0 is taken one flop longer than stitched
+scan-sim-selftest: $(BUILD)/final.odb
+	awk '$$1 == "chain" && $$2 == 0 {$$4 = $$4 + 1} {print}' $(BUILD)/reports/scan_chains.txt > $(BUILD)/scan_chains_bad.txt
+	! BUILD=$(BUILD) CHAINS=$(BUILD)/scan_chains_bad.txt tests/scan/run.sh
+	@echo "scan-sim-selftest: the flush failed on a wrong chain length, as it should"
+
 # Four-state reset of the RTL
 reset-sim:
 	BUILD=$(BUILD) tests/reset/run.sh
+
+# Show that the reset simulation fails when the core is never reset
+reset-sim-selftest:
+	! BUILD=$(BUILD) PLUSARGS=+skip_core_reset tests/reset/run.sh
+	@echo "reset-sim-selftest: the simulation failed without a core reset, as it should"

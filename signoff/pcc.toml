@@ -2,6 +2,9 @@
 include = "signoff/pcc.limits.toml"
 design = "design.json"
 
+# About 110,000 cells and 18 memories, flat: give every tool four times its usual time
+patience = 4
+
 # The AXI clock comes from the core clock's PLL at half its rate, rising edges aligned
 related_clocks = [["clk", "axi_clk"]]
 

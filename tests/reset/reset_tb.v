@@ -40,6 +40,12 @@ module reset_tb;
   integer unknown;
 
   initial begin
+    // Leave the core unreset when asked, to see the test fail
+    if ($test$plusargs("skip_core_reset")) begin
+      rst_n = 1'b1;
+      $display("Leaving rst_n released from power-up");
+    end
+
     // Hold each reset for its minimum from power-up, then release it between edges
     $display("Holding rst_n for %0d clk cycles and axi_rst_n for %0d axi_clk cycles", CORE_RESET_CYCLES, AXI_RESET_CYCLES);
     repeat (CORE_RESET_CYCLES) @(posedge clk);

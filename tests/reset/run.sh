@@ -30,5 +30,5 @@ fi
 echo "Compiling"
 iverilog -g2012 -o "$work/reset.vvp" -s reset_tb tests/reset/reset_tb.v $sources 2> >(grep -v "sorry: ifnone" >&2)
 echo "Running"
-vvp -n "$work/reset.vvp" | tee "$work/reset.log"
+vvp -n "$work/reset.vvp" ${PLUSARGS:-} | tee "$work/reset.log"
 grep -q "^RESET PASS" "$work/reset.log"

@@ -11,14 +11,11 @@ module scan_tb;
   reg [CHAINS-1:0] scan_in = 0;
   wire [CHAINS-1:0] scan_out;
 
-  // Both clocks shift together. The layout's netlist has its buses split into bits, and the functional inputs
-  // are left open, since the scan enable takes every flop's input from its chain.
+  // Both clocks shift together. The functional inputs are left open, since the scan enable takes every flop's
+  // input from its chain.
   pcc dut (
     .clk(clk), .axi_clk(clk), .rst_n(1'b1), .axi_rst_n(1'b1), .scan_en(1'b1),
-    .\scan_in[0] (scan_in[0]), .\scan_in[1] (scan_in[1]), .\scan_in[2] (scan_in[2]), .\scan_in[3] (scan_in[3]),
-    .\scan_in[4] (scan_in[4]), .\scan_in[5] (scan_in[5]), .\scan_in[6] (scan_in[6]), .\scan_in[7] (scan_in[7]),
-    .\scan_out[0] (scan_out[0]), .\scan_out[1] (scan_out[1]), .\scan_out[2] (scan_out[2]), .\scan_out[3] (scan_out[3]),
-    .\scan_out[4] (scan_out[4]), .\scan_out[5] (scan_out[5]), .\scan_out[6] (scan_out[6]), .\scan_out[7] (scan_out[7])
+    .scan_in(scan_in), .scan_out(scan_out)
   );
 
   always #(PERIOD / 2) clk = ~clk;
