@@ -29,7 +29,8 @@ else \
 fi
 endef
 
-.PHONY: synth floorplan scan place ci-flow check-floorplan check-floorplan-selftest early picture lint ci signoff unit FORCE
+.PHONY: synth floorplan scan place ci-flow check-floorplan check-floorplan-selftest check-floorplan-final early picture lint ci \
+  signoff unit FORCE
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
@@ -85,13 +86,21 @@ ci:
 
 include flow/post.mk
 
-# Whole sign-off from the final layout, then the project's own checks; every step runs and any failure fails
+# Whole sign-off from the final layout, with the project's own checks run beside it; every step runs and any
+# failure fails
+OWN_CHECKS := scan-sim scan-sim-selftest reset-sim reset-sim-selftest clock-report clock-report-selftest \
+  cell-mix cell-mix-selftest check-floorplan-final
 signoff: $(BUILD)/final.odb
 	status=0; \
+	$(MAKE) -k -j 4 $(OWN_CHECKS) > $(BUILD)/logs/own_checks.log 2>&1 & own=$$!; \
 	signoff run signoff/pcc.toml || status=1; \
-	for target in scan-sim scan-sim-selftest reset-sim reset-sim-selftest clock-report clock-report-selftest cell-mix cell-mix-selftest; do $(MAKE) $$target || status=1; done; \
-	$(MAKE) check-floorplan PLACED=$(BUILD)/final.odb || status=1; \
+	wait $$own || status=1; \
+	cat $(BUILD)/logs/own_checks.log; \
 	exit $$status
+
+# Floorplan rules on the final layout
+check-floorplan-final: $(BUILD)/final.odb
+	PLACED=$(BUILD)/final.odb $(OPENROAD) scripts/check_floorplan.tcl
 
 # Unit testbenches
 UNITS := refbuf rotator filter lockdet sequencer predictor regport

@@ -57,7 +57,7 @@ scan-sim: $(BUILD)/final.odb
 # Show that the flush fails when chain 0 is taken one flop longer than stitched
 scan-sim-selftest: $(BUILD)/final.odb
 	awk '$$1 == "chain" && $$2 == 0 {$$4 = $$4 + 1} {print}' $(BUILD)/reports/scan_chains.txt > $(BUILD)/scan_chains_bad.txt
-	! BUILD=$(BUILD) CHAINS=$(BUILD)/scan_chains_bad.txt tests/scan/run.sh
+	! BUILD=$(BUILD) WORK=$(BUILD)/scan_sim_bad CHAINS=$(BUILD)/scan_chains_bad.txt tests/scan/run.sh
 	@echo "scan-sim-selftest: the flush failed on a wrong chain length, as it should"
 
 # Four-state reset of the RTL
@@ -66,5 +66,5 @@ reset-sim:
 
 # Show that the reset simulation fails when the core is never reset
 reset-sim-selftest:
-	! BUILD=$(BUILD) PLUSARGS=+skip_core_reset tests/reset/run.sh
+	! BUILD=$(BUILD) WORK=$(BUILD)/reset_sim_bad PLUSARGS=+skip_core_reset tests/reset/run.sh
 	@echo "reset-sim-selftest: the simulation failed without a core reset, as it should"

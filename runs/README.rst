@@ -80,3 +80,19 @@ uncertainty, in ps. A record of each run that decided something follows the tabl
      - 0
      - 40,331
      - 28,037
+   * - SLVT clock tree, ports as buses (:doc:`route2`)
+     - clock tree
+     - -70.4
+     - -141
+     - 9.2 (FF)
+     - not run
+     - not run
+     - 27,710
+   * - Same, global route (:doc:`route2`)
+     - global route
+     - -137.1
+     - -1,225
+     - -45.1 (FF)
+     - 0
+     - not run
+     - 27,869

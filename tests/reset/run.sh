@@ -2,7 +2,7 @@
 # Four-state reset simulation, of the RTL or of a netlist given in NETLIST
 set -euo pipefail
 build=${BUILD:-build/pcc}
-work=$build/reset_sim
+work=${WORK:-$build/reset_sim}
 stdcell=$FLOW_HOME/platforms/asap7/verilog/stdcell
 mkdir -p "$work"
 

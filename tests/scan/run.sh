@@ -4,7 +4,7 @@ set -euo pipefail
 build=${BUILD:-build/pcc}
 netlist=${NETLIST:-$build/final.v}
 chains=${CHAINS:-$build/reports/scan_chains.txt}
-work=$build/scan_sim
+work=${WORK:-$build/scan_sim}
 stdcell=$FLOW_HOME/platforms/asap7/verilog/stdcell
 mkdir -p "$work"
 
