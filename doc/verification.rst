@@ -304,3 +304,39 @@ The bench takes these readings where the documents are silent.
 * Outputs of slots that were in flight when a core reset arrived are not judged.
 * The tracker counts slots of adaptation from the load at the switch slot, so a dwell of
   4,224 slots after a gap of more than ``NUM_TAPS - 1`` slots makes 15 comparisons.
+
+Scan flush and reset simulation
+-------------------------------
+
+Two simulations of the project's own check what the sign-off does not trace.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - What it runs
+     - Passes when
+   * - ``make scan-sim``
+     - ``tests/scan/scan_tb.v`` in Icarus on the final netlist with the kit's cell models, the
+       flop outputs delayed by 1 ps. Both clocks shift together with ``scan_en`` high, a
+       pseudo-random pattern enters every chain, and each chain's output is compared with
+       its input one chain length earlier, inverted once per flop since SDFH drives its
+       successor from ``QN``. The lengths come from the stitching report.
+     - every chain compares at least 256 bits with no mismatch (``SCAN PASS``)
+   * - ``make scan-sim-selftest``
+     - the same flush with chain 0 taken one flop longer than stitched
+     - the flush fails
+   * - ``make reset-sim``
+     - ``tests/reset/reset_tb.v`` in Icarus on the RTL elaborated by Yosys, four-state, with
+       every valid and ready input low and the data inputs left unknown. Each reset is held
+       for its minimum and released between edges.
+     - no control output (``out_valid``, ``out_lock`` and the AXI handshakes) is unknown in
+       the 400 ``clk`` cycles after both resets (``RESET PASS``)
+   * - ``make reset-sim-selftest``
+     - the same simulation with ``rst_n`` never asserted
+     - the simulation fails
+
+Give ``NETLIST`` to ``tests/reset/run.sh`` to simulate a netlist in place of the RTL. The
+flush on the global-route netlist of ``runs/route2.rst`` first failed with every
+``scan_out`` unknown, because synthesis had left a second driver on each scan output. The ECO
+stage now removes those buffers, and the flush then passed on all 8 chains.

@@ -13,6 +13,7 @@ read_corner_parasitics [file rootname $route_db]
 set_wire_estimates
 set_dont_use $place_dont_use
 set_routing_layers -signal [join $route_signal_layers -] -clock [join $route_clock_layers -]
+set_global_routing_layer_adjustment [join $route_signal_layers -] $route_adjustment
 report_stage eco_before
 set block [ord::get_db_block]
 
@@ -52,6 +53,48 @@ dict for {name net} $cleared {
   }
 }
 
+# Keep the routed wires unless the repair pass is on. On the full design the detailed route after the repairs
+# stopped ten minutes in with DRT-1231, a scan enable pin without an access point beside the new hold buffers,
+# so the pass is off until that is solved. The removed buffers and ties take their nets' wires with them, and
+# nothing else needs routing.
+set eco_repair 0
+if {!$eco_repair} {
+  puts "Repair pass off: the routed layout stands, without the leftover scan output buffers"
+  check_placement -verbose
+  write_db $eco_db
+  exit
+}
+
+# Take the wires off the nets that the router left markers on, so that they are routed again. A trunk net with a
+# double-width rule can leave a jog on M4 or M5 that the rect-only rule forbids: route such a net at the
+# layer's own width.
+set drc_report $reports/route_drc.rpt
+if {[file exists $drc_report]} {
+  set channel [open $drc_report]
+  set type ""
+  foreach line [split [read $channel] \n] {
+    if {[regexp {^violation type: (.*)$} $line -> type]} {
+      continue
+    }
+    foreach {-> name} [regexp -all -inline {net:(\S+)} $line] {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        set net [$block findNet [string map {\\ {}} $name]]
+      }
+      if {$net eq "NULL"} {
+        error "the route's marker report names a net that the layout lacks: $name"
+      }
+      if {$type eq "Rect Only" && [$net getNonDefaultRule] ne "NULL"} {
+        puts "Dropping rule [[$net getNonDefaultRule] getName] from [$net getName], which broke the rect-only rule"
+        $net setNonDefaultRule NULL
+      }
+      dict set cleared [$net getName] $net
+    }
+  }
+  close $channel
+  puts "[dict size $cleared] nets cleared for the ECO route"
+}
+
 # Stop here when nothing is left to fix
 set missing 0
 foreach corner $corners {
@@ -72,9 +115,11 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# Repair setup, then hold with the delay cells
+# Repair setup, then hold with the delay cells. Setup repair only resizes and swaps: rebuffering reads the global
+# routes, which a routed database read back lacks (RSZ-0074), and buffer removal crashed in its slew estimate.
 global_route -start_incremental
-repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_max_utilization
+repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_max_utilization -skip_buffering \
+  -skip_buffer_removal
 unset_dont_use $hold_cells
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -max_utilization $repair_max_utilization
@@ -119,7 +164,7 @@ foreach net [dict values $touched] {
 puts "[dict size $touched] nets to route again"
 
 # Route the touched nets
-global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt -allow_congestion
 global_connect
 detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
 if {![design_is_routed]} {
