@@ -318,3 +318,31 @@ rather than fixed, and each names the model option that shows it.
   ``NUM_TAPS`` outputs (``--ref-gap 1900:16``: 9.4 dB).
 * A first dwell from zero taps cannot reach 25 dB by slot 2,047 (``--cold``), so calibrated
   taps are part of the software start state.
+
+RTL freeze
+----------
+
+The RTL is frozen at the version that the second route of the full design was built from
+(``runs/route2.rst``). The files under ``rtl/`` of that version have the SHA-256 prefix
+``6a8953b3d60da6b9`` over their contents in file-name order (``git ls-files rtl | xargs cat |
+sha256sum``). Its synthesis gives 97,393 cells at ``NUM_TAPS`` = 6, and at 53% starting
+utilization and an aspect ratio of about 1.6 the floorplan stage draws this outline.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outline
+     - Width (um)
+     - Height (um)
+     - Area (um2)
+   * - Die
+     - 285.12
+     - 178.20
+     - 50,808.4
+   * - Core
+     - 282.96
+     - 176.04
+     - 49,812.3
+
+From the freeze on, a change to the RTL needs a reason from a report, a review finding or a
+failing test, and its commit names that reason.

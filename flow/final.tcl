@@ -11,8 +11,8 @@ read_corner_views
 set ::clock_tree_built 1
 read_constraints constraints/func.sdc
 
-# Fill the rows
-filler_placement $fill_cells
+# Fill the rows, with SLVT fillers too, since the placer wants a filler of each Vt that the rows hold
+filler_placement [concat $fill_cells [string map {_L _SL} $fill_cells]]
 global_connect
 check_placement -verbose
 check_supplies

@@ -174,11 +174,11 @@ foreach name {clk axi_clk} {
 }
 verdict "clock pins" [expr {[llength $far] == 0}] "clk and axi_clk within [expr {$clock_pin_start + $clock_pin_span}] um of the southwest corner [offenders $far]"
 
-# Scan chains, traced from each scan_in through buffers and inverters
+# Scan chains, traced from each scan_in through buffers, hold delay cells and inverters
 proc chain_step {net} {
   set queue [list $net]
   set ports {}
-  for {set depth 0} {$depth < 6 && [llength $queue]} {incr depth} {
+  for {set depth 0} {$depth < 12 && [llength $queue]} {incr depth} {
     set next {}
     foreach net $queue {
       foreach bterm [$net getBTerms] {
@@ -195,7 +195,7 @@ proc chain_step {net} {
         if {[[$iterm getMTerm] getName] eq "SI"} {
           return [list $load {}]
         }
-        if {[string match BUF* $master] || [string match INV* $master]} {
+        if {[string match BUF* $master] || [string match HB* $master] || [string match INV* $master]} {
           lappend next [[$load findITerm Y] getNet]
         }
       }
