@@ -29,7 +29,7 @@ else \
 fi
 endef
 
-.PHONY: synth floorplan scan place ci-flow check-floorplan check-floorplan-selftest check-floorplan-final early picture lint ci \
+.PHONY: synth floorplan scan place ci-flow check-floorplan check-floorplan-selftest check-floorplan-final early picture layout-picture lint ci \
   signoff unit FORCE
 
 synth: $(BUILD)/synth.v
@@ -74,6 +74,10 @@ early: $(PLACED)
 # Placement picture, cells coloured by unit
 picture: $(BUILD)/place.odb
 	PLACED=$(BUILD)/place.odb PICTURE=runs/pcc_place.png $(OPENROAD) scripts/place_picture.tcl
+
+# Picture of the final layout from its GDS
+layout-picture: $(BUILD)/final.odb
+	LAYOUT=$(BUILD)/final.gds PICTURE=runs/pcc_final.png $(PYTHON_EXE) scripts/layout_picture.py
 
 # RTL lint with the memory models. Unused signals are allowed, since the RTL leaves scan_in unread until
 # placement stitches the chains, and each unit publishes a latency that only the top reads.

@@ -40,12 +40,6 @@ from = ["rst_n", "axi_rst_n"]
 modes = ["func"]
 reason = "each reset pin is asynchronous and enters only its own two-flop synchronizer"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "axi_rst_n"]
-modes = ["shift"]
-reason = "in shift the synchronizer stages are scan flops that take their scan input, so the reset pins reach no flop"
-
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -69,3 +63,13 @@ sources.VSS = [
   ["M9", 30.0, 110.0], ["M9", 70.0, 110.0], ["M9", 110.0, 110.0], ["M9", 150.0, 110.0], ["M9", 190.0, 110.0], ["M9", 230.0, 110.0], ["M9", 270.0, 110.0],
   ["M9", 30.0, 150.0], ["M9", 70.0, 150.0], ["M9", 110.0, 150.0], ["M9", 150.0, 150.0], ["M9", 190.0, 150.0], ["M9", 230.0, 150.0], ["M9", 270.0, 150.0],
 ]
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the port answers only OKAY (00) or SLVERR (10), so the low response bit is always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]
+reason = "only aligned 32-bit transfers are defined, so the two low address bits are not decoded"
