@@ -190,7 +190,9 @@ Clock tree
 * A trunk of SLVT ``BUFx16f`` cells, one at least every 100 um, leads each clock from its pin
   at the southwest corner north and then east to the centroid of its sinks. The trunk nets
   carry a rule of double width and spacing on M4 to M7, the layers that clock nets are
-  routed on.
+  routed on. On the second route this width broke the kit's rules, which forbid an even
+  multiple of the minimum width on M4 to M7 and any bend on M5 (``runs/route2.rst``), so the
+  rule's width is still to be changed.
 * ``axi_clk`` is delayed at its root by ``BUFx4`` stages until its registers that exchange
   data with ``clk`` registers are clocked within 15 ps of them.
 

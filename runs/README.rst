@@ -96,3 +96,11 @@ uncertainty, in ps. A record of each run that decided something follows the tabl
      - 0
      - not run
      - 27,869
+   * - Same, detailed route and final layout (:doc:`route2`, :doc:`signoff`)
+     - final layout, GDS, whole sign-off run
+     - -165.1
+     - -1,843
+     - -58.3 (FF)
+     - 0
+     - 7 router markers
+     - 27,869 before the ECO removed 16 cells

@@ -19,6 +19,17 @@ else:
 view.max_hier()
 view.zoom_fit()
 
+# Show the drawn routing metals M2 to M9 and the cell boundary only, so that the wiring and the memories'
+# channels stand out
+shown = {f"M{level} drawing" for level in range(2, 10)} | {"Boundary drawing"}
+layer = view.begin_layers()
+while not layer.at_end():
+    properties = layer.current()
+    name = " ".join(properties.name.split()[3:]) if properties.name else ""
+    properties.visible = name in shown
+    view.set_layer_properties(layer, properties)
+    layer.next()
+
 # Write the picture
 view.save_image(picture, 1600, 1000)
 print(f"Wrote {picture}", flush=True)
