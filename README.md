@@ -8,12 +8,13 @@ transmitted reference, and subtracts a replica made by a sign-error LMS filter o
 with delay, Doppler and phase extrapolated by a least-squares fit over recent dwells. The
 block is one flat level on ASAP7 at 1.08 GHz, with 18 SRAM macros.
 
-![Placed layout](runs/pcc_place.png)
+![Final layout, routing metals M2 to M9 (run route2)](runs/pcc_final.png)
 
 The design is **not signed off**. The RTL is frozen (doc/spec.rst, RTL freeze). The full
 design has been taken through every stage to GDS once, and a whole `signoff run` has given
-every check a verdict (runs/route2.rst, runs/signoff.rst). Setup at the slow corner misses by
-165 ps in the predictor, hold at the fast corner by 51 ps, and 7 router markers are left.
+every check a verdict: SIGNOFF OPEN, 22 checks passed, 7 open (runs/route2.rst,
+runs/signoff.rst). Setup at the slow corner misses by
+165 ps in the predictor, hold at the fast corner by 58 ps, and 7 router markers are left.
 Each miss stands in `signoff/pending` with its figure.
 
 ## Targets and results
@@ -33,8 +34,8 @@ Each miss stands in `signoff/pending` with its figure.
 | Static IR drop | 3% per rail | 5.73% on VDD, 3.82% on VSS | signoff ir, route2 |
 | DRC | no marker | 7 router markers; 106 deck markers in 6 rules on the windows checked | signoff drc and routing, route2 |
 | LVS | layout matches netlist | passes (wiring traced to the cells' pins; the kit has no device-level deck) | signoff lvs, route2 |
-| Coverage | 90% of lines and branches | passes | signoff coverage |
-| Mutants | 85% of 30, 70% of 20 in control logic | passes | signoff mutants |
+| Coverage | 90% of lines and branches | 99.0% and 96.7% | signoff coverage, route2 run |
+| Mutants | 85% of 30, 70% of 20 in control logic | 26 of 30, 18 of 20 | signoff mutants, route2 run |
 
 "route2" is the second route of the full design (runs/route2.rst); the whole sign-off run on
 it is in runs/signoff.rst.
