@@ -13,9 +13,9 @@ block is one flat level on ASAP7 at 1.08 GHz, with 18 SRAM macros.
 The design is **not signed off**. The RTL is frozen (doc/spec.rst, RTL freeze). The full
 design has been taken through every stage to GDS once, and a whole `signoff run` has given
 every check a verdict: SIGNOFF OPEN, 22 checks passed, 7 open (runs/route2.rst,
-runs/signoff.rst). Setup at the slow corner misses by
-165 ps in the predictor, hold at the fast corner by 58 ps, and 7 router markers are left.
-Each miss stands in `signoff/pending` with its figure.
+runs/signoff.rst). Setup at the slow corner misses by 165 ps in the predictor, hold at the
+fast corner by 58 ps, and 7 router markers are left. Each miss stands in `signoff/pending`
+with its figure.
 
 ## Targets and results
 
