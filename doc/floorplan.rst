@@ -167,8 +167,9 @@ Global placement is timing and routability driven, at a target density of 0.62. 
 chains are stitched, the ports are buffered and slew, capacitance and fanout (24 at most) are
 repaired with LVT cells only. Setup repair may then use SLVT cells, and detailed placement
 legalizes the result. The flow times the functional mode at the slow corner with the SDC's
-derates and uncertainty, with ideal clocks. At 6 taps the placed design has 104,298 cells,
-54.5% of the core, and a worst setup slack of -39.6 ps. The cell count of each unit is written to
+derates and uncertainty, with ideal clocks. At 6 taps the placed design had 104,298 cells,
+54.5% of the core, and a worst setup slack of -39.6 ps in run pcc_place_2, and 104,511 cells
+and -48.4 ps in run route2, from the synthesis that keeps the ports as buses. The cell count of each unit is written to
 ``build/pcc/reports/cells.txt`` at synthesis, scan insertion, global placement and placement.
 
 Clock tree
