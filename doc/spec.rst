@@ -322,11 +322,14 @@ rather than fixed, and each names the model option that shows it.
 RTL freeze
 ----------
 
-The RTL is frozen at the version that the second route of the full design was built from
-(``runs/route2.rst``). The files under ``rtl/`` of that version have the SHA-256 prefix
-``6a8953b3d60da6b9`` over their contents in file-name order (``git ls-files rtl | xargs cat |
-sha256sum``). Its synthesis gives 97,393 cells at ``NUM_TAPS`` = 6, and at 53% starting
-utilization and an aspect ratio of about 1.6 the floorplan stage draws this outline.
+The RTL is frozen. The files under ``rtl/`` have the SHA-256 prefix ``34cfc845999ab2b8`` over their contents
+in file-name order (``git ls-files rtl | xargs cat | sha256sum``). The freeze was declared at the version
+that the second route of the full design was built from (``runs/route2.rst``, prefix ``6a8953b3d60da6b9``).
+One change followed for that route's setup miss: the predictor's time compares are registered, and each
+history record is copied before its subtraction (:doc:`units/predictor`). The synthesis of the frozen RTL
+gives 97,404 cells at ``NUM_TAPS`` = 6. The outline below was drawn at 53% starting utilization and an
+aspect ratio of about 1.6 from the declared version, and the floorplan stage now holds it (``frozen_core``
+in ``flow/config.tcl``).
 
 .. list-table::
    :header-rows: 1

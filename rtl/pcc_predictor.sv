@@ -111,6 +111,7 @@ module pcc_predictor
     FIT_NEWEST_WAIT,
     FIT_NEWEST_TAKE,
     FIT_GAP,
+    FIT_GAP_WAIT,
     FIT_CHECK,
     FIT_ROW_READ,
     FIT_ROW_WAIT,
@@ -153,6 +154,18 @@ module pcc_predictor
       p = p_next;
     end
     return propagate_bits ^ {g[70:0], carry_in};
+  endfunction
+
+  // Test a - b == k without a carry chain. Each bit of a + ~b + k must equal the carry that a result of
+  // k brings into that bit, so that only bit-wise terms and one wide AND remain.
+  function automatic logic difference_equals(input logic [33:0] a, input logic [33:0] b, input logic [33:0] k);
+    logic [33:0] inverted;
+    logic [33:0] sum_bits;
+    logic [33:0] carries;
+    inverted = ~b;
+    sum_bits = a ^ inverted ^ k;
+    carries = {33'((a & inverted) | ((a ^ inverted) & ~k)), 1'b1};
+    return sum_bits == carries;
   endfunction
 
   function automatic logic signed [31:0] saturate32(input logic [71:0] value);
@@ -340,8 +353,10 @@ module pcc_predictor
   logic signed [28:0] sum_z;
   logic [31:0]        recip;
   logic               rec_pending;
-  logic               rec_used;
-  logic [31:0]        rec_difference;
+  logic [31:0]        rec_minuend;
+  logic [31:0]        rec_subtrahend;
+  logic signed [13:0] rec_measured;
+  logic signed [23:0] rec_doppler;
   logic signed [31:0] rec_x;
   logic signed [15:0] rec_y;
   logic signed [25:0] rec_z;
@@ -369,14 +384,18 @@ module pcc_predictor
   logic [22:0]        acc_middle [7];
   logic [21:0]        acc_high [7];
 
-  // Shared time subtractor, operands registered one cycle ahead
+  // Shared time subtractor, operands registered one cycle ahead and compares one cycle after
   logic [63:0] time_minuend;
   logic [63:0] time_subtrahend;
   logic        time_stale;
   logic [30:0] time_low;
-  logic [33:0] time_high;
-  logic        time_borrow;
+  logic        time_high_zero;
+  logic        time_high_one;
+  logic        time_borrow_low;
+  logic        time_borrow_middle;
+  logic        time_equal_middle;
   logic        time_equal;
+  logic        time_borrow;
   logic        time_recent;
 
   always_ff @(posedge clk) begin
@@ -406,40 +425,56 @@ module pcc_predictor
     end
   end
 
-  always_comb begin
-    time_low = 31'(fast_add(72'(time_minuend[30:0]), ~72'(time_subtrahend[30:0]), 1'b1));
-    time_high = 34'(fast_add(72'(time_minuend[63:30]), ~72'(time_subtrahend[63:30]), 1'b1));
-    time_borrow = fast_add(72'(time_minuend[29:0]), ~72'(time_subtrahend[29:0]), 1'b1) >> 30 != '0;
-    time_equal = time_minuend[29:0] == time_subtrahend[29:0];
+  assign time_low = 31'(fast_add(72'(time_minuend[30:0]), ~72'(time_subtrahend[30:0]), 1'b1));
+
+  // Register the compares of the bits above 2^30 and the borrows of the two 15-bit parts below
+  always_ff @(posedge clk) begin
+    time_high_zero <= time_minuend[63:30] == time_subtrahend[63:30];
+    time_high_one <= difference_equals(time_minuend[63:30], time_subtrahend[63:30], 34'd1);
+    time_borrow_low <= fast_add(72'(time_minuend[14:0]), ~72'(time_subtrahend[14:0]), 1'b1) >> 15 != '0;
+    time_borrow_middle <= fast_add(72'(time_minuend[29:15]), ~72'(time_subtrahend[29:15]), 1'b1) >> 15 != '0;
+    time_equal_middle <= time_minuend[29:15] == time_subtrahend[29:15];
+    time_equal <= time_minuend[29:0] == time_subtrahend[29:0];
   end
 
   // Recent means at most 2^30 slots, decided from the upper bits without a 64-bit carry
-  assign time_recent = (!time_borrow && time_high == 34'd0) || (time_borrow && time_high == 34'd1)
-                    || (time_equal && time_high == 34'd1);
+  assign time_borrow = time_borrow_middle || (time_equal_middle && time_borrow_low);
+  assign time_recent = (!time_borrow && time_high_zero) || (time_borrow && time_high_one)
+                    || (time_equal && time_high_one);
 
-  // Record age in pass one, offset from the freeze after
-  logic [31:0]        record_difference;
+  // Record age in pass one, offset from the freeze after, as a fraction of 2^scale slots. Shift the
+  // operands left before they are registered, which leaves the low 32 bits of the difference unchanged
+  // and keeps the shifter out of the subtraction's cycle.
+  logic [4:0]         record_shift;
+  logic [31:0]        record_minuend;
+  logic [31:0]        record_subtrahend;
+  logic [31:0]        record_sum;
   logic signed [31:0] record_x;
   logic signed [15:0] record_y;
   logic signed [25:0] record_z;
 
+  assign record_shift = (scale == 6'd32) ? 5'd0 : 5'd31 - scale[4:0];
+
   always_comb begin
     if (pass == PASS_AGE) begin
-      record_difference = 32'(fast_add(72'(freeze_time[31:0]), ~72'(record_time[31:0]), 1'b1));
+      record_minuend = freeze_time[31:0];
+      record_subtrahend = record_time[31:0];
     end else begin
-      record_difference = 32'(fast_add(72'(record_time[31:0]), ~72'(freeze_time[31:0]), 1'b1));
+      record_minuend = record_time[31:0] << record_shift;
+      record_subtrahend = freeze_time[31:0] << record_shift;
     end
-    record_y = 16'(record_measured) - base_y;
-    record_z = 26'(fast_add(72'(record_doppler), ~72'(base_z), 1'b1));
   end
 
-  // Scale the offset into a fraction of 2^scale slots
+  // Subtract the registered operands, with a right shift for a span of 2^32 slots
   always_comb begin
+    record_sum = 32'(fast_add(72'(rec_minuend), ~72'(rec_subtrahend), 1'b1));
     if (scale == 6'd32) begin
-      record_x = $signed(rec_difference) >>> 1;
+      record_x = $signed(record_sum) >>> 1;
     end else begin
-      record_x = $signed(rec_difference) <<< (5'd31 - scale[4:0]);
+      record_x = $signed(record_sum);
     end
+    record_y = 16'(fast_add(72'(rec_measured), ~72'(base_y), 1'b1));
+    record_z = 26'(fast_add(72'(rec_doppler), ~72'(base_z), 1'b1));
   end
 
   logic fit_empty;
@@ -636,14 +671,16 @@ module pcc_predictor
   always_ff @(posedge clk) begin
     if (eval_active && eval_cycle == 5'd1) begin
       ev_delta <= time_low;
-      ev_recent <= ev_valid && time_recent;
       ev_a0_round <= 22'(fast_add(72'(ev_a0), 72'd128, 1'b0));
       ev_b0_round <= 30'(fast_add(72'(ev_b0) <<< 1, 72'd16, 1'b0));
     end
-    if (eval_active && eval_cycle == 5'd4) begin
-      ev_history_recent <= ev_count != 5'd0 && time_recent;
+    if (eval_active && eval_cycle == 5'd2) begin
+      ev_recent <= ev_valid && time_recent;
     end
     if (eval_active && eval_cycle == 5'd5) begin
+      ev_history_recent <= ev_count != 5'd0 && time_recent;
+    end
+    if (eval_active && eval_cycle == 5'd6) begin
       ev_use_fit <= predict_enable && ev_recent && ev_history_recent;
     end
   end
@@ -1203,6 +1240,9 @@ module pcc_predictor
             fit_state <= memory_stale ? FIT_NEWEST_READ : FIT_GAP;
           end
           FIT_GAP: begin
+            fit_state <= FIT_GAP_WAIT;
+          end
+          FIT_GAP_WAIT: begin
             fit_state <= FIT_CHECK;
           end
           FIT_CHECK: begin
@@ -1227,7 +1267,7 @@ module pcc_predictor
           FIT_RECORD: begin
             if (step == 4'd0 && memory_stale) begin
               fit_state <= FIT_ROW_READ;
-            end else if (pass == PASS_AGE && step == 4'd1 && time_stale) begin
+            end else if (pass == PASS_AGE && step == 4'd2 && time_stale) begin
               step <= '0;
             end else if (record_last) begin
               step <= '0;
@@ -1402,19 +1442,21 @@ module pcc_predictor
         FIT_RECORD: begin
           if (step == 4'd0) begin
             rec_pending <= eligible && !memory_stale;
-            rec_difference <= record_difference;
-            rec_y <= record_y;
-            rec_z <= record_z;
+            rec_minuend <= record_minuend;
+            rec_subtrahend <= record_subtrahend;
+            rec_measured <= record_measured;
+            rec_doppler <= record_doppler;
           end
           if (step == 4'd1) begin
             rec_x <= record_x;
-            rec_used <= time_recent;
+            rec_y <= record_y;
+            rec_z <= record_z;
           end
           if (step == 4'd2) begin
-            if (pass == PASS_AGE && rec_pending && rec_used) begin
+            if (pass == PASS_AGE && rec_pending && time_recent && !time_stale) begin
               used[ring_index] <= 1'b1;
               used_count <= used_count + 5'd1;
-              age_bits <= age_bits | rec_difference;
+              age_bits <= age_bits | rec_x;
               sum_y <= sum_y + 19'(rec_y);
               sum_z <= 29'(fast_add(72'(sum_z), 72'(rec_z), 1'b0));
             end

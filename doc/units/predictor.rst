@@ -144,6 +144,16 @@ passes over the ring (4 records are read per cycle, one is processed at a time):
    ``sum p2^2`` and the projections of the linear residuals ``y - c1y p1`` and ``z - c1z p1``
    on ``p2``. The divider gives ``c2y`` and ``c2z``.
 
+A record that is processed takes at least three cycles in each pass. In the first, its time,
+delay and Doppler are copied from the memory output into registers. From pass 2 on, the record
+time and ``F`` are shifted left by ``31 - E`` places on the way, so that their difference is
+``x`` (with ``E = 32`` the difference is shifted right by one place instead). In the second
+cycle the differences from ``F`` and from the base values are formed, and in the third the
+record is accumulated. The compares that decide whether a record is at most 2\ :sup:`30` slots
+older than the newest are registered, so that this is known only in the third cycle. The check
+of the newest record against ``F`` before the first pass takes one cycle more for the same
+reason.
+
 One record gives a constant, two give a line, and three or more a quadratic, because the
 later passes are skipped. Removing the linear part before the last projection keeps the
 quadratic coefficient accurate when the records lie in a tight cluster far from ``F``. The
@@ -252,7 +262,7 @@ Cycle counts
    * - Step
      - Cycles
    * - record write and newest record
-     - 3 to 6
+     - 4 to 7
    * - pass 1 and pass 2
      - 56 each with 16 records
    * - means
@@ -274,7 +284,7 @@ Cycle counts
 
 An evaluation during a fit delays the fit by its own 25 cycles and by the reread of one
 memory row. The longest fit measured by the testbench, with an evaluation inside it, took
-930 cycles, within the 1,024 that the sequencer allows.
+932 cycles, within the 1,024 that the sequencer allows.
 
 Accuracy achieved
 -----------------
