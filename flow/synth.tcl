@@ -25,6 +25,13 @@ if {[info exists ::env(NUM_TAPS)] && $::env(NUM_TAPS) ne ""} {
 read_slang {*}$sources --top $design --keep-hierarchy {*}$parameters
 hierarchy -check -top $design
 
+# Map arrays to registers a word at a time, so that every register keeps its RTL name. Widened, an array took
+# the name of its first word, and the RTL comparison found 912 registers without a partner.
+yosys proc
+yosys opt_expr
+yosys opt_clean
+yosys memory -nowiden
+
 # Map to generic gates, with Booth multipliers and carries on a Kogge-Stone tree. Against the default carries the
 # tree halved the sum of negative slack after placement.
 synth -top $design -booth -noabc -extra-map +/choices/kogge-stone.v
