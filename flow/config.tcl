@@ -44,6 +44,8 @@ set units {u_refbuf u_rotator u_filter u_lockdet u_sequencer u_predictor u_axil 
 set site asap7sc7p5t
 set utilization 0.53
 set aspect_ratio 1.6
+# Core of the RTL freeze in outline grid steps (282.96 by 176.04 um), which these settings drew from its synthesis
+set frozen_core {262 163}
 set core_margin 1.08
 set outline_grid 1.08
 set scan_flop_master SDFHx1_ASAP7_75t_L
@@ -68,13 +70,16 @@ set rail_width 0.018
 set strap_width 2.0
 set strap_pitch 8.0
 set riser_width 0.288
+set riser_pitch 4.0
 set macro_strap_layer M5
-set macro_strap_width 0.12
+set macro_strap_width 0.312
 set macro_strap_pitch 2.16
 set macro_strap_offset 0.3
+set macro_cut_rows 5
 set bump_pitch 40.0
 set bump_offset 20.0
 set bump_origin {10.0 10.0}
+set bump_pad 16.0
 set upper_cut_pitch 0.114
 
 # Scan

@@ -48,6 +48,10 @@ proc snap_up {value grid} {
 set core_target [expr {($cell_area + $macro_area) / $utilization}]
 set core_width [snap_up [expr {sqrt($core_target * $aspect_ratio)}] $outline_grid]
 set core_height [snap_up [expr {$core_target / $core_width}] $outline_grid]
+if {[llength $frozen_core]} {
+  set core_width [expr {[lindex $frozen_core 0] * $outline_grid}]
+  set core_height [expr {[lindex $frozen_core 1] * $outline_grid}]
+}
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 set start_utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
@@ -310,12 +314,12 @@ proc strap_offset {origin start} {
 lassign $bump_origin bump_x bump_y
 set strap_spacing [expr {$strap_pitch / 2.0 - $strap_width}]
 
-# Core grid. M8 runs parallel to the rails and would shadow them, so narrow M7 straps under the M9 straps take
-# the via stacks from the rails up to M8.
+# Core grid. M8 runs parallel to the rails and would shadow them, so narrow M7 risers take the via stacks from the
+# rails up to M8. They come at half the strap pitch so that every short row between memories reaches both nets.
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
-add_pdn_stripe -grid core -layer M7 -width $riser_width -spacing [expr {$strap_pitch / 2.0 - $riser_width}] -pitch $strap_pitch \
+add_pdn_stripe -grid core -layer M7 -width $riser_width -spacing [expr {$riser_pitch / 2.0 - $riser_width}] -pitch $riser_pitch \
   -offset [expr {[strap_offset $bump_x $core_left] + ($strap_width - $riser_width) / 2}] -starts_with POWER -extend_to_core_ring
 add_pdn_stripe -grid core -layer M8 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch \
   -offset [strap_offset $bump_y $core_bottom] -starts_with POWER -extend_to_core_ring
@@ -332,10 +336,13 @@ define_pdn_grid -name memories -macro -cells $macros -voltage_domains CORE \
 add_pdn_stripe -grid memories -layer $macro_strap_layer -width $macro_strap_width \
   -spacing [expr {$macro_strap_pitch / 2.0 - $macro_strap_width}] -pitch $macro_strap_pitch -offset $macro_strap_offset -starts_with POWER
 add_pdn_connect -grid memories -layers [list M4 $macro_strap_layer]
-add_pdn_connect -grid memories -layers [list $macro_strap_layer M8] -cut_pitch [list $upper_cut_pitch $upper_cut_pitch]
+# Cap the cut rows under the 2 um M8 straps, since a full stack leaves M6 pads wider than M6 allows
+add_pdn_connect -grid memories -layers [list $macro_strap_layer M8] -cut_pitch [list $upper_cut_pitch $upper_cut_pitch] \
+  -max_rows $macro_cut_rows
 pdngen
 
-# List the bumps as feed points, each checked against the straps of its net
+# List the bumps as feed points, each checked against the straps of its net. A bump feeds its own M9 strap
+# over the length of its pad, so the points run along the strap every 2 um.
 proc on_strap {net_name layer_name x y} {
   global block dbu
   set net [$block findNet $net_name]
@@ -355,16 +362,22 @@ set bumps [open $reports/bumps.toml w]
 puts $bumps "\[power\]"
 foreach net_name {VDD VSS} shift [list 0.0 $bump_offset] {
   set points {}
+  set bump_count 0
   for {set y [expr {$bump_y + $shift}]} {$y < $core_top} {set y [expr {$y + $bump_pitch}]} {
     for {set x [expr {$bump_x + $shift}]} {$x < $core_right} {set x [expr {$x + $bump_pitch}]} {
       if {![on_strap $net_name M9 $x $y] || ![on_strap $net_name M8 $x $y]} {
         error "bump $net_name at $x $y misses its straps"
       }
-      lappend points [format {["M9", %.1f, %.1f]} $x $y]
+      incr bump_count
+      for {set feed_y [expr {$y - $bump_pad / 2.0 + 1.0}]} {$feed_y < $y + $bump_pad / 2.0} {set feed_y [expr {$feed_y + 2.0}]} {
+        if {$feed_y > $core_bottom + 1.0 && $feed_y < $core_top - 1.0} {
+          lappend points [format {["M9", %.1f, %.1f]} $x $feed_y]
+        }
+      }
     }
   }
   puts $bumps "sources.$net_name = \[[join $points {, }]\]"
-  puts "[llength $points] $net_name bumps on M8 and M9 straps"
+  puts "$bump_count $net_name bumps on M8 and M9 straps, fed at [llength $points] points"
 }
 close $bumps
 
