@@ -124,17 +124,24 @@ Power grid
 
 Each row has VDD and VSS rails on M1 and M2. M8 carries horizontal straps and M9 vertical
 straps, 2.0 um wide, with one VDD and one VSS strap in every 8 um. M8 runs parallel to the
-rails and would cover whole rails, so a 0.288 um M7 strap under each M9 strap takes the via
-stacks from the rails up to M8. Above each memory, M5 straps 0.12 um wide at a 2.16 um pitch
-cross the memory's M4 supply pins and are tied up to M8. Every via above M6 is placed on a
-0.114 um cut pitch, since the default arrays break the kit's via spacing.
+rails and would cover whole rails, so 0.288 um M7 risers take the via stacks from the rails up
+to M8. The risers come every 4 um for each net, half the strap pitch, because a row between
+two memories can be as short as 6 um, and with risers every 8 um such a row reached one net
+only through its neighbours (36 mV of drop on VDD in run route2). Above each memory, M5 straps
+0.312 um wide at a 2.16 um pitch cross the memory's M4 supply pins and are tied up to M8 with
+at most five rows of cuts, since a full via stack under a 2 um M8 strap leaves M6 pads taller
+than the 640 nm that M6 allows. Every via above M6 is placed on a 0.114 um cut pitch, since
+the default arrays break the kit's via spacing.
 
 The supply is fed from bumps on M9. The VDD bumps start at (10, 10) um and the VSS bumps at
 (30, 30) um, each every 40 um in both directions. With 8 um straps each bump lands on a strap
 of its own net on both M8 and M9, which the stage checks. The current outline holds 35 VDD and
-28 VSS bumps, and the sign-off configuration lists them as the feed points. The grid is sized
-for 60 mW of memories (3 mW for each register file and 4 mW for each other memory) plus the
-logic, at 3% static drop, and the drop is judged on the routed layout.
+28 VSS bumps. Each bump has a 16 um pad, which joins the M9 strap of its own net beneath it,
+so the sign-off configuration feeds each bump at points every 2 um along that strap over the
+pad's length. The grid is sized for 60 mW of memories (3 mW for each register file and 4 mW
+for each other memory) plus the logic, at 3% static drop, and the drop is judged on the
+routed layout. The register files along the east edge lie 30 um east of the last VDD bump
+column, where the drop on VDD is largest.
 
 Scan chains
 -----------
@@ -182,18 +189,18 @@ Clock tree
   the register tree by a buffer beside its clock pin, fed from the net that feeds the nearest
   leaf buffer, and moved one level up where it is clocked more than 15 ps after the mean of
   the flops.
-* The tree builder clusters up to 30 sinks within 60 um and uses SLVT ``BUFx8``, ``BUFx12``
+* The tree builder clusters up to 30 sinks within 40 um and uses SLVT ``BUFx8``, ``BUFx12``
   and ``BUFx16f`` cells. A first tree of LVT buffers had ten levels and 397 ps of insertion
-  at SS.
+  at SS. Clusters of up to 60 um left a leaf net that spread over 51 by 32 um, whose sinks
+  saw 211 ps of slew at TT in run route2.
 * The tree builder puts the four clock gates on a tree of their own. Where a gate's registers
   are clocked more than 15 ps after the free registers, the gate's clock input is moved up
   its tree one buffer at a time, and a move is kept only where it brings them closer.
 * A trunk of SLVT ``BUFx16f`` cells, one at least every 100 um, leads each clock from its pin
   at the southwest corner north and then east to the centroid of its sinks. The trunk nets
-  carry a rule of double width and spacing on M4 to M7, the layers that clock nets are
-  routed on. On the second route this width broke the kit's rules, which forbid an even
-  multiple of the minimum width on M4 to M7 and any bend on M5 (``runs/route2.rst``), so the
-  rule's width is still to be changed.
+  carry a rule of double spacing on M4 to M7, the layers that clock nets are routed on. The
+  rule of the second route also doubled the width, which broke the kit's rules that forbid an
+  even multiple of the minimum width on M4 to M7 and any bend on M5 (``runs/route2.rst``).
 * ``axi_clk`` is delayed at its root by ``BUFx4`` stages until its registers that exchange
   data with ``clk`` registers are clocked within 15 ps of them.
 

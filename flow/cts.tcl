@@ -46,8 +46,9 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -dont_use_dummy_load
 set_propagated_clock [all_clocks]
 
-# Double width and spacing for the trunk
-create_ndr -name $trunk_rule -spacing [list [join $trunk_layers :] *2] -width [list [join $trunk_layers :] *2]
+# Double spacing for the trunk. A double width is an even multiple of the minimum, which M4 to M7 forbid, and
+# left jogs on M5, which may not bend.
+create_ndr -name $trunk_rule -spacing [list [join $trunk_layers :] *2]
 
 # Buffer a trunk from a clock pin to the tree roots, north first and then east. The tree builder leaves one long
 # wire from the pin at the southwest corner to the roots near the middle of the sinks.

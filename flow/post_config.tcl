@@ -25,7 +25,8 @@ set trunk_rule clock_trunk
 set clock_buffers {BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set cluster_size 30
-set cluster_diameter 60
+# Clusters of 60 um left a leaf net over 51 by 32 um with 211 ps of slew at TT
+set cluster_diameter 40
 set memory_clock_buffer BUFx16f_ASAP7_75t_SL
 set memory_pin_clearance 3.0
 set memory_late_limit 15.0
