@@ -53,20 +53,8 @@ dict for {name net} $cleared {
   }
 }
 
-# Keep the routed wires unless the repair pass is on. On the full design the detailed route after the repairs
-# stopped ten minutes in with DRT-1231, a scan enable pin without an access point beside the new hold buffers,
-# so the pass is off until that is solved. The removed buffers and ties take their nets' wires with them, and
-# nothing else needs routing.
-set eco_repair 0
-if {!$eco_repair} {
-  puts "Repair pass off: the routed layout stands, without the leftover scan output buffers"
-  check_placement -verbose
-  write_db $eco_db
-  exit
-}
-
 # Take the wires off the nets that the router left markers on, so that they are routed again. A trunk net with a
-# double-width rule can leave a jog on M4 or M5 that the rect-only rule forbids: route such a net at the
+# non-default rule can leave a jog on M4 or M5 that the rect-only rule forbids: route such a net at the
 # layer's own width.
 set drc_report $reports/route_drc.rpt
 if {[file exists $drc_report]} {
@@ -163,12 +151,50 @@ foreach net [dict values $touched] {
 }
 puts "[dict size $touched] nets to route again"
 
-# Route the touched nets
+# Route the touched nets globally
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt -allow_congestion
 global_connect
-detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+
+# Route them in detail. The router can stop on a pin of an untouched net beside the new cells, finding no
+# access point (DRT-1231): take that net's wires off too and route again.
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {detailed_route -output_drc $reports/eco_drc.rpt -verbose 1} message]} {
+    break
+  }
+  set blocked {}
+  foreach {-> inst_name pin_name} [regexp -all -inline {([^\s/()]+)/([^\s/()]+)} $message] {
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} $inst_name]]
+    }
+    if {$inst eq "NULL" || [$inst findITerm $pin_name] eq "NULL"} {
+      continue
+    }
+    set net [[$inst findITerm $pin_name] getNet]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      lappend blocked [$net getName]
+    }
+  }
+  if {$attempt >= 4 || ![llength $blocked]} {
+    error "the ECO route stopped: $message"
+  }
+  puts "ECO route try $attempt stopped on [join $blocked {, }]; routing those nets again"
+}
 if {![design_is_routed]} {
   error "the ECO route left nets unrouted"
+}
+
+# Fail on any marker left
+set markers 0
+if {[file exists $reports/eco_drc.rpt]} {
+  set channel [open $reports/eco_drc.rpt]
+  set markers [regexp -all -line {^violation type} [read $channel]]
+  close $channel
+}
+puts "$markers router markers left after the ECO"
+if {$markers} {
+  error "$markers router markers left after the ECO, listed in $reports/eco_drc.rpt"
 }
 check_placement -verbose
 report_units "ECO" $reports/cells.txt

@@ -23,9 +23,10 @@ global_route -congestion_report_file $reports/grt_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_stage grt_before_repair
 
-# Repair on the routed estimates, the scan enable free for slew and hold, then route what moved
+# Repair on the routed estimates, the scan enable free for slew and hold, then route what moved. Slews are held
+# a quarter under the limit, since the extracted slews at SS came out up to 25% over these estimates.
 unset_case_analysis [get_ports scan_en]
-repair_design
+repair_design -slew_margin 25
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_max_utilization
 unset_dont_use $hold_cells
@@ -34,9 +35,18 @@ repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_p
 set_case_analysis 0 [get_ports scan_en]
 set_dont_use $hold_cells
 
-# Repair setup once more. Hold repair on the routed estimates put delay cells on paths that were setup critical
-# at another endpoint, and left the slow corner 133 ps short.
+# Repair setup once more, with the delay cells held. Hold repair on the routed estimates put delay cells on paths
+# that were setup critical at another endpoint, and left the slow corner 133 ps short. Unheld, this repair sized
+# a register file's delay cell up to a buffer and undid its hold fix.
+set delay_cells [get_cells -quiet -filter "ref_name =~ HB*" *]
+if {[llength $delay_cells]} {
+  set_dont_touch $delay_cells
+}
 repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_max_utilization
+if {[llength $delay_cells]} {
+  unset_dont_touch $delay_cells
+}
+puts "[llength $delay_cells] delay cells held through the last setup repair"
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/grt_congestion_repair.rpt
