@@ -91,13 +91,14 @@ ci:
 include flow/post.mk
 
 # Whole sign-off from the final layout, with the project's own checks run beside it; every step runs and any
-# failure fails
+# failure fails. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+SIGNOFF_FLAGS ?=
 OWN_CHECKS := scan-sim scan-sim-selftest reset-sim reset-sim-selftest clock-report clock-report-selftest \
   cell-mix cell-mix-selftest check-floorplan-final
 signoff: $(BUILD)/final.odb
 	status=0; \
 	$(MAKE) -k -j 4 $(OWN_CHECKS) > $(BUILD)/logs/own_checks.log 2>&1 & own=$$!; \
-	signoff run signoff/pcc.toml || status=1; \
+	signoff run signoff/pcc.toml $(SIGNOFF_FLAGS) || status=1; \
 	wait $$own || status=1; \
 	cat $(BUILD)/logs/own_checks.log; \
 	exit $$status

@@ -176,7 +176,8 @@ repaired with LVT cells only. Setup repair may then use SLVT cells, and detailed
 legalizes the result. The flow times the functional mode at the slow corner with the SDC's
 derates and uncertainty, with ideal clocks. At 6 taps the placed design had 104,298 cells,
 54.5% of the core, and a worst setup slack of -39.6 ps in run pcc_place_2, and 104,511 cells
-and -48.4 ps in run route2, from the synthesis that keeps the ports as buses. The cell count of each unit is written to
+and -48.4 ps in run route2, from the synthesis that keeps the ports as buses, and 104,376 cells and -22.3 ps in
+run route3, after the predictor's time compare was registered. The cell count of each unit is written to
 ``build/pcc/reports/cells.txt`` at synthesis, scan insertion, global placement and placement.
 
 Clock tree

@@ -104,3 +104,27 @@ uncertainty, in ps. A record of each run that decided something follows the tabl
      - 0
      - 7 router markers
      - 27,869 before the ECO removed 16 cells
+   * - Predictor time compare registered, new grid, trunk rule of spacing only (:doc:`route3`)
+     - clock tree
+     - -45.7
+     - -481
+     - 8.8 (FF)
+     - not run
+     - not run
+     - 27,733
+   * - Same, global route (:doc:`route3`)
+     - global route
+     - -53.0
+     - -634
+     - -31.4 (FF)
+     - 0
+     - not run
+     - 27,879
+   * - Same, detailed route, ECO and final layout (:doc:`route3`, :doc:`signoff_route3`)
+     - final layout, GDS, whole sign-off run
+     - -24.7
+     - -342
+     - 1.3 (FF)
+     - 0
+     - 1 router marker
+     - 27,902 after the ECO
