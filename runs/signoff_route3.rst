@@ -70,6 +70,21 @@ a row between memories (36.1 mV in route2) to the register files on the east edg
 30 um east of the last VDD bump column. The run's ``record`` item reported an error, since
 ``ir`` gives none of the recorded figures; ``runs/signoff.csv`` holds the whole run's figures.
 
+Second run
+----------
+
+A second ``make signoff``, without ``--record``, ran with the corrected feed points and the
+pending list above (35 minutes). Every failure was on that list, and the recorded figures
+matched::
+
+    OPEN  ir           1 of 2 items passed, 1543 s
+    OPEN  routing      5 of 6 items passed, 2076 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF OPEN pcc (not signed off): 24 passed; open: routing, ir, slack, clocks, electrical;
+    not applicable: frozen, antenna, rebuilt, levels, faults
+
+The misses read as in the first run. The own checks gave the same results as below.
+
 Own checks
 ----------
 
