@@ -10,13 +10,13 @@ block is one flat level on ASAP7 at 1.08 GHz, with 18 SRAM macros.
 
 ![Final layout, routing metals M2 to M9 (run route3)](runs/pcc_final.png)
 
-The design is **not signed off**. The RTL is frozen (doc/spec.rst, RTL freeze). `make
-signoff` builds every stage from synthesis to GDS and runs the whole `signoff run` with the
-project's own checks. On the third route (runs/route3.rst, runs/signoff_route3.rst) every check
-reached a verdict: SIGNOFF OPEN, 24 checks passed, 5 open. Setup at the slow corner misses by 24.7 ps in the filter, one router marker
-is left, and the clock tree, slew and static drop targets are missed. Hold, DRC on the windows
-checked and the comparison with the RTL pass. Each miss stands in `signoff/pending` with its
-figure.
+The design is **not signed off**. The RTL is frozen (doc/spec.rst, RTL freeze). `make signoff`
+builds every stage from synthesis to GDS and runs the whole `signoff run` with the project's
+own checks. On the third route (runs/route3.rst, runs/signoff_route3.rst) every check reached a
+verdict: SIGNOFF OPEN, 24 checks passed, 5 open. Setup at the slow corner misses by 24.7 ps in
+the filter, one router marker is left, and the clock tree, slew and static drop targets are
+missed. Hold, DRC on the windows checked and the comparison with the RTL pass. Each miss stands
+in `signoff/pending` with its figure.
 
 ## Targets and results
 
