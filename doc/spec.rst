@@ -156,8 +156,51 @@ Unit contracts
 ~~~~~~~~~~~~~~
 
 The block is built with ``NUM_TAPS`` = 6. Every accepted tap count from 6 to 10 synthesizes
-to well over the planned 50,000 cells, and 6 comes nearest (the counts are in the run records).
-With 6 taps the centre tap is 3, so the taps cover echo delays from 3 before to 2 after ``D``.
+to well over the first estimate of 50,000 cells, and 6 comes nearest (the counts are in the run
+records). With 6 taps the centre tap is 3, so the taps cover echo delays from 3 before to 2
+after ``D``.
+
+The size estimate is corrected from the first synthesis to about 100,000 cells placed. The
+table gives the corrected estimate per unit, rounded from the synthesis of run route3 (97,404
+cells), and the first estimate beside it. Placement adds about 7,000 cells of buffers, ties and
+hold repair (104,376 placed in run route3).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - First estimate
+     - Corrected estimate
+   * - ``u_filter``
+     - 18,000
+     - 30,500
+   * - ``u_predictor``
+     - 9,000
+     - 29,000
+   * - ``u_sequencer``
+     - 3,000
+     - 16,000
+   * - ``u_lockdet``
+     - 2,500
+     - 5,500
+   * - ``u_rotator``
+     - 6,000
+     - 5,500
+   * - ``u_axil`` and ``u_regs``
+     - 3,000
+     - 4,500
+   * - ``u_refbuf``
+     - 2,500
+     - 2,500
+   * - rest (pins, received delay, event lines)
+     - 600
+     - 4,500
+   * - placement (buffers, ties, hold repair)
+     - none
+     - 7,000
+   * - total placed
+     - about 50,000
+     - about 105,000
 
 Each unit keeps a fixed latency, published as a ``localparam int LATENCY`` in the module, so
 that the top can align events with samples.

@@ -3,7 +3,8 @@
 kind = "block"
 kit = "asap7"
 
-# planned size about 50,000 cells; ceiling at twice that
+# planned size about 50,000 cells, corrected to about 100,000 by the first synthesis at NUM_TAPS = 6;
+# the synthesized count is held to 1.5 times this setting
 cells = 100000
 
 [limits]
@@ -87,3 +88,8 @@ min = 1.0
 [[goal]]
 figure = "bench_cancellation_db"
 min = 25.0
+
+# outline fixed at RTL freeze: die 285.12 x 178.20 um at 53% starting utilization, aspect 1.6
+[[goal]]
+figure = "die_area_um2"
+max = 50809
