@@ -15,7 +15,8 @@ export RTL_FILES := $(RTL)
 hash = $(shell cat $(1) | sha256sum | cut -c1-16)
 SYNTH_KEY := $(call hash,flow/synth.tcl flow/config.tcl flow/pcc_clock_gate.v design.json $(RTL))
 FLOORPLAN_KEY := $(SYNTH_KEY)-$(call hash,flow/floorplan.tcl flow/config.tcl flow/common.tcl)
-SCAN_KEY := $(FLOORPLAN_KEY)-$(call hash,flow/scan.tcl flow/config.tcl flow/common.tcl)
+PDN_KEY := $(FLOORPLAN_KEY)-$(call hash,flow/pdn.tcl flow/config.tcl flow/common.tcl signoff/pcc_bumps.toml)
+SCAN_KEY := $(PDN_KEY)-$(call hash,flow/scan.tcl flow/config.tcl flow/common.tcl)
 PLACE_KEY := $(SCAN_KEY)-$(call hash,flow/place.tcl flow/config.tcl flow/common.tcl constraints/func.sdc)
 
 # Run a stage unless its output exists and was built from the same key
@@ -29,11 +30,12 @@ else \
 fi
 endef
 
-.PHONY: synth floorplan scan place ci-flow check-floorplan check-floorplan-selftest check-floorplan-final early picture layout-picture lint ci \
+.PHONY: synth floorplan pdn scan place ci-flow check-floorplan check-floorplan-selftest check-floorplan-final early picture layout-picture lint ci \
   signoff unit FORCE
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
+pdn: $(BUILD)/pdn.odb
 scan: $(BUILD)/scan.odb
 place: $(BUILD)/place.odb
 
@@ -43,7 +45,10 @@ $(BUILD)/synth.v: FORCE
 $(BUILD)/floorplan.odb: $(BUILD)/synth.v FORCE
 	$(call stage,floorplan,$(FLOORPLAN_KEY),$(OPENROAD) flow/floorplan.tcl)
 
-$(BUILD)/scan.odb: $(BUILD)/floorplan.odb FORCE
+$(BUILD)/pdn.odb: $(BUILD)/floorplan.odb FORCE
+	$(call stage,pdn,$(PDN_KEY),$(OPENROAD) flow/pdn.tcl)
+
+$(BUILD)/scan.odb: $(BUILD)/pdn.odb FORCE
 	$(call stage,scan,$(SCAN_KEY),$(OPENROAD) flow/scan.tcl)
 
 $(BUILD)/place.odb: $(BUILD)/scan.odb FORCE

@@ -51,6 +51,7 @@ set outline_grid 1.08
 set scan_flop_master SDFHx1_ASAP7_75t_L
 set macro_halo 2.16
 set block_gap 1.08
+set stack_gap 1.08
 set channel_layers {M3 M5 M7}
 set channel_track_use 0.5
 set channel_flop_fill 0.5

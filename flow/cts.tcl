@@ -43,7 +43,7 @@ puts "[llength [concat {*}[dict values $memory_pins]]] clock pins of [dict size 
 # Build the trees from the clock pins
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -sink_clustering_enable -sink_clustering_size $cluster_size -sink_clustering_max_diameter $cluster_diameter \
-  -dont_use_dummy_load
+  -distance_between_buffers $clock_buffer_distance -obstruction_aware -repair_clock_nets -dont_use_dummy_load
 set_propagated_clock [all_clocks]
 
 # Double spacing for the trunk. A double width is an even multiple of the minimum, which M4 to M7 forbid, and
@@ -250,8 +250,10 @@ dict for {memory pins} $memory_pins {
 global_connect
 estimate_parasitics -placement
 
-# Move a memory buffer one level up the tree where the memory is clocked more than half a stage after the flops
-# around the mean. A memory pin loads its buffer like fifty flops, so that stage is slower than a leaf.
+# Move a memory buffer up the tree, a level at a time, while the memory is clocked more than half a stage after the
+# flops around the mean, and keep a move only where it brings the memory closer. A memory pin loads its buffer like
+# fifty flops, so that stage is slower than a leaf. One level was not enough for the register files at the east
+# edge, which stayed 45 ps after the mean in a trial on the route3 placement.
 sta::worst_slack_cmd max
 set flop_pins {}
 foreach pin [all_registers -clock clk -clock_pins] {
@@ -262,16 +264,30 @@ foreach pin [all_registers -clock clk -clock_pins] {
 set flop_mean [mean_arrival $flop_pins]
 set moved 0
 dict for {memory pins} $memory_pins {
-  set arrival [mean_arrival [lmap iterm $pins {sta::find_pin [$memory getName]/[[$iterm getMTerm] getName]}]]
-  if {$arrival - $flop_mean > $memory_late_limit} {
-    set input [[dict get $memory_buffers $memory] findITerm A]
-    set upper [[[[$input getNet] getFirstOutput] getInst] findITerm A]
+  set clock_pins [lmap iterm $pins {sta::find_pin [$memory getName]/[[$iterm getMTerm] getName]}]
+  set input [[dict get $memory_buffers $memory] findITerm A]
+  set late [expr {[mean_arrival $clock_pins] - $flop_mean}]
+  while {$late > $memory_late_limit} {
+    set driver [[$input getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set below [$input getNet]
     $input disconnect
-    $input connect [$upper getNet]
+    $input connect [[[$driver getInst] findITerm A] getNet]
+    estimate_parasitics -placement
+    set moved_late [expr {[mean_arrival $clock_pins] - $flop_mean}]
+    if {abs($moved_late) >= abs($late)} {
+      $input disconnect
+      $input connect $below
+      estimate_parasitics -placement
+      break
+    }
+    set late $moved_late
     incr moved
   }
 }
-puts [format "Flops at %.1f ps on average; %d memory buffers moved a level up" $flop_mean $moved]
+puts [format "Flops at %.1f ps on average; memory buffers moved up %d levels in all" $flop_mean $moved]
 estimate_parasitics -placement
 
 # Find the registers that a register reaches through logic, forward or back

@@ -5,16 +5,23 @@ source flow/post_config.tcl
 source flow/post_common.tcl
 set_thread_count $route_threads
 
-# Read the routed layout with its extracted parasitics
-read_db $route_db
+# Read the routed layout with its extracted parasitics. The first pass starts from the route and the second from the
+# first, so that the second repairs on the parasitics of the wires that the first left.
+set pass [expr {[info exists ::env(ECO_PASS)] ? $::env(ECO_PASS) : 1}]
+set eco_first_db [file rootname $eco_db]_1.odb
+set input_db [expr {$pass == 1 ? $route_db : $eco_first_db}]
+set output_db [expr {$pass == 1 ? $eco_first_db : $eco_db}]
+set drc_report [expr {$pass == 1 ? "$reports/route_drc.rpt" : "$reports/eco_1_drc.rpt"}]
+set eco_drc_report $reports/eco_${pass}_drc.rpt
+read_db $input_db
 read_corner_views
 read_tree_constraints
-read_corner_parasitics [file rootname $route_db]
+read_corner_parasitics [file rootname $input_db]
 set_wire_estimates
 set_dont_use $place_dont_use
 set_routing_layers -signal [join $route_signal_layers -] -clock [join $route_clock_layers -]
 set_global_routing_layer_adjustment [join $route_signal_layers -] $route_adjustment
-report_stage eco_before
+report_stage eco_${pass}_before
 set block [ord::get_db_block]
 
 # Remove the buffers that synthesis left on nets named after the scan outputs. Stitching moved the ports to new
@@ -56,7 +63,6 @@ dict for {name net} $cleared {
 # Take the wires off the nets that the router left markers on, so that they are routed again. A trunk net with a
 # non-default rule can leave a jog on M4 or M5 that the rect-only rule forbids: route such a net at the
 # layer's own width.
-set drc_report $reports/route_drc.rpt
 if {[file exists $drc_report]} {
   set channel [open $drc_report]
   set type ""
@@ -93,7 +99,10 @@ foreach corner $corners {
 }
 if {!$missing && ![dict size $cleared]} {
   puts "No setup or hold miss at any corner; the routed layout stands"
-  write_db $eco_db
+  write_db $output_db
+  foreach corner $corners {
+    file copy -force [file rootname $input_db]_$corner.spef [file rootname $output_db]_$corner.spef
+  }
   exit
 }
 
@@ -111,8 +120,8 @@ repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_max_ut
 unset_dont_use $hold_cells
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -max_utilization $repair_max_utilization
-set_case_analysis 0 [get_ports scan_en]
 set_dont_use $hold_cells
+set_case_analysis 0 [get_ports scan_en]
 
 # Lock the cells that the repairs left as they were, so that only new and resized cells move
 set locked {}
@@ -158,7 +167,7 @@ global_connect
 # Route them in detail. The router can stop on a pin of an untouched net beside the new cells, finding no
 # access point (DRT-1231): take that net's wires off too and route again.
 for {set attempt 1} {1} {incr attempt} {
-  if {![catch {detailed_route -output_drc $reports/eco_drc.rpt -verbose 1} message]} {
+  if {![catch {detailed_route -output_drc $eco_drc_report -verbose 1} message]} {
     break
   }
   set blocked {}
@@ -187,12 +196,22 @@ if {![design_is_routed]} {
 
 # Count the markers left, which the sign-off's routing check judges on the final layout
 set markers 0
-if {[file exists $reports/eco_drc.rpt]} {
-  set channel [open $reports/eco_drc.rpt]
+if {[file exists $eco_drc_report]} {
+  set channel [open $eco_drc_report]
   set markers [regexp -all -line {^violation type} [read $channel]]
   close $channel
 }
-puts "$markers router markers left after the ECO, listed in $reports/eco_drc.rpt"
+puts "$markers router markers left after ECO pass $pass, listed in $eco_drc_report"
 check_placement -verbose
-report_units "ECO" $reports/cells.txt
-write_db $eco_db
+report_units "ECO pass $pass" $reports/cells.txt
+write_db $output_db
+
+# Extract the layout that this pass leaves, after the database is written, since extraction drops the router's
+# patches. The next pass repairs on it, and its figures are those that the final stage will read.
+define_process_corner -ext_model_index 0 rcx
+extract_parasitics -ext_model_file $rcx_rules
+foreach corner $corners {
+  write_spef [file rootname $output_db]_$corner.spef
+}
+read_corner_parasitics [file rootname $output_db]
+report_stage eco_${pass}_after

@@ -179,7 +179,7 @@ set history_span [expr {4 * $history_width + [tcl::mathop::+ {*}$history_channel
 # Size the context stack, pins east
 lassign [master_size fakeram7_64x256] context_width context_height
 puts "Context memories, one stack"
-set context_channel [channel_width $context [expr {2 * $context_height}]]
+set context_channel [channel_width $context [expr {2 * $context_height + $stack_gap}]]
 set context_span [expr {$context_width + $context_channel}]
 
 # Size the ring as columns of facing pairs, rows stacked from the north edge
@@ -263,16 +263,18 @@ foreach column [lreverse $ring_layout] channel [lreverse $ring_channels] {
 }
 set ring_start $x
 
-# Place the context stack midway between them, pins east into its channel
+# Place the context stack midway between them, pins east into its channel. The two memories are kept apart because
+# each has a pin 0.048 um from its flipped edge, which abutted the other memory's M4 obstruction and left the router
+# no legal way out of it.
 set x [expr {$history_end + ($ring_start - $history_end - $context_span) / 2}]
-set y $core_top
+set y [expr {$core_top + $stack_gap}]
 foreach name $context {
-  set y [expr {$y - $context_height}]
+  set y [expr {$y - $stack_gap - $context_height}]
   place_memory $name $x $y [orientation fakeram7_64x256 east]
 }
 set context_left $x
 set context_right [expr {$x + $context_span}]
-set band_bottom [expr {$core_top - max($history_height, 2 * $context_height)}]
+set band_bottom [expr {$core_top - max($history_height, 2 * $context_height + $stack_gap)}]
 puts [format "Margins: %.1f um from history to context, %.1f um from context channel to ring" \
   [expr {$context_left - $history_end}] [expr {$ring_start - $context_right}]]
 
@@ -299,89 +301,7 @@ place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 
-# Supply nets
-add_global_connection -net VDD -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -pin_pattern {^VSS$} -ground
-global_connect
-set_voltage_domain -name CORE -power VDD -ground VSS
-
-# Place the straps so that every bump lies on a strap of its own net on both M8 and M9
-proc strap_offset {origin start} {
-  global strap_pitch strap_width
-  set offset [expr {fmod($origin - $start - $strap_width / 2.0, $strap_pitch)}]
-  return [expr {$offset < 0 ? $offset + $strap_pitch : $offset}]
-}
-lassign $bump_origin bump_x bump_y
-set strap_spacing [expr {$strap_pitch / 2.0 - $strap_width}]
-
-# Core grid. M8 runs parallel to the rails and would shadow them, so narrow M7 risers take the via stacks from the
-# rails up to M8. They come at half the strap pitch so that every short row between memories reaches both nets.
-define_pdn_grid -name core -voltage_domains CORE
-add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
-add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
-add_pdn_stripe -grid core -layer M7 -width $riser_width -spacing [expr {$riser_pitch / 2.0 - $riser_width}] -pitch $riser_pitch \
-  -offset [expr {[strap_offset $bump_x $core_left] + ($strap_width - $riser_width) / 2}] -starts_with POWER -extend_to_core_ring
-add_pdn_stripe -grid core -layer M8 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch \
-  -offset [strap_offset $bump_y $core_bottom] -starts_with POWER -extend_to_core_ring
-add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch \
-  -offset [strap_offset $bump_x $core_left] -starts_with POWER -extend_to_core_ring
-add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M7} -cut_pitch [list $upper_cut_pitch $upper_cut_pitch]
-add_pdn_connect -grid core -layers {M7 M8} -cut_pitch [list $upper_cut_pitch $upper_cut_pitch]
-add_pdn_connect -grid core -layers {M8 M9} -cut_pitch [list $upper_cut_pitch $upper_cut_pitch]
-
-# Memory grid, M5 straps over each memory's M4 supply pins, tied up to M8
-define_pdn_grid -name memories -macro -cells $macros -voltage_domains CORE \
-  -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
-add_pdn_stripe -grid memories -layer $macro_strap_layer -width $macro_strap_width \
-  -spacing [expr {$macro_strap_pitch / 2.0 - $macro_strap_width}] -pitch $macro_strap_pitch -offset $macro_strap_offset -starts_with POWER
-add_pdn_connect -grid memories -layers [list M4 $macro_strap_layer]
-# Cap the cut rows under the 2 um M8 straps, since a full stack leaves M6 pads wider than M6 allows
-add_pdn_connect -grid memories -layers [list $macro_strap_layer M8] -cut_pitch [list $upper_cut_pitch $upper_cut_pitch] \
-  -max_rows $macro_cut_rows
-pdngen
-
-# List the bumps as feed points, each checked against the straps of its net. A bump feeds its own M9 strap
-# over the length of its pad, so the points run along the strap every 2 um.
-proc on_strap {net_name layer_name x y} {
-  global block dbu
-  set net [$block findNet $net_name]
-  foreach swire [$net getSWires] {
-    foreach box [$swire getWires] {
-      if {[$box isVia] || [[$box getTechLayer] getName] ne $layer_name} {
-        continue
-      }
-      if {$x * $dbu >= [$box xMin] && $x * $dbu <= [$box xMax] && $y * $dbu >= [$box yMin] && $y * $dbu <= [$box yMax]} {
-        return 1
-      }
-    }
-  }
-  return 0
-}
-set bumps [open $reports/bumps.toml w]
-puts $bumps "\[power\]"
-foreach net_name {VDD VSS} shift [list 0.0 $bump_offset] {
-  set points {}
-  set bump_count 0
-  for {set y [expr {$bump_y + $shift}]} {$y < $core_top} {set y [expr {$y + $bump_pitch}]} {
-    for {set x [expr {$bump_x + $shift}]} {$x < $core_right} {set x [expr {$x + $bump_pitch}]} {
-      if {![on_strap $net_name M9 $x $y] || ![on_strap $net_name M8 $x $y]} {
-        error "bump $net_name at $x $y misses its straps"
-      }
-      incr bump_count
-      for {set feed_y [expr {$y - $bump_pad / 2.0 + 1.0}]} {$feed_y < $y + $bump_pad / 2.0} {set feed_y [expr {$feed_y + 2.0}]} {
-        if {$feed_y > $core_bottom + 1.0 && $feed_y < $core_top - 1.0} {
-          lappend points [format {["M9", %.1f, %.1f]} $x $feed_y]
-        }
-      }
-    }
-  }
-  puts $bumps "sources.$net_name = \[[join $points {, }]\]"
-  puts "$bump_count $net_name bumps on M8 and M9 straps, fed at [llength $points] points"
-}
-close $bumps
-
-# Check the memories and supplies
+# Check the memories
 set illegal 0
 set placed_macros {}
 foreach inst [$block getInsts] {
@@ -409,7 +329,6 @@ puts "[llength $placed_macros] memories placed, $illegal illegal"
 if {$illegal} {
   error "memory placement breaks the floorplan rules"
 }
-check_supplies
 
 # Record the outline
 set outline [open $reports/outline.txt w]

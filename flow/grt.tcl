@@ -42,7 +42,7 @@ set delay_cells [get_cells -quiet -filter "ref_name =~ HB*" *]
 if {[llength $delay_cells]} {
   set_dont_touch $delay_cells
 }
-repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_max_utilization
+repair_timing -setup -setup_margin $route_setup_margin -max_utilization $repair_max_utilization
 if {[llength $delay_cells]} {
   unset_dont_touch $delay_cells
 }

@@ -148,7 +148,8 @@ dict for {root members} $flops {
   dict set domains $root $chain_units
 }
 
-# Order units along a chain, west to east, in columns run alternately north and south
+# Order units along a chain, west to east in columns, each column entered at the end nearer the last unit. Memories
+# break the columns unevenly, so a fixed alternation left hops of up to 72 um in run route3.
 proc location {unit} {
   global dbu
   set box [[lindex $unit 0] getBBox]
@@ -156,13 +157,22 @@ proc location {unit} {
 }
 proc serpentine {units} {
   global chain_column
-  set keyed {}
+  set columns {}
   foreach unit $units {
     lassign [location $unit] x y
-    set column [expr {int($x / $chain_column)}]
-    lappend keyed [list $column [expr {$column % 2 ? -$y : $y}] $unit]
+    dict lappend columns [expr {int($x / $chain_column)}] [list $y $unit]
   }
-  return [lmap entry [lsort -index 0 -integer [lsort -index 1 -real $keyed]] {lindex $entry 2}]
+  set ordered {}
+  set last_y ""
+  foreach column [lsort -integer [dict keys $columns]] {
+    set members [lsort -real -index 0 [dict get $columns $column]]
+    if {$last_y ne "" && abs([lindex $members end 0] - $last_y) < abs([lindex $members 0 0] - $last_y)} {
+      set members [lreverse $members]
+    }
+    set last_y [lindex $members end 0]
+    lappend ordered {*}[lmap member $members {lindex $member 1}]
+  }
+  return $ordered
 }
 proc unit_flops {units} {
   set count 0
@@ -190,6 +200,39 @@ foreach unit $core_units {
   }
 }
 lappend chains [serpentine $band]
+
+# End each core chain on the output register nearest its scan output. That register is a port register already, so
+# the chain end adds none, and a band's own east end could lie in the register files' late corner.
+set out_units {}
+foreach chain $chains {
+  foreach unit $chain {
+    if {[llength $unit] == 1 && [regexp {^out_(i|q|valid|lock)} [[lindex $unit 0] getName]]} {
+      lappend out_units $unit
+    }
+  }
+}
+if {[llength $out_units] < $core_chains} {
+  error "only [llength $out_units] output registers to end $core_chains chains"
+}
+set ended {}
+for {set index 0} {$index < $core_chains} {incr index} {
+  set box [[find_port "scan_out\[$index\]"] getBBox]
+  set port_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set port_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  set best ""
+  set best_distance 1e9
+  foreach unit $out_units {
+    lassign [location $unit] x y
+    set distance [expr {abs($x - $port_x) + abs($y - $port_y)}]
+    if {$distance < $best_distance && $unit ni $ended} {
+      set best $unit
+      set best_distance $distance
+    }
+  }
+  lappend ended $best
+}
+set chains [lmap chain $chains {lmap unit $chain {expr {$unit in $ended ? [continue] : $unit}}}]
+set chains [lmap chain $chains unit $ended {concat $chain [list $unit]}]
 lappend chains [serpentine [dict get $domains axi_clk]]
 
 # Stitch each chain from scan_in to scan_out, and drop the tie that held scan_out low

@@ -7,8 +7,8 @@ ROUTE_KEY := $(GRT_KEY)-$(call hash,flow/route.tcl $(POST_COMMON))
 ECO_KEY := $(ROUTE_KEY)-$(call hash,flow/eco.tcl $(POST_COMMON))
 FINAL_KEY := $(ECO_KEY)-$(call hash,flow/final.tcl flow/liberty.tcl flow/gds.py constraints/shift.sdc $(POST_COMMON))
 
-.PHONY: cts grt route eco final clock-report clock-report-selftest cell-mix cell-mix-selftest scan-sim scan-sim-selftest \
-  reset-sim reset-sim-selftest
+.PHONY: cts grt route eco final views views-selftest clock-report clock-report-selftest cell-mix cell-mix-selftest \
+  scan-sim scan-sim-selftest reset-sim reset-sim-selftest
 
 cts: $(BUILD)/cts.odb
 grt: $(BUILD)/grt.odb
@@ -25,12 +25,46 @@ $(BUILD)/grt.odb: $(BUILD)/cts.odb FORCE
 $(BUILD)/route.odb: $(BUILD)/grt.odb FORCE
 	$(call stage,route,$(ROUTE_KEY),$(OPENROAD) flow/route.tcl)
 
+# Two ECO passes, the second on the extracted layout of the first
 $(BUILD)/eco.odb: $(BUILD)/route.odb FORCE
-	$(call stage,eco,$(ECO_KEY),$(OPENROAD) flow/eco.tcl)
+	$(call stage,eco,$(ECO_KEY),{ ECO_PASS=1 $(OPENROAD) flow/eco.tcl && ECO_PASS=2 $(OPENROAD) flow/eco.tcl; })
 
 # Final layout, netlist, SPEF, SDC, LEF, GDS, and one Liberty view a corner, each from a session of its own
 $(BUILD)/final.odb: $(BUILD)/eco.odb FORCE
 	$(call stage,final,$(FINAL_KEY),{ $(OPENROAD) flow/final.tcl && VIEW_CORNER=SS $(OPENROAD) flow/liberty.tcl && VIEW_CORNER=FF $(OPENROAD) flow/liberty.tcl; })
+
+# Hand-off views in $(BUILD)/views under the design's name: the final stage's GDS, abstract, netlist, parasitics
+# and timing models, the scan chain order, and each mode's constraints with the port delays tied to the routed
+# tree, each read back in plain OpenSTA at both corners
+VIEW_MODES := func shift
+VIEW_CORNERS := SS FF
+views: $(BUILD)/final.odb
+	@mkdir -p $(BUILD)/views
+	for mode in $(VIEW_MODES); do \
+	  VIEW_MODE=$$mode $(OPENROAD) flow/views.tcl 2>&1 | tee $(BUILD)/logs/views_$$mode.log || exit 1; \
+	done
+	ln -f $(BUILD)/final.gds $(BUILD)/views/pcc.gds
+	ln -f $(BUILD)/pcc.lef $(BUILD)/views/pcc.lef
+	ln -f $(BUILD)/final.v $(BUILD)/views/pcc.v
+	ln -f $(BUILD)/reports/scan_chains.txt $(BUILD)/views/pcc_scan_chains.txt
+	for corner in $(VIEW_CORNERS); do \
+	  ln -f $(BUILD)/final_$$corner.spef $(BUILD)/views/pcc_$$corner.spef && \
+	  ln -f $(BUILD)/pcc_$$corner.lib $(BUILD)/views/pcc_$$corner.lib || exit 1; \
+	done
+	for mode in $(VIEW_MODES); do \
+	  for corner in $(VIEW_CORNERS); do \
+	    VIEW_MODE=$$mode VIEW_CORNER=$$corner sta -no_splash -exit flow/views_check.tcl || exit 1; \
+	  done; \
+	done
+	ls -l $(BUILD)/views
+
+# Show that the plain read fails on the project's own constraints, which source the sign-off helper, and on a
+# constraint that names a missing port
+views-selftest: views
+	! VIEW_MODE=func VIEW_CORNER=SS VIEW_SDC=constraints/func.sdc sta -no_splash -exit flow/views_check.tcl
+	{ cat $(BUILD)/views/pcc_func.sdc; echo 'set_load 5 [get_ports out_missing]'; } > $(BUILD)/views_bad_func.sdc
+	! VIEW_MODE=func VIEW_CORNER=SS VIEW_SDC=$(BUILD)/views_bad_func.sdc sta -no_splash -exit flow/views_check.tcl
+	@echo "views-selftest: the plain read failed on both bad constraint files, as it should"
 
 # Skew and insertion delay per sink group at each corner
 clock-report: $(BUILD)/final.odb
@@ -38,7 +72,7 @@ clock-report: $(BUILD)/final.odb
 
 # Show that the clock report fails on a skew limit of 1 ps
 clock-report-selftest: $(BUILD)/final.odb
-	! CLOCK_SKEW_LIMIT=1 $(OPENROAD) scripts/clock_report.tcl
+	! CLOCK_SKEW_LIMIT=1 CLOCK_REPORT=$(BUILD)/reports/clock_report_selftest.txt $(OPENROAD) scripts/clock_report.tcl
 	@echo "clock-report-selftest: the report failed on a 1 ps skew limit, as it should"
 
 # Hold buffer area and SLVT share

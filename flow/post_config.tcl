@@ -17,7 +17,8 @@ set clock_wire_layer M5
 
 # Clock trunk
 set trunk_buffer BUFx16f_ASAP7_75t_SL
-set trunk_spacing 100.0
+# Trunk stages 100 um apart took 116 ps from the pin to the tree root in run route3, mostly in the wire
+set trunk_spacing 60.0
 set trunk_layers {M4 M7}
 set trunk_rule clock_trunk
 
@@ -27,6 +28,8 @@ set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set cluster_size 30
 # Clusters of 60 um left a leaf net over 51 by 32 um with 211 ps of slew at TT
 set cluster_diameter 40
+# Buffers at least every 50 um along the tree's branches, whose longest wires were on the latest sinks' path
+set clock_buffer_distance 50.0
 set memory_clock_buffer BUFx16f_ASAP7_75t_SL
 set memory_pin_clearance 3.0
 set memory_late_limit 15.0
@@ -47,7 +50,10 @@ set memory_hold_cell HB4xp67_ASAP7_75t_L
 set memory_hold_stages 4
 set repair_max_utilization 75
 
-# Global route
+# Global route. The last setup repair before routing keeps a margin, which it takes mostly from SLVT swaps on the
+# critical cone: in run route3 the routed layout read 25 ps worse than the ECO's estimate, and SLVT stood at 1.6%
+# of the cells against an allowance of 28%.
+set route_setup_margin 30.0
 set route_signal_layers {M2 M7}
 set route_clock_layers {M4 M7}
 set route_adjustment 0.25

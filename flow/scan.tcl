@@ -3,8 +3,8 @@ source flow/config.tcl
 source flow/common.tcl
 set_thread_count $threads
 
-# Read the floorplan
-read_db $build/floorplan.odb
+# Read the floorplan and its grid
+read_db $build/pdn.odb
 set db [ord::get_db]
 set block [ord::get_db_block]
 set scan_enable [[$block findBTerm scan_en] getNet]

@@ -36,9 +36,12 @@ foreach clock {clk axi_clk} {
     }
   }
 }
+set memory_pins {}
 foreach iterm [memory_clock_pins] {
   set kind [dict get $memory_groups [[[$iterm getInst] getMaster] getName]]
-  dict lappend groups $kind [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  dict lappend groups $kind [sta::find_pin $name]
+  lappend memory_pins [list $kind $name]
 }
 
 # Measure each sink at each corner
@@ -54,7 +57,8 @@ dict for {group pins} $groups {
 
 # Judge a set of arrivals against the limits
 set failures 0
-set report [open $reports/clock_report.txt w]
+set report_file [expr {[info exists ::env(CLOCK_REPORT)] ? $::env(CLOCK_REPORT) : "$reports/clock_report.txt"}]
+set report [open $report_file w]
 proc judge {label times} {
   global skew_limit insertion_limit failures report
   set earliest [tcl::mathfunc::min {*}$times]
@@ -86,6 +90,24 @@ foreach corner $corners {
     }
   }
   judge "clk, all sinks" $core_times
+}
+
+# List each memory clock pin
+set header [format "Memory clock pins, arrival in ps\n  %-18s %-44s" group pin]
+foreach corner $corners {
+  append header [format " %8s" $corner]
+}
+puts $header
+puts $report $header
+foreach entry [lsort -index 0 [lsort -index 1 -dictionary $memory_pins]] {
+  lassign $entry kind name
+  set times [clock_arrivals [sta::find_pin $name]]
+  set line [format "  %-18s %-44s" $kind [string map {\\ {}} $name]]
+  foreach corner $corners {
+    append line [format " %8.1f" [dict get $times $corner]]
+  }
+  puts $line
+  puts $report $line
 }
 
 # Measure the slew at every pin of the clock trees if the constraints limit it
