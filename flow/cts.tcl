@@ -250,45 +250,10 @@ dict for {memory pins} $memory_pins {
 global_connect
 estimate_parasitics -placement
 
-# Move a memory buffer up the tree, a level at a time, while the memory is clocked more than half a stage after the
-# flops around the mean, and keep a move only where it brings the memory closer. A memory pin loads its buffer like
-# fifty flops, so that stage is slower than a leaf. One level was not enough for the register files at the east
-# edge, which stayed 45 ps after the mean in a trial on the route3 placement.
-sta::worst_slack_cmd max
-set flop_pins {}
-foreach pin [all_registers -clock clk -clock_pins] {
-  if {![[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} {
-    lappend flop_pins $pin
-  }
-}
-set flop_mean [mean_arrival $flop_pins]
-set moved 0
-dict for {memory pins} $memory_pins {
-  set clock_pins [lmap iterm $pins {sta::find_pin [$memory getName]/[[$iterm getMTerm] getName]}]
-  set input [[dict get $memory_buffers $memory] findITerm A]
-  set late [expr {[mean_arrival $clock_pins] - $flop_mean}]
-  while {$late > $memory_late_limit} {
-    set driver [[$input getNet] getFirstOutput]
-    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-      break
-    }
-    set below [$input getNet]
-    $input disconnect
-    $input connect [[[$driver getInst] findITerm A] getNet]
-    estimate_parasitics -placement
-    set moved_late [expr {[mean_arrival $clock_pins] - $flop_mean}]
-    if {abs($moved_late) >= abs($late)} {
-      $input disconnect
-      $input connect $below
-      estimate_parasitics -placement
-      break
-    }
-    set late $moved_late
-    incr moved
-  }
-}
-puts [format "Flops at %.1f ps on average; memory buffers moved up %d levels in all" $flop_mean $moved]
-estimate_parasitics -placement
+# Leave each memory on its own buffer beside the leaves, where its heavier pin load clocks it somewhat after the
+# flops around it. The read paths of every memory group had over 460 ps of setup slack at SS in run route3, while the context memories'
+# inputs had 23 ps; moving the memory buffers up the tree left those inputs at -89.6 ps in the fourth route's first
+# tree. No memory clock is therefore advanced.
 
 # Find the registers that a register reaches through logic, forward or back
 proc partners {register forward} {

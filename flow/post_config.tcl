@@ -32,7 +32,6 @@ set cluster_diameter 40
 set clock_buffer_distance 50.0
 set memory_clock_buffer BUFx16f_ASAP7_75t_SL
 set memory_pin_clearance 3.0
-set memory_late_limit 15.0
 set gated_late_limit 15.0
 set insertion_target 350.0
 set skew_target 80.0
