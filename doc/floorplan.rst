@@ -55,7 +55,7 @@ stage finds the memories by master and checks that they lie in the unit that own
      - two facing pairs on the north edge, the predictor below them
    * - North centre
      - 2 context memories (``fakeram7_64x256``, ``u_sequencer``)
-     - stacked, pins east into one channel
+     - stacked 1.08 um apart, pins east into one channel
    * - Northeast
      - 12 ring register files (``fakeregfile_128x64``, ``u_refbuf``)
      - 2 rows of 3 facing pairs, against the east edge
@@ -94,6 +94,17 @@ neighbour. If the band is ever wider than the core, the stage moves the ring dow
 edge instead, three pairs to a column, which keeps the south quarter of the east edge free for
 the output pins, and it stops with an error if even that does not fit.
 
+The two context memories are stacked with a 1.08 um gap between them, which becomes 1.104 um
+once the memories are snapped to the placement grid. Both are placed R180,
+so the lowest pin of the LEF (``rd_out[0]``, 0.048 to 0.072 um above the macro's edge) ends up
+at the top of ``u_memory_b``. While the two memories abutted, that pin lay 0.048 um below the
+M4 obstruction of ``u_memory_a``, which covers the whole macro. The kit asks for 0.072 um of M4
+spacing beside metal wider than 0.024 um, and the obstruction counts as wide metal, so the
+router had no legal way onto that pin. Every route so far left an M4 spacing marker there, at (146.467, 130.272) um
+on the net ``u_sequencer.u_memory_b.macro_data[0]``. The lowest pins of ``u_memory_a``
+(``clk``, ``ce_in`` and ``we_in``, 0.168 to 0.288 um above its edge) face the same obstruction
+from the other side. With the gap, each pin is at least 1.152 um from the other memory.
+
 Every memory has a keep-out of 2.16 um on each side, in which the rows are cut. Tap cells are
 placed every 25 um along each row.
 
@@ -122,6 +133,12 @@ The north pins reach their logic over the memories on M5 to M7. Signals are rout
 Power grid
 ----------
 
+The grid has a stage of its own. ``flow/pdn.tcl`` reads ``build/pcc/floorplan.odb``, builds
+the grid, checks that every supply pin is on its net and that both nets are connected, and
+writes ``build/pcc/pdn.odb``, which the scan stage reads. You rebuild it with ``make pdn``.
+Its key follows the floorplan's, and the scan key follows it, so a change of the grid settings
+or of the feed points restarts the flow from the grid.
+
 Each row has VDD and VSS rails on M1 and M2. M8 carries horizontal straps and M9 vertical
 straps, 2.0 um wide, with one VDD and one VSS strap in every 8 um. M8 runs parallel to the
 rails and would cover whole rails, so 0.288 um M7 risers take the via stacks from the rails up
@@ -133,15 +150,76 @@ at most five rows of cuts, since a full via stack under a 2 um M8 strap leaves M
 than the 640 nm that M6 allows. Every via above M6 is placed on a 0.114 um cut pitch, since
 the default arrays break the kit's via spacing.
 
-The supply is fed from bumps on M9. The VDD bumps start at (10, 10) um and the VSS bumps at
-(30, 30) um, each every 40 um in both directions. With 8 um straps each bump lands on a strap
-of its own net on both M8 and M9, which the stage checks. The current outline holds 35 VDD and
-28 VSS bumps. Each bump has a 16 um pad, which joins the M9 strap of its own net beneath it,
-so the sign-off configuration feeds each bump at points every 2 um along that strap over the
-pad's length. The grid is sized for 60 mW of memories (3 mW for each register file and 4 mW
-for each other memory) plus the logic, at 3% static drop, and the drop is judged on the
-routed layout. The register files along the east edge lie 30 um east of the last VDD bump
-column, where the drop on VDD is largest.
+Bumps
+~~~~~
+
+The supply is fed from bumps on M9. The bump and pad assumptions are:
+
+* Each bump has a 16 um square pad, which lies wholly inside the die (285.12 x 178.20 um).
+* A pad is joined only to the M9 strap of its own net beneath its centre, over the pad's length.
+* Pads keep at least 4 um apart, the gap that the two regular arrays leave between them.
+
+VDD and VSS each have a regular array with a 40 um pitch in both directions, the VSS array
+20 um further in x and y than the VDD array. The arrays start from the bump origin in
+``flow/config.tcl`` (10, 10 um), but the grid sets its stripes 1 um short of it, so the stage
+centres every bump on the crossing of the M8 and M9 straps of its own net that it lands on,
+and stops if a bump misses either strap. An array can leave an edge of the die
+more than half a pitch from its outer column. In that case the stage adds one column at the
+outermost strap of that net whose pad still fits in the die, if the column keeps clear of
+every other pad. With the frozen outline this gives VDD a column at the east edge, because the
+register files there drew the worst drop of route3, 30 um east of the last VDD column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Columns (x, um)
+     - Rows (y, um)
+     - Bumps
+   * - VDD
+     - 9 to 249 every 40, and 273
+     - 9 to 169 every 40
+     - 40
+   * - VSS
+     - 29 to 269 every 40
+     - 29 to 149 every 40
+     - 28
+
+The stage writes the feed points of every bump to ``build/pcc/reports/bumps.toml``, at points
+every 2 um along its M9 strap over the length of its pad, clipped to the strap's ends. The
+sign-off configuration includes the committed copy, ``signoff/pcc_bumps.toml``, and the stage
+fails while the two differ. After a change of the grid or of the bumps, you copy the report
+over the committed file and rerun ``make pdn``.
+
+Static drop
+~~~~~~~~~~~
+
+The grid is sized for 60 mW of memories (3 mW for each register file and 4 mW for each other
+memory) plus the logic, at 3% static drop on each net, and the drop is judged on the routed
+layout. The sign-off's analysis adds these estimates (``macro_mw`` in ``signoff/pcc.toml``) to
+the power that the memories' own Liberty views give at the workload's activity, 5.94 mW for
+each register file and 3.03 mW for each other memory in run route3. It therefore draws 149.5 mW
+from the memories, well over the 60 mW that the requirement assumes, and its drop figures are
+on the safe side.
+
+The table gives the drop on the route3 layout, from ``signoff run signoff/pcc.toml --only ir``
+with the route3 feed points and with those of the current bump plan. The grid that the stage
+builds from the route3 floorplan matches the route3 grid shape for shape, so only the feed
+points differ between the two columns. These are estimates until a layout routed with the
+current floorplan has been analysed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - route3 bumps (35 VDD, 28 VSS)
+     - Current bumps (40 VDD, 28 VSS)
+   * - VDD
+     - 4.17%, 26.2 mV at register file ``u_refbuf.ring[9]`` (279.86, 160.15)
+     - 2.26%, 14.2 mV at ``clkbuf_6_62_0_clk_regs`` (243.97, 153.63)
+   * - VSS
+     - 2.72%, 17.1 mV at register file ``u_refbuf.ring[5]``
+     - 2.71%, 17.1 mV at register file ``u_refbuf.ring[5]`` (251.26, 160.54)
 
 Scan chains
 -----------
@@ -150,9 +228,13 @@ The scan stage replaces every flop by its SDFH twin and ties its enable to ``sca
 Placement stitches 8 chains after global placement. Chains 0 to 6 take the ``clk`` flops,
 split into seven bands of equal count from south to north, and chain 7 takes the ``axi_clk``
 flops, so no chain changes clock. Within a band the chain runs from west to east in 10 um
-columns, alternately north and south. The stages of each reset synchronizer stay together in
-their own order, so that no chain ends on a first stage. SDFH has only an inverted output, so
-every chain inverts at each flop. The order is written to ``build/pcc/reports/scan_chains.txt``.
+columns, and enters each column at the end nearer the flop before it, since the memories cut
+the columns unevenly. Each core chain ends on the output register (``out_i``, ``out_q``,
+``out_valid`` or ``out_lock``) nearest its scan output. That register is a port register
+already, so the chain end adds none to the port timing, and it sits beside the scan outputs on
+the east edge. The stages of each reset synchronizer stay together in their own order, so
+that no chain ends on a first stage. SDFH has only an inverted output, so every chain inverts
+at each flop. The order is written to ``build/pcc/reports/scan_chains.txt``.
 
 .. list-table::
    :header-rows: 1
@@ -188,8 +270,9 @@ Clock tree
 * The memory clock pins are taken off the clock net before the tree is built, so that the
   tree builder does not give the memories a tree of their own. Each memory is then hung on
   the register tree by a buffer beside its clock pin, fed from the net that feeds the nearest
-  leaf buffer, and moved one level up where it is clocked more than 15 ps after the mean of
-  the flops.
+  leaf buffer. A memory is not moved up the tree. Its heavier pin load clocks it somewhat
+  after the flops around it, which the read paths allow, since every memory output is
+  registered with no logic in between, while the context memories' inputs need the time.
 * The tree builder clusters up to 30 sinks within 40 um and uses SLVT ``BUFx8``, ``BUFx12``
   and ``BUFx16f`` cells. A first tree of LVT buffers had ten levels and 397 ps of insertion
   at SS. Clusters of up to 60 um left a leaf net that spread over 51 by 32 um, whose sinks
@@ -197,13 +280,54 @@ Clock tree
 * The tree builder puts the four clock gates on a tree of their own. Where a gate's registers
   are clocked more than 15 ps after the free registers, the gate's clock input is moved up
   its tree one buffer at a time, and a move is kept only where it brings them closer.
-* A trunk of SLVT ``BUFx16f`` cells, one at least every 100 um, leads each clock from its pin
+* A trunk of SLVT ``BUFx16f`` cells, one at least every 60 um, leads each clock from its pin
   at the southwest corner north and then east to the centroid of its sinks. The trunk nets
-  carry a rule of double spacing on M4 to M7, the layers that clock nets are routed on. The
-  rule of the second route also doubled the width, which broke the kit's rules that forbid an
-  even multiple of the minimum width on M4 to M7 and any bend on M5 (``runs/route2.rst``).
+  carry a rule of double spacing on M4 to M7, the layers that clock nets are routed on. A
+  wider trunk is not legal in a useful form. The kit's width table allows only 1, 5, 9 and
+  more times the minimum width on M4 to M7, and the rect-only rule on these layers forbids the
+  bends that the router makes in a wide wire (``runs/route2.rst``).
+* The tree builder places a buffer at least every 50 um along its branches, keeps its buffers
+  off the memories and repairs its long nets. In route3 the branch above the latest leaves
+  spread over 50 um around the register files and took 81.5 ps.
 * ``axi_clk`` is delayed at its root by ``BUFx4`` stages until its registers that exchange
   data with ``clk`` registers are clocked within 15 ps of them.
+
+The insertion target is 350 ps at SS to every ``clk`` sink, memory clock pins included, with
+80 ps of skew. The budget below takes each stage's delay from the route3 layout with its
+extracted parasitics, on the path to the latest sink. Every stage is a SLVT ``BUFx16f``.
+
+.. list-table:: Clock latency budget at SS, ps
+   :header-rows: 1
+
+   * - Stage
+     - Budget
+     - Route3, latest sink
+   * - clock pin and its wire
+     - 5
+     - 4.5
+   * - trunk from the southwest corner to the tree root, about 185 um
+     - 100
+     - 112.0 (two stages 100 um apart and the root)
+   * - five tree levels
+     - 125
+     - 129.9
+   * - branch to the leaf buffer
+     - 40
+     - 81.5
+   * - leaf buffer to the sink
+     - 40
+     - 98.1
+   * - total
+     - 310
+     - 426.0 (428.3 at the clock pin)
+
+The trunk and the tree levels are near their budget, and the last two stages took 180 ps
+against 80. Their wires ran around the register files at the east edge, so the tree now
+breaks its branches every 50 um. The 40 ps left under the target covers the detours that the
+register file columns force on the branches at the east edge. The memories stay where they
+are, since the budget closes with the ring in the northeast corner once its branches are
+buffered. The memory clocks are not advanced, because every read path has over 460 ps of
+slack at SS (``runs/closure_trials.rst``).
 
 ``scripts/clock_report.tcl`` (``make clock-report``) gives the clock arrival at every sink,
 midway between its early and late arrival, in groups: the flops of each clock, each kind of

@@ -251,9 +251,8 @@ global_connect
 estimate_parasitics -placement
 
 # Leave each memory on its own buffer beside the leaves, where its heavier pin load clocks it somewhat after the
-# flops around it. The read paths of every memory group had over 460 ps of setup slack at SS in run route3, while the context memories'
-# inputs had 23 ps; moving the memory buffers up the tree left those inputs at -89.6 ps in the fourth route's first
-# tree. No memory clock is therefore advanced.
+# flops around it. The read paths of every memory group had over 460 ps of setup slack at SS in run route3, while
+# the context memories' inputs had 23 ps, so no memory clock is advanced.
 
 # Find the registers that a register reaches through logic, forward or back
 proc partners {register forward} {

@@ -1,0 +1,168 @@
+Trials before the fourth route
+==============================
+
+These trials were run on the databases of :doc:`route3` to decide the changes of the fourth
+route before it started. Each one stops short of a full run, so its figures are estimates.
+Times are in ps at SS unless a corner is named.
+
+Clock tree
+----------
+
+In route3 the extracted clock arrivals of the ``clk`` sinks ran from 272.2 to 413.0 ps (mean
+295.0). The latest sinks were the register files ``u_refbuf.ring[8]`` and ``ring[9]`` and the
+flops in the ring channels at the east edge. Their path from the pin, read from the final
+layout with its extracted parasitics, was the following::
+
+    clk (in)                       4.5
+    clk_trunk_0, clk_trunk_1      52.7   two trunk stages, 100 um apart
+    clkbuf_regs_0_clk             59.4   tree root, after 92 um of trunk wire
+    clkbuf_0 .. clkbuf_4          129.9   five tree levels, 22 to 31 ps each
+    clkbuf_6_62_0_clk_regs         81.5   branch with 45.5 fF of load over 11 leaves
+    clkbuf_leaf_225_clk_regs       98.1   leaf, its input at 206.9 ps of slew
+    u_refbuf.ring_data[5][58]      428.3  (clock pin, min path)
+
+The two stages above the sink carried 180 ps. Their wires run around the register files, and
+the branch net drove leaves 50 um apart. The same path also made the setup miss of route3,
+since the filter's tap update launched from a flop at 349.4 ps and was captured by the gated
+live bank at 262.7 ps.
+
+The tree stage was run on the route3 placement up to the legalized tree with each option
+set below, and then globally routed, with wires estimated from the global route. The placement
+estimate at the tree stage did not show the late branch (baseline 292.3 to 360.7 ps). The
+global route did (304.3 to 426.0 ps), so the trials are judged there.
+
+.. list-table:: Arrival of the clk sinks after global route, wires estimated from the routes
+   :header-rows: 1
+
+   * - Trial
+     - Settings
+     - Earliest
+     - Mean
+     - 99th percentile
+     - Latest
+   * - A (route3's tree)
+     - trunk every 100 um, clusters of 30 within 40 um
+     - 304.3
+     - 328.4
+     - 373.3
+     - 426.0
+   * - B
+     - A with ``-repair_clock_nets -obstruction_aware -balance_levels``
+     - 306.3
+     - 329.1
+     - 372.5
+     - 399.2
+   * - C
+     - B with clusters of 20 within 30 um, trunk every 60 um
+     - 317.7
+     - 341.7
+     - 374.5
+     - 396.9
+   * - D
+     - B with the trunk every 60 um
+     - 317.8
+     - 340.7
+     - 385.8
+     - 435.8
+   * - E
+     - A with ``-repair_clock_nets -obstruction_aware -distance_between_buffers 50``, trunk
+       every 60 um
+     - 306.1
+     - 329.4
+     - 365.2
+     - 379.1
+
+Trial E narrowed the spread from 121.7 to 73.0 ps and was taken. Smaller clusters (C) and
+balanced levels (B, D) added levels and delay. In E the four latest sinks were register files
+(371.4 to 379.1 ps), whose clock buffer had moved up one level. A first tree of the fourth
+route moved the memory buffers up as many levels as brought them closer to the mean of the
+flops (10 levels over the 18 memories). That run was stopped at the global route, and no
+memory buffer is moved up any more, since no read path calls for an earlier memory clock (see
+Memory read paths below). The tree stage's setup miss of -89.6 ps on the context memories'
+address inputs, which first looked like the cost of the moves, came out the same without
+them: its cause is a memory hold delay cell (``HB4xp67``) that drives the shared address net
+of both context memories (18.8 fF) at 352 ps of slew. The global route stage's repair is to
+remove it. The global route estimate ran about 33 ps above the extraction of route3 at the mean (328.4
+against 295.0) with about the same spread, so the taken tree is expected near 296 ps mean
+and 350 ps latest once extracted.
+
+The trunk rule stays at double spacing. The kit's width table allows 0.024, 0.12, 0.216 um
+and wider steps on M4 and M5 (0.032, 0.16, 0.288 um on M6 and M7), so an odd multiple of three
+is not legal either, and the smallest wider wire is five times the minimum. Every layer from
+M4 to M7 also has the rect-only rule, and the wide wires of route2 broke it at every bend, so
+a wider trunk was not tried.
+
+Memory read paths
+-----------------
+
+The routed slack of each memory group in route3, read with extracted parasitics, shows that
+no memory clock needs to be advanced. Every memory output is registered with no logic in
+between, so the read paths have far more slack than the memory inputs.
+
+.. list-table:: Worst slack of each memory group, route3
+   :header-rows: 1
+
+   * - Group
+     - Read setup, SS
+     - Input setup, SS
+     - Input hold, FF
+   * - register files
+     - 465.5
+     - 160.4
+     - 4.2
+   * - context memories
+     - 597.5
+     - 23.0
+     - 1.3
+   * - history memories
+     - 621.9
+     - 185.5
+     - 8.4
+
+ECO repair of slew and capacitance
+----------------------------------
+
+In route3 a delay cell from the ECO's hold repair (``hold25348``) sat at the driver of a
+64 um scan hop and left 12 pins over the slew limit. Two ways to repair slew after the hold
+repair were tried on the route3 database, each stopped before the ECO's route:
+
+* ``repair_design`` on the routed database stopped with ``RSZ-0074 Failed to build tree from
+  global routes for pin 'wire21326/Y' and net 'net21325' ... found route to 1 pins, expected
+  28``, also after a global route of every net had been added in front of it.
+* With wires estimated from the placement, ``repair_design`` found no net to repair, because
+  the miss exists only with the extracted wires.
+
+Neither is in the flow. The cause is treated in the chains instead: each column is now
+entered at the end nearer the last flop, which removes the hops that the fixed alternation
+left (16 hops over 30 um and 4 over 50 um in route3, the longest 71.7 um).
+
+Detailed route memory
+---------------------
+
+Detailed route peaked at 41.8 GB in route3 and the ECO's route at 43.1 GB, of the machine's
+47 GB. The route of route3's layout was started again, stopped early in its first iteration,
+with the memory read every 15 to 20 s.
+
+.. list-table:: Memory of the first routing iteration
+   :header-rows: 1
+
+   * - Trial
+     - At 10% of the first iteration
+     - Later
+   * - 8 threads, glibc (route3's own route)
+     - 12.4 GB
+     - 24.4 GB at 20%, 37.5 GB at 100%
+   * - 8 threads, glibc with two arenas (``MALLOC_ARENA_MAX=2``)
+     - 15.9 GB
+     - stopped
+   * - 8 threads, jemalloc
+     - 15.4 GB
+     - stopped at 18.0 GB
+   * - 4 threads, glibc
+     - 15.1 GB
+     - 27.1 GB before 20%, stopped
+
+The memory neither follows the thread count nor the allocator, so it is held by the router's
+own data, which grows through the first third of the first iteration and then stays. What
+that data is was not found. Until it is, nothing else of size runs beside a detailed route,
+and the route and ECO stages run alone.
