@@ -76,9 +76,9 @@ check-floorplan-selftest: $(PLACED)
 early: $(PLACED)
 	signoff run signoff/pcc.toml --early $(PLACED)
 
-# Placement picture, cells coloured by unit
-picture: $(BUILD)/place.odb
-	PLACED=$(BUILD)/place.odb PICTURE=runs/pcc_place.png $(OPENROAD) scripts/place_picture.tcl
+# Floorplan picture of the final layout: cells coloured by unit, memories dark, the clock trunk in black
+picture: $(BUILD)/final.odb
+	PLACED=$(BUILD)/final.odb PICTURE=runs/pcc_floorplan.png $(OPENROAD) scripts/place_picture.tcl
 
 # Picture of the final layout from its GDS
 layout-picture: $(BUILD)/final.odb
@@ -113,7 +113,7 @@ check-floorplan-final: $(BUILD)/final.odb
 	PLACED=$(BUILD)/final.odb $(OPENROAD) scripts/check_floorplan.tcl
 
 # Unit testbenches
-UNITS := refbuf rotator filter lockdet sequencer predictor regport
+UNITS := refbuf rotator filter lockdet sequencer predictor echo regport
 unit:
 	tests/unit/run.sh $(UNITS)
 

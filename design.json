@@ -11,7 +11,7 @@
     "rtl/pcc_rotator.sv",
     "rtl/pcc_filter.sv",
     "rtl/pcc_lockdet.sv",
-    "rtl/pcc_maintap.sv",
+    "rtl/pcc_echo.sv",
     "rtl/pcc_predictor.sv",
     "rtl/pcc_sequencer.sv",
     "rtl/pcc_axil.sv",

@@ -118,3 +118,107 @@ run that covers it. Bench runs are named as in :doc:`verification` (``+test=NAME
      - 64-bit slot count and history end times, and the age limit applied at prefetch as well
        as in the fit.
      - predictor unit test
+
+Changed arithmetic
+------------------
+
+The change of the restore arithmetic (32-bit Doppler word, echo measure, history of continuous
+delay and total phase, weighted phase fit, ``STEP.ACQ_LENGTH`` reset to 512) was reviewed in the
+same way, and its cases were worked through the reference model and the RTL. Model figures are the worst dwell of
+``python3 model/pcc_model.py --taps 6`` over seeds 1 to 12 with ``--acq-length 512``, unless a row
+says otherwise. A restored dwell is one that starts from a context record through the predictor,
+and its motion is the change of the echo delay from the context's previous freeze to the start.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 1
+     - Revisits of about 1.1 million slots miss 25 dB even where the echo barely moves. Seed 3
+       of ``envelope``, dwell 224: the echo moved 0.0009 sample, the restored phase is off by
+       102 mrad, and the dwell gives 20.1 dB. A fit of three records a revisit apart turns the
+       record noise of about 0.0025 turn into 3.7 times that in the predicted advance, which is
+       the whole 56 mrad that 25 dB allows.
+     - high
+     - Open. The arithmetic is not changed, and the specification's Limitations state the
+       revisits that hold 25 dB. The rms phase error at the start grows from 7 mrad at the
+       first visit to 16, 30 and 45 mrad at the second to fourth, and 32 of the 471 restored
+       dwells that moved less than 0.01 sample fall under 25 dB (worst 19.2 dB).
+     - ``--workload envelope --seeds 1-12 --acq-length 512``: 13.5 dB
+   * - 2
+     - Revisits of 260,000 slots miss 25 dB where the echo moves by about 0.01 sample or more,
+       not only over 500,000 slots. Seed 10 of ``rotate``, dwell 96: the echo moved 0.0101
+       sample, and the restored taps start at -25.1 dB of shape error (24.49 dB).
+     - high
+     - Open. The restored taps are not moved within a sample. Limitations now give the motion
+       of 0.01 sample between visits. Seeds 7 and 10 miss at 512, seeds 4 and 10 at 1,024.
+     - ``--workload rotate --seeds 1-12 --acq-length 512``: 24.5 dB, 24.6 dB at 1,024
+   * - 3
+     - The reset of ``STEP.ACQ_LENGTH`` to 512 rested on seeds 1 to 6 only. On seeds 7 to 12
+       of ``rotate``, 512 is worse than 1,024 in five seeds of six.
+     - medium
+     - Both values are now given on 12 seeds per workload, with the seeds on which each is
+       better. 512 is better on 8 or 9 seeds of 12 of the testbench, long and crossing
+       workloads, on 6 of 12 of the rotation and on none of ``envelope``. The reset stays 512.
+     - ``--seeds 1-12`` of each workload at ``--acq-length`` 512 and 1,024 (:doc:`model`,
+       Results)
+   * - 4
+     - The specification did not say what a context without a usable fit restores. With lock
+       forced low at the freeze of context 0's first dwell in the testbench workload, the RTL
+       advances the phase at the frozen Doppler, while the model kept the frozen phase, so its
+       dwell 3 started at +6.0 dB and gave -5.1 dB.
+     - medium
+     - The specification now states the RTL's restore without a usable fit (Dwell sequencing,
+       Restore without a usable fit), and the model computes it. Only a start state written by
+       software, a freeze more than 2\ :sup:`30` slots back and a clear ``CTRL.PREDICT`` keep
+       the phase.
+     - ``--seeds 1 --acq-length 512 --unlock 0``: 28.1 dB at dwell 3. ``--lock-on 154 --lock-off 179 --seeds 1-12``: 26.6 dB (-4.8 dB on seeds 1 to 6
+       with the phase kept). Predictor unit test scenarios 3 and 4 (6,464 checks, none failed)
+   * - 5
+     - The workload descriptions did not match the workloads. ``envelope`` revisits are 0.99 to
+       1.26 million slots, ``long`` revisits 2,000 to 734,000, ``rotate`` holds one record per
+       context and ``envelope`` at most three. The service envelope claimed 25 dB that its own
+       Limitations deny.
+     - low
+     - The workload table, the revisits, the figures (12 seeds) and the service envelope text
+       are corrected. The 16-record ring and its wrap are not exercised at the envelope's
+       revisits by any workload of the model.
+     - workload generator of the model, seeds 1 to 12
+   * - 6
+     - The envelope's curvature of 16 m/s\ :sup:`2` is a second derivative of 10\ :sup:`-16`
+       samples per square slot, while the model bounds the coefficient of ``t^2`` at that
+       value. 3.6 x 10\ :sup:`-5` cycles per slot is 38.9 kHz, not 38.6 kHz.
+     - low
+     - The envelope states the second derivative and 38.9 kHz. The model's workloads keep
+       their bound, twice the envelope's curvature, and their carrier offset of up to 600
+       LSB of a 24-bit word, just inside 3.6 x 10\ :sup:`-5`.
+     - none (text only)
+   * - 7
+     - Records up to 2\ :sup:`30` slots older than the newest are fitted, but the record phase
+       can span only 32,768 turns, which the largest Doppler covers in 8.98 x 10\ :sup:`8`
+       slots. The whole turns of a new record also slip once the prediction error over the gap
+       reaches half a turn (a 4 LSB Doppler error over 5.4 x 10\ :sup:`8` slots).
+     - low
+     - Open, no RTL change. Both gaps lie far beyond the envelope's revisits of 1.3 million
+       slots. Limitations state them and how a context recovers.
+     - none (read from the RTL)
+   * - 8
+     - The specification did not say when a context's history is emptied, or what records from
+       before a core reset do, whose times lie after the new slot count.
+     - low
+     - Dwell sequencing now states it. The history restarts at a start state or a cold dwell,
+       and every age is an unsigned difference, so a record later than the time it is compared
+       with counts as too old.
+     - none (read from the RTL), predictor unit test scenario 4 for stale history
+   * - 9
+     - A negative 24-bit Doppler written sign-extended into word 9 reads 255 LSB off (-5 as
+       ``0xFFFFFFFB`` is -1,025 instead of -1,280), 0.077 turn over 1.3 million slots.
+     - low
+     - The start state paragraph states that bits 31 to 24 of word 9 are Doppler bits 7 to 0
+       and must be zero for a 24-bit word. Limitations list it.
+     - ``workload``: negative 32-bit start Doppler words through word 9

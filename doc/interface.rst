@@ -38,20 +38,32 @@ none.
 ``rst_n`` clears the datapath, the sequencer and the register file. The registers return to
 their reset values, every context valid bit is cleared and the cycle counter restarts from
 zero. While the core is in reset, the streams are not processed (``out_valid`` is low), hop
-notices are not accepted and the AXI port holds every READY low. The AXI front end is not
-reset by ``rst_n``, so a response that it already presents stays until you take it. The port
-sees the core reset through the clock crossing, up to 3 ``clk`` cycles after the synchronizer
-passes it. A transfer accepted in that time completes with ``SLVERR`` and has no effect (a
-read returns zero), and so does a transfer that the core has not yet answered. The record
-window has no reset, so its contents are undefined after ``rst_n``.
+notices are not accepted and the AXI port holds every READY low. A live dwell ends at once
+with no freeze or write-back, the notice queue is emptied and a running fit is lost. Because
+every valid bit is clear, every context is cold after the reset whatever its record holds. The
+record window and the context records have no reset, so their contents are undefined after
+``rst_n``.
+
+The AXI front end is not reset by ``rst_n``, so a response that it already presents stays
+until you take it. The port sees the core reset through the clock crossing, up to 3 ``clk``
+cycles after the synchronizer passes it. A transfer accepted in that time completes with
+``SLVERR`` (a read returns zero), and so does a transfer that the core has not yet answered.
+Such a transfer changes no register. A ``WINDOW_CMD`` write among them may or may not have
+reached the record, which is undefined in either case.
+
+The first slot that the core processes after ``rst_n`` rises is the slot of the third rising
+``clk`` edge after the rise. Its composite sample gives a valid output and a notice in it is
+accepted. A notice in the slot before is ignored and sets no ``ERROR`` bit.
 
 ``axi_rst_n`` clears the AXI front end. READY, BVALID and RVALID go low and the transfer in
 progress is forgotten, so you must treat it as lost. The reset also empties the core's request
 slot. The port hands every transfer to the core in the ``clk`` cycle after its handshake, so
 a transfer that it has accepted completes in the core and takes effect, including the memory
-access of a ``WINDOW_CMD`` write. Its response is dropped and never answers a later transfer.
-After the reset the port keeps READY low until the core reports its request slot empty. The
-registers and the record window keep their contents.
+access of a ``WINDOW_CMD`` write. Its response is dropped and never answers a later transfer,
+and a transfer that was offered but not yet accepted is dropped. After the reset the port keeps
+READY low until the core reports its request slot empty. The AXI reset does not act on the
+core, so the registers, the record window, the records, the notice queue, the dwells and the
+fits go on.
 
 Each reset must be held low for the time given below, which is derived from the longest
 path that it must clear. You can assert both resets together or overlapping in any way, each
@@ -177,10 +189,6 @@ are both valid, and then raises AWREADY and WREADY together for one cycle, one c
 sees them. It takes a read the same way with ARREADY. Every READY stays low from then on until
 the response has been taken.
 
-When a complete write and a read are both valid at the same ``axi_clk`` edge, the write is
-taken first and the read follows it. This order is fixed, so a read that arrives together
-with a write to the same register returns the written value.
-
 Each transfer is executed in the core on ``clk``, and its response comes after its effect.
 BVALID or RVALID rises at the second ``axi_clk`` edge after the handshake, when the written
 value is in force or the read value has been captured. A write to ``WINDOW_CMD`` is answered
@@ -213,14 +221,10 @@ handshake, so with VALID and BREADY or RREADY held high the port takes one trans
      - none
    * - transfer that meets a core reset (see Resets)
      - ``SLVERR``
-     - none, a read returns zero
+     - no register changes, a read returns zero
 
-Because the port takes one transfer at a time, ``WINDOW`` and ``WINDOW_CONTEXT`` cannot change
-while a window command runs. Where a register write meets an event in the core, the outcome
-is fixed. An ``ERROR`` event in the ``clk`` cycle of a clearing write sets its bit again, so
-no event is lost. A valid bit that the sequencer sets in the cycle of a clearing write stays
-set. ``TIME_HI`` changes only on a read of ``TIME_LO``, so you read ``TIME_LO`` first.
-``STATUS`` is live and read in the ``clk`` cycle in which the core executes the read.
+Where a transfer meets another transfer, an event in the core or a reset, the outcome is given
+in Requests that meet.
 
 Scan
 ----
@@ -271,7 +275,7 @@ bytes that ``s_axi_wstrb`` enables. ``WINDOW`` has no reset value.
    * - 0x008
      - ``STEP``
      - RW
-     - 00040098
+     - 00020098
      - [3:0] ``ACQ_SHIFT``, [7:4] ``TRACK_SHIFT``, [23:8] ``ACQ_LENGTH`` slots
    * - 0x00C
      - ``TRACK``
@@ -361,9 +365,195 @@ Context record
    * - 8
      - [12:0] delay ``D``, [31:16] phase
    * - 9
-     - [23:0] Doppler, [31:24] fit state
+     - [23:0] Doppler bits 31 to 8, [31:24] Doppler bits 7 to 0 (cycles per slot times 2\ :sup:`32`)
    * - 10 to 15
-     - fit state
+     - fit state, record bit ``320 + k`` holding its bit ``k`` (:doc:`units/predictor`, Fit
+       state)
 
 The fit state belongs to the predictor. All zeros means no history and no fit, which is what
 software writes with a new start state.
+
+Requests that meet
+------------------
+
+This section gives the outcome wherever two requests can meet on one register, record or
+queue entry, or states that the order is free. Slots are counted as in Sample timing. The
+edge of slot ``t`` is the rising ``clk`` edge that samples slot ``t``, and a transfer is
+accepted at the edge of slot ``t`` when its handshake happens at that edge, which is always an
+``axi_clk`` edge. ``S`` and ``F`` are the first slot of a dwell and the slot after its last
+(Hop schedule). The last column names the run of the testbench, and the step within it, that
+checks the rule (:doc:`verification`).
+
+Register port
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 50 25
+
+   * - Requests
+     - Outcome
+     - Check
+   * - a complete write and a read, both valid at the same ``axi_clk`` edge
+     - The write is taken first and the read after the write's response, so a read of the
+       same register returns the written value.
+     - ``regs``, read and write at the same edge
+   * - a read and a write address whose data is not yet valid
+     - The read is taken first. The write is taken once its data is valid.
+     - ``regs``, read beside a write address
+   * - a write of ``WINDOW``, ``WINDOW_CONTEXT``, ``VALID_LO`` or ``VALID_HI`` and a window
+       command
+     - They cannot meet, because the port takes one transfer at a time. A window command
+       works on the buffer and context as they stand at its handshake.
+     - ``regs``, read and write at the same edge
+   * - a clearing write of ``ERROR`` and an event
+     - An event in the ``clk`` cycle in which the clear acts sets its bit again. A clear
+       accepted at the edge of slot ``c`` acts in the cycle in which the ``LEAD``, ``FULL`` or
+       ``OVERLAP`` event of a notice of slot ``c - 1`` arrives, so that event is kept. The
+       event of a notice of slot ``c - 2`` or earlier is cleared.
+     - ``regs``, LEAD event against a clear
+   * - a read of ``TIME_LO`` and of ``TIME_HI``
+     - ``TIME_HI`` changes only on a read of ``TIME_LO``, so you read ``TIME_LO`` first.
+     - ``regs``, cycle counter
+   * - a read of ``STATUS`` and a dwell event
+     - ``STATUS`` is live and read in the ``clk`` cycle in which the core executes the read.
+     - ``gaps`` and ``queue``, status in dwells and gaps
+
+Records and valid bits
+~~~~~~~~~~~~~~~~~~~~~~
+
+The state memories serve the sequencer first, and a window command waits for them. For a dwell
+of context ``n`` whose notice comes at least 72 slots before ``S``, with the memories otherwise
+free, a window command for record ``n`` and a clearing write of its valid bit meet the dwell as
+the table gives. The prefetch reads the record 64 slots before ``S``, and the freeze write-back
+rewrites the whole record and sets the valid bit about 40 slots after ``F``. A write-back,
+prefetch or fit store of another dwell delays a window command by the length of its access, so
+its outcome can only move down the table. With a shorter lead the prefetch follows the notice
+within a few slots, and the outcome of a command accepted after the notice is then free.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 50 25
+
+   * - Request for context ``n``
+     - Outcome
+     - Check
+   * - ``WINDOW_CMD`` accepted at or before the edge of slot ``S - 68``
+     - Executed before the prefetch. The dwell restores a record that the command writes, and
+       a context that the write makes valid is not cold.
+     - ``regs``, window write at S - 68
+   * - ``WINDOW_CMD`` accepted from ``S - 67`` to ``F + 35``
+     - Executed after the prefetch and before the write-back. The dwell runs on the record that
+       it read. A written record stays in the memory, and a read returns it rather than the
+       live state, until the write-back overwrites it.
+     - ``regs``, window writes at S - 67 and F + 35, record read in a dwell
+   * - ``WINDOW_CMD`` accepted from ``F + 36``
+     - Executed after the write-back. A written record stays whole, and the fit result of the
+       dwell is not stored. A read returns the frozen state with the previous fit state until
+       the fit is stored, within 1,024 cycles of ``F``, and the new fit state after.
+     - ``regs``, window write at F + 36, and ``converge``, early record read
+   * - a dwell of ``n`` whose prefetch comes before the fit of the previous dwell of ``n`` is
+       stored
+     - The dwell carries on with the live bank (:doc:`spec`, Same context), and its freeze
+       overwrites a record that a window command wrote after ``F``.
+     - ``regs``, the same context 100 slots after F
+   * - ``WINDOW_CMD`` for another context, accepted while a prefetch runs
+     - The command waits for the prefetch and its evaluation, then executes. The wait is part
+       of the 200 cycles that a window command can take.
+     - ``regs``, window write of another context at S - 67, and ``axi_reset``
+   * - clear of the valid bit accepted at or before the edge of slot ``S - 67``
+     - The dwell is cold (``ERROR.COLD``, default state and zero taps). Its write-back sets
+       the bit again.
+     - ``regs``, valid clear at S - 67
+   * - clear of the valid bit accepted from ``S - 66`` to ``F + 37``
+     - The dwell is warm, and the write-back sets the bit again. A clear accepted at ``F + 37``
+       acts in the cycle of that set, and the set wins.
+     - ``regs``, valid clears at S - 66 and F + 37
+   * - clear of the valid bit accepted from ``F + 38``
+     - The bit stays clear.
+     - ``regs``, valid clear at F + 38
+
+A window write and the write-back are the only requests that set a valid bit, and a clearing
+write cannot meet a window write, so the set that wins over a clear in one cycle is always a
+write-back's.
+
+Notices
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 50 25
+
+   * - Requests
+     - Outcome
+     - Check
+   * - a notice and the start of a queued dwell
+     - The dwell leaves the queue at its start ``S``. A notice of slot ``S - 1`` or later is
+       judged against the queue without it, and a notice of slot ``S - 2`` or earlier against
+       the queue with it.
+     - ``queue``, notices at S - 2 and S - 1
+   * - a notice that breaks more than one rule
+     - It sets one ``ERROR`` bit: ``LEAD`` ahead of ``FULL``, and ``FULL`` ahead of
+       ``OVERLAP``.
+     - ``queue``, notice at S - 2
+   * - a notice and a freeze, write-back or fit
+     - The notice is judged by the queue rules alone, and its dwell starts at its slot.
+     - ``queue``, notices at a freeze and in its fit
+   * - a notice for the context whose fit is running
+     - The dwell takes the same-context path or reads its record as :doc:`spec` (Same
+       context) gives. Which one it takes for a gap from 103 slots to the fit time is left to
+       the design.
+     - ``gaps``
+   * - a notice and a core reset
+     - See Resets. The queue is emptied, and notices are ignored up to the first slot that the
+       core processes.
+     - ``core_reset``, notices in the two slots after a core reset
+
+Settings
+~~~~~~~~
+
+The datapath reads ``CTRL.ADAPT``, ``STEP``, ``TRACK`` and ``LOCK`` in every slot, so a write
+during a dwell takes effect within that dwell at a slot that this page does not fix. The
+sequencer reads ``DEFAULT_DELAY``, ``DEFAULT_DOPPLER`` and ``DEFAULT_PHASE`` for a cold dwell,
+and the predictor reads ``CTRL.PREDICT``, at the prefetch, so a write accepted at or before the
+edge of slot ``S - 68`` is used by that dwell. The testbench writes every setting outside the
+dwells and before the notices that use it, so it does not check the slot at which a write
+within a dwell takes effect.
+
+Resets
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 50 25
+
+   * - Requests
+     - Outcome
+     - Check
+   * - ``rst_n`` and a window command waiting for the memories
+     - The command ends with ``SLVERR``. Every context is cold after the reset, and the record
+       may or may not hold what the command wrote.
+     - ``core_reset``, window command behind a prefetch
+   * - ``rst_n`` and a live dwell, a write-back or a fit
+     - The dwell ends with no freeze, and the fit is lost. The context is cold after the reset.
+     - ``core_reset``, mid-dwell reset and reset in a fit
+   * - ``rst_n`` and the first slots after it
+     - The first slot processed is that of the third rising ``clk`` edge after ``rst_n``
+       rises. Its output is valid and a notice in it is accepted, and a notice in the slot
+       before is ignored.
+     - ``core_reset``, notices in the two slots after a core reset, and every reset of the bench
+       for ``out_valid``
+   * - ``axi_rst_n`` and a window command waiting for the memories
+     - The command executes in the core, and its response is dropped.
+     - ``axi_reset``
+   * - ``axi_rst_n`` and a read waiting behind a write
+     - An accepted write takes effect. The read is dropped whether it was accepted or not, and
+       neither response answers a later transfer.
+     - ``resets``, resets while a read waits behind a write
+   * - ``axi_rst_n`` and the core
+     - Dwells, notices, fits, records and registers go on.
+     - ``axi_reset``, streams against the model
+   * - both resets
+     - Each acts as it does alone. The first transfer is accepted at the later of the two
+       edges that Resets gives.
+     - ``resets``

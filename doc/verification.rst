@@ -4,9 +4,10 @@ Verification
 The top-level testbench ``tb/pcc_tb.sv`` (module ``pcc_tb``) checks ``pcc`` at its ports
 against :doc:`spec` and :doc:`interface`. It instantiates the design as ``dut`` with its
 default parameters, together with the memory models in ``models/``. It uses no DPI, writes no
-file and does not look inside the design. Each run is chosen with ``+test=NAME`` and ends with
-the line ``BENCH PASS``, or prints ``BENCH FAIL`` and raises ``$error``. All twelve runs take
-about 10 seconds together on the RTL.
+file and does not look inside the design, and it reads only the case files of the rotating
+dwells (Workload). Each run is chosen with ``+test=NAME`` and ends with the line ``BENCH
+PASS``, or prints ``BENCH FAIL`` and raises ``$error``. The twelve runs take about 37 seconds
+of one core together (Run times).
 
 Building and running
 --------------------
@@ -38,6 +39,8 @@ gives ``$urandom``.
      - failed checks before the run stops (12 when absent)
    * - ``+trace_from=T +trace_to=U``
      - print each output slot from ``T`` to ``U`` beside the model's value
+   * - ``+cases=PREFIX``
+     - case files of the rotating dwells (``tests/cases/rotate_n6`` when absent)
 
 How the bench judges
 --------------------
@@ -45,21 +48,22 @@ How the bench judges
 Inputs change at the falling edge of ``clk`` and outputs are read there, so no race with the
 design's sampling edge is possible. The bench counts rising ``clk`` edges from time zero and
 uses that count as its slot number. A sample driven before edge ``t`` belongs to slot ``t``,
-and the output read after edge ``n`` belongs to output slot ``n - 30``. Every rule of the
+and the output read after edge ``n`` belongs to output slot ``n - 29``. Every rule of the
 specification is relative (leads, switch slots, latency), so the offset between this count
 and ``TIME`` does not matter.
 
-The streams are judged in every slot after the core reset has acted. ``out_valid`` must equal
-the ``rx_valid`` of its slot. ``out_i`` and ``out_q`` are compared with a bit-exact model of
-the datapath written from the Arithmetic and Dwell sequencing sections: the rotator table and
-accumulator, the reference ring with its delay switch and epoch, the tap line, the filter and
-residual, the sign-error update with the step shifts and the seven-slot update latency, the
-fill rule, the freeze with its write-back values and the restore of the next bank. The model
-also keeps every context record, so each record read back through the window is compared word
-by word. Slots of invalid composite are compared too, since the specification processes them
-as a zero composite. The model runs in every directed run with ``CTRL.TRACK`` and
-``CTRL.PREDICT`` at zero, where the restored state is exactly the frozen state. The workload
-uses prediction and is judged by its figures. The second parts of the ``converge`` and
+The streams are judged from the first slot that the core processes after a core reset, which
+:doc:`interface` fixes (Resets). ``out_valid`` must be low in the slots before it and equal the
+``rx_valid`` of its slot from it on. ``out_i`` and ``out_q`` are compared with a bit-exact
+model of the datapath written from the Arithmetic and Dwell sequencing sections: the rotator
+table and accumulator, the reference ring with its delay switch and epoch, the tap line, the
+filter and residual, the sign-error update with the step shifts and the seven-slot update
+latency, the fill rule, the freeze with its write-back values and the restore of the next bank.
+The model also keeps every context record, so each record read back through the window is
+compared word by word. Slots of invalid composite are compared too, since the specification
+processes them as a zero composite. The model runs in every directed run with ``CTRL.TRACK``
+and ``CTRL.PREDICT`` at zero, where the restored state is exactly the frozen state. The
+workload uses prediction and is judged by its figures. The second parts of the ``converge`` and
 ``cold`` runs turn the model off and judge the predictor, the tracker and the lock detector
 through the records and ``out_lock`` instead (see Predictor, tracker and lock checks).
 
@@ -67,7 +71,7 @@ Where the specification leaves a detail to the design, the model carries each al
 as a candidate and drops a candidate at its first mismatch. A run fails only when no candidate
 is left, and it prints the candidates that still match. The choices are whether a same-context
 restore keeps the eight fraction bits of the accumulators, and which restore path a
-same-context dwell takes when its gap lies between 64 slots and the fit time.
+same-context dwell takes when its gap lies between 103 slots and the fit time.
 
 ``out_lock`` is judged against power averages of the bench's own, in the clear cases only: it
 must be low for the first ``2^LOCK.AVG_SHIFT`` slots of a dwell, high where the residual power
@@ -88,12 +92,14 @@ Runs
      - Checks
      - Review finding
    * - ``workload``
-     - Five contexts with moving delay and Doppler, 18 dwells of 4,096 to 5,600 slots with
-       gaps of 0 to 3,000 slots, one context following itself, leads of 64 to 20,000 slots,
-       start states through the window while other dwells run, status and record reads
+     - Mixed dwells: five contexts with moving delay and Doppler, 18 dwells of 4,096 to 5,600
+       slots with gaps of 0 to 3,000 slots, one context following itself, leads of 64 to
+       20,000 slots, start states through the window while other dwells run, status and
+       record reads. Then the rotating dwells of the model's case files: all 64 contexts twice,
+       each revisit at least 260,000 slots later
      - ``FIGURE samples_per_cycle`` at least 1.0, ``FIGURE cancellation_db`` at least 25 dB
-       over the worst dwell including each context's first, lock at the end of each dwell,
-       ``ERROR`` clear, valid bits set
+       over the worst dwell of both parts including each context's first, lock at the end of
+       each dwell, ``ERROR`` clear, valid bits set
      - 6, 11, 12
    * - ``ring``
      - Unit centre tap, no rotation, zero composite, dwells of 4,700 slots at ``D`` = 0, 1, 2,
@@ -104,12 +110,16 @@ Runs
    * - ``converge``
      - White reference, an echo of eight distinct complex coefficients at delay 1,500, zero
        start taps, one dwell of 12,000 slots. Then two contexts alternate for nine visits each
-       with adaptation off, each visit given its own main tap and Doppler through the window,
-       followed by one predicted dwell of each
+       with adaptation off, each visit given its own delay, taps, Doppler and phase through
+       the window, with a pause of 80,000 slots after the third, followed by one predicted
+       dwell of each, the second with its echo off. Then two dwells of a third context with
+       no echo
      - each frozen tap within 64 LSB of its own coefficient, and bit-exact against the model.
-       Every fit state against a least-squares fit of its records, the record read between the
-       freeze write-back and the fit store, the restored delay, Doppler, phase and tap shift
-       against the stored fit, and a fit more than 2\ :sup:`30` slots old left unused
+       Every fit state against the weighted fit that the specification defines over the
+       history that the predictor must hold, the record read between the freeze write-back and
+       the fit store, the restored delay, Doppler, phase and tap shift against the stored fit,
+       a fit more than 2\ :sup:`30` slots old left unused, an unlocked freeze adding no record,
+       and a fit state with no records restoring the phase advanced at the frozen Doppler
      - 8
    * - ``gaps``
      - Context 20 following itself after gaps of 0, 8, 56 and 300 slots, then contexts 21,
@@ -119,9 +129,13 @@ Runs
      - 1, 7, 13
    * - ``queue``
      - A lead of 63, a lead of 64, an overlapping notice, then 16 notices with lead 65,535
-       ahead of 4,096-slot dwells and one more
+       ahead of 4,096-slot dwells and one more. Notices of lead 65,535 at slots ``S - 2`` and
+       ``S + 1`` of the first queued start and ``S - 1`` and ``S + 1`` of the second, then
+       notices in the slot of a freeze and 300 slots into its fit
      - ``ERROR.LEAD``, ``ERROR.OVERLAP`` and ``ERROR.FULL``, queue entries after each notice
-       and in each dwell, the live context, every queued dwell starting at its slot (model)
+       and in each dwell, the live context, every queued dwell starting at its slot (model).
+       ``FULL`` alone for the notice at ``S - 2``, ``OVERLAP`` alone for the one at ``S - 1``,
+       those at ``S + 1`` accepted, and both notices around the freeze accepted
      - 2
    * - ``axi_reset``
      - An AXI reset of minimum length with a ``WINDOW_CMD`` access waiting behind a prefetch,
@@ -131,17 +145,21 @@ Runs
      - 3
    * - ``core_reset``
      - A 40-cycle core reset in a dwell, with AXI traffic running and a hop notice during the
-       reset
+       reset. Then core resets of minimum length with a ``WINDOW_CMD`` write waiting behind a
+       prefetch, with notices in the two slots after the release, and 300 slots into a fit
      - READY low in reset, ``SLVERR`` only for transfers that meet the reset, first transfer
        within 8 cycles, reset values, the notice ignored, ``out_valid`` low, the next dwell
-       against the model
+       against the model. ``SLVERR`` for the waiting command, no valid bit after a reset, the
+       notice of the first processed slot accepted and the one before ignored, the dwell after
+       a reset in a fit cold
      - 4
    * - ``resets``
      - Random inputs with no reset, both resets at their minimum length, each alone at its
        minimum length, then a reset in each of 24 cycles of a register write (core, AXI and
-       both in turn)
+       both in turn), and six AXI or double resets while a read waits behind a write
      - reset values, first transfer at the edge given, the write either lost to a core reset
-       or kept through an AXI reset once accepted, the streams after the last reset (model)
+       or kept through an AXI reset once accepted, no response to the dropped read, the
+       streams after the last reset (model)
      - 3, 4
    * - ``valid``
      - Missing reference and composite samples, single and in bursts of up to 24, over three
@@ -151,10 +169,14 @@ Runs
    * - ``regs``
      - Every register, strobes, unaligned addresses, unmapped addresses, refused window
        commands, a window round trip, a window write after a window read of another record,
-       valid and error bits, and a window write to the live context
+       valid and error bits, and a window write to the live context. Then the requests that
+       meet (below): a read with a write, a read beside a write address, a clear of ``ERROR``
+       against a notice, and window commands and valid clears at the boundary slots of seven
+       dwells
      - reset values, access types, ``SLVERR`` rules, ``TIME`` counting and latching, the
        buffer unchanged by a window write, W1C, the freeze writing the live state over the
-       window write
+       window write. Each outcome of Requests that meet in :doc:`interface`, through the
+       model and the records
      - 4
    * - ``back_to_back``
      - Five contexts back to back with ``D`` from 12 to 4,500, then two of them again
@@ -164,46 +186,153 @@ Runs
    * - ``cold``
      - A context with its valid bit clear and non-zero defaults, then the same context warm,
        then cold again after clearing its valid bit. Then two tracked dwells with a residual
-       Doppler of plus and minus 1,000 LSB, and a dwell of large residual followed by a
-       cancelled one with ``LOCK.AVG_SHIFT`` 12 and its first composite samples missing
-     - ``ERROR.COLD`` set only by the cold starts, the default delay, Doppler and phase with
-       zero taps (model), the valid bit set by the freeze. The frozen Doppler moved by 15
-       steps of ``TRACK.STEP`` the right way, and ``out_lock`` high 4,396 slots into the
-       cancelled dwell
+       Doppler of plus and minus 1,000 times 2\ :sup:`-24` cycles per slot, and a dwell of
+       large residual followed by a cancelled one with ``LOCK.AVG_SHIFT`` 12 and its first
+       composite samples missing
+     - ``ERROR.COLD`` set only by the cold starts, the default delay, Doppler (``DEFAULT_DOPPLER``
+       times 2\ :sup:`8`) and phase with zero taps (model), the valid bit set by the freeze. The
+       frozen Doppler moved by 15 steps of ``TRACK.STEP`` times 2\ :sup:`8` the right way, and
+       ``out_lock`` high 4,396 slots into the cancelled dwell
      - 6
 
 Workload
 --------
 
-The workload runs at the operating levels of the specification: a reference of 128 LSB rms
-per component, and an echo and a forward signal of 80 LSB rms each, with ``STEP``, ``LOCK``
-and ``CTRL`` at their reset values. Each echo has a main path and a second path two samples
-later, both spread over two taps by linear interpolation at the fractional delay. The delay of
-each context follows ``tau(t) = tau0 + v t + a t^2 / 2`` with ``v`` between 2 and 6 times
+The workload run plays two workloads one after the other, the mixed dwells and the rotating
+dwells, and forms its figures over both.
+
+Mixed dwells
+~~~~~~~~~~~~
+
+The mixed dwells run at the operating levels of the specification: a reference of 128 LSB rms
+per component, and an echo and a forward signal of 80 LSB rms each, with ``STEP``, ``LOCK`` and
+``CTRL`` at their reset values. Each echo has a main path and a second path one sample later,
+both spread over two taps by linear interpolation at the fractional delay. The delay of each
+context follows ``tau(t) = tau0 + v t + a t^2 / 2`` with ``v`` between 2 and 6 times
 10\ :sup:`-7` samples per slot, and its Doppler is ``-27.8 (v + a t)`` cycles per slot, the
 carrier-to-sample-rate ratio of a 30 GHz return carrier. The phase is the integral of the
-Doppler. Each main path stays more than 0.1 sample from the midpoint of two taps, because
-the specification lists that case as a limitation of the delay fit.
+Doppler. The fraction of each main path is drawn over the whole sample, because the measured
+delay of the specification stays continuous where two taps are nearly equal.
 
-Each context gets its start state before its first dwell: the delay within the tap span, the
-Doppler and phase at the switch slot, and the true coefficients quantized to the tap format as
-a longer training run would leave them. ``FIGURE samples_per_cycle`` counts output samples per
-clock from the first dwell start to the last freeze. ``FIGURE cancellation_db`` is the echo
-power over the residual echo power at output slots 1,792 to 2,047 of each dwell, where the
-residual echo is the output minus four times the forward signal, and the figure is the worst
-dwell. The run keeps the AXI port busy with start states, status reads and record reads, so
-it also gives the activity for power.
+Each context gets its start state before its first dwell: the delay that centres the tap window
+on the echo's group delay, as a restore does, the 32-bit Doppler word and the phase at the
+switch slot, and the true coefficients quantized to the tap format as a longer training run
+would leave them. The run keeps the AXI port busy with start states, status reads and record
+reads, so it also gives the activity for power.
+
+Rotating dwells
+~~~~~~~~~~~~~~~
+
+The mixed dwells revisit a context within about 30,000 slots, while in service every context
+waits for the other 63, about 260,000 to 1,300,000 slots with dwells of 4,096 to 20,000 slots.
+The second part of the run therefore plays the rotating workload of the reference model: all 64
+contexts in a fixed order, twice, every dwell 4,096 slots long with gaps of 0 to 200 slots, so
+that every revisit comes at least 260,000 slots after the freeze. Eight contexts move fast
+enough that their main tap changes between the two visits.
+
+The bench reads the workload from the four case files ``tests/cases/rotate_n6_*.txt``
+(:doc:`model`, Workload files for the testbench). The model writes them, and the first line of
+each file gives the command::
+
+    python3 model/pcc_model.py --workload rotate --taps 6 --acq-length 512 --write-cases tests/cases
+
+The option ``--acq-length 512`` only sets the ``STEP.ACQ_LENGTH`` row of the settings file,
+which holds the reset value whatever the model's default is, and the bench writes ``STEP`` from
+that row. The start states have the 32-bit Doppler word and the window centred on the echo, as
+the specification asks of software. The bench checks that the files fit the design: the tap
+count is ``NUM_TAPS``, every notice slot plus its lead gives the dwell's start, the notices
+come in order, every context has an echo and a start state, and the Doppler word of every start
+state lies within one LSB of the context's Doppler at its first dwell. A file for another word
+width fails that check (``+test=rotate`` with the files of the 24-bit arithmetic stops at
+context 0 with word -572 against -146,338). The run ``rotate`` plays the rotating dwells alone,
+which is quicker when you write new case files, and is not one of the twelve runs of the
+sign-off.
+
+The echo is the model's: three paths at the context's fractional delay by 4-point Lagrange
+interpolation, the delay a quadratic in slots, and the phase following the delay at the carrier
+ratio of the settings file. The bench draws its own reference and forward samples at the levels
+of the settings file, so its figures differ from the model's by the spread between seeds. In
+the gaps the composite holds the forward signal alone. Slot 0 of the files is placed so that
+the first notice comes 300 slots after the mixed dwells and every start state can be written
+before its context's prefetch. Every notice is then sent at its slot with its lead, so the
+queue sees the model's schedule. Software writes the 64 start states through the window before
+the first prefetch, the phase of each carried from the switch slot that the file assumes
+(``NUM_TAPS - 1`` slots before the start) to the real one, which is the end of the dwell before
+when the gap is shorter. The settings file gives ``STEP``, ``TRACK`` and ``LOCK``. During each
+dwell the bench reads ``STATUS``, ``ERROR``, the record of the previous dwell's context and
+``TIME_LO``.
+
+Figures
+~~~~~~~
+
+The cancellation of a dwell is the echo power over the residual echo power at output slots
+1,792 to 2,047 of the dwell, where the residual echo is the output minus four times the forward
+signal. ``FIGURE cancellation_db`` is the worst dwell over the mixed and the rotating dwells
+together, the first dwell of every context included, and the run fails when it is under 25 dB.
+``FIGURE samples_per_cycle`` counts output samples per clock from the first mixed dwell to the
+last rotating one. The run prints the worst dwell of each part before the figures. It prints no
+figure when the case files cannot be read, and then fails, so that the figure never covers the
+mixed dwells alone. Note that the sign-off takes figures from a passing run only, so while the
+run fails the figures stand in its log and not in the report.
+
+The table gives the run ``test=workload`` of ``signoff run signoff/pcc.toml --only
+lock,design,bench`` on the RTL of prefix ``ef5d52641cb0f887`` (files under ``rtl/`` in name
+order), which has the echo measure, the 32-bit Doppler word and ``STEP.ACQ_LENGTH`` 512 at
+reset. Every dwell of both parts meets 25 dB, and the worst of each part is a revisit.
+``FIGURE samples_per_cycle`` is 1.0000.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Dwells
+     - Worst dwell
+     - Worst first dwell
+     - Mean of first dwells
+   * - mixed dwells
+     - 18
+     - 25.7 dB (context 3, third visit)
+     - 34.8 dB (context 44)
+     - 37.6 dB
+   * - rotating dwells
+     - 128
+     - 26.0 dB (context 48, second visit)
+     - 26.7 dB (context 48)
+     - 32.9 dB
+   * - ``FIGURE cancellation_db``
+     - 146
+     - 25.70 dB
+     -
+     -
+
+The margin is small against the spread between draws of the stimulus. The same bench, in a
+version that wrote ``STEP`` once more before the mixed dwells and so drew a different schedule
+and different samples, gave 25.5 dB on the mixed dwells and 24.97 dB on the rotating dwells
+(context 48 again, second visit), and failed. The reference model gives 25.27 dB for the
+rotation with seed 1, and its mean first dwell of 32.8 dB agrees with the bench's.
 
 Predictor, tracker and lock checks
 ----------------------------------
 
 The second part of the ``converge`` run gives contexts 12 and 45 a start state before each
-visit through the window, with the fit state read back after the previous visit left in
-place. Adaptation is off, so each frozen record holds the delay, Doppler and main tap that the
-bench wrote, and the echo is cancelled well enough for every freeze to add a history record.
-Context 12 moves gently. Context 45 jumps between main taps and follows a Doppler of
-``900 n - 250 n^2`` LSB at visit ``n``, which drives ``b1`` and ``c2`` into saturation both
-ways. The visits are 8,848 slots apart, so nine records span more than 2\ :sup:`16` slots.
+visit through the window, with the fit state of the previous visit left in place. Adaptation,
+tracking and prediction are off, so each frozen record holds the delay, Doppler and taps that
+the bench wrote, and the echo on the air matches them well enough for every freeze to add a
+history record. The history records cannot be read, so the bench forms them as the predictor
+must: it measures the angle and group delay of the frozen taps exactly, takes the measured delay
+``D`` plus the group delay, and takes the total phase as the frozen phase plus the angle, with
+the whole turns that put it within half a turn of the old fit state's prediction. It then fits
+them by the weighted least squares of :doc:`units/predictor` in floating point.
+
+Context 12 follows a smooth delay, which moves by about two samples over the run, and a smooth
+phase, and its window is centred on the echo as software would centre it. Only its last visit
+has the window one sample late, so that the predicted restore must shift the taps. Context 45
+jumps by up to 110 samples in delay, and its Doppler alternates in sign beyond the range of
+``b1``, so that ``a0``, ``a1`` and ``b1`` reach their limits both ways. Its phase at each freeze
+is drawn within 0.35 turn of the old fit's prediction. The visits of a context are 8,848 slots
+apart, with a pause of 80,000 slots after the third. The next three fits hold four to six
+records over spans still under 2\ :sup:`17` slots and stay linear, and the last three span
+more than 2\ :sup:`17` slots and are quadratic.
 
 .. list-table::
    :header-rows: 1
@@ -212,39 +341,156 @@ ways. The visits are 8,848 slots apart, so nine records span more than 2\ :sup:`
    * - Check
      - Rule
    * - fit state fields
-     - valid bit, head, count, main tap and freeze time exactly as :doc:`units/predictor`
-       defines them
+     - valid bit, head, count and freeze time exactly as :doc:`units/predictor` defines them
    * - coefficients
-     - ``a0`` and ``b0`` within 2 LSB of a floating-point least-squares fit of the records,
-       the rates and curvatures within 2 LSB plus 0.1% or 0.2% of their value, and exactly the
-       saturated value where the fit lies outside the field
+     - within 2 LSB, plus 0.1% of a rate or 0.2% of a curvature, plus the change that the
+       allowed error of every history value makes to the coefficient. A value may be off by
+       the echo measure's accuracy in its own record and in the newest (2 LSB of offset, 4 LSB
+       of angle each), by the 2\ :sup:`-12` turn in which the fit holds phase differences, and
+       by 2\ :sup:`-4` of a unit in the linear residuals. Exactly the saturated value where the
+       fit lies outside the field by more than the tolerance
    * - early record read
      - read 40 slots after the freeze, the record holds the frozen state with the old fit
        state, or else the stored new record. At least nine of the 18 reads must fall before
        the fit store
    * - predicted dwell
-     - delay, tap shift and Doppler from the stored coefficients at the switch slot, and the
-       phase at the freeze within 4 LSB of the restored phase carried forward
+     - the delay ``floor(P + 1)`` with ``P`` the fitted delay at the switch slot (or the
+       neighbour, where ``P + 1`` lies within the history's allowance of a whole sample), the
+       tap shift from it, the Doppler ``b1 + (b2 delta >> 23)`` within 1 LSB, and the phase at
+       the freeze within 4 LSB of the restored phase carried forward
    * - stale fit
      - with the freeze time in the fit state moved back by 2\ :sup:`31` slots, the frozen
        delay, Doppler and phase are restored unchanged and the taps are not shifted
    * - tracker
      - with ``CTRL.TRACK`` on and ``TRACK.STEP`` 16, a 4,224-slot dwell makes 15 comparisons,
-       so the frozen Doppler is the loaded one plus or minus 240
+       so the frozen Doppler is the loaded one plus or minus 15 x 16 x 2\ :sup:`8` = 61,440
    * - lock restart
      - a dwell whose residual power is about six times the next dwell's composite power,
        then a cancelled dwell with ``LOCK.AVG_SHIFT`` 12 whose first composite samples are
        missing. ``out_lock`` must be low at the start and high 4,396 slots in
 
-The largest coefficient difference that the RTL shows is 1 LSB. With ``LOCK.AVG_SHIFT`` 12 the
-old residual would still keep the averages from meeting the ``ON`` threshold 4,396 slots
-into the dwell, so only a restart from zero raises lock there.
+After the predicted dwell and the stale one, the run checks the fit that follows each. The
+stale dwell's echo is taken off the air, so its freeze is not locked, adds no record and fits the
+nine records again at its own freeze time. A third context (46) then has one dwell with no echo,
+whose fit state must be valid with no records and zero coefficients, and a second dwell with
+prediction on, which must restore the frozen delay, Doppler and taps with the phase advanced by
+``floor(f delta / 2^16)`` at the frozen Doppler ``f``.
+
+In the run named in Figures every field is exact. Outside saturation the largest differences are
+89 LSB of ``a0`` (0.0014 sample), 24 LSB of ``a1``, 2.2 LSB of ``b0`` and 1.7 LSB of ``b1``, and
+no difference exceeds 0.36 of its tolerance. Fifteen coefficients hold their saturated value,
+``a0``, ``a1`` and ``b1`` of context 45 each both ways. All 18 early reads fall before the fit
+store. The predicted dwell restores ``D`` 1,002 against the frozen 1,003, so its taps move by
+one place. With ``LOCK.AVG_SHIFT`` 12 the old residual would still keep the averages from
+meeting the ``ON`` threshold 4,396 slots into the dwell, so only a restart from zero raises
+lock there.
+
+Each check of this section, and the bench's own datapath model of the 32-bit Doppler word, was
+seen to fail once on a changed copy of the bench built outside the repository.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 15 40
+
+   * - Change to the bench
+     - Run
+     - Failing check
+   * - slope weight of 2\ :sup:`34` in place of 2\ :sup:`35`
+     - ``converge``
+     - ``a1`` of context 12 after two records (30 against 59.6, tolerance 19.6)
+   * - tracker step without the factor 2\ :sup:`8`
+     - ``cold``
+     - frozen Doppler after both tracked dwells
+   * - restored delay ``floor(P + 0.5)``
+     - ``converge``
+     - restored delay and taps of the predicted dwell
+   * - total phase without the whole turns of the prediction
+     - ``converge``
+     - ``b0`` of context 45 after two records
+   * - phase of a fit state with no records not advanced
+     - ``converge``
+     - phase at the freeze of context 46
+   * - model rotator adding the Doppler word without its low byte
+     - ``gaps``
+     - outputs and records against the model
+   * - case files of the 24-bit arithmetic (``+test=rotate``)
+     - ``rotate``
+     - Doppler word of the start state of context 0
+
+Run times
+---------
+
+The table gives the CPU time of each run on the RTL as Verilator reports it, from the bench
+check of the same run as the mutation score below, on a machine shared with place-and-route
+jobs. Together the runs take 37.0 s, under the 40 s that the sign-off allows for all runs. The
+rotating dwells take about 15 s of the workload run. They cover 590,000 slots, and the first
+59,000 of them pass while software writes the start states and the first notice's lead of
+58,569 slots runs out. The pause of the ``converge`` run costs about 2 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - CPU time (s)
+   * - ``workload``
+     - 18.3
+   * - ``converge``
+     - 5.7
+   * - ``queue``
+     - 3.8
+   * - ``regs``
+     - 2.0
+   * - ``gaps``
+     - 1.3
+   * - ``cold``
+     - 1.3
+   * - ``back_to_back``
+     - 0.9
+   * - ``axi_reset``
+     - 0.9
+   * - ``core_reset``
+     - 0.8
+   * - ``resets``
+     - 0.7
+   * - ``ring``
+     - 0.7
+   * - ``valid``
+     - 0.4
 
 Mutation check
 --------------
 
-The bench catches 26 of the 30 mutants drawn over all modules and 18 of the 20 drawn in
-control logic. The table gives the survivors and why no run catches them.
+Each mutant is run against the twelve runs that ``design.json`` lists, the shortest first, until
+one fails. No other bench is configured, so nothing else counts. The workload run is the
+longest and comes last, so it runs for every survivor and for every mutant that only it catches.
+The figures below come from ``signoff run signoff/pcc.toml -j 4 --only
+lock,design,bench,coverage,mutants`` on the RTL of prefix ``ef5d52641cb0f887``, the set of
+checks that CI runs. It took 15.3 minutes on 4 cores of a machine loaded with place-and-route
+jobs, 916 s of them in the mutants check, 296 s in coverage and 291 s in the bench check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Bar
+   * - coverage, lines
+     - 99.15% (2,567 of 2,589)
+     - 90%
+   * - coverage, branches
+     - 96.66% (1,188 of 1,229)
+     - 90%
+   * - mutants over all modules
+     - 27 of 30 caught, 2 more proved equivalent
+     - 26 of 30
+   * - mutants in control logic
+     - 17 of 20 caught, 3 more proved equivalent
+     - 14 of 20
+
+A mutant that makes the predictor read the newest record's time from the wrong bank survived a
+first draw on this RTL, because no run froze a context that has history without lock. The
+stale dwell of the ``converge`` run now freezes without lock, and its refit catches the mutant.
+The table gives the survivors and why no run catches them.
 
 .. list-table::
    :header-rows: 1
@@ -258,20 +504,78 @@ control logic. The table gives the survivors and why no run catches them.
      - No run shows a difference. The only write that can move without breaking every run
        is the reset of a valid bit, and that bit leaves the line within five cycles of the
        release, long before a dwell can start and use it.
-   * - predictor record age, a carry at bit 20 forced
-     - It shows only when a record and the freeze lie on two sides of a multiple of
-       2\ :sup:`21` slots of ``TIME``. Reaching that takes about 30 seconds of simulation,
-       more than the run time allows.
    * - sequencer reads the record memory at a cold decision
      - The cold path uses default values and zero taps, so the read data reaches no output.
        The read can delay a fit store by one cycle, which moves a waiting window command by
        one cycle within its bound.
    * - sequencer loads the head offset in every cycle
      - A queue entry never changes while it is the head, so the offset is the same value.
-   * - predictor sums ``y`` outside pass one
-     - The sum differs only where pass one skips a record, which happens for a record more
-       than 2\ :sup:`30` slots old or one that an evaluation makes stale during pass one.
-       Neither happens in the runs.
+   * - predictor forms the evaluated Doppler in every cycle but its own
+     - Its operands, ``b1`` and ``b2 delta``, are loaded before that cycle and do not change
+       until the next evaluation request, so the value taken at the end of the evaluation is
+       the same.
+   * - predictor never clears the age excess at the start of a fit
+     - Every fit that converts coefficients passes the scaling step, which sets the excess
+       from the record ages before any conversion reads it, and an empty fit converts
+       nothing.
+
+Requests that meet
+------------------
+
+The second part of the ``regs`` run and the additions to ``queue``, ``core_reset`` and
+``resets`` check the rules of Requests that meet in :doc:`interface`. A transfer aimed at a
+boundary slot is presented at the ``axi_clk`` edge four ``clk`` edges before it, and the run
+fails when the port accepts it at any other edge. Each boundary is checked on both sides, with
+the dwell placed so that both slots fall on ``axi_clk`` edges. With ``ADAPT`` and ``PREDICT``
+off the frozen record equals the restored state, so the model is given a window command only
+where the interface says that the dwell uses it, and the outputs of the dwell and the record
+read after it show whether the RTL did the same.
+
+The boundaries were measured on the RTL before the change of the arithmetic, and the ``regs``
+run of Figures checks each of them on both sides again on the RTL with the echo measure, with
+no failure, so none has moved.
+
+Every new check was seen to fail once on a changed copy of the RTL, built outside the
+repository, or on a bench aimed at the wrong slot. The table lists the changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 15 40
+
+   * - Change
+     - Run
+     - Failing check
+   * - a valid clear wins over the write-back's set in one cycle
+     - ``regs``
+     - ``VALID_HI`` after a clear in the cycle of the freeze
+   * - an ``ERROR`` clear wins over an event in one cycle
+     - ``regs``
+     - ``ERROR.LEAD`` after a notice 1 slot before a clearing write
+   * - a read taken ahead of a write offered with it
+     - ``regs``
+     - read with write
+   * - a window write that never drops the fit store
+     - ``regs``
+     - record written at F + 36
+   * - a window access allowed in the cycle of a prefetch decision
+     - ``regs``
+     - record of another context written at S - 67
+   * - a full queue that ignores the dwell starting in that cycle
+     - ``queue``
+     - ``ERROR`` after notices at S - 2 and S - 1
+   * - the hop notice pin register without reset
+     - ``core_reset``
+     - ``STATUS`` in the dwell noticed at R + 2
+   * - a transfer that meets a core reset answered ``OKAY``
+     - ``core_reset``
+     - window command caught by a core reset
+   * - the composite valid pin register without reset
+     - ``core_reset``
+     - ``out_valid`` while the core is in reset
+   * - the bench aiming its window writes at S - 67 in place of S - 68 and at F + 37 in place
+       of F + 35
+     - ``regs``
+     - outputs and records against the model
 
 Tolerance of the converge run
 -----------------------------
@@ -297,13 +601,19 @@ The bench takes these readings where the documents are silent.
 * The delay switch at slot ``W`` means that the reference sample on tap 0 uses the new delay
   for every composite slot from ``W`` on, and the phase load sets the accumulator of slot
   ``W``.
-* A window write to the record of the live context is overwritten by the write-back at the
-  dwell's freeze.
-* The freeze sets the context's valid bit.
+* A dwell that follows its own context after a gap under 103 slots takes the same-context
+  path, because its prefetch comes before the freeze write-back and so before any fit store.
 * ``STATUS`` queue entries do not count a dwell that has started.
 * Outputs of slots that were in flight when a core reset arrived are not judged.
 * The tracker counts slots of adaptation from the load at the switch slot, so a dwell of
   4,224 slots after a gap of more than ``NUM_TAPS - 1`` slots makes 15 comparisons.
+* The history of one context spans at most 127 samples of measured delay. The specification
+  gives no range for the delay differences of a fit, and the RTL holds them in 16 bits. Within
+  the service envelope the records of one fit differ by at most 43 samples (4 x 10\ :sup:`-8`
+  samples per slot over 2\ :sup:`30` slots). A first version of the ``converge`` run, whose
+  context 45 moved by 170 samples between its first two records, failed at that fit with
+  ``a0`` at 262,143 where the fit gives -5,446,392 and ``a1`` at -49,489 where it gives 91,915,
+  because the difference wrapped.
 
 Scan flush and reset simulation
 -------------------------------

@@ -23,11 +23,21 @@ ECHO_RMS = 80.0
 FORWARD_RMS = 80.0
 TRAIN_LENGTH = 65536
 TRAIN_GAP = 50000
+TRAIN_GEARS = [(4, 4096), (6, 8192), (8, 16384), (10, None)]
 PHASE_NOISE = 2e-3
 REVISIT_LIMIT = 150000
-MAX_RATE = 1e-6
 FORCED = {4: ("same", 0), 6: ("other", 0), 8: ("same", 8), 10: ("other", 8), 12: ("same", 56), 14: ("other", 56)}
 SLOPE_NOISE = 0.5 / 2 ** 24
+ROTATE_CONTEXTS = 64
+SQUARE_SPAN = 1 << 17
+ROTATE_LENGTH = 4096
+ROTATE_REVISIT = 260000
+ENVELOPE_CURVATURE = 1e-16
+ENVELOPE_RATE = 4e-8
+CURVATURES = {"bench": 1e-15, "long": ENVELOPE_CURVATURE, "cross": 0.0, "rotate": ENVELOPE_CURVATURE,
+              "envelope": ENVELOPE_CURVATURE}
+CROSS_RATE = ENVELOPE_RATE
+DWELL_COUNTS = {"bench": 24, "long": 24, "cross": 24, "rotate": 128, "envelope": 256}
 
 TABLE_COS = np.floor(2047.0 * np.cos(2.0 * np.pi * np.arange(1024) / 1024) + 0.5).astype(np.int64)
 TABLE_SIN = np.floor(2047.0 * np.sin(2.0 * np.pi * np.arange(1024) / 1024) + 0.5).astype(np.int64)
@@ -54,9 +64,15 @@ class Settings:
         self.adapt = True
         self.track = True
         self.predict = True
-        self.restore = "spec"
-        self.predictor = "spec"
-        self.doppler_bits = 24
+        self.predictor = "echo"
+        self.doppler_bits = 32
+        self.fraction = False
+        self.curvature = None
+        self.slope_weight = 35
+        self.curve_weight = 75
+        self.rate_weight = 35
+        self.delay_curve_weight = 75
+        self.unlock = ()
         for key, value in DEFAULTS.items():
             setattr(self, key, value)
         for key, value in kw.items():
@@ -65,6 +81,10 @@ class Settings:
     @property
     def increment(self):
         return 1 << (32 - self.doppler_bits)
+
+    @property
+    def step_scale(self):
+        return 1 << (self.doppler_bits - 24)
 
 
 # Echo of one context
@@ -299,7 +319,7 @@ class Datapath:
                             change = min(start + t0 + j + d + 1, stop)
                             elapsed = change - first_new
                             accumulator_at = (accumulator + doppler * s.increment * elapsed) & MASK32
-                            doppler = wrap(doppler + step, s.doppler_bits)
+                            doppler = wrap(doppler + step * s.step_scale, s.doppler_bits)
                             accumulator = (accumulator_at - doppler * s.increment * elapsed) & MASK32
                             if change < stop:
                                 fill(change, accumulator_at)
@@ -320,6 +340,12 @@ class Datapath:
         e_i = e.real.astype(np.int64)
         e_q = e.imag.astype(np.int64)
         return e_i, e_q, switch
+
+    def frozen_phase(self):
+        """Phase of slot F as the rotator phase of slot F - 1 plus the word's upper half."""
+        word = self.doppler * self.s.increment
+        before = (self.accumulator - word) & MASK32
+        return ((before >> 16) + (word >> 16)) & 0xFFFF
 
     def saturating(self, steps):
         rows = []
@@ -403,6 +429,63 @@ def fit_history(history, unit):
     return {"newest": newest, "delay": cd, "doppler": cf, "phase": cp}
 
 
+def window_offset(num_taps):
+    """Added to a delay before it is rounded down, so that the taps centre on that delay."""
+    return (2 * (num_taps // 2) - num_taps + 2) / 2.0
+
+
+def echo_measure(taps_i, taps_q, centre):
+    """Phase in turns and group delay from the centre tap of the echo path at band centre."""
+    h = np.asarray(taps_i, dtype=float) + 1j * np.asarray(taps_q, dtype=float)
+    s0 = h.sum()
+    s1 = ((np.arange(len(h)) - centre) * h).sum()
+    power = abs(s0) ** 2
+    if power == 0.0:
+        return 0.0, 0.0
+    return math.atan2(s0.imag, s0.real) / (2 * math.pi), (s1 * np.conj(s0)).real / power
+
+
+def ridge_fit(times, values, slope, slope_weight, curve_weight, square=True):
+    """Quadratic through values by orthogonal polynomials, the slope held towards a prior and the
+    curvature towards zero by weights added to the sums of squares. Coefficients at time 0."""
+    count = len(times)
+    level = values.mean()
+    if count == 1:
+        return np.array([0.0, slope, level])
+    alpha1 = times.mean()
+    p1 = times - alpha1
+    square1 = np.sum(p1 * p1)
+    c1 = (np.sum(values * p1) + slope_weight * slope) / (square1 + slope_weight)
+    if count == 2 or not square:
+        return np.array([0.0, c1, level - c1 * alpha1])
+    alpha2 = alpha1 + np.sum(p1 ** 3) / (square1 + slope_weight)
+    beta1 = square1 / count
+    p2 = (times - alpha2) * p1 - beta1
+    c2 = np.sum((values - c1 * p1) * p2) / (np.sum(p2 * p2) + curve_weight)
+    return np.array([c2, c1 - c2 * (alpha1 + alpha2), level - c1 * alpha1 + c2 * (alpha1 * alpha2 - beta1)])
+
+
+def fit_echo_history(history, slope, settings):
+    """Phase and delay polynomials in slots from the newest record, phase relative to the newest."""
+    newest = history[-1][0]
+    records = [h for h in history if 0 <= newest - h[0] <= FIT_AGE]
+    scale = 2.0 ** 20
+    x = np.array([h[0] - newest for h in records], dtype=float) / scale
+    square = newest - records[0][0] >= SQUARE_SPAN
+    delays = np.array([h[1] - records[-1][1] for h in records], dtype=float)
+    phases = np.array([h[2] - records[-1][2] for h in records], dtype=float)
+    slope_weight = 2.0 ** (settings.slope_weight - 40)
+    curve_weight = 2.0 ** (settings.curve_weight - 80)
+    cp = ridge_fit(x, phases, slope * scale, slope_weight, curve_weight, square)
+    cp = cp / scale ** np.arange(2, -1, -1)
+    rate_weight = 2.0 ** (settings.rate_weight - 40)
+    delay_curve_weight = 2.0 ** (settings.delay_curve_weight - 80)
+    cd = ridge_fit(x, delays, 0.0, rate_weight, delay_curve_weight, square)
+    cd = cd / scale ** np.arange(2, -1, -1)
+    cd[-1] += records[-1][1]
+    return {"newest": newest, "phase_newest": records[-1][2], "count": len(records), "phase": cp, "delay": cd}
+
+
 def evaluate(poly, t):
     return float(np.polyval(poly, t))
 
@@ -440,8 +523,78 @@ def flip_fraction(base):
     return 0.5
 
 
-def make_workload(seed, num_taps, kind="bench", count=24, contexts=None):
+def crossing_delay(base, rate, curvature, when, rng):
+    """Start delay that puts the change of main tap at slot when."""
+    lo, hi = 0.0, 1.0
+    first = main_offset(base, 0.0)
+    for f in np.arange(0.0, 1.0, 0.01):
+        if main_offset(base, f) != first:
+            lo, hi = f - 0.01, f
+            break
+    else:
+        lo, hi = 0.49, 0.51
+    for _ in range(30):
+        middle = 0.5 * (lo + hi)
+        if main_offset(base, middle) == first:
+            lo = middle
+        else:
+            hi = middle
+    target = 300 + int(rng.integers(4000)) + 0.5 * (lo + hi)
+    return target - rate * when - curvature * when * when
+
+
+def rotating_workload(seed, kind, count, curvature_bound):
+    """All 64 contexts in a fixed order, so every revisit waits for the other 63 dwells."""
+    rng = np.random.default_rng(seed)
+    contexts = ROTATE_CONTEXTS
+    bases = []
+    for n in range(contexts):
+        base = np.array([0.12, 1.0, 0.35]) * np.exp(2j * np.pi * rng.random(3))
+        bases.append(base * ECHO_RMS / REFERENCE_RMS / np.sqrt(np.sum(np.abs(base) ** 2)))
+
+    # Short dwells and gaps for rotate, the longest revisits for envelope
+    dwells = []
+    last_end = {}
+    visits = {}
+    t = 0
+    for k in range(count):
+        ctx = k % contexts
+        if kind == "rotate":
+            length = ROTATE_LENGTH
+            gap = [0, 8, 56, 200][int(rng.integers(4))] if k else 0
+        else:
+            length = 20000 if rng.random() < 0.5 else int(rng.integers(4096, 20001))
+            gap = [0, 8, 56, 200, 2000, 8000][int(rng.integers(6))] if k else 0
+        if ctx in last_end:
+            gap = max(gap, ROTATE_REVISIT - (t - last_end[ctx]))
+        start = t + gap
+        dwells.append((ctx, start, length))
+        visits.setdefault(ctx, []).append((start, start + length))
+        t = start + length
+        last_end[ctx] = t
+
+    # Echo motion, every eighth context crossing a change of main tap between two visits
+    ctxs = []
+    for n in range(contexts):
+        offset = rng.uniform(-600, 600) / 2 ** 24
+        curvature = rng.uniform(-curvature_bound, curvature_bound)
+        seen = visits[n]
+        if n % 8 == 3 and len(seen) > 1:
+            rate = rng.choice([-1.0, 1.0]) * ENVELOPE_RATE
+            middle = len(seen) // 2
+            when = 0.5 * (seen[middle - 1][1] + seen[middle][0])
+            delay = crossing_delay(bases[n], rate, curvature, when, rng)
+        else:
+            rate = rng.uniform(-ENVELOPE_RATE, ENVELOPE_RATE)
+            delay = 300.0 + rng.random() * 4000.0
+        ctxs.append(Context(n, delay, rate, curvature, 0, offset, rng.random(), bases[n]))
+    return Workload(ctxs, dwells, -TRAIN_GAP - TRAIN_LENGTH - 8, t + 8, kind)
+
+
+def make_workload(seed, num_taps, kind="bench", count=24, contexts=None, curvature=None):
     """Echo paths and dwell list; bench keeps every context's revisit under REVISIT_LIMIT."""
+    if kind in ("rotate", "envelope"):
+        return rotating_workload(seed, kind, count, curvature or CURVATURES[kind])
     rng = np.random.default_rng(seed)
     contexts = contexts or (3 if kind != "long" else 4)
     bases = []
@@ -492,12 +645,12 @@ def make_workload(seed, num_taps, kind="bench", count=24, contexts=None):
     for n in range(contexts):
         offset = rng.uniform(-600, 600) / 2 ** 24
         if kind == "cross":
-            rate = rng.choice([-1.0, 1.0]) * rng.uniform(1e-7, 1.5e-7)
+            rate = rng.choice([-1.0, 1.0]) * rng.uniform(0.5, 1.0) * CROSS_RATE
             curvature = 0.0
             delay = 300 + int(rng.integers(4000)) + flip_fraction(bases[n]) - rate * middle
         else:
             rate = rng.uniform(-4e-8, 4e-8)
-            curvature = rng.uniform(-1e-15, 1e-15)
+            curvature = rng.uniform(-1.0, 1.0) * (curvature or CURVATURES[kind])
             delay = 300.0 + rng.random() * 4000.0
         ctxs.append(Context(n, delay, rate, curvature, 0, offset, rng.random(), bases[n]))
     return Workload(ctxs, dwells, -TRAIN_GAP - TRAIN_LENGTH - 8, t + 8, kind)
@@ -529,18 +682,30 @@ class Canceller:
         r_i, r_q, _, _ = signals.composite(ctx, start, stop)
         dp = Datapath(s)
         doppler = int(round(ctx.doppler(first_start) * 2.0 ** 32 / s.increment))
-        load = {"delay": int(np.floor(ctx.delay(start))), "doppler": doppler, "phase": 0,
+        offset = window_offset(n) if s.predictor == "echo" else 0.0
+        load = {"delay": int(np.floor(ctx.delay(start) + offset)), "doppler": doppler, "phase": 0,
                 "taps_i": np.zeros(n, dtype=np.int64), "taps_q": np.zeros(n, dtype=np.int64)}
         dp.time = start - n
-        dp.run_dwell(signals, r_i, r_q, start, stop, load, acq=(4, 10, 8192))
+        begin = start
+        for shift, length in TRAIN_GEARS:
+            end = stop if length is None else begin + length
+            dp.run_dwell(signals, r_i[begin - start:end - start], r_q[begin - start:end - start], begin, end,
+                         load, acq=(shift, shift, 0))
+            load = None
+            begin = end
         taps_i, taps_q = dp.taps()
-        main = main_tap(taps_i, taps_q)
-        shift = main - c
+        if s.predictor == "echo":
+            _, offset = echo_measure(taps_i, taps_q, c)
+            shift = int(math.floor(offset + window_offset(n)))
+        else:
+            shift = main_tap(taps_i, taps_q) - c
         taps_i = shifted(taps_i, shift)
         taps_q = shifted(taps_q, shift)
-        phase_f = dp.accumulator >> 16
+        phase_f = dp.frozen_phase()
+        _, offset = echo_measure(taps_i, taps_q, c)
         record = {"delay": dp.delay + shift, "doppler": dp.doppler, "taps_i": taps_i, "taps_q": taps_q,
-                  "phase_at": stop, "phase": phase_f, "software": True}
+                  "phase_at": stop, "phase": phase_f, "software": True,
+                  "measured": dp.delay + shift + offset}
         if self.cold:
             record["taps_i"] = np.zeros(n, dtype=np.int64)
             record["taps_q"] = np.zeros(n, dtype=np.int64)
@@ -560,6 +725,8 @@ class Canceller:
             phase = (rec["phase"] + int(round(turn))) & 0xFFFF
             return {"delay": rec["delay"], "doppler": rec["doppler"], "phase": phase,
                     "taps_i": taps_i, "taps_q": taps_q}, 0
+        if s.predictor == "echo":
+            return self.restore_echo(rec, fit, switch, start)
         if not s.predict or fit is None or start - fit["newest"] > FIT_AGE:
             return {"delay": rec["delay"], "doppler": rec["doppler"], "phase": rec["phase"],
                     "taps_i": taps_i, "taps_q": taps_q}, 0
@@ -567,30 +734,43 @@ class Canceller:
         u_freeze = rec["phase_at"] - fit["newest"]
         predicted = int(round(evaluate(fit["delay"], u_switch)))
         measured = rec["delay"] + main_tap(taps_i, taps_q) - c
-        if s.restore == "spec":
-            new_delay = min(max(predicted, 0), MAX_DELAY)
-            shift = new_delay - rec["delay"] - (predicted - measured)
-        else:
-            # Move the echo by the fitted motion since the freeze, bounded by a credible rate
-            motion = evaluate(fit["delay"], u_switch) - evaluate(fit["delay"], u_freeze)
-            bound = MAX_RATE * (u_switch - u_freeze)
-            motion = int(round(min(max(motion, -bound), bound)))
-            new_delay = min(max(measured + motion, 0), MAX_DELAY)
-            shift = new_delay - rec["delay"] - motion
+        new_delay = min(max(predicted, 0), MAX_DELAY)
+        shift = new_delay - rec["delay"] - (predicted - measured)
         doppler = wrap(int(round(evaluate(fit["doppler"], u_switch))), s.doppler_bits)
         turn = integrate(fit["doppler"], u_freeze, u_switch) * s.increment / 65536.0
         phase = (rec["phase"] + int(round(turn))) & 0xFFFF
-        if s.predictor == "phase":
-            # Set the rotator phase that puts the restored main tap on the fitted echo phase
-            taps_new_i, taps_new_q = shifted(taps_i, shift), shifted(taps_q, shift)
-            main = main_tap(taps_new_i, taps_new_q)
-            angle = math.atan2(taps_new_q[main], taps_new_i[main]) / (2 * math.pi)
-            total = evaluate(fit["phase"], u_switch) - angle
-            phase = int(round(total * 65536.0)) & 0xFFFF
-            slope = evaluate(np.polyder(fit["phase"]), u_switch)
-            doppler = wrap(int(round(slope * 2.0 ** 32 / s.increment)), s.doppler_bits)
         return {"delay": new_delay, "doppler": doppler, "phase": phase,
                 "taps_i": shifted(taps_i, shift), "taps_q": shifted(taps_q, shift)}, shift
+
+    def restore_echo(self, rec, fit, switch, start):
+        s = self.s
+        n = s.num_taps
+        taps_i, taps_q = rec["taps_i"], rec["taps_q"]
+
+        # Advance the frozen phase at the frozen Doppler when no fit is usable
+        since_freeze = switch - rec["phase_at"]
+        recent = 0 <= since_freeze <= FIT_AGE
+        if not s.predict or not recent or fit is None or not 0 <= switch - fit["newest"] <= FIT_AGE:
+            phase = rec["phase"]
+            if s.predict and recent:
+                phase = (phase + ((rec["doppler"] * s.increment * since_freeze) >> 16)) & 0xFFFF
+            return {"delay": rec["delay"], "doppler": rec["doppler"], "phase": phase,
+                    "taps_i": taps_i, "taps_q": taps_q}, 0
+        u = switch - fit["newest"]
+        total = fit["phase_newest"] + evaluate(fit["phase"], u)
+        slope = evaluate(np.polyder(fit["phase"]), u) if len(fit["phase"]) > 1 else 0.0
+        predicted = evaluate(fit["delay"], u)
+        new_delay = min(max(int(math.floor(predicted + window_offset(n))), 0), MAX_DELAY)
+        shift = min(max(new_delay - rec["delay"], 1 - n), n - 1)
+        doppler = wrap(int(round(slope * 2.0 ** 32 / s.increment)), s.doppler_bits)
+        # Advance the frozen phase by the fitted phase from the freeze, so the taps keep their own angle
+        total -= fit["phase_newest"] + evaluate(fit["phase"], rec["phase_at"] - fit["newest"])
+        phase = int(math.floor((rec["phase"] / 65536.0 + total) * 65536.0 + 0.5)) & 0xFFFF
+        taps_i, taps_q = shifted(taps_i, shift), shifted(taps_q, shift)
+        if s.fraction:
+            taps_i, taps_q = fractional_shift(taps_i, taps_q, predicted - rec["measured"])
+        return {"delay": new_delay, "doppler": doppler, "phase": phase,
+                "taps_i": taps_i, "taps_q": taps_q}, shift
 
     def start_error(self, ctx, start, switch, load):
         """Error of the taps in force at the dwell start against the echo, in dB of the echo."""
@@ -615,7 +795,11 @@ class Canceller:
                 ideal[k + 6] += shape[m] * rotation
         have = np.zeros(n + 12, dtype=complex)
         have[6:6 + n] = (taps_i + 1j * taps_q) / 2.0 ** 14
-        return 10 * np.log10(np.sum(np.abs(have - ideal) ** 2) / np.sum(np.abs(shape) ** 2))
+        energy = np.sum(np.abs(shape) ** 2)
+        rotation = np.vdot(ideal, have)
+        self.diagnosis = (math.atan2(rotation.imag, rotation.real) * 1000.0,
+                          10 * np.log10(max(np.sum(np.abs(have * abs(rotation) / rotation - ideal) ** 2), 1e-30) / energy))
+        return 10 * np.log10(np.sum(np.abs(have - ideal) ** 2) / energy)
 
     def run(self):
         s = self.s
@@ -648,15 +832,31 @@ class Canceller:
             before = self.start_error(ctx, start, switch, load)
             e_i, e_q, _ = self.dp.run_dwell(self.sig, r_i, r_q, start, stop, load)
             lock = lock_track(e_i, e_q, r_i, r_q, s)
+            if number in s.unlock:
+                lock[-1] = False
 
             # Freeze, write back and fit
             taps_i, taps_q = self.dp.taps()
             main = main_tap(taps_i, taps_q)
             measured = self.dp.delay + main - c
+            theta, offset = echo_measure(taps_i, taps_q, c)
+            phase_f = self.dp.frozen_phase()
             self.records[ctx_index] = {"delay": self.dp.delay, "doppler": self.dp.doppler,
                                        "taps_i": taps_i, "taps_q": taps_q,
-                                       "phase": self.dp.accumulator >> 16, "phase_at": stop}
-            if lock[-1]:
+                                       "phase": phase_f, "phase_at": stop,
+                                       "measured": self.dp.delay + offset}
+            if s.predictor == "echo":
+                if lock[-1]:
+                    total = phase_f / 65536.0 + theta
+                    fit = self.fits.get(ctx_index)
+                    if fit is not None:
+                        expected = fit["phase_newest"] + evaluate(fit["phase"], stop - fit["newest"])
+                        total += round(expected - total)
+                    hist = self.history[ctx_index]
+                    hist.append((stop, self.dp.delay + offset, total))
+                    del hist[:-HISTORY_DEPTH]
+                    self.fits[ctx_index] = fit_echo_history(hist, self.dp.doppler * s.increment / 2.0 ** 32, s)
+            elif lock[-1]:
                 hist = self.history[ctx_index]
                 total = self.dp.accumulator / 2.0 ** 32 + math.atan2(taps_q[main], taps_i[main]) / (2 * math.pi)
                 hist.append((stop, measured, self.dp.doppler, total))
@@ -683,7 +883,8 @@ class Canceller:
                     f"gap {str(gap):>6s} error {before:6.1f} cancel {db:6.2f} dB end {db_end:6.2f} dB "
                     f"lock {int(lock[-1])} "
                     f"D {self.dp.delay} main {main} true {ctx.delay(stop):.3f} "
-                    f"doppler error {(self.dp.doppler - true_word) * s.increment / 256.0:+.2f}")
+                    f"doppler error {(self.dp.doppler - true_word) * s.increment / 256.0:+.2f} "
+                    f"mrad {self.diagnosis[0]:+.0f} shape {self.diagnosis[1]:.1f}")
             previous_end = stop
             self.last_context = ctx_index
         return results
@@ -698,9 +899,18 @@ def shifted(taps, shift):
     return out
 
 
+def fractional_shift(taps_i, taps_q, delta):
+    """Move the taps later by delta samples with a first-order correction."""
+    h = np.asarray(taps_i, dtype=float) + 1j * np.asarray(taps_q, dtype=float)
+    padded = np.concatenate([[0, 0], h, [0, 0]])
+    derivative = (-padded[4:] + 8 * padded[3:-1] - 8 * padded[1:-3] + padded[:-4]) / 12.0
+    moved = h - delta * derivative
+    return np.floor(moved.real + 0.5).astype(np.int64), np.floor(moved.imag + 0.5).astype(np.int64)
+
+
 def run_case(settings, seed=1, kind="bench", count=24, cold=False, forward="gauss",
              drop_rate=0.0, ref_gap=None, progress=True):
-    workload = make_workload(seed, settings.num_taps, kind, count)
+    workload = make_workload(seed, settings.num_taps, kind, count, curvature=settings.curvature)
     bursts = []
     if ref_gap:
         offset, length = ref_gap
@@ -714,7 +924,7 @@ def run_case(settings, seed=1, kind="bench", count=24, cold=False, forward="gaus
 
 def least_squares_bound(settings, seed, kind, count, slots=WINDOW_FIRST):
     """Window cancellation of taps fitted by least squares to the first slots of each first dwell."""
-    workload = make_workload(seed, settings.num_taps, kind, count)
+    workload = make_workload(seed, settings.num_taps, kind, count, curvature=settings.curvature)
     signals = Signals(seed, workload.first - MAX_DELAY - 16, workload.last + 16)
     n = settings.num_taps
     c = n // 2
@@ -772,8 +982,9 @@ def report(seed, results):
 # Scenario files for the testbench
 
 def write_cases(directory, settings, seed, kind, count, command):
-    workload = make_workload(seed, settings.num_taps, kind, count)
+    workload = make_workload(seed, settings.num_taps, kind, count, curvature=settings.curvature)
     tag = f"n{settings.num_taps}"
+    prefix = "workload" if kind == "bench" else kind
     head = f"# generated by model/pcc_model.py ({command}); edit the model, not this file\n"
     os.makedirs(directory, exist_ok=True)
     canceller = Canceller(settings, workload, None, progress=False)
@@ -782,7 +993,7 @@ def write_cases(directory, settings, seed, kind, count, command):
         firsts.setdefault(ctx_index, start)
 
     # Settings and levels
-    with open(os.path.join(directory, f"workload_{tag}_settings.txt"), "w") as f:
+    with open(os.path.join(directory, f"{prefix}_{tag}_settings.txt"), "w") as f:
         f.write(head)
         f.write("# name value\n")
         rows = [("num_taps", settings.num_taps), ("seed", seed),
@@ -791,12 +1002,14 @@ def write_cases(directory, settings, seed, kind, count, command):
                 ("lock_avg_shift", settings.avg_shift), ("lock_on", settings.lock_on),
                 ("lock_off", settings.lock_off), ("reference_rms", REFERENCE_RMS),
                 ("forward_rms", FORWARD_RMS), ("echo_rms", ECHO_RMS), ("carrier_ratio", CARRIER_RATIO),
-                ("window_first", WINDOW_FIRST), ("window_last", WINDOW_LAST)]
+                ("window_first", WINDOW_FIRST), ("window_last", WINDOW_LAST),
+                ("contexts", len(workload.contexts)), ("dwells", len(workload.dwells)),
+                ("last_slot", workload.dwells[-1][1] + workload.dwells[-1][2])]
         for name, value in rows:
             f.write(f"{name} {value}\n")
 
     # Echo paths
-    with open(os.path.join(directory, f"workload_{tag}_contexts.txt"), "w") as f:
+    with open(os.path.join(directory, f"{prefix}_{tag}_contexts.txt"), "w") as f:
         f.write(head)
         f.write("# delay(t) = d0 + d1 t + d2 t^2 samples, t in slots; doppler(t) = f0 - carrier_ratio (d1 + 2 d2 t)"
                 " cycles per slot; phase(t) = p0 + f0 t - carrier_ratio (delay(t) - d0) cycles\n")
@@ -810,7 +1023,7 @@ def write_cases(directory, settings, seed, kind, count, command):
                     f"{b[2].real:.9f} {b[2].imag:.9f}\n")
 
     # Dwell list with notices
-    with open(os.path.join(directory, f"workload_{tag}_dwells.txt"), "w") as f:
+    with open(os.path.join(directory, f"{prefix}_{tag}_dwells.txt"), "w") as f:
         f.write(head)
         f.write("# dwell context notice_slot lead length start delay_at_start doppler_word_at_start"
                 " coefficients on delay offsets -2..3 at start (re im pairs)\n")
@@ -832,9 +1045,10 @@ def write_cases(directory, settings, seed, kind, count, command):
                     f"{ctx.doppler(start) * 2 ** 24:.3f} {coeffs}\n")
 
     # Software start states
-    with open(os.path.join(directory, f"workload_{tag}_start.txt"), "w") as f:
+    with open(os.path.join(directory, f"{prefix}_{tag}_start.txt"), "w") as f:
         f.write(head)
-        f.write("# context delay doppler_word phase tap0_i tap0_q ... (taps in 2^-14, phase for the first switch slot)\n")
+        f.write(f"# context delay doppler_word phase tap0_i tap0_q ... (Doppler in cycles per slot x 2^{settings.doppler_bits},"
+                " taps in 2^-14, phase for the first switch slot)\n")
         for ctx_index, first in firsts.items():
             record = canceller.train(workload.contexts[ctx_index], first)
             switch = first - (settings.num_taps - 1)
@@ -842,15 +1056,15 @@ def write_cases(directory, settings, seed, kind, count, command):
                                                   * (switch - record["phase_at"]) / 65536.0))) & 0xFFFF
             taps = " ".join(f"{int(i)} {int(q)}" for i, q in zip(record["taps_i"], record["taps_q"]))
             f.write(f"{ctx_index} {record['delay']} {record['doppler']} {phase} {taps}\n")
-    return [os.path.join(directory, f"workload_{tag}_{part}.txt") for part in ("settings", "contexts", "dwells", "start")]
+    return [os.path.join(directory, f"{prefix}_{tag}_{part}.txt") for part in ("settings", "contexts", "dwells", "start")]
 
 
 def main():
     parser = argparse.ArgumentParser(description="Reference model of the paired-carrier echo canceller")
     parser.add_argument("--taps", type=int, default=8)
     parser.add_argument("--seeds", default="1")
-    parser.add_argument("--dwells", type=int, default=24)
-    parser.add_argument("--workload", default="bench", choices=["bench", "long", "cross"])
+    parser.add_argument("--dwells", type=int, default=None)
+    parser.add_argument("--workload", default="bench", choices=["bench", "long", "cross", "rotate", "envelope"])
     parser.add_argument("--acq-shift", type=int, default=DEFAULTS["acq_shift"])
     parser.add_argument("--track-shift", type=int, default=DEFAULTS["track_shift"])
     parser.add_argument("--acq-length", type=int, default=DEFAULTS["acq_length"])
@@ -859,9 +1073,12 @@ def main():
     parser.add_argument("--lock-on", type=int, default=DEFAULTS["lock_on"])
     parser.add_argument("--lock-off", type=int, default=DEFAULTS["lock_off"])
     parser.add_argument("--loop-delay", type=int, default=7)
-    parser.add_argument("--restore", default="spec", choices=["spec", "motion"])
-    parser.add_argument("--predictor", default="spec", choices=["spec", "phase"])
-    parser.add_argument("--doppler-bits", type=int, default=24, choices=[24, 32])
+    parser.add_argument("--predictor", default="echo", choices=["echo", "main-tap"])
+    parser.add_argument("--doppler-bits", type=int, default=32, choices=[24, 32])
+    parser.add_argument("--set", action="append", default=[], metavar="NAME=VALUE")
+    parser.add_argument("--fraction", action="store_true")
+    parser.add_argument("--unlock", default="", metavar="LIST", help="dwells whose lock is forced low at freeze")
+    parser.add_argument("--curvature", type=float, default=None, help="bound of the delay curvature")
     parser.add_argument("--cold", action="store_true", help="first dwell of each context from zero taps")
     parser.add_argument("--least-squares", action="store_true", help="least-squares bound of a zero-tap first dwell")
     parser.add_argument("--forward", default="gauss", choices=["gauss", "qpsk"])
@@ -874,9 +1091,15 @@ def main():
     settings = Settings(num_taps=args.taps, acq_shift=args.acq_shift, track_shift=args.track_shift,
                         acq_length=args.acq_length, track_step=args.track_step, avg_shift=args.avg_shift,
                         lock_on=args.lock_on, lock_off=args.lock_off, loop_delay=args.loop_delay,
-                        restore=args.restore, predictor=args.predictor,
-                        doppler_bits=args.doppler_bits)
+                        predictor=args.predictor, doppler_bits=args.doppler_bits,
+                        fraction=args.fraction, curvature=args.curvature,
+                        unlock=set(parse_seeds(args.unlock)) if args.unlock else set())
+    for item in args.set:
+        name, value = item.split("=")
+        setattr(settings, name, type(getattr(settings, name))(float(value)))
     seeds = parse_seeds(args.seeds)
+    if args.dwells is None:
+        args.dwells = DWELL_COUNTS[args.workload]
     began = time.time()
     say(f"workload {args.workload}, seeds {args.seeds}, NUM_TAPS {args.taps}, STEP {args.acq_shift}/"
         f"{args.track_shift}/{args.acq_length}, TRACK.STEP {args.track_step}, LOCK {args.avg_shift}/"

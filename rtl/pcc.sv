@@ -156,7 +156,7 @@ module pcc #(
   logic signed [4:0]      next_shift;
   logic [12:0]            next_delay;
   logic [15:0]            next_phase;
-  logic [23:0]            next_doppler;
+  logic [31:0]            next_doppler;
 
   // Delay the events to their units
   logic [RX_DELAY:1]      start_line;
@@ -191,7 +191,7 @@ module pcc #(
   logic [11:0] rotated_i;
   logic [11:0] rotated_q;
   logic [15:0] rotator_phase;
-  logic [23:0] rotator_doppler;
+  logic [31:0] rotator_doppler;
   logic        adapting;
   logic [3:0]  main_index;
   logic [15:0] main_i;
@@ -355,12 +355,12 @@ module pcc #(
 
   // Capture the state of the last slot of a dwell
   logic [15:0] frozen_phase;
-  logic [23:0] frozen_doppler;
+  logic [31:0] frozen_doppler;
   logic        frozen_lock;
 
   always_ff @(posedge clk) begin
     if (freeze_line[PHASE_DELAY]) begin
-      frozen_phase   <= rotator_phase + 16'(rotator_doppler[23:8]);
+      frozen_phase   <= rotator_phase + rotator_doppler[31:16];
       frozen_doppler <= rotator_doppler;
     end
     if (freeze_line[LOCK_DELAY]) begin
@@ -368,8 +368,10 @@ module pcc #(
     end
   end
 
-  // Find the main tap of the frozen bank
-  logic [3:0]            frozen_main_index;
+  // Measure the echo phase and delay of the frozen bank
+  logic                  echo_done;
+  logic [15:0]           echo_angle;
+  logic signed [11:0]    echo_offset;
   logic [READY_DELAY:1]  ready_line;
 
   always_ff @(posedge clk) begin
@@ -380,12 +382,16 @@ module pcc #(
     end
   end
 
-  pcc_maintap #(
+  pcc_echo #(
     .NUM_TAPS (NUM_TAPS)
-  ) u_maintap (
-    .clk   (clk),
-    .taps  (frozen_taps),
-    .index (frozen_main_index)
+  ) u_echo (
+    .clk    (clk),
+    .rst    (rst),
+    .start  (frozen_ready),
+    .taps   (frozen_taps),
+    .done   (echo_done),
+    .angle  (echo_angle),
+    .offset (echo_offset)
   );
 
   // Predictor
@@ -397,18 +403,17 @@ module pcc #(
   logic [12:0]         eval_delay;
   logic signed [4:0]   eval_shift;
   logic [15:0]         eval_phase;
-  logic [23:0]         eval_doppler;
+  logic [31:0]         eval_doppler;
   logic                fit_request;
   logic [5:0]          fit_context;
   logic [63:0]         fit_time;
   logic [12:0]         fit_delay;
-  logic [3:0]          fit_main_index;
   logic [15:0]         fit_phase;
-  logic [23:0]         fit_doppler;
+  logic [31:0]         fit_doppler;
   logic                fit_lock;
-  logic [199:0]        fit_state_old;
+  logic [191:0]        fit_state_old;
   logic                fit_done;
-  logic [199:0]        fit_state_new;
+  logic [191:0]        fit_state_new;
   logic                fit_busy;
 
   pcc_predictor #(
@@ -430,7 +435,9 @@ module pcc #(
     .fit_context    (fit_context),
     .fit_time       (fit_time),
     .fit_delay      (fit_delay),
-    .fit_main_index (fit_main_index),
+    .echo_done      (echo_done),
+    .echo_angle     (echo_angle),
+    .echo_offset    (echo_offset),
     .fit_phase      (fit_phase),
     .fit_doppler    (fit_doppler),
     .fit_lock       (fit_lock),
@@ -463,7 +470,6 @@ module pcc #(
     .next_doppler      (next_doppler),
     .frozen_ready      (ready_line[READY_DELAY]),
     .frozen_taps       (frozen_taps),
-    .frozen_main_index (frozen_main_index),
     .frozen_phase      (frozen_phase),
     .frozen_doppler    (frozen_doppler),
     .frozen_lock       (frozen_lock),
@@ -480,7 +486,6 @@ module pcc #(
     .fit_context       (fit_context),
     .fit_time          (fit_time),
     .fit_delay         (fit_delay),
-    .fit_main_index    (fit_main_index),
     .fit_phase         (fit_phase),
     .fit_doppler       (fit_doppler),
     .fit_lock          (fit_lock),

@@ -17,48 +17,56 @@ module pcc_predictor
   output logic [12:0]              eval_delay,
   output logic signed [4:0]        eval_shift,
   output logic [15:0]              eval_phase,
-  output logic [23:0]              eval_doppler,
+  output logic [31:0]              eval_doppler,
+
+  // echo measure of the frozen taps
+  input  logic                     echo_done,
+  input  logic [15:0]              echo_angle,
+  input  logic signed [11:0]       echo_offset,
 
   // fit after freeze
   input  logic                     fit_request,
   input  logic [5:0]               fit_context,
   input  logic [63:0]              fit_time,
   input  logic [12:0]              fit_delay,
-  input  logic [3:0]               fit_main_index,
   input  logic [15:0]              fit_phase,
-  input  logic [23:0]              fit_doppler,
+  input  logic [31:0]              fit_doppler,
   input  logic                     fit_lock,
-  input  logic [199:0]             fit_state_old,
+  input  logic [191:0]             fit_state_old,
   output logic                     fit_done,
-  output logic [199:0]             fit_state_new,
+  output logic [191:0]             fit_state_new,
   output logic                     fit_busy
 );
 
   localparam int CENTRE = NUM_TAPS / 2;
 
+  // Added to the predicted delay before it is rounded down, so that the taps centre on the echo
+  localparam int WINDOW_HALVES = 2 * CENTRE - NUM_TAPS + 2;
+  localparam logic [47:0] WINDOW_OFFSET = 48'(WINDOW_HALVES) << 15;
+
   // Booth rows carry an inverted sign bit, so this constant restores the sign weights
   localparam logic [63:0] BOOTH_BIAS = 64'hAAAA_AAAB_0000_0000;
 
   // Writeback actions
-  localparam logic [4:0] OP_NONE   = 5'd0;
-  localparam logic [4:0] OP_ADD    = 5'd1;
-  localparam logic [4:0] OP_SUB    = 5'd2;
-  localparam logic [4:0] OP_SQUARE = 5'd3;
-  localparam logic [4:0] OP_ALPHA1 = 5'd4;
-  localparam logic [4:0] OP_MEANY  = 5'd5;
-  localparam logic [4:0] OP_MEANZ  = 5'd6;
-  localparam logic [4:0] OP_BETA1  = 5'd7;
-  localparam logic [4:0] OP_P2     = 5'd8;
-  localparam logic [4:0] OP_Y2     = 5'd9;
-  localparam logic [4:0] OP_Z2     = 5'd10;
-  localparam logic [4:0] OP_V      = 5'd11;
-  localparam logic [4:0] OP_H1     = 5'd12;
-  localparam logic [4:0] OP_G      = 5'd13;
-  localparam logic [4:0] OP_LINEAR = 5'd14;
-  localparam logic [4:0] OP_PQ     = 5'd15;
-  localparam logic [4:0] OP_FQ     = 5'd16;
-  localparam logic [4:0] OP_M2     = 5'd17;
-  localparam logic [4:0] OP_TURN   = 5'd18;
+  localparam logic [4:0] OP_NONE     = 5'd0;
+  localparam logic [4:0] OP_ADD      = 5'd1;
+  localparam logic [4:0] OP_SUB      = 5'd2;
+  localparam logic [4:0] OP_SQUARE   = 5'd3;
+  localparam logic [4:0] OP_ALPHA1   = 5'd4;
+  localparam logic [4:0] OP_MEANY    = 5'd5;
+  localparam logic [4:0] OP_MEANZ    = 5'd6;
+  localparam logic [4:0] OP_BETA1    = 5'd7;
+  localparam logic [4:0] OP_P2       = 5'd8;
+  localparam logic [4:0] OP_Y2       = 5'd9;
+  localparam logic [4:0] OP_Z2       = 5'd10;
+  localparam logic [4:0] OP_V        = 5'd11;
+  localparam logic [4:0] OP_EV_G     = 5'd12;
+  localparam logic [4:0] OP_EV_H     = 5'd13;
+  localparam logic [4:0] OP_LINEAR   = 5'd14;
+  localparam logic [4:0] OP_EV_DELAY = 5'd15;
+  localparam logic [4:0] OP_EV_TURN  = 5'd16;
+  localparam logic [4:0] OP_UW_H     = 5'd17;
+  localparam logic [4:0] OP_UW_TURN  = 5'd18;
 
   // Multiplier operand A sources
   localparam logic [4:0] A_SUMX    = 5'd0;
@@ -83,33 +91,44 @@ module pcc_predictor
   localparam logic [4:0] A_C2Z_HI  = 5'd19;
   localparam logic [4:0] A_C2Z_LO  = 5'd20;
   localparam logic [4:0] A_EV_A2   = 5'd21;
-  localparam logic [4:0] A_EV_C2   = 5'd22;
+  localparam logic [4:0] A_EV_B2   = 5'd22;
   localparam logic [4:0] A_EV_F    = 5'd23;
-  localparam logic [4:0] A_EV_H1   = 5'd24;
-  localparam logic [4:0] A_EV_K1   = 5'd25;
-  localparam logic [4:0] A_EV_M1   = 5'd26;
-  localparam logic [4:0] A_EV_M2   = 5'd27;
+  localparam logic [4:0] A_EV_G    = 5'd24;
+  localparam logic [4:0] A_EV_H    = 5'd25;
+  localparam logic [4:0] A_UW_B2   = 5'd26;
+  localparam logic [4:0] A_UW_H    = 5'd27;
+  localparam logic [4:0] A_C1Y_MID = 5'd28;
+  localparam logic [4:0] A_C1Z_MID = 5'd29;
+  localparam logic [4:0] A_PRIOR   = 5'd30;
 
   // Multiplier operand B sources
-  localparam logic [3:0] B_RECIP   = 4'd0;
-  localparam logic [3:0] B_P1      = 4'd1;
-  localparam logic [3:0] B_P2      = 4'd2;
-  localparam logic [3:0] B_ALPHA1  = 4'd3;
-  localparam logic [3:0] B_ALPHA2  = 4'd4;
-  localparam logic [3:0] B_V       = 4'd5;
-  localparam logic [3:0] B_S       = 4'd6;
-  localparam logic [3:0] B_2E16    = 4'd7;
-  localparam logic [3:0] B_2E20    = 4'd8;
-  localparam logic [3:0] B_THIRD   = 4'd9;
-  localparam logic [3:0] B_DELTA   = 4'd10;
+  localparam logic [3:0] B_RECIP    = 4'd0;
+  localparam logic [3:0] B_P1       = 4'd1;
+  localparam logic [3:0] B_P2       = 4'd2;
+  localparam logic [3:0] B_ALPHA1   = 4'd3;
+  localparam logic [3:0] B_ALPHA2   = 4'd4;
+  localparam logic [3:0] B_V        = 4'd5;
+  localparam logic [3:0] B_S        = 4'd6;
+  localparam logic [3:0] B_2E16     = 4'd7;
+  localparam logic [3:0] B_2E20     = 4'd8;
+  localparam logic [3:0] B_2E24     = 4'd9;
+  localparam logic [3:0] B_DELTA    = 4'd10;
+  localparam logic [3:0] B_UW_DELTA = 4'd11;
+  localparam logic [3:0] B_PRIOR    = 4'd12;
 
   // Fit sequence
   typedef enum logic [4:0] {
     FIT_IDLE,
-    FIT_WRITE,
     FIT_NEWEST_READ,
     FIT_NEWEST_WAIT,
     FIT_NEWEST_TAKE,
+    FIT_UNWRAP_GAP,
+    FIT_UNWRAP_WAIT,
+    FIT_UNWRAP_CHECK,
+    FIT_UNWRAP,
+    FIT_MEASURE,
+    FIT_TOTAL,
+    FIT_WRITE,
     FIT_GAP,
     FIT_GAP_WAIT,
     FIT_CHECK,
@@ -135,6 +154,14 @@ module pcc_predictor
   localparam logic [1:0] PASS_TIME    = 2'd1;
   localparam logic [1:0] PASS_LINEAR  = 2'd2;
   localparam logic [1:0] PASS_SQUARE  = 2'd3;
+
+  // Prior weights: slope and curvature are held by 2^35 square slots and 2^75 slots to the fourth,
+  // which turn into 2^(97 - 2E) and 2^(135 - 4E) at the scale of the sums of squares. The phase slope
+  // prior, the Doppler f, enters its sum as f times 2^(46 - E).
+  localparam int SLOPE_WEIGHT_LOG2 = 97;
+  localparam int CURVE_WEIGHT_LOG2 = 135;
+  localparam int PRIOR_SHIFT_LOG2  = 46;
+  localparam logic [5:0] SQUARE_SCALE_MIN = 6'd18;
 
   // Kogge-Stone adder, used for every wide sum because the default adder mapping ripples
   function automatic logic [71:0] fast_add(input logic [71:0] a, input logic [71:0] b, input logic carry_in);
@@ -241,6 +268,7 @@ module pcc_predictor
   logic        eval_active;
   logic [4:0]  eval_cycle;
   logic        working;
+  logic [3:0]  old_newest;
 
   // An evaluation holds the fit where it is
   assign working = !eval_active;
@@ -248,16 +276,20 @@ module pcc_predictor
   // Fit request
   logic [5:0]         fit_ctx;
   logic [63:0]        freeze_time;
-  logic signed [13:0] freeze_measured;
-  logic [23:0]        freeze_doppler;
+  logic [12:0]        freeze_delay;
+  logic [31:0]        freeze_doppler;
   logic [15:0]        freeze_phase;
   logic               freeze_lock;
-  logic [3:0]         freeze_main;
   logic [3:0]         head_new;
   logic [4:0]         count_new;
   logic [3:0]         newest_index;
   logic [3:0]         old_head;
   logic [4:0]         old_count;
+  logic               old_valid;
+  logic [63:0]        old_freeze;
+  logic signed [27:0] old_b0;
+  logic signed [18:0] old_b1;
+  logic signed [17:0] old_b2;
   logic               fit_accept;
 
   assign old_head = fit_state_old[0] ? fit_state_old[4:1] : 4'd0;
@@ -266,16 +298,20 @@ module pcc_predictor
 
   always_ff @(posedge clk) begin
     if (fit_accept) begin
-      fit_ctx         <= fit_context;
-      freeze_time     <= fit_time;
-      freeze_measured <= $signed({1'b0, fit_delay}) + $signed({10'd0, fit_main_index}) - 14'(CENTRE);
-      freeze_doppler  <= fit_doppler;
-      freeze_phase    <= fit_phase;
-      freeze_lock     <= fit_lock;
-      freeze_main     <= fit_main_index;
-      head_new        <= fit_lock ? old_head + 4'd1 : old_head;
-      count_new       <= (fit_lock && old_count != 5'd16) ? old_count + 5'd1 : old_count;
-      newest_index    <= fit_lock ? old_head : old_head - 4'd1;
+      fit_ctx        <= fit_context;
+      freeze_time    <= fit_time;
+      freeze_delay   <= fit_delay;
+      freeze_doppler <= fit_doppler;
+      freeze_phase   <= fit_phase;
+      freeze_lock    <= fit_lock;
+      head_new       <= fit_lock ? old_head + 4'd1 : old_head;
+      count_new      <= (fit_lock && old_count != 5'd16) ? old_count + 5'd1 : old_count;
+      newest_index   <= fit_lock ? old_head : old_head - 4'd1;
+      old_valid      <= fit_state_old[0] && old_count != 5'd0;
+      old_freeze     <= fit_state_old[73:10];
+      old_b0         <= fit_state_old[154:127];
+      old_b1         <= fit_state_old[173:155];
+      old_b2         <= fit_state_old[191:174];
     end
   end
 
@@ -284,20 +320,18 @@ module pcc_predictor
   logic [63:0]         ev_time;
   logic [12:0]         ev_delay;
   logic [15:0]         ev_phase;
-  logic signed [23:0]  ev_doppler;
+  logic signed [31:0]  ev_doppler;
   logic                ev_valid;
   logic [3:0]          ev_newest;
   logic [4:0]          ev_count;
-  logic [3:0]          ev_main;
-  logic signed [21:0]  ev_a0;
+  logic signed [18:0]  ev_a0;
   logic signed [17:0]  ev_a1;
-  logic signed [17:0]  ev_a2;
-  logic signed [27:0]  ev_b0;
-  logic signed [16:0]  ev_b1;
-  logic signed [17:0]  ev_c2;
-  logic [199:0]        eval_state;
+  logic signed [15:0]  ev_a2;
+  logic signed [18:0]  ev_b1;
+  logic signed [17:0]  ev_b2;
+  logic [191:0]        eval_state;
 
-  assign eval_state = eval_record[255:56];
+  assign eval_state = eval_record[255:64];
 
   always_ff @(posedge clk) begin
     if (eval_request && !eval_active) begin
@@ -305,17 +339,15 @@ module pcc_predictor
       ev_time    <= eval_time;
       ev_delay   <= eval_record[12:0];
       ev_phase   <= eval_record[31:16];
-      ev_doppler <= eval_record[55:32];
+      ev_doppler <= {eval_record[55:32], eval_record[63:56]};
       ev_valid   <= eval_state[0];
       ev_newest  <= eval_state[4:1] - 4'd1;
       ev_count   <= eval_state[9:5];
-      ev_main    <= eval_state[13:10];
-      ev_a0      <= eval_state[99:78];
-      ev_a1      <= eval_state[117:100];
-      ev_a2      <= eval_state[135:118];
-      ev_b0      <= eval_state[163:136];
-      ev_b1      <= eval_state[180:164];
-      ev_c2      <= eval_state[198:181];
+      ev_a0      <= eval_state[92:74];
+      ev_a1      <= eval_state[110:93];
+      ev_a2      <= eval_state[126:111];
+      ev_b1      <= eval_state[173:155];
+      ev_b2      <= eval_state[191:174];
     end
   end
 
@@ -323,25 +355,25 @@ module pcc_predictor
   logic [3:0]         ring_index;
   logic [3:0]         ring_age;
   logic               ring_valid;
-  logic [101:0]       record_word;
+  logic [117:0]       record_word;
   logic [63:0]        record_time;
-  logic signed [13:0] record_measured;
-  logic signed [23:0] record_doppler;
+  logic signed [21:0] record_measured;
+  logic [31:0]        record_phase;
 
   assign ring_index = {row, slot};
   assign ring_age = newest_index - ring_index;
   assign ring_valid = {1'b0, ring_age} < count_new;
-  assign record_word = memory_read_data[slot][101:0];
+  assign record_word = memory_read_data[slot][117:0];
   assign record_time = record_word[63:0];
-  assign record_measured = record_word[77:64];
-  assign record_doppler = record_word[101:78];
+  assign record_measured = record_word[85:64];
+  assign record_phase = record_word[117:86];
 
   // Fit registers
   logic [63:0]        newest_time;
-  logic signed [13:0] newest_measured;
-  logic signed [23:0] newest_doppler;
-  logic signed [15:0] base_y;
-  logic signed [25:0] base_z;
+  logic signed [21:0] newest_measured;
+  logic [31:0]        newest_phase;
+  logic signed [21:0] base_y;
+  logic [31:0]        base_z;
   logic               zero_fit;
   logic [15:0]        used;
   logic [4:0]         used_count;
@@ -349,17 +381,17 @@ module pcc_predictor
   logic [5:0]         scale;
   logic [4:0]         excess;
   logic signed [35:0] sum_x;
-  logic signed [18:0] sum_y;
-  logic signed [28:0] sum_z;
+  logic signed [19:0] sum_y;
+  logic signed [31:0] sum_z;
   logic [31:0]        recip;
   logic               rec_pending;
   logic [31:0]        rec_minuend;
   logic [31:0]        rec_subtrahend;
-  logic signed [13:0] rec_measured;
-  logic signed [23:0] rec_doppler;
+  logic signed [21:0] rec_measured;
+  logic [31:0]        rec_phase;
   logic signed [31:0] rec_x;
   logic signed [15:0] rec_y;
-  logic signed [25:0] rec_z;
+  logic signed [27:0] rec_z;
   logic signed [31:0] rec_p1;
   logic signed [31:0] rec_u;
   logic signed [31:0] p1_square;
@@ -383,6 +415,18 @@ module pcc_predictor
   logic [22:0]        acc_low [7];
   logic [22:0]        acc_middle [7];
   logic [21:0]        acc_high [7];
+  logic               square_wanted;
+  logic               square_start;
+
+  // Unwrap of the new total phase against the previous fit
+  logic [30:0]        uw_delta;
+  logic               uw_ok;
+  logic signed [31:0] uw_h;
+  logic [31:0]        uw_turn;
+  logic [15:0]        measured_phase;
+  logic signed [21:0] measured_delay;
+  logic [31:0]        expected_phase;
+  logic [31:0]        total_phase;
 
   // Shared time subtractor, operands registered one cycle ahead and compares one cycle after
   logic [63:0] time_minuend;
@@ -401,10 +445,13 @@ module pcc_predictor
   always_ff @(posedge clk) begin
     if (eval_request && !eval_active) begin
       time_minuend <= eval_time;
-      time_subtrahend <= eval_state[77:14];
+      time_subtrahend <= eval_state[73:10];
     end else if (eval_active && eval_cycle == 5'd3) begin
       time_minuend <= ev_time;
       time_subtrahend <= memory_read_data[ev_newest[1:0]][63:0];
+    end else if (working && fit_state == FIT_UNWRAP_GAP) begin
+      time_minuend <= freeze_time;
+      time_subtrahend <= old_freeze;
     end else if (working && fit_state == FIT_GAP) begin
       time_minuend <= freeze_time;
       time_subtrahend <= newest_time;
@@ -420,7 +467,8 @@ module pcc_predictor
       time_stale <= 1'b0;
     end else if (eval_request && !eval_active) begin
       time_stale <= 1'b1;
-    end else if (working && (fit_state == FIT_GAP || (fit_state == FIT_RECORD && step == 4'd0))) begin
+    end else if (working && (fit_state == FIT_GAP || fit_state == FIT_UNWRAP_GAP
+                             || (fit_state == FIT_RECORD && step == 4'd0))) begin
       time_stale <= 1'b0;
     end
   end
@@ -451,7 +499,7 @@ module pcc_predictor
   logic [31:0]        record_sum;
   logic signed [31:0] record_x;
   logic signed [15:0] record_y;
-  logic signed [25:0] record_z;
+  logic signed [27:0] record_z;
 
   assign record_shift = (scale == 6'd32) ? 5'd0 : 5'd31 - scale[4:0];
 
@@ -474,7 +522,7 @@ module pcc_predictor
       record_x = $signed(record_sum);
     end
     record_y = 16'(fast_add(72'(rec_measured), ~72'(base_y), 1'b1));
-    record_z = 26'(fast_add(72'(rec_doppler), ~72'(base_z), 1'b1));
+    record_z = 28'($signed(32'(fast_add(72'(rec_phase), ~72'(base_z), 1'b1))) >>> 4);
   end
 
   logic fit_empty;
@@ -524,8 +572,8 @@ module pcc_predictor
       5'd12: begin convert_a = A_C1Z_LO; convert_b = B_2E16;   convert_acc = 3'd4; convert_op = OP_ADD; convert_shift = 6'd20 + 6'(excess); end
       5'd13: begin convert_a = A_C2Z_HI; convert_b = B_S;      convert_acc = 3'd4; convert_op = OP_SUB; convert_shift = 6'd14 + 6'(excess); end
       5'd14: begin convert_a = A_C2Z_LO; convert_b = B_S;      convert_acc = 3'd4; convert_op = OP_SUB; convert_shift = 6'd30 + 6'(excess); end
-      5'd15: begin convert_a = A_C2Z_HI; convert_b = B_THIRD;  convert_acc = 3'd5; convert_op = OP_ADD; convert_shift = 6'd15 + 6'({excess, 1'b0}); end
-      5'd16: begin convert_a = A_C2Z_LO; convert_b = B_THIRD;  convert_acc = 3'd5; convert_op = OP_ADD; convert_shift = 6'd31 + 6'({excess, 1'b0}); end
+      5'd15: begin convert_a = A_C2Z_HI; convert_b = B_2E24;   convert_acc = 3'd5; convert_op = OP_ADD; convert_shift = 6'({excess, 1'b0}); end
+      5'd16: begin convert_a = A_C2Z_LO; convert_b = B_2E24;   convert_acc = 3'd5; convert_op = OP_ADD; convert_shift = 6'd16 + 6'({excess, 1'b0}); end
       5'd17: begin convert_a = A_C2Y_HI; convert_b = B_V;      convert_acc = 3'd0; convert_op = OP_ADD; convert_shift = 6'd11; end
       5'd18: begin convert_a = A_C2Y_LO; convert_b = B_V;      convert_acc = 3'd0; convert_op = OP_ADD; convert_shift = 6'd27; end
       5'd19: begin convert_a = A_C2Z_HI; convert_b = B_V;      convert_acc = 3'd3; convert_op = OP_ADD; convert_shift = 6'd15; end
@@ -549,13 +597,11 @@ module pcc_predictor
     eval_shift_amount = 6'd16;
     if (eval_active) begin
       case (eval_cycle)
-        5'd2:  begin eval_issue = 1'b1; eval_a = A_EV_A2; eval_op = OP_H1;     eval_shift_amount = 6'd16; end
-        5'd3:  begin eval_issue = 1'b1; eval_a = A_EV_C2; eval_op = OP_G;      eval_shift_amount = 6'd16; end
-        5'd4:  begin eval_issue = 1'b1; eval_a = A_EV_F;  eval_op = OP_LINEAR; eval_shift_amount = 6'd8;  end
-        5'd9:  begin eval_issue = 1'b1; eval_a = A_EV_H1; eval_op = OP_PQ;     eval_shift_amount = 6'd16; end
-        5'd11: begin eval_issue = 1'b1; eval_a = A_EV_M1; eval_op = OP_M2;     eval_shift_amount = 6'd16; end
-        5'd12: begin eval_issue = 1'b1; eval_a = A_EV_K1; eval_op = OP_FQ;     eval_shift_amount = 6'd16; end
-        5'd19: begin eval_issue = 1'b1; eval_a = A_EV_M2; eval_op = OP_TURN;   eval_shift_amount = 6'd13; end
+        5'd2:  begin eval_issue = 1'b1; eval_a = A_EV_A2; eval_op = OP_EV_G;     eval_shift_amount = 6'd16; end
+        5'd3:  begin eval_issue = 1'b1; eval_a = A_EV_B2; eval_op = OP_EV_H;     eval_shift_amount = 6'd16; end
+        5'd4:  begin eval_issue = 1'b1; eval_a = A_EV_F;  eval_op = OP_LINEAR;   eval_shift_amount = 6'd16; end
+        5'd9:  begin eval_issue = 1'b1; eval_a = A_EV_G;  eval_op = OP_EV_DELAY; eval_shift_amount = 6'd16; end
+        5'd10: begin eval_issue = 1'b1; eval_a = A_EV_H;  eval_op = OP_EV_TURN;  eval_shift_amount = 6'd24; end
         default: ;
       endcase
     end
@@ -612,14 +658,15 @@ module pcc_predictor
               4'd3: begin issue = 1'b1; issue_a = A_P1;   issue_op = OP_SQUARE; issue_acc = 3'd0; end
               4'd4: begin issue = 1'b1; issue_a = A_Y;    issue_op = OP_ADD;    issue_acc = 3'd2; end
               4'd5: begin issue = 1'b1; issue_a = A_Z;    issue_op = OP_ADD;    issue_acc = 3'd3; end
+              4'd6: begin issue = 1'b1; issue_a = A_P1;   issue_op = OP_ADD;    issue_acc = 3'd4; end
               4'd9: begin issue = 1'b1; issue_a = A_P1SQ; issue_op = OP_ADD;    issue_acc = 3'd1; end
               default: ;
             endcase
           end else if (pass == PASS_SQUARE) begin
             case (step)
               4'd3:  begin issue = 1'b1; issue_a = A_U;      issue_b = B_P1; issue_op = OP_P2;  issue_shift = 6'd32; end
-              4'd4:  begin issue = 1'b1; issue_a = A_C1Y_HI; issue_b = B_P1; issue_op = OP_Y2;  issue_shift = 6'd15; end
-              4'd5:  begin issue = 1'b1; issue_a = A_C1Z_HI; issue_b = B_P1; issue_op = OP_Z2;  issue_shift = 6'd15; end
+              4'd4:  begin issue = 1'b1; issue_a = A_C1Y_MID; issue_b = B_P1; issue_op = OP_Y2;  issue_shift = 6'd23; end
+              4'd5:  begin issue = 1'b1; issue_a = A_C1Z_MID; issue_b = B_P1; issue_op = OP_Z2;  issue_shift = 6'd23; end
               4'd10: begin issue = 1'b1; issue_a = A_P2;     issue_b = B_P2; issue_op = OP_ADD; issue_acc = 3'd4; issue_shift = 6'd0; end
               4'd11: begin issue = 1'b1; issue_a = A_Y2;     issue_b = B_P2; issue_op = OP_ADD; issue_acc = 3'd5; issue_shift = 6'd16; end
               4'd12: begin issue = 1'b1; issue_a = A_Z2;     issue_b = B_P2; issue_op = OP_ADD; issue_acc = 3'd6; issue_shift = 6'd12; end
@@ -627,6 +674,31 @@ module pcc_predictor
             endcase
           end
           issue_fit = issue;
+        end
+        FIT_BASE: begin
+          issue = 1'b1;
+          issue_fit = 1'b1;
+          issue_a = A_PRIOR;
+          issue_b = B_PRIOR;
+          issue_op = OP_ADD;
+          issue_acc = 3'd3;
+        end
+        FIT_UNWRAP: begin
+          if (uw_ok && step == 4'd0) begin
+            issue = 1'b1;
+            issue_fit = 1'b1;
+            issue_a = A_UW_B2;
+            issue_b = B_UW_DELTA;
+            issue_op = OP_UW_H;
+            issue_shift = 6'd16;
+          end else if (uw_ok && step == 4'd7) begin
+            issue = 1'b1;
+            issue_fit = 1'b1;
+            issue_a = A_UW_H;
+            issue_b = B_UW_DELTA;
+            issue_op = OP_UW_TURN;
+            issue_shift = 6'd24;
+          end
         end
         FIT_CONVERT: begin
           issue = 1'b1;
@@ -647,35 +719,29 @@ module pcc_predictor
   logic                ev_recent;
   logic                ev_history_recent;
   logic                ev_use_fit;
-  logic signed [21:0]  ev_a0_round;
-  logic signed [29:0]  ev_b0_round;
-  logic signed [31:0]  ev_h1;
-  logic signed [35:0]  ev_g;
-  logic signed [35:0]  ev_m1_sum;
-  logic signed [37:0]  ev_k1_sum;
-  logic signed [31:0]  ev_k1;
-  logic signed [31:0]  ev_m1;
-  logic signed [31:0]  ev_m2;
-  logic signed [47:0]  ev_pq;
-  logic signed [47:0]  ev_fq;
+  logic signed [21:0]  ev_newest_measured;
+  logic signed [31:0]  ev_g;
+  logic signed [31:0]  ev_h;
+  logic signed [31:0]  ev_b2d;
+  logic signed [47:0]  ev_dm;
   logic [15:0]         ev_linear;
   logic [15:0]         ev_turn;
-  logic signed [39:0]  ev_predicted;
+  logic signed [47:0]  ev_predicted;
   logic [12:0]         ev_delay_new;
-  logic signed [15:0]  ev_offset;
-  logic signed [40:0]  ev_shift_difference;
+  logic signed [14:0]  ev_shift_difference;
   logic signed [4:0]   ev_shift_new;
-  logic signed [23:0]  ev_doppler_new;
+  logic [31:0]         ev_doppler_new;
 
   // Measure the gaps from the freeze and from the newest record
   always_ff @(posedge clk) begin
     if (eval_active && eval_cycle == 5'd1) begin
       ev_delta <= time_low;
-      ev_a0_round <= 22'(fast_add(72'(ev_a0), 72'd128, 1'b0));
-      ev_b0_round <= 30'(fast_add(72'(ev_b0) <<< 1, 72'd16, 1'b0));
     end
     if (eval_active && eval_cycle == 5'd2) begin
       ev_recent <= ev_valid && time_recent;
+    end
+    if (eval_active && eval_cycle == 5'd3) begin
+      ev_newest_measured <= memory_read_data[ev_newest[1:0]][85:64];
     end
     if (eval_active && eval_cycle == 5'd5) begin
       ev_history_recent <= ev_count != 5'd0 && time_recent;
@@ -698,7 +764,7 @@ module pcc_predictor
       A_Y:      operand_a = 32'(rec_y);
       A_Z:      operand_a = 32'(rec_z);
       A_P1SQ:   operand_a = p1_square;
-      A_Q1:     operand_a = acc[0][66:35];
+      A_Q1:     operand_a = acc[4][66:35];
       A_U:      operand_a = rec_u;
       A_C1Y_HI: operand_a = c1y[47:16];
       A_C1Z_HI: operand_a = c1z[47:16];
@@ -713,30 +779,35 @@ module pcc_predictor
       A_C2Z_HI: operand_a = c2z[47:16];
       A_C2Z_LO: operand_a = {16'd0, c2z[15:0]};
       A_EV_A2:  operand_a = 32'(ev_a2);
-      A_EV_C2:  operand_a = 32'(ev_c2);
-      A_EV_F:   operand_a = 32'(ev_doppler);
-      A_EV_H1:  operand_a = ev_h1;
-      A_EV_K1:  operand_a = ev_k1;
-      A_EV_M1:  operand_a = ev_m1;
-      A_EV_M2:  operand_a = ev_m2;
+      A_EV_B2:  operand_a = 32'(ev_b2);
+      A_EV_F:   operand_a = ev_doppler;
+      A_EV_G:   operand_a = ev_g;
+      A_EV_H:   operand_a = ev_h;
+      A_UW_B2:  operand_a = 32'(old_b2);
+      A_UW_H:   operand_a = uw_h;
+      A_C1Y_MID: operand_a = c1y[39:8];
+      A_C1Z_MID: operand_a = c1z[39:8];
+      A_PRIOR:  operand_a = freeze_doppler;
       default:  operand_a = '0;
     endcase
   end
 
   always_comb begin
     case (issue_b)
-      B_RECIP:  operand_b = recip;
-      B_P1:     operand_b = rec_p1;
-      B_P2:     operand_b = p2;
-      B_ALPHA1: operand_b = alpha1;
-      B_ALPHA2: operand_b = alpha2;
-      B_V:      operand_b = vee;
-      B_S:      operand_b = ess;
-      B_2E16:   operand_b = 32'h0001_0000;
-      B_2E20:   operand_b = 32'h0010_0000;
-      B_THIRD:  operand_b = 32'h5555_5555;
-      B_DELTA:  operand_b = {1'b0, ev_delta[30:0]};
-      default:  operand_b = '0;
+      B_RECIP:    operand_b = recip;
+      B_P1:       operand_b = rec_p1;
+      B_P2:       operand_b = p2;
+      B_ALPHA1:   operand_b = alpha1;
+      B_ALPHA2:   operand_b = alpha2;
+      B_V:        operand_b = vee;
+      B_S:        operand_b = ess;
+      B_2E16:     operand_b = 32'h0001_0000;
+      B_2E20:     operand_b = 32'h0010_0000;
+      B_2E24:     operand_b = 32'h0100_0000;
+      B_DELTA:    operand_b = {1'b0, ev_delta[30:0]};
+      B_UW_DELTA: operand_b = {1'b0, uw_delta[30:0]};
+      B_PRIOR:    operand_b = 32'd1 << (6'(PRIOR_SHIFT_LOG2) - scale);
+      default:    operand_b = '0;
     endcase
   end
 
@@ -934,11 +1005,10 @@ module pcc_predictor
         wb_left = ~50'(beta1);
         wb_carry = 1'b1;
       end
-      OP_H1:   wb_left = 50'(ev_a1);
-      OP_G:    wb_left = 50'(ev_b1);
-      OP_PQ:   wb_left = 50'(ev_a0_round);
-      OP_FQ:   wb_left = 50'(ev_b0_round);
-      OP_M2:   wb_left = 50'(ev_b0) <<< 1;
+      OP_EV_G:     wb_left = 50'(ev_a1);
+      OP_EV_H:     wb_left = 50'(ev_b1) <<< 8;
+      OP_EV_DELAY: wb_left = 50'(ev_a0);
+      OP_UW_H:     wb_left = 50'(old_b1) <<< 8;
       default: ;
     endcase
     wb_addend = wb_invert ? ~shift_next[49:0] : shift_next[49:0];
@@ -1203,6 +1273,8 @@ module pcc_predictor
                     && !(tag6.valid && tag6.fit);
   assign divide_ready = fit_state == FIT_DIVIDE_WAIT && !divide_start && !divide_busy;
   assign divide_last = (pass == PASS_SQUARE) ? 3'd4 : 3'd2;
+  assign square_start = working && divide_ready && pass == PASS_LINEAR && square_wanted
+                     && (divide_index == divide_last || divide_index + 3'd1 == divide_last);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -1223,21 +1295,46 @@ module pcc_predictor
       divide_start <= 1'b0;
       if (fit_accept) begin
         fit_busy <= 1'b1;
-        fit_state <= FIT_WRITE;
+        fit_state <= FIT_NEWEST_READ;
       end else if (working) begin
         case (fit_state)
           FIT_IDLE: ;
-          FIT_WRITE: begin
-            fit_state <= freeze_lock ? FIT_GAP : FIT_NEWEST_READ;
-          end
           FIT_NEWEST_READ: begin
-            fit_state <= (count_new == 5'd0) ? FIT_GAP : FIT_NEWEST_WAIT;
+            step <= '0;
+            fit_state <= old_valid ? FIT_NEWEST_WAIT : FIT_MEASURE;
           end
           FIT_NEWEST_WAIT: begin
             fit_state <= FIT_NEWEST_TAKE;
           end
           FIT_NEWEST_TAKE: begin
-            fit_state <= memory_stale ? FIT_NEWEST_READ : FIT_GAP;
+            fit_state <= memory_stale ? FIT_NEWEST_READ : FIT_UNWRAP_GAP;
+          end
+          FIT_UNWRAP_GAP: begin
+            fit_state <= FIT_UNWRAP_WAIT;
+          end
+          FIT_UNWRAP_WAIT: begin
+            fit_state <= FIT_UNWRAP_CHECK;
+          end
+          FIT_UNWRAP_CHECK: begin
+            fit_state <= time_stale ? FIT_UNWRAP_GAP : FIT_UNWRAP;
+          end
+          FIT_UNWRAP: begin
+            step <= step + 4'd1;
+            if (!uw_ok || step == 4'd14) begin
+              step <= '0;
+              fit_state <= FIT_MEASURE;
+            end
+          end
+          FIT_MEASURE: begin
+            if (echo_done) begin
+              fit_state <= FIT_TOTAL;
+            end
+          end
+          FIT_TOTAL: begin
+            fit_state <= FIT_WRITE;
+          end
+          FIT_WRITE: begin
+            fit_state <= FIT_GAP;
           end
           FIT_GAP: begin
             fit_state <= FIT_GAP_WAIT;
@@ -1310,7 +1407,7 @@ module pcc_predictor
           FIT_BASE: begin
             step <= '0;
             convert_step <= '0;
-            if (used_count >= 5'd2) begin
+            if (used_count != 5'd0) begin
               pass <= PASS_LINEAR;
               fit_state <= FIT_ROW_READ;
             end else begin
@@ -1337,7 +1434,7 @@ module pcc_predictor
             if (divide_ready) begin
               if (divide_index == divide_last || divide_index + 3'd1 == divide_last) begin
                 convert_step <= '0;
-                if (pass == PASS_LINEAR && used_count >= 5'd3) begin
+                if (pass == PASS_LINEAR && square_wanted) begin
                   pass <= PASS_SQUARE;
                   step <= '0;
                   fit_state <= FIT_ROW_READ;
@@ -1409,22 +1506,54 @@ module pcc_predictor
   // Fit datapath
   always_ff @(posedge clk) begin
     if (fit_accept) begin
-      newest_time <= fit_time;
-      newest_measured <= $signed({1'b0, fit_delay}) + $signed({10'd0, fit_main_index}) - 14'(CENTRE);
-      newest_doppler <= fit_doppler;
+      uw_ok <= 1'b0;
+      old_newest <= old_head - 4'd1;
     end
 
     if (working) begin
       case (fit_state)
         FIT_NEWEST_TAKE: begin
-          newest_time <= memory_read_data[newest_index[1:0]][63:0];
-          newest_measured <= memory_read_data[newest_index[1:0]][77:64];
-          newest_doppler <= memory_read_data[newest_index[1:0]][101:78];
+          newest_time <= memory_read_data[old_newest[1:0]][63:0];
+          newest_measured <= memory_read_data[old_newest[1:0]][85:64];
+          newest_phase <= memory_read_data[old_newest[1:0]][117:86];
+        end
+        FIT_UNWRAP_WAIT: begin
+          uw_delta <= time_low;
+        end
+        FIT_UNWRAP_CHECK: begin
+          uw_ok <= old_valid && time_recent && !time_stale;
+        end
+        FIT_UNWRAP: begin
+          if (step == 4'd1) begin
+            expected_phase <= 32'(fast_add(72'(newest_phase), 72'($signed(old_b0) <<< 2), 1'b0));
+          end
+          if (step == 4'd13) begin
+            expected_phase <= 32'(fast_add(72'(expected_phase), 72'(uw_turn), 1'b0));
+          end
+        end
+        FIT_MEASURE: begin
+          measured_phase <= freeze_phase + echo_angle;
+          measured_delay <= $signed({1'b0, freeze_delay, 8'd0}) + 22'(echo_offset);
+        end
+        FIT_TOTAL: begin
+          if (uw_ok) begin
+            total_phase <= 32'(fast_add(72'(expected_phase),
+                                        72'($signed(16'(measured_phase - expected_phase[15:0]))), 1'b0));
+          end else begin
+            total_phase <= {16'd0, measured_phase};
+          end
+        end
+        FIT_WRITE: begin
+          if (freeze_lock) begin
+            newest_time <= freeze_time;
+            newest_measured <= measured_delay;
+            newest_phase <= total_phase;
+          end
         end
         FIT_CHECK: begin
           zero_fit <= fit_empty;
-          base_y <= 16'(newest_measured);
-          base_z <= 26'(newest_doppler);
+          base_y <= newest_measured;
+          base_z <= newest_phase;
           used <= '0;
           used_count <= '0;
           age_bits <= '0;
@@ -1445,7 +1574,7 @@ module pcc_predictor
             rec_minuend <= record_minuend;
             rec_subtrahend <= record_subtrahend;
             rec_measured <= record_measured;
-            rec_doppler <= record_doppler;
+            rec_phase <= record_phase;
           end
           if (step == 4'd1) begin
             rec_x <= record_x;
@@ -1457,8 +1586,8 @@ module pcc_predictor
               used[ring_index] <= 1'b1;
               used_count <= used_count + 5'd1;
               age_bits <= age_bits | rec_x;
-              sum_y <= sum_y + 19'(rec_y);
-              sum_z <= 29'(fast_add(72'(sum_z), 72'(rec_z), 1'b0));
+              sum_y <= sum_y + 20'(rec_y);
+              sum_z <= 32'(fast_add(72'(sum_z), 72'(rec_z), 1'b0));
             end
             rec_p1 <= 32'(fast_add(72'(rec_x), ~72'(alpha1), 1'b1));
             rec_u <= 32'(fast_add(72'(rec_x), ~72'(alpha2), 1'b1));
@@ -1474,10 +1603,11 @@ module pcc_predictor
         FIT_CENTRE: begin
           centre_y <= 16'(fast_add(72'(mean_y >>> 12), 72'(mean_y[11]), 1'b0));
           centre_z <= 28'(fast_add(72'(mean_z >>> 4), 72'(mean_z[3]), 1'b0));
+          square_wanted <= used_count >= 5'd3 && scale >= SQUARE_SCALE_MIN;
         end
         FIT_BASE: begin
-          base_y <= 16'(newest_measured) + 16'(centre_y);
-          base_z <= 26'(fast_add(72'(newest_doppler), 72'(centre_z), 1'b0));
+          base_y <= 22'(fast_add(72'(newest_measured), 72'(centre_y), 1'b0));
+          base_z <= 32'(fast_add(72'(newest_phase), 72'(centre_z) << 4, 1'b0));
         end
         FIT_CONVERT: begin
           if (convert_step == 5'd0) begin
@@ -1506,14 +1636,24 @@ module pcc_predictor
     recip <= reciprocal(used_count);
   end
 
-  // Accumulators
+  // Accumulators. The slope weight starts the sum of p1 squared that divides the linear terms, a separate
+  // sum without it gives beta1, and the curvature weight starts the sum of p2 squared.
   always_ff @(posedge clk) begin
-    if (working && (fit_state == FIT_CHECK || fit_state == FIT_BASE)) begin
+    if (working && fit_state == FIT_CHECK) begin
       for (int i = 0; i < 7; i++) begin
         acc_low[i] <= '0;
         acc_middle[i] <= '0;
         acc_high[i] <= '0;
       end
+    end else if (working && fit_state == FIT_BASE) begin
+      for (int i = 0; i < 7; i++) begin
+        acc_low[i] <= '0;
+        acc_middle[i] <= '0;
+        acc_high[i] <= '0;
+      end
+      {acc_high[0], acc_middle[0], acc_low[0]} <= 68'd1 << (7'(SLOPE_WEIGHT_LOG2) - {scale, 1'b0});
+    end else if (square_start) begin
+      {acc_high[4], acc_middle[4], acc_low[4]} <= 68'd1 << (8'(CURVE_WEIGHT_LOG2) - {scale, 2'b00});
     end else if (working && fit_state == FIT_CONVERT && convert_step == 5'd0) begin
       for (int i = 0; i < 7; i++) begin
         acc_low[i] <= '0;
@@ -1541,28 +1681,28 @@ module pcc_predictor
   always_ff @(posedge clk) begin
     if (tag4.valid) begin
       case (tag4.op)
-        OP_SQUARE: p1_square <= shifted[62:31];
-        OP_ALPHA1: alpha1 <= shifted[31:0];
-        OP_MEANY:  mean_y <= shifted[31:0];
-        OP_MEANZ:  mean_z <= shifted[31:0];
-        OP_BETA1:  beta1 <= shifted[31:0];
-        OP_G:      ev_g <= shifted[35:0];
-        OP_LINEAR: ev_linear <= shifted[15:0];
-        OP_TURN:   ev_turn <= shifted[15:0];
+        OP_SQUARE:  p1_square <= shifted[62:31];
+        OP_ALPHA1:  alpha1 <= shifted[31:0];
+        OP_MEANY:   mean_y <= shifted[31:0];
+        OP_MEANZ:   mean_z <= shifted[31:0];
+        OP_BETA1:   beta1 <= shifted[31:0];
+        OP_EV_H:    ev_b2d <= saturate32(72'(shifted));
+        OP_LINEAR:  ev_linear <= shifted[15:0];
+        OP_EV_TURN: ev_turn <= shifted[15:0];
+        OP_UW_TURN: uw_turn <= shifted[31:0];
         default: ;
       endcase
     end
     if (tag5.valid) begin
       case (tag5.op)
-        OP_P2:   p2 <= wb_result[31:0];
-        OP_Y2:   y2 <= wb_result[31:0];
-        OP_Z2:   z2 <= wide_saturate32(wb_result);
-        OP_V:    vee <= wb_result[31:0];
-        OP_H1:   ev_h1 <= wide_saturate32(wb_result);
-        OP_G:    ev_m1_sum <= wb_result[35:0];
-        OP_PQ:   ev_pq <= wb_result[47:0];
-        OP_FQ:   ev_fq <= wb_result[47:0];
-        OP_M2:   ev_m2 <= wide_saturate32(wb_result);
+        OP_P2:       p2 <= wb_result[31:0];
+        OP_Y2:       y2 <= wb_result[31:0];
+        OP_Z2:       z2 <= wide_saturate32(wb_result);
+        OP_V:        vee <= wb_result[31:0];
+        OP_EV_G:     ev_g <= wide_saturate32(wb_result);
+        OP_EV_H:     ev_h <= wide_saturate32(wb_result);
+        OP_EV_DELAY: ev_dm <= wb_result[47:0];
+        OP_UW_H:     uw_h <= wide_saturate32(wb_result);
         default: ;
       endcase
     end
@@ -1570,7 +1710,7 @@ module pcc_predictor
 
   // Record write and memory access
   logic [127:0] new_record;
-  assign new_record = {10'd0, freeze_phase, freeze_doppler, freeze_measured, freeze_time};
+  assign new_record = {10'd0, total_phase, measured_delay, freeze_time};
 
   always_comb begin
     memory_enable = '0;
@@ -1594,8 +1734,8 @@ module pcc_predictor
           end
         end
         FIT_NEWEST_READ: begin
-          memory_enable[newest_index[1:0]] = 1'b1;
-          memory_address[newest_index[1:0]] = {fit_ctx, newest_index[3:2]};
+          memory_enable[old_newest[1:0]] = 1'b1;
+          memory_address[old_newest[1:0]] = {fit_ctx, old_newest[3:2]};
         end
         FIT_ROW_READ: begin
           memory_enable = 4'hF;
@@ -1606,14 +1746,13 @@ module pcc_predictor
   end
 
   // Fit result, each coefficient rounded over four cycles
-  logic signed [21:0] state_a0;
+  logic signed [18:0] state_a0;
   logic signed [17:0] state_a1;
-  logic signed [17:0] state_a2;
+  logic signed [15:0] state_a2;
   logic signed [27:0] state_b0;
-  logic signed [16:0] state_b1;
-  logic signed [17:0] state_c2;
+  logic signed [18:0] state_b1;
+  logic signed [17:0] state_b2;
   logic signed [67:0] round_source;
-  logic signed [27:0] round_bias;
   logic               round_carry;
   logic               round_wide;
   logic [24:0]        round_low;
@@ -1623,20 +1762,20 @@ module pcc_predictor
   always_ff @(posedge clk) begin
     if (working && fit_state == FIT_ROUND) begin
       if (round_phase == 2'd0) begin
-        round_source <= acc[round_index] >>> 4;
-        round_carry <= acc_low[round_index][3];
-        case (round_index)
-          3'd0:    round_bias <= 28'(newest_measured) <<< 8;
-          3'd3:    round_bias <= 28'(newest_doppler) <<< 4;
-          default: round_bias <= '0;
-        endcase
+        if (round_index == 3'd3) begin
+          round_source <= acc[round_index] >>> 6;
+          round_carry <= acc_low[round_index][5];
+        end else begin
+          round_source <= acc[round_index] >>> 4;
+          round_carry <= acc_low[round_index][3];
+        end
       end
       if (round_phase == 2'd1) begin
         round_wide <= !(round_source[67:45] == '0 || round_source[67:45] == '1);
-        round_low <= 25'(fast_add(72'(round_source[23:0]), 72'(round_bias[23:0]), round_carry));
+        round_low <= 25'(fast_add(72'(round_source[23:0]), 72'd0, round_carry));
       end
       if (round_phase == 2'd2) begin
-        round_sum <= {24'(fast_add(72'(round_source[47:24]), 72'($signed(round_bias) >>> 24), round_low[24])), round_low[23:0]};
+        round_sum <= {24'(fast_add(72'(round_source[47:24]), 72'd0, round_low[24])), round_low[23:0]};
       end
     end
   end
@@ -1647,18 +1786,18 @@ module pcc_predictor
   always_ff @(posedge clk) begin
     if (working && fit_state == FIT_ROUND && round_phase == 2'd3) begin
       case (round_index)
-        3'd0:    state_a0 <= zero_fit ? '0 : 22'(saturate_field(rounded, 22));
+        3'd0:    state_a0 <= zero_fit ? '0 : 19'(saturate_field(rounded, 19));
         3'd1:    state_a1 <= zero_fit ? '0 : 18'(saturate_field(rounded, 18));
-        3'd2:    state_a2 <= zero_fit ? '0 : 18'(saturate_field(rounded, 18));
+        3'd2:    state_a2 <= zero_fit ? '0 : 16'(saturate_field(rounded, 16));
         3'd3:    state_b0 <= zero_fit ? '0 : 28'(saturate_field(rounded, 28));
-        3'd4:    state_b1 <= zero_fit ? '0 : 17'(saturate_field(rounded, 17));
-        default: state_c2 <= zero_fit ? '0 : 18'(saturate_field(rounded, 18));
+        3'd4:    state_b1 <= zero_fit ? '0 : 19'(saturate_field(rounded, 19));
+        default: state_b2 <= zero_fit ? '0 : 18'(saturate_field(rounded, 18));
       endcase
     end
   end
 
-  assign fit_state_new = {1'b0, state_c2, state_b1, state_b0, state_a2, state_a1, state_a0,
-                          freeze_time, freeze_main, count_new, head_new, 1'b1};
+  assign fit_state_new = {state_b2, state_b1, state_b0, state_a2, state_a1, state_a0,
+                          freeze_time, count_new, head_new, 1'b1};
 
   // Evaluation sequence
   localparam logic [4:0] EVAL_LAST = 5'd25;
@@ -1684,48 +1823,36 @@ module pcc_predictor
     end
   end
 
-  localparam logic signed [71:0] SHIFT_LIMIT = 72'(NUM_TAPS - 1);
+  localparam logic signed [14:0] SHIFT_LIMIT = 15'(NUM_TAPS - 1);
 
-  function automatic logic signed [4:0] shift_clamp(input logic [71:0] value);
-    if ($signed(value) > SHIFT_LIMIT) begin
-      return 5'(SHIFT_LIMIT);
-    end else if ($signed(value) < -SHIFT_LIMIT) begin
-      return -5'(SHIFT_LIMIT);
-    end
-    return value[4:0];
-  endfunction
-
-  // Derive Doppler terms, round, clamp and derive the tap shift
+  // Form the predicted delay and its tap shift, and the Doppler at the switch slot
   always_ff @(posedge clk) begin
     if (eval_active && eval_cycle == 5'd10) begin
-      ev_m1 <= saturate32(72'(ev_m1_sum));
-      ev_k1_sum <= 38'(fast_add(72'(ev_m1_sum) <<< 1, 72'(ev_g), 1'b0));
-    end
-    if (eval_active && eval_cycle == 5'd11) begin
-      ev_k1 <= saturate32(72'($signed(ev_k1_sum)));
+      ev_doppler_new <= 32'(fast_add(72'($signed(ev_b1)), 72'($signed(ev_b2d) >>> 7), ev_b2d[6]));
     end
     if (eval_active && eval_cycle == 5'd16) begin
-      ev_predicted <= 40'(ev_pq >>> 8);
+      ev_predicted <= 48'(fast_add(72'($signed(ev_newest_measured)) <<< 8, 72'(ev_dm), 1'b0)) + WINDOW_OFFSET;
     end
     if (eval_active && eval_cycle == 5'd17) begin
-      if (ev_predicted[39]) begin
+      if (ev_predicted[47]) begin
         ev_delay_new <= '0;
-      end else if (ev_predicted > 40'sd4607) begin
-        ev_delay_new <= 13'd4607;
+      end else if (ev_predicted >= 48'sd4608 <<< 16) begin
+        ev_delay_new <= 13'(MAX_DELAY);
       end else begin
-        ev_delay_new <= ev_predicted[12:0];
+        ev_delay_new <= ev_predicted[28:16];
       end
-      ev_offset <= 16'(ev_main) - 16'(CENTRE);
     end
     if (eval_active && eval_cycle == 5'd18) begin
-      ev_offset <= ev_offset + 16'(ev_delay_new);
+      ev_shift_difference <= $signed({2'b00, ev_delay_new}) - $signed({2'b00, ev_delay});
     end
     if (eval_active && eval_cycle == 5'd19) begin
-      ev_doppler_new <= 24'(saturate_field(72'($signed(ev_fq) >>> 5), 24));
-      ev_shift_difference <= 41'(fast_add(72'(ev_offset), ~72'(ev_predicted), 1'b1));
-    end
-    if (eval_active && eval_cycle == 5'd20) begin
-      ev_shift_new <= shift_clamp(72'($signed(ev_shift_difference)));
+      if (ev_shift_difference > SHIFT_LIMIT) begin
+        ev_shift_new <= 5'(SHIFT_LIMIT);
+      end else if (ev_shift_difference < -SHIFT_LIMIT) begin
+        ev_shift_new <= 5'(-SHIFT_LIMIT);
+      end else begin
+        ev_shift_new <= ev_shift_difference[4:0];
+      end
     end
   end
 

@@ -57,7 +57,7 @@ module pcc_regs (
   // Reset values of the tuned settings
   localparam logic [3:0]  ACQ_SHIFT_RESET   = 4'd8;
   localparam logic [3:0]  TRACK_SHIFT_RESET = 4'd9;
-  localparam logic [15:0] ACQ_LENGTH_RESET  = 16'd1024;
+  localparam logic [15:0] ACQ_LENGTH_RESET  = 16'd512;
   localparam logic [15:0] TRACK_STEP_RESET  = 16'd0;
   localparam logic [3:0]  AVG_SHIFT_RESET   = 4'd10;
   localparam logic [7:0]  LOCK_ON_RESET     = 8'd192;

@@ -12,7 +12,7 @@ module pcc_rotator
 
   input  logic        load,
   input  logic [15:0] phase_next,
-  input  logic [23:0] doppler_next,
+  input  logic [31:0] doppler_next,
 
   input  logic        track_enable,
   input  logic [15:0] track_step,
@@ -26,7 +26,7 @@ module pcc_rotator
   output logic [11:0] out_q,
 
   output logic [15:0] phase,
-  output logic [23:0] doppler
+  output logic [31:0] doppler
 );
 
   localparam int LATENCY     = ROTATOR_LATENCY;
@@ -35,9 +35,9 @@ module pcc_rotator
 
   // Phase accumulator and Doppler word
   logic [31:0] accumulator;
-  logic [23:0] doppler_word;
-  logic [23:0] step_extended;
-  logic [23:0] step_amount;
+  logic [31:0] doppler_word;
+  logic [31:0] step_extended;
+  logic [31:0] step_amount;
   logic        step_wanted;
 
   // Sample, stage 0, with its valid and epoch bits to the output
@@ -119,7 +119,7 @@ module pcc_rotator
     end else if (load) begin
       accumulator <= {phase_next, 16'd0};
     end else begin
-      accumulator <= accumulator + {doppler_word, 8'd0};
+      accumulator <= accumulator + doppler_word;
     end
   end
 
@@ -313,8 +313,9 @@ module pcc_rotator
     end
   end
 
-  // Choose the step by the sign of the product, none when it is zero
-  assign step_extended = {{8{track_step[15]}}, track_step};
+  // Choose the step by the sign of the product, none when it is zero. The step counts in units of
+  // 2^-24 cycles per slot, the eight bits above the word's fraction.
+  assign step_extended = {{8{track_step[15]}}, track_step, 8'd0};
 
   always_ff @(posedge clk) begin
     step_amount <= partial[17] ? -step_extended : step_extended;

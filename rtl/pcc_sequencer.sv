@@ -26,14 +26,13 @@ module pcc_sequencer
   output logic signed [4:0]        next_shift,
   output logic [12:0]              next_delay,
   output logic [15:0]              next_phase,
-  output logic [23:0]              next_doppler,
+  output logic [31:0]              next_doppler,
 
   // frozen state from the datapath
   input  logic                     frozen_ready,
   input  logic [NUM_TAPS*32-1:0]   frozen_taps,
-  input  logic [3:0]               frozen_main_index,
   input  logic [15:0]              frozen_phase,
-  input  logic [23:0]              frozen_doppler,
+  input  logic [31:0]              frozen_doppler,
   input  logic                     frozen_lock,
 
   // predictor
@@ -45,18 +44,17 @@ module pcc_sequencer
   input  logic [12:0]              eval_delay,
   input  logic signed [4:0]        eval_shift,
   input  logic [15:0]              eval_phase,
-  input  logic [23:0]              eval_doppler,
+  input  logic [31:0]              eval_doppler,
   output logic                     fit_request,
   output logic [5:0]               fit_context,
   output logic [63:0]              fit_time,
   output logic [12:0]              fit_delay,
-  output logic [3:0]               fit_main_index,
   output logic [15:0]              fit_phase,
-  output logic [23:0]              fit_doppler,
+  output logic [31:0]              fit_doppler,
   output logic                     fit_lock,
-  output logic [199:0]             fit_state_old,
+  output logic [191:0]             fit_state_old,
   input  logic                     fit_done,
-  input  logic [199:0]             fit_state_new,
+  input  logic [191:0]             fit_state_new,
   input  logic                     fit_busy,
 
   // record window
@@ -367,7 +365,7 @@ module pcc_sequencer
               next_shift     <= '0;
               next_delay     <= default_delay;
               next_phase     <= default_phase;
-              next_doppler   <= default_doppler;
+              next_doppler   <= {default_doppler, 8'd0};
               taps_zero      <= 1'b1;
               load_next      <= 1'b1;
               error_cold     <= 1'b1;
@@ -400,13 +398,13 @@ module pcc_sequencer
   end
 
   // Keep the fit state read at prefetch until the dwell's fit, two dwells in flight
-  logic [199:0] fit_slot [2];
+  logic [191:0] fit_slot [2];
   logic [255:0] memory_a_data;
   logic [255:0] memory_b_data;
 
   always_ff @(posedge clk) begin
     if (prefetch_state == PREFETCH_EVAL && eval_done) begin
-      fit_slot[head_slot] <= memory_b_data[255:56];
+      fit_slot[head_slot] <= memory_b_data[255:64];
     end
   end
 
@@ -484,7 +482,7 @@ module pcc_sequencer
   logic             freeze_cold;
   logic             freeze_slot;
   logic             fit_cancel;
-  logic [199:0]     old_state;
+  logic [191:0]     old_state;
   logic             store_freeze;
   logic             store_fit;
   logic             window_go;
@@ -516,7 +514,6 @@ module pcc_sequencer
 
   always_ff @(posedge clk) begin
     if (frozen_ready) begin
-      fit_main_index <= frozen_main_index;
       fit_phase      <= frozen_phase;
       fit_doppler    <= frozen_doppler;
       fit_lock       <= frozen_lock;
@@ -660,9 +657,11 @@ module pcc_sequencer
   assign memory_a_wdata  = store_freeze ? taps_record : window_wdata[255:0];
   // Select the fit data by state alone, because a read that delays the fit store needs no data
   // and the window waits for that store
-  assign memory_b_wdata  = store_freeze ? {old_state, frozen_doppler, frozen_phase, 3'b000, fit_delay}
+  // The Doppler word keeps its upper 24 bits where a 24-bit word stood, and its low byte above them
+  assign memory_b_wdata  = store_freeze
+                           ? {old_state, frozen_doppler[7:0], frozen_doppler[31:8], frozen_phase, 3'b000, fit_delay}
                          : (writeback_state == WRITEBACK_STORE)
-                           ? {fit_state_old, fit_doppler, fit_phase, 3'b000, fit_delay}
+                           ? {fit_state_old, fit_doppler[7:0], fit_doppler[31:8], fit_phase, 3'b000, fit_delay}
                          : window_wdata[511:256];
 
   pcc_ram_64x256 u_memory_a (

@@ -5,7 +5,7 @@ import zlib
 
 import numpy
 
-SCALE = 4
+SCALE = 3
 COLORS = {
     "u_refbuf": (230, 159, 0), "u_rotator": (86, 180, 233), "u_filter": (0, 158, 115),
     "u_lockdet": (240, 228, 66), "u_sequencer": (0, 114, 178), "u_predictor": (213, 94, 0),
@@ -37,6 +37,8 @@ height = int(cells[0][1][3] * SCALE) + 1
 print(f"Drawing {len(cells) - 1} cells on {width} x {height} pixels")
 
 # Paint standard cells first, then the memories with a light edge
+trunk = [(box[0], box[1]) for kind, box in cells[1:] if kind == "trunk"]
+cells = [cell for cell in cells if cell[0] != "trunk"]
 pixels = numpy.full((height, width, 3), 255, dtype=numpy.uint8)
 for layer in ("cells", "memory"):
     for kind, (x0, y0, x1, y1) in cells[1:]:
@@ -48,6 +50,16 @@ for layer in ("cells", "memory"):
         if kind == "memory":
             pixels[top:bottom, left:left + 2] = pixels[top:bottom, right - 2:right] = (200, 200, 200)
             pixels[top:top + 2, left:right] = pixels[bottom - 2:bottom, left:right] = (200, 200, 200)
+
+# Draw the clock trunk as a black line, north and then east between its stages, with a square at each stage
+for (x0, y0), (x1, y1) in zip(trunk, trunk[1:]):
+    for xa, ya, xb, yb in ((x0, y0, x0, y1), (x0, y1, x1, y1)):
+        left, right = sorted((int(xa * SCALE), int(xb * SCALE)))
+        low, high = sorted((int(ya * SCALE), int(yb * SCALE)))
+        pixels[max(height - high - 2, 0):height - low + 2, max(left - 2, 0):right + 2] = (0, 0, 0)
+for x, y in trunk[1:]:
+    column, row = int(x * SCALE), height - int(y * SCALE)
+    pixels[max(row - 6, 0):row + 6, max(column - 6, 0):column + 6] = (0, 0, 0)
 pixels[0:2, :] = pixels[-2:, :] = pixels[:, 0:2] = pixels[:, -2:] = (0, 0, 0)
 write_png(sys.argv[2], pixels)
 print(f"Wrote {sys.argv[2]}")

@@ -48,6 +48,8 @@ reason = "placement swaps the flops to scan flops and stitches the chains; the R
 
 # The feed points are the supply bumps on M9, which the grid stage writes to signoff/pcc_bumps.toml
 [power]
+# Activity over the mixed dwells of the workload run, before its rotating schedule
+to_ns = "mixed_end_ns"
 macro_mw = { fakeregfile_128x64 = 3.0, fakeram7_64x256 = 4.0, fakeram_256x128 = 4.0 }
 
 [[allow]]

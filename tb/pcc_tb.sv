@@ -8,12 +8,15 @@ module pcc_tb;
   localparam int MAX_DELAY = 4607;
   localparam int CONTEXTS = 64;
   localparam int PREFETCH_LEAD = 64;
+  localparam int WRITE_BACK_SLOTS = 39;
   localparam int FIT_CYCLES = 1024;
+  localparam real TWO32 = 4294967296.0;
 
   // Reset lengths and first transfers
   localparam int CORE_RESET_CYCLES = 4;
   localparam int AXI_RESET_CYCLES = 102;
   localparam int CORE_FIRST_EDGE = 3;
+  localparam int CORE_FIRST_SLOT = 2;
   localparam int AXI_FIRST_EDGE = 4;
 
   // Allowances where the interface gives a bound rather than a cycle
@@ -476,6 +479,93 @@ module pcc_tb;
     im = sum_re * rotate_im + sum_im * rotate_re;
   endfunction
 
+  // Echo of the model's case files
+  // The delay is a quadratic in the model's slots, and each of three paths reads the reference
+  // at its fractional delay by 4-point Lagrange interpolation, as the model does.
+  bit case_echo;
+  longint case_offset;
+  real case_ratio;
+  real case_d0[CONTEXTS];
+  real case_d1[CONTEXTS];
+  real case_d2[CONTEXTS];
+  real case_f0[CONTEXTS];
+  real case_p0[CONTEXTS];
+  real case_path_re[CONTEXTS][3];
+  real case_path_im[CONTEXTS][3];
+  int case_cursor;
+
+  function automatic real case_delay(input int context_index, input longint slot);
+    real t;
+    t = real'(slot - case_offset);
+    return case_d0[context_index] + case_d1[context_index] * t + case_d2[context_index] * t * t;
+  endfunction
+
+  function automatic real case_doppler(input int context_index, input longint slot);
+    real t;
+    t = real'(slot - case_offset);
+    return case_f0[context_index] - case_ratio * (case_d1[context_index] + 2.0 * case_d2[context_index] * t);
+  endfunction
+
+  function automatic real case_turns(input int context_index, input longint slot);
+    real t;
+    real turns;
+    t = real'(slot - case_offset);
+    turns = case_p0[context_index] + case_f0[context_index] * t
+            - case_ratio * (case_delay(context_index, slot) - case_d0[context_index]);
+    return turns - $floor(turns);
+  endfunction
+
+  function automatic void case_echo_at(input int context_index, input longint slot, output real re, output real im);
+    real tau;
+    real f;
+    real weight[4];
+    real sum_re;
+    real sum_im;
+    real path_re;
+    real path_im;
+    real sample_re;
+    real sample_im;
+    real rotate_re;
+    real rotate_im;
+    longint whole;
+    tau = case_delay(context_index, slot);
+    whole = longint'($floor(tau));
+    f = tau - $floor(tau);
+    weight[0] = -f * (f - 1.0) * (f - 2.0) / 6.0;
+    weight[1] = (f + 1.0) * (f - 1.0) * (f - 2.0) / 2.0;
+    weight[2] = -(f + 1.0) * f * (f - 2.0) / 2.0;
+    weight[3] = (f + 1.0) * f * (f - 1.0) / 6.0;
+    sum_re = 0.0;
+    sum_im = 0.0;
+    for (int j = 0; j < 3; j++) begin
+      path_re = 0.0;
+      path_im = 0.0;
+      for (int w = 0; w < 4; w++) begin
+        reference_at(slot - whole - longint'(j + w - 2), sample_re, sample_im);
+        path_re += weight[w] * sample_re;
+        path_im += weight[w] * sample_im;
+      end
+      sum_re += case_path_re[context_index][j] * path_re - case_path_im[context_index][j] * path_im;
+      sum_im += case_path_re[context_index][j] * path_im + case_path_im[context_index][j] * path_re;
+    end
+    rotate_re = $cos(6.283185307179586 * case_turns(context_index, slot));
+    rotate_im = $sin(6.283185307179586 * case_turns(context_index, slot));
+    re = sum_re * rotate_re - sum_im * rotate_im;
+    im = sum_re * rotate_im + sum_im * rotate_re;
+  endfunction
+
+  // Find the dwell that covers a slot, with no echo in the gaps
+  // Slots only move forward, so the search starts where the last one ended.
+  function automatic int case_context_at(input longint slot);
+    while (case_cursor < dwell_log.size() && dwell_log[case_cursor].finish <= slot) begin
+      case_cursor++;
+    end
+    if (case_cursor < dwell_log.size() && dwell_log[case_cursor].start <= slot) begin
+      return dwell_log[case_cursor].context_index;
+    end
+    return -1;
+  endfunction
+
   // Draw the samples of one slot
   function automatic void make_slot(input longint slot);
     int index;
@@ -517,9 +607,12 @@ module pcc_tb;
     // Echo of the context on the air
     echo_i = 0.0;
     echo_q = 0.0;
-    context_index = echo_context_at(slot);
+    context_index = case_echo ? case_context_at(slot) : echo_context_at(slot);
     if (echo_enable && context_index >= 0) begin
-      if (moving_echo) begin
+      if (case_echo) begin
+        case_echo_at(context_index, slot, echo_i, echo_q);
+      end
+      else if (moving_echo) begin
         moving_echo_at(context_index, slot, echo_i, echo_q);
       end
       else begin
@@ -668,6 +761,17 @@ module pcc_tb;
     return int'(value);
   endfunction
 
+  // Record word 9 keeps Doppler bits 31 to 8 low and bits 7 to 0 on top
+  function automatic logic [31:0] doppler_word9(input int doppler);
+    logic [31:0] word;
+    word = 32'(doppler);
+    return {word[7:0], word[31:8]};
+  endfunction
+
+  function automatic int word_doppler(input logic [31:0] words[16]);
+    return int'({words[9][23:0], words[9][31:24]});
+  endfunction
+
   // Rotate one reference sample
   function automatic void rotate(input int s_i, input int s_q, input bit [31:0] phase,
                                  output int x_i, output int x_q);
@@ -735,7 +839,7 @@ module pcc_tb;
     control_predict = 1'b1;
     step_acq_shift = 8;
     step_track_shift = 9;
-    step_acq_length = 1024;
+    step_acq_length = 512;
     lock_avg_shift = 10;
     lock_on = 192;
     lock_off = 218;
@@ -783,8 +887,8 @@ module pcc_tb;
       end
     end
 
-    // The phase of slot F is the phase of slot F - 1 plus f >>> 8.
-    phase = (int'(rotator_phase[31:16]) + (rotator_doppler >>> 8)) & 16'hffff;
+    // The phase of slot F is the phase of slot F - 1 plus f >>> 16.
+    phase = (int'(rotator_phase[31:16]) + (rotator_doppler >>> 16)) & 16'hffff;
     record_valid[context_index] = 1'b1;
     record_delay[context_index] = delay_now;
     record_doppler[context_index] = rotator_doppler;
@@ -827,7 +931,7 @@ module pcc_tb;
     else begin
       delay_now = default_delay;
       rotator_phase = {default_phase[15:0], 16'h0000};
-      rotator_doppler = default_doppler;
+      rotator_doppler = default_doppler <<< 8;
     end
     rotator_known = 1'b1;
     epoch_now = ~epoch_now;
@@ -867,7 +971,7 @@ module pcc_tb;
 
     // Rotator
     if (!switched) begin
-      rotator_phase = rotator_phase + {rotator_doppler[23:0], 8'h00};
+      rotator_phase = rotator_phase + 32'(rotator_doppler);
     end
 
     // Bank switch
@@ -1042,9 +1146,9 @@ module pcc_tb;
       fail($sformatf("record %0d phase %0h, expected %0h", context_index, words[8][31:16],
                      record_phase[context_index][15:0]));
     end
-    if (words[9][23:0] != record_doppler[context_index][23:0]) begin
-      fail($sformatf("record %0d Doppler %0h, expected %0h", context_index, words[9][23:0],
-                     record_doppler[context_index][23:0]));
+    if (word_doppler(words) != record_doppler[context_index]) begin
+      fail($sformatf("record %0d Doppler %08h, expected %08h", context_index, word_doppler(words),
+                     record_doppler[context_index]));
     end
     for (int c = 0; c < candidate_count; c++) begin
       for (int k = 0; k < NUM_TAPS; k++) begin
@@ -1084,6 +1188,8 @@ module pcc_tb;
 
   bit ring_check;
   bit lock_check;
+  int window_first;
+  int window_last;
   int lock_avg_shift;
   int lock_on;
   int lock_off;
@@ -1145,8 +1251,8 @@ module pcc_tb;
     end
     else if (core_reset_seen) begin
       quiet = (n >= core_assert_edge + CORE_SYNC_CYCLES && n <= core_release_edge + 1)
-              || (slot >= core_assert_edge + CORE_SYNC_CYCLES && slot <= core_release_edge);
-      judged = slot >= core_release_edge + CORE_SYNC_CYCLES;
+              || (slot >= core_assert_edge + CORE_SYNC_CYCLES && slot < core_release_edge + CORE_FIRST_SLOT);
+      judged = slot >= core_release_edge + CORE_FIRST_SLOT;
     end
     if (quiet && (out_valid !== 1'b0 || out_lock !== 1'b0)) begin
       fail($sformatf("out_valid %b out_lock %b while the core is in reset", out_valid, out_lock));
@@ -1204,7 +1310,7 @@ module pcc_tb;
       end
     end
     if (dwell >= 0 && rx_valid_history[index]) begin
-      if (slot - dwell_log[dwell].start >= 1792 && slot - dwell_log[dwell].start < 2048) begin
+      if (slot - dwell_log[dwell].start >= window_first && slot - dwell_log[dwell].start <= window_last) begin
         echo_i = 4.0 * real'(rx_i_history[index] - forward_i_history[index]);
         echo_q = 4.0 * real'(rx_q_history[index] - forward_q_history[index]);
         residual_i = real'(got_i) - 4.0 * real'(forward_i_history[index]);
@@ -1286,7 +1392,7 @@ module pcc_tb;
         dwell.switch_slot = schedule[schedule.size() - 1].finish - dwell_skew + switch_skew;
       end
       if (schedule[schedule.size() - 1].context_index == notice.context_index) begin
-        if (gap < PREFETCH_LEAD) begin
+        if (gap < PREFETCH_LEAD + WRITE_BACK_SLOTS) begin
           dwell.path = PATH_SAME;
         end
         else if (gap < FIT_CYCLES + PREFETCH_LEAD + 128) begin
@@ -1894,9 +2000,9 @@ module pcc_tb;
       words[k] = {tap_q[k][15:0], tap_i[k][15:0]};
     end
     words[8] = {phase[15:0], 3'b000, delay[12:0]};
-    words[9] = {8'h00, doppler[23:0]};
+    words[9] = doppler_word9(doppler);
     window_write(context_index, words);
-    model_write_record(context_index, delay, int'($signed(doppler[23:0])), phase & 16'hffff, tap_i, tap_q);
+    model_write_record(context_index, delay, doppler, phase & 16'hffff, tap_i, tap_q);
   endtask
 
   // Taps that cancel a fixed echo exactly, with the rotator's gain of 2047/2048 undone
@@ -1908,7 +2014,7 @@ module pcc_tb;
     real scale;
     scale = 16384.0 * 2048.0 / 2047.0;
     for (int k = 0; k < NUM_TAPS; k++) begin
-      turn = 6.283185307179586 * real'(k) * real'(doppler) / 16777216.0;
+      turn = 6.283185307179586 * real'(k) * real'(doppler) / TWO32;
       re = (echo_re[context_index][k] * $cos(turn) - echo_im[context_index][k] * $sin(turn)) * scale;
       im = (echo_re[context_index][k] * $sin(turn) + echo_im[context_index][k] * $cos(turn)) * scale;
       tap_i[k] = $rtoi(re >= 0.0 ? re + 0.5 : re - 0.5);
@@ -2053,7 +2159,7 @@ module pcc_tb;
                                input longint switch_slot);
     int tap_i[NUM_TAPS];
     int tap_q[NUM_TAPS];
-    echo_doppler[context_index] = real'(doppler) / 16777216.0;
+    echo_doppler[context_index] = real'(doppler) / TWO32;
     echo_phase[context_index] = real'(phase) / 65536.0;
     echo_phase_slot[context_index] = switch_slot;
     calibrated_taps(context_index, doppler, tap_i, tap_q);
@@ -2184,10 +2290,9 @@ module pcc_tb;
     request_service(SERVICE_START_CONTEXT);
   endtask
 
-  task automatic start_moving_context(input int context_index, input int delay, input longint switch_slot);
+  task automatic start_moving_context(input int context_index, input longint switch_slot);
     wait (!service_pending);
     service_context = context_index;
-    service_delay = delay;
     service_slot = switch_slot;
     request_service(SERVICE_START_MOVING);
   endtask
@@ -2201,7 +2306,7 @@ module pcc_tb;
                                                     service_phase, service_tap_i, service_tap_q);
         SERVICE_CHECK_RECORD: serve_check_record(service_context);
         SERVICE_START_CONTEXT: serve_start_context(service_context, service_doppler, service_phase, service_slot);
-        SERVICE_START_MOVING: serve_start_moving_context(service_context, service_delay, service_slot);
+        SERVICE_START_MOVING: serve_start_moving_context(service_context, service_slot);
         default: ;
       endcase
       service_pending = 1'b0;
@@ -2408,7 +2513,7 @@ module pcc_tb;
     contexts = '{20, 20, 20, 20, 20, 21, 22, 23, 20, 0, 0, 0, 0, 0, 0, 0};
     gaps = '{0, 0, 8, 56, 300, 0, 8, 56, 20, 0, 0, 0, 0, 0, 0, 0};
     delays = '{700, 700, 700, 700, 700, 3100, 45, 4400, 700, 0, 0, 0, 0, 0, 0, 0};
-    dopplers = '{0, 0, 0, 0, 0, 700, -1100, 2500, 0, 0, 0, 0, 0, 0, 0, 0};
+    dopplers = '{0, 0, 0, 0, 0, 179301, -281497, 640093, 0, 0, 0, 0, 0, 0, 0, 0};
     boundary_run(9, contexts, gaps, delays, dopplers, 1'b0);
   endtask
 
@@ -2420,7 +2525,7 @@ module pcc_tb;
     contexts = '{30, 31, 32, 33, 34, 30, 31, 0, 0, 0, 0, 0, 0, 0, 0, 0};
     gaps = '{0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0};
     delays = '{37, 2100, 4500, 800, 12, 37, 2100, 0, 0, 0, 0, 0, 0, 0, 0, 0};
-    dopplers = '{300, -450, 0, 1200, -2000, 300, -450, 0, 0, 0, 0, 0, 0, 0, 0, 0};
+    dopplers = '{76871, -115149, 0, 307337, -511907, 76871, -115149, 0, 0, 0, 0, 0, 0, 0, 0, 0};
     boundary_run(7, contexts, gaps, delays, dopplers, 1'b1);
   endtask
 
@@ -2437,6 +2542,7 @@ module pcc_tb;
     logic [31:0] data;
     longint notice_base;
     longint start;
+    longint finish;
     ref_sigma = 100.0;
     forward_sigma = 80.0;
     echo_enable = 1'b0;
@@ -2451,7 +2557,7 @@ module pcc_tb;
       end
       tap_i[n % NUM_TAPS] = 6000 + 500 * n;
       tap_q[(n + 3) % NUM_TAPS] = -3000 - 100 * n;
-      give_start_state(40 + n, 100 + 251 * n, 97 * n - 500, 4000 * n, tap_i, tap_q);
+      give_start_state(40 + n, 100 + 251 * n, 24851 * n - 128037, 4000 * n, tap_i, tap_q);
     end
     expect_register(ADDR_ERROR, 32'h0, 32'hf, "ERROR before any notice");
 
@@ -2501,16 +2607,44 @@ module pcc_tb;
     expect_register(ADDR_ERROR, 32'h0, 32'hf, "ERROR after clearing");
 
     // Each queued dwell in turn
+    // A dwell leaves the queue for a notice sampled from slot S - 1 on. A notice of the longest
+    // lead at S - 2 still meets a full queue, and FULL is reported ahead of the overlap that it
+    // also has. At S + 1 the freed entry takes a dwell that follows the last queued one.
     for (int n = 0; n < 16; n++) begin
       start = notice_base + 4096 * n + 65535;
+      if (n < 2) begin
+        announce(57, start - 2 + n + 65535, 4096, 65535, 1'b0);
+        announce(41 + 2 * n, start + 1 + 65535, 4096, 65535);
+        wait_slot(start + 200);
+        expect_register(ADDR_ERROR, error_bits(n == 0 ? ERROR_FULL : ERROR_OVERLAP), 32'hf,
+                        $sformatf("ERROR after a notice at S - %0d with a full queue", 2 - n));
+        write_register(ADDR_ERROR, 32'hf);
+      end
       wait_slot(start + 300);
       if (n % 4 == 0 || n == 15) begin
         progress($sformatf("queued dwell %0d of context %0d", n, 40 + n));
       end
-      expect_register(ADDR_STATUS, {19'h0, 5'(15 - n), 6'(40 + n), 1'b1, 1'b0}, 32'h0000_1ffe,
+      expect_register(ADDR_STATUS, {19'h0, 5'(n == 0 ? 16 : 17 - n), 6'(40 + n), 1'b1, 1'b0}, 32'h0000_1ffe,
                       $sformatf("STATUS in queued dwell %0d", n));
     end
-    wait_slot(notice_base + 4096 * 16 + 65535 + 100);
+
+    // Notices in the slot of a freeze and while its fit runs
+    start = notice_base + 4096 * 16 + 65535;
+    wait_slot(start + 300);
+    expect_register(ADDR_STATUS, {19'h0, 5'd1, 6'd41, 1'b1, 1'b0}, 32'h0000_1ffe, "STATUS in the dwell noticed at S + 1");
+    start = start + 4096;
+    finish = start + 4096;
+    wait_slot(start + 300);
+    expect_register(ADDR_STATUS, {19'h0, 5'd0, 6'd43, 1'b1, 1'b0}, 32'h0000_1ffe, "STATUS in the second dwell noticed at S + 1");
+    announce(43, finish + 2000, 4096, 2000);
+    announce(42, finish + 8300, 4096, 8000);
+    wait_slot(finish + 330);
+    expect_register(ADDR_STATUS, {19'h0, 5'd2, 8'h00}, 32'h0000_1f02, "STATUS after notices at a freeze and in its fit");
+    wait_slot(finish + 2300);
+    expect_register(ADDR_STATUS, {19'h0, 5'd1, 6'd43, 1'b1, 1'b0}, 32'h0000_1ffe, "STATUS in the dwell noticed at a freeze");
+    wait_slot(finish + 8600);
+    expect_register(ADDR_STATUS, {19'h0, 5'd0, 6'd42, 1'b1, 1'b0}, 32'h0000_1ffe, "STATUS in the dwell noticed in a fit");
+    wait_slot(finish + 8300 + 4096 + 100);
     expect_register(ADDR_ERROR, 32'h0, 32'hf, "ERROR after the queued dwells");
     report_model();
   endtask
@@ -2532,7 +2666,7 @@ module pcc_tb;
       words[n] = n < NUM_TAPS ? 32'(misc_random()) : 32'h0;
     end
     words[8] = {16'(misc_random()), 3'b000, 13'(misc_range(0, MAX_DELAY))};
-    words[9] = {8'h00, 24'(misc_random())};
+    words[9] = 32'(misc_random());
   endtask
 
   task automatic test_axi_reset();
@@ -2565,7 +2699,7 @@ module pcc_tb;
         tap_i[k] = misc_range(-8000, 8000);
         tap_q[k] = misc_range(-8000, 8000);
       end
-      give_start_state(n, 300 * n, 150 * n, 999 * n, tap_i, tap_q);
+      give_start_state(n, 300 * n, 38417 * n, 999 * n, tap_i, tap_q);
     end
     random_record(words);
     write_words(X, words);
@@ -2770,7 +2904,7 @@ module pcc_tb;
   task automatic check_core_reset_values();
     expect_register(ADDR_ID, ID_VALUE, 32'hffff_ffff, "ID");
     expect_register(ADDR_CTRL, 32'h5, 32'hffff_ffff, "CTRL after reset");
-    expect_register(ADDR_STEP, 32'h0004_0098, 32'hffff_ffff, "STEP after reset");
+    expect_register(ADDR_STEP, 32'h0002_0098, 32'hffff_ffff, "STEP after reset");
     expect_register(ADDR_TRACK, 32'h0, 32'hffff_ffff, "TRACK after reset");
     expect_register(ADDR_LOCK, 32'h00da_c00a, 32'hffff_ffff, "LOCK after reset");
     expect_register(ADDR_DEFAULT_DELAY, 32'h0, 32'hffff_ffff, "DEFAULT_DELAY after reset");
@@ -2801,7 +2935,7 @@ module pcc_tb;
 
     // Dwell in progress
     start = known_from + 1200;
-    start_context(1, 500, 12345, start - (NUM_TAPS - 1));
+    start_context(1, 128093, 12345, start - (NUM_TAPS - 1));
     announce(1, start, 6000, 400);
     fork
       axi_traffic();
@@ -2833,7 +2967,7 @@ module pcc_tb;
     if (start < cycle + 2000) begin
       start = cycle + 2000;
     end
-    start_context(2, -700, 5000, start - (NUM_TAPS - 1));
+    start_context(2, -179171, 5000, start - (NUM_TAPS - 1));
     announce(2, start, 4096, 1500);
     wait_slot(start + 4096 + FIT_CYCLES + 100);
     stop_traffic();
@@ -2842,7 +2976,106 @@ module pcc_tb;
     if (report_dwells(1, 1'b1) < 25.0) begin
       fail("the dwell after the core reset did not cancel 25 dB");
     end
+    reset_meets_sequencer();
     report_model();
+  endtask
+
+  // Core resets that meet a window command, a fit and the first notices after the reset
+  task automatic reset_meets_sequencer();
+    logic [31:0] words[16];
+    logic [31:0] data;
+    logic [1:0] response;
+    logic [1:0] command_response;
+    bit completed;
+    bit command_completed;
+    bit done;
+    longint accepted;
+    longint command_accepted;
+    longint aw_before;
+    longint start;
+    longint finish;
+    longint planned;
+
+    // Window command waiting behind a prefetch
+    progress("core reset with a window command waiting behind a prefetch");
+    start = cycle + 1500;
+    announce(2, start, 4096, 1000);
+    for (int n = 0; n < 16; n++) begin
+      words[n] = n < NUM_TAPS ? 32'(misc_random()) : 32'h0;
+    end
+    fill_window(3, words);
+    wait_slot(start - 69);
+    aw_before = aw_accepts;
+    done = 1'b0;
+    fork
+      begin
+        axi_write(ADDR_WINDOW_CMD, 32'd2, 4'hf, command_response, command_completed, command_accepted);
+        done = 1'b1;
+      end
+    join_none
+    while (aw_accepts == aw_before) begin
+      @(negedge clk);
+    end
+    wait_cycles(8);
+    if (done) begin
+      fail("bench: the window command finished before the core reset");
+    end
+    counted_core_reset(CORE_RESET_CYCLES);
+    axi_present_now = 1'b1;
+    axi_read(ADDR_VALID_LO, data, response, completed, accepted);
+    check_first_edge(read_accept_axi, 0, "first read after a core reset during a window command");
+    while (!done) begin
+      @(negedge clk);
+    end
+    if (response !== OKAY || data !== 32'h0) begin
+      fail($sformatf("VALID_LO reads %08h with %b after a core reset", data, response));
+    end
+    if (!command_completed || command_response !== SLVERR) begin
+      fail($sformatf("window command caught by a core reset answered %b", command_response));
+    end
+    expect_register(ADDR_VALID_HI, 32'h0, 32'hffff_ffff, "VALID_HI after a core reset");
+    wait_slot(start + 100);
+    expect_register(ADDR_STATUS, 32'h0, 32'h0000_1f02, "STATUS where the dwell of a cleared queue would run");
+    configure(3'b001, 6, 8, 1024);
+    write_register(ADDR_DEFAULT_DELAY, 32'd900);
+
+    // Notices in the last slot that a core reset ignores and the first that it takes
+    progress("notices in the two slots after a core reset ends");
+    @(negedge clk);
+    #((high_ps / 3) * 1ps);
+    core_reset_epoch++;
+    assert_core_reset();
+    wait_cycles(CORE_RESET_CYCLES - 1);
+    planned = cycle + 2;
+    start = planned + CORE_FIRST_SLOT + 2000;
+    announce(3, planned + CORE_FIRST_SLOT - 1 + 9000, 4096, 9000, 1'b0);
+    announce(3, start, 4096, 2000);
+    wait_cycles(1);
+    release_core_reset();
+    if (core_release_edge != planned) begin
+      fail($sformatf("bench: core reset released at %0d, planned %0d", core_release_edge, planned));
+    end
+    write_register(ADDR_DEFAULT_DELAY, 32'd900);
+    expect_register(ADDR_STATUS, {19'h0, 5'd1, 8'h00}, 32'h0000_1f00, "STATUS after notices at R + 1 and R + 2");
+    wait_slot(start + 100);
+    expect_register(ADDR_STATUS, {19'h0, 5'd0, 6'd3, 1'b1, 1'b0}, 32'h0000_1ffe, "STATUS in the dwell noticed at R + 2");
+    expect_register(ADDR_ERROR, error_bits(ERROR_COLD), 32'hf, "ERROR in a dwell after a core reset");
+    write_register(ADDR_ERROR, 32'hf);
+
+    // Core reset while the fit of that dwell runs
+    finish = start + 4096;
+    wait_slot(finish + 300);
+    progress("core reset while a fit runs");
+    counted_core_reset(CORE_RESET_CYCLES);
+    expect_register(ADDR_VALID_LO, 32'h0, 32'hffff_ffff, "VALID_LO after a core reset in a fit");
+    configure(3'b001, 6, 8, 1024);
+    write_register(ADDR_DEFAULT_DELAY, 32'd900);
+    start = cycle + 1500;
+    announce(3, start, 4096, 1000);
+    wait_slot(start + 100);
+    expect_register(ADDR_ERROR, error_bits(ERROR_COLD), 32'hf, "ERROR in the dwell after a core reset in a fit");
+    wait_slot(start + 4096 + FIT_CYCLES + 100);
+    check_record(3);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2869,7 +3102,7 @@ module pcc_tb;
   // Start a dwell with a random channel and a matching start state
   task automatic simple_dwell(input int context_index, input int delay, input longint start, input int length);
     make_channel(context_index, delay, 0.7);
-    start_context(context_index, misc_range(-900, 900), misc_range(0, 65535), start - (NUM_TAPS - 1));
+    start_context(context_index, misc_range(-230400, 230400), misc_range(0, 65535), start - (NUM_TAPS - 1));
     announce(context_index, start, length, 300);
   endtask
 
@@ -2905,6 +3138,11 @@ module pcc_tb;
     logic [31:0] old_phase;
     logic [31:0] value;
     bit write_done;
+    bit read_done;
+    logic [31:0] read_value;
+    logic [1:0] read_response;
+    bit read_completed;
+    longint read_accepted;
     logic [1:0] pending_response;
     bit pending_completed;
     longint pending_accepted;
@@ -3039,6 +3277,60 @@ module pcc_tb;
       end
     end
 
+    // A reset while a read waits behind a write
+    progress("resets while a read waits behind a write");
+    for (int k = 0; k < 6; k++) begin
+      kind = 1 + k % 2;
+      value = 32'h2000 + k;
+      write_done = 1'b0;
+      read_done = 1'b0;
+      fork
+        begin
+          axi_write(ADDR_DEFAULT_PHASE, value, 4'hf, pending_response, pending_completed, pending_accepted);
+          write_done = 1'b1;
+        end
+        begin
+          axi_read(ADDR_DEFAULT_PHASE, read_value, read_response, read_completed, read_accepted);
+          read_done = 1'b1;
+        end
+      join_none
+      while (s_axi_awvalid !== 1'b1) begin
+        @(negedge clk);
+      end
+      wait_cycles(4 + 6 * (k / 2));
+      if (kind == 1) begin
+        axi_reset(AXI_RESET_CYCLES);
+      end
+      else begin
+        core_reset_epoch++;
+        both_resets(CORE_RESET_CYCLES, AXI_RESET_CYCLES);
+      end
+      while (!write_done || !read_done) begin
+        @(negedge clk);
+      end
+      axi_present_now = 1'b1;
+      axi_read(ADDR_DEFAULT_PHASE, data, response, completed, accepted);
+      if (!completed || response !== OKAY) begin
+        fail($sformatf("first read after a reset with a read waiting: response %b", response));
+      end
+      check_first_edge(read_accept_axi, kind, $sformatf("first read after reset %0d with a read waiting", k));
+      if (kind == 1 && data !== (write_accept_seen(pending_accepted) ? value : 32'h0)) begin
+        fail($sformatf("DEFAULT_PHASE reads %08h after an AXI reset with a write accepted at %0d", data,
+                       pending_accepted));
+      end
+      if (kind == 2 && data !== 32'h0) begin
+        fail($sformatf("DEFAULT_PHASE reads %08h after both resets", data));
+      end
+      $display("  reset %0s with a read waiting: write %0s, read %0s, register %0s", kind == 1 ? "axi" : "both",
+               pending_completed ? "answered" : (write_accept_seen(pending_accepted) ? "accepted" : "withdrawn"),
+               read_completed ? "answered" : (read_accepted >= 0 ? "accepted" : "withdrawn"),
+               data === value ? "new" : "reset");
+      if (kind == 2) begin
+        configure(3'b000, 6, 8, 1024);
+      end
+      write_register(ADDR_DEFAULT_PHASE, 32'h0);
+    end
+
     // Streams after the last reset
     start = known_from + 1300;
     if (start < cycle + 800) begin
@@ -3074,8 +3366,8 @@ module pcc_tb;
     plan_dwell(3, int'(base), 4096, 500);
     plan_dwell(4, 8, 4096, 2000);
     plan_dwell(3, 0, 4096, 64);
-    start_context(3, 800, 7000, plan_switch[0]);
-    start_context(4, -600, 30000, plan_switch[1]);
+    start_context(3, 204893, 7000, plan_switch[0]);
+    start_context(4, -153541, 30000, plan_switch[1]);
     fork
       announce_plan();
     join_none
@@ -3306,7 +3598,7 @@ module pcc_tb;
     configure(3'b001, 6, 8, 1024);
     make_channel(6, 2000, 0.7);
     start = cycle + 1500;
-    start_context(6, 321, 4321, start - (NUM_TAPS - 1));
+    start_context(6, 82247, 4321, start - (NUM_TAPS - 1));
     announce(6, start, 4096, 600);
     wait_slot(start + 1000);
     expect_register(ADDR_STATUS, {19'h0, 5'h0, 6'd6, 1'b1, 1'b0}, 32'h0000_1ffe, "STATUS in the dwell");
@@ -3314,13 +3606,342 @@ module pcc_tb;
       tap_i[k] = misc_range(-30000, 30000);
       tap_q[k] = misc_range(-30000, 30000);
     end
-    give_start_state(6, 77, 12345, 999, tap_i, tap_q);
+    give_start_state(6, 77, 3160393, 999, tap_i, tap_q);
     wait_slot(start + 4096);
 
     // The model record of context 6 is now the frozen state again
     wait_slot(start + 4096 + FIT_CYCLES + 100);
     check_record(6);
+    read_with_write();
+    error_against_clear();
+    window_against_dwell();
     report_model();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Run regs, second part: register accesses that meet each other or a dwell
+
+  // Tell whether the port can accept a transfer at the edge of a slot
+  function automatic bit accept_slot(input longint slot);
+    return slot % 2 == last_aw_accept_cycle % 2;
+  endfunction
+
+  // Write so that the port accepts the transfer at the edge of a given slot
+  // The master presents at the axi_clk edge four clk edges earlier, and the idle port raises
+  // READY for the edge after next.
+  task automatic write_at(input longint slot, input logic [11:0] address, input logic [31:0] data,
+                          input string name);
+    logic [1:0] response;
+    bit completed;
+    longint accepted;
+    wait_slot(slot - 5);
+    axi_write(address, data, 4'hf, response, completed, accepted);
+    if (accepted != slot) begin
+      fail($sformatf("bench: %s accepted at slot %0d, aimed at %0d", name, accepted, slot));
+    end
+    if (!completed || response !== OKAY) begin
+      fail($sformatf("%s answered %b", name, response));
+    end
+    else begin
+      mirror_write(address, data, 4'hf);
+    end
+  endtask
+
+  // A read and a write offered together
+  task automatic read_with_write();
+    logic [31:0] data;
+    logic [1:0] response;
+    logic [1:0] write_response;
+    bit completed;
+    bit write_completed;
+    longint read_accepted;
+    longint write_accepted;
+    longint aw_before;
+    longint ar_before;
+    longint r_before;
+    longint b_before;
+    logic [31:0] value;
+
+    // Complete write and read at the same edge: the write goes first
+    progress("regs: a read and a write of DEFAULT_PHASE offered at the same edge");
+    for (int n = 0; n < 2; n++) begin
+      value = 32'h5a00 + n;
+      wait_point_b();
+      fork
+        axi_write(ADDR_DEFAULT_PHASE, value, 4'hf, write_response, write_completed, write_accepted);
+        axi_read(ADDR_DEFAULT_PHASE, data, response, completed, read_accepted);
+      join
+      if (!write_completed || write_response !== OKAY || !completed || response !== OKAY) begin
+        fail($sformatf("read with write: responses %b and %b", write_response, response));
+      end
+      else if (write_accepted >= read_accepted || data !== value) begin
+        fail($sformatf("read with write: write accepted at %0d, read at %0d, read %08h after writing %08h",
+                       write_accepted, read_accepted, data, value));
+      end
+      mirror_write(ADDR_DEFAULT_PHASE, value, 4'hf);
+    end
+
+    // A write address without its data does not hold off a read
+    progress("regs: a read offered with a write address whose data comes later");
+    wait_point_a();
+    aw_before = aw_accepts;
+    ar_before = ar_accepts;
+    r_before = r_count;
+    b_before = b_count;
+    value = 32'h00a5;
+    s_axi_awvalid = 1'b1;
+    s_axi_awaddr = ADDR_DEFAULT_PHASE;
+    s_axi_arvalid = 1'b1;
+    s_axi_araddr = ADDR_DEFAULT_PHASE;
+    for (int n = 0; n < 20 && ar_accepts == ar_before; n++) begin
+      wait_point_a();
+    end
+    s_axi_arvalid = 1'b0;
+    if (ar_accepts == ar_before || aw_accepts != aw_before) begin
+      fail("a read beside a write address without data was not taken first");
+    end
+    for (int n = 0; n < 20 && r_count == r_before; n++) begin
+      wait_point_a();
+    end
+    if (r_count == r_before) begin
+      fail("no response to a read beside a write address");
+    end
+    else begin
+      data = r_data.pop_front();
+      response = r_responses.pop_front();
+      if (response !== OKAY || data !== 32'h5a01) begin
+        fail($sformatf("read beside a write address reads %08h with %b", data, response));
+      end
+    end
+
+    // The data follows and the write completes
+    s_axi_wvalid = 1'b1;
+    s_axi_wdata = value;
+    s_axi_wstrb = 4'hf;
+    for (int n = 0; n < 20 && aw_accepts == aw_before; n++) begin
+      wait_point_a();
+    end
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    for (int n = 0; n < 20 && b_count == b_before; n++) begin
+      wait_point_a();
+    end
+    if (b_count == b_before) begin
+      fail("no response to a write whose data came late");
+    end
+    else begin
+      response = b_responses.pop_front();
+      if (response !== OKAY) begin
+        fail($sformatf("write whose data came late answered %b", response));
+      end
+    end
+    mirror_write(ADDR_DEFAULT_PHASE, value, 4'hf);
+    expect_register(ADDR_DEFAULT_PHASE, value, 32'hffff_ffff, "DEFAULT_PHASE after the late write data");
+  endtask
+
+  // An ERROR event against a clearing write
+  // A notice with a lead of 63 sampled at slot T sets LEAD in the cycle in which a clear accepted
+  // at slot T + 1 acts, and the event must win.
+  task automatic error_against_clear();
+    longint notice_slot;
+    logic [31:0] data;
+    for (int distance = 2; distance >= 1; distance--) begin
+      write_register(ADDR_ERROR, 32'hf);
+      notice_slot = cycle + 300;
+      if (!accept_slot(notice_slot + distance)) begin
+        notice_slot++;
+      end
+      announce(8, notice_slot + 63, 4096, 63, 1'b0);
+      write_at(notice_slot + distance, ADDR_ERROR, error_bits(ERROR_LEAD), "ERROR clear");
+      read_register(ADDR_ERROR, data);
+      progress($sformatf("regs: LEAD event of slot %0d against a clear accepted at slot %0d: ERROR reads %0h",
+                         notice_slot, notice_slot + distance, data));
+      if (data[ERROR_LEAD] != (distance == 1)) begin
+        fail($sformatf("ERROR.LEAD %0d after a notice %0d slots before a clearing write", data[ERROR_LEAD],
+                       distance));
+      end
+    end
+    write_register(ADDR_ERROR, 32'hf);
+  endtask
+
+  // A record with random fields and no fit state
+  task automatic random_state(output int delay, output int doppler, output int phase, output int tap_i[NUM_TAPS],
+                              output int tap_q[NUM_TAPS], output logic [31:0] words[16]);
+    delay = misc_range(100, MAX_DELAY);
+    doppler = misc_range(-768000, 768000);
+    phase = misc_range(0, 65535);
+    for (int n = 0; n < 16; n++) begin
+      words[n] = 32'h0;
+    end
+    for (int k = 0; k < NUM_TAPS; k++) begin
+      tap_i[k] = misc_range(-12000, 12000);
+      tap_q[k] = misc_range(-12000, 12000);
+      words[k] = {tap_q[k][15:0], tap_i[k][15:0]};
+    end
+    words[8] = {phase[15:0], 3'b000, delay[12:0]};
+    words[9] = doppler_word9(doppler);
+  endtask
+
+  // Fill the window buffer without a command
+  task automatic fill_window(input int context_index, input logic [31:0] words[16]);
+    write_register(ADDR_WINDOW_CONTEXT, 32'(context_index));
+    for (int n = 0; n < 16; n++) begin
+      write_register(ADDR_WINDOW + 12'(4 * n), words[n]);
+    end
+  endtask
+
+  function automatic void compare_words(input logic [31:0] got[16], input logic [31:0] expected[16],
+                                        input string name);
+    for (int n = 0; n < 16; n++) begin
+      if (got[n] !== expected[n]) begin
+        fail($sformatf("%s: word %0d reads %08h, expected %08h", name, n, got[n], expected[n]));
+        return;
+      end
+    end
+  endfunction
+
+  // First slot at or after a given one whose offset slot the port can accept at
+  function automatic longint aligned_start(input longint earliest, input int offset);
+    return accept_slot(earliest + offset) ? earliest : earliest + 1;
+  endfunction
+
+  // Window commands and valid clears against a dwell of the same context
+  // With ADAPT and PREDICT off the frozen record is the restored one, so the datapath model
+  // and the records show which record each dwell restored. The model takes a command only
+  // where the interface says that the dwell uses it.
+  task automatic window_against_dwell();
+    localparam int N = 50;
+    localparam int LENGTH = 4096;
+    localparam int LEAD = 1200;
+    localparam logic [31:0] BIT = 32'h1 << (N - 32);
+    int delay;
+    int doppler;
+    int phase;
+    int tap_i[NUM_TAPS];
+    int tap_q[NUM_TAPS];
+    logic [31:0] words[16];
+    logic [31:0] written[16];
+    longint start;
+    longint finish;
+
+    configure(3'b000, 6, 8, 1024);
+    write_register(ADDR_DEFAULT_DELAY, 32'd1234);
+    write_register(ADDR_DEFAULT_DOPPLER, 32'd0);
+    write_register(ADDR_DEFAULT_PHASE, 32'h2222);
+    random_state(delay, doppler, phase, tap_i, tap_q, words);
+    give_start_state(N, delay, doppler, phase, tap_i, tap_q);
+
+    // Command accepted at S - 68 for a context with its valid bit clear: a warm dwell that
+    // restores the written record
+    start = aligned_start(cycle + 1500, -68);
+    finish = start + LENGTH;
+    announce(N, start, LENGTH, LEAD);
+    write_register(ADDR_VALID_HI, BIT);
+    record_valid[N] = 1'b0;
+    write_register(ADDR_ERROR, 32'hf);
+    random_state(delay, doppler, phase, tap_i, tap_q, written);
+    fill_window(N, written);
+    write_at(start - 68, ADDR_WINDOW_CMD, 32'd2, "window write at S - 68");
+    model_write_record(N, delay, doppler, phase, tap_i, tap_q);
+    wait_slot(start + 100);
+    expect_register(ADDR_ERROR, 32'h0, 32'hf, "ERROR after a window write at S - 68 to a context with its bit clear");
+    wait_slot(start + 1000);
+    window_read(N, words);
+    compare_words(words, written, "record read in a dwell");
+    wait_slot(finish + FIT_CYCLES + 100);
+    check_record(N);
+    progress("regs: window write accepted at S - 68 restored, record read in the dwell as written");
+
+    // Command accepted at S - 67, and another at F + 35: neither is kept
+    start = aligned_start(cycle + 1500, -67);
+    finish = start + LENGTH;
+    announce(N, start, LENGTH, LEAD);
+    random_state(delay, doppler, phase, tap_i, tap_q, written);
+    fill_window(N, written);
+    write_at(start - 67, ADDR_WINDOW_CMD, 32'd2, "window write at S - 67");
+    wait_slot(start + 1000);
+    window_read(N, words);
+    compare_words(words, written, "record read in a dwell");
+    random_state(delay, doppler, phase, tap_i, tap_q, written);
+    fill_window(N, written);
+    write_at(finish + 35, ADDR_WINDOW_CMD, 32'd2, "window write at F + 35");
+    wait_slot(finish + FIT_CYCLES + 100);
+    check_record(N);
+    progress("regs: window writes accepted at S - 67 and F + 35 overwritten by the freeze");
+
+    // Command for another context accepted at S - 67 waits for the prefetch
+    start = aligned_start(cycle + 1500, -67);
+    announce(N, start, LENGTH, LEAD);
+    random_state(delay, doppler, phase, tap_i, tap_q, written);
+    fill_window(N + 1, written);
+    write_at(start - 67, ADDR_WINDOW_CMD, 32'd2, "window write of another context at S - 67");
+    window_read(N + 1, words);
+    compare_words(words, written, "record of another context written at S - 67");
+    wait_slot(start + LENGTH + FIT_CYCLES + 100);
+    check_record(N);
+    progress("regs: window write of another context at S - 67 kept");
+
+    // Command accepted at F + 36: kept whole, and the fit result is not stored. The same context
+    // follows 100 slots later, before any fit can be stored, so it carries on with the live bank
+    // and its own freeze overwrites the record.
+    start = aligned_start(cycle + 1500, LENGTH + 36);
+    finish = start + LENGTH;
+    announce(N, start, LENGTH, LEAD);
+    announce(N, finish + 100, LENGTH, LEAD);
+    random_state(delay, doppler, phase, tap_i, tap_q, written);
+    written[12] = 32'(misc_random());
+    wait_slot(start + 2000);
+    fill_window(N, written);
+    write_at(finish + 36, ADDR_WINDOW_CMD, 32'd2, "window write at F + 36");
+    model_write_record(N, delay, doppler, phase, tap_i, tap_q);
+    wait_slot(finish + FIT_CYCLES + 100);
+    window_read(N, words);
+    compare_words(words, written, "record written at F + 36");
+    wait_slot(finish + 100 + LENGTH + FIT_CYCLES + 100);
+    check_record(N);
+    progress("regs: window write accepted at F + 36 kept with its fit state until the next freeze");
+
+    // Valid bit cleared at S - 67: a cold dwell, whose freeze sets the bit again
+    write_register(ADDR_ERROR, 32'hf);
+    start = aligned_start(cycle + 1500, -67);
+    finish = start + LENGTH;
+    announce(N, start, LENGTH, LEAD);
+    write_at(start - 67, ADDR_VALID_HI, BIT, "valid clear at S - 67");
+    record_valid[N] = 1'b0;
+    wait_slot(start + 100);
+    expect_register(ADDR_ERROR, error_bits(ERROR_COLD), 32'hf, "ERROR after a valid clear at S - 67");
+    wait_slot(finish + FIT_CYCLES + 100);
+    expect_register(ADDR_VALID_HI, BIT, BIT, "VALID_HI after the freeze of a cold dwell");
+    check_record(N);
+    write_register(ADDR_ERROR, 32'hf);
+
+    // Valid bit cleared at S - 66: a warm dwell; cleared again at F + 38, after the freeze
+    start = aligned_start(cycle + 1500, -66);
+    finish = start + LENGTH;
+    announce(N, start, LENGTH, LEAD);
+    write_at(start - 66, ADDR_VALID_HI, BIT, "valid clear at S - 66");
+    wait_slot(start + 100);
+    expect_register(ADDR_ERROR, 32'h0, 32'hf, "ERROR after a valid clear at S - 66");
+    expect_register(ADDR_VALID_HI, 32'h0, BIT, "VALID_HI in a dwell after its clear");
+    write_at(finish + 38, ADDR_VALID_HI, BIT, "valid clear at F + 38");
+    wait_slot(finish + FIT_CYCLES + 100);
+    expect_register(ADDR_VALID_HI, 32'h0, BIT, "VALID_HI cleared after the freeze");
+    check_record(N);
+    record_valid[N] = 1'b0;
+
+    // Valid bit cleared in the dwell and at F + 37, in the cycle of the freeze's set: set wins
+    write_register(ADDR_ERROR, 32'hf);
+    start = aligned_start(cycle + 1500, LENGTH + 37);
+    finish = start + LENGTH;
+    announce(N, start, LENGTH, LEAD);
+    wait_slot(start + 100);
+    expect_register(ADDR_ERROR, error_bits(ERROR_COLD), 32'hf, "ERROR after a start with the bit clear");
+    write_register(ADDR_ERROR, 32'hf);
+    write_at(finish + 37, ADDR_VALID_HI, BIT, "valid clear at F + 37");
+    wait_slot(finish + FIT_CYCLES + 100);
+    expect_register(ADDR_VALID_HI, BIT, BIT, "VALID_HI after a clear in the cycle of the freeze");
+    check_record(N);
+    progress("regs: valid clears at S - 67, S - 66, F + 37 and F + 38");
   endtask
 
   // ---------------------------------------------------------------------------
@@ -3387,10 +4008,12 @@ module pcc_tb;
   // Run workload: sustained traffic over several moving contexts
 
   // Start state of a moving context as a training run would leave it
-  task automatic serve_start_moving_context(input int context_index, input int delay, input longint switch_slot);
+  // The delay centres the tap window on the group delay of the echo, as a restore does.
+  task automatic serve_start_moving_context(input int context_index, input longint switch_slot);
     int tap_i[NUM_TAPS];
     int tap_q[NUM_TAPS];
     int base;
+    int delay;
     real gain_re[4];
     real gain_im[4];
     real doppler;
@@ -3398,20 +4021,37 @@ module pcc_tb;
     real re;
     real im;
     real scale;
+    real sum_re;
+    real sum_im;
+    real moment_re;
+    real moment_im;
     int doppler_word;
     int phase_word;
     int m;
     doppler = moving_doppler(context_index, switch_slot);
-    doppler_word = $rtoi(doppler * 16777216.0 + (doppler >= 0.0 ? 0.5 : -0.5));
+    doppler_word = $rtoi(doppler * TWO32 + (doppler >= 0.0 ? 0.5 : -0.5));
     phase_word = $rtoi(moving_turns(context_index, switch_slot) * 65536.0 + 0.5) & 16'hffff;
     moving_paths(context_index, switch_slot, base, gain_re, gain_im);
+    sum_re = 0.0;
+    sum_im = 0.0;
+    moment_re = 0.0;
+    moment_im = 0.0;
+    for (m = 0; m < 4; m++) begin
+      sum_re += gain_re[m];
+      sum_im += gain_im[m];
+      moment_re += real'(m) * gain_re[m];
+      moment_im += real'(m) * gain_im[m];
+    end
+    delay = base + $rtoi($floor((moment_re * sum_re + moment_im * sum_im) / (sum_re * sum_re + sum_im * sum_im)
+                                + 1.0));
+    delay = delay > MAX_DELAY ? MAX_DELAY : delay;
     scale = 16384.0 * 2048.0 / 2047.0;
     for (int k = 0; k < NUM_TAPS; k++) begin
       m = delay + k - CENTRE - base;
       tap_i[k] = 0;
       tap_q[k] = 0;
       if (m >= 0 && m < 4) begin
-        turn = 6.283185307179586 * real'(k) * real'(doppler_word) / 16777216.0;
+        turn = 6.283185307179586 * real'(k) * real'(doppler_word) / TWO32;
         re = (gain_re[m] * $cos(turn) - gain_im[m] * $sin(turn)) * scale;
         im = (gain_re[m] * $sin(turn) + gain_im[m] * $cos(turn)) * scale;
         tap_i[k] = $rtoi(re >= 0.0 ? re + 0.5 : re - 0.5);
@@ -3445,16 +4085,17 @@ module pcc_tb;
       end
     end
     $display("  record %0d: D %0d, main tap %0d, Doppler %0d, phase %04h, true delay %0.3f", context_index,
-             words[8][12:0], main_tap, int'($signed(words[9][23:0])), words[8][31:16],
-             moving_delay(context_index, cycle));
+             words[8][12:0], main_tap, word_doppler(words), words[8][31:16],
+             case_echo ? case_delay(context_index, cycle) : moving_delay(context_index, cycle));
   endtask
 
   localparam real REFERENCE_RMS = 128.0;
   localparam real ECHO_RMS = 80.0;
+  real mixed_worst;
+  int mixed_dwells;
 
   task automatic test_workload();
     int contexts[5];
-    int offsets[5];
     int order[18];
     int gaps[18];
     int delays[5];
@@ -3464,8 +4105,6 @@ module pcc_tb;
     real main_gain;
     real second_gain;
     real angle;
-    real worst;
-    real ratio;
     longint base;
     longint notice;
     longint previous_notice;
@@ -3473,21 +4112,15 @@ module pcc_tb;
     int first_visit[5];
     logic [31:0] data;
     contexts = '{3, 17, 28, 44, 59};
-    offsets = '{0, 0, 0, 1, 1};
     order = '{0, 1, 2, 3, 4, 0, 1, 1, 2, 3, 4, 0, 1, 2, 3, 4, 0, 2};
     gaps = '{0, 0, 8, 56, 300, 0, 1500, 40, 20, 0, 64, 3000, 0, 8, 200, 0, 56, 0};
 
     // Echo motion of each context
-    // The main path stays clear of the midpoint between two taps, where the measured delay
-    // steps by a whole sample and the fit cannot follow it.
     for (int i = 0; i < 5; i++) begin
       int n;
       n = contexts[i];
-      fraction = 0.1 + 0.2 * misc_uniform();
-      if (misc_range(0, 1)) begin
-        fraction = 1.0 - fraction;
-      end
-      motion_rate[n] = (fraction < 0.5 ? 1.0 : -1.0) * (0.2e-6 + 0.4e-6 * misc_uniform());
+      fraction = misc_uniform();
+      motion_rate[n] = (misc_range(0, 1) ? 1.0 : -1.0) * (0.2e-6 + 0.4e-6 * misc_uniform());
       delays[i] = misc_range(60, 4400);
       motion_delay[n] = real'(delays[i]) + fraction;
       motion_acceleration[n] = (misc_range(0, 1) ? 1.0 : -1.0) * (0.3e-15 + 0.7e-15 * misc_uniform());
@@ -3505,7 +4138,7 @@ module pcc_tb;
       motion_second_re[n] = second_gain * $cos(angle);
       motion_second_im[n] = second_gain * $sin(angle);
       progress($sformatf("context %0d: delay %0.3f moving %0.2e per slot, Doppler %0d", n, motion_delay[n],
-                         motion_rate[n], $rtoi(moving_doppler(n, 0) * 16777216.0)));
+                         motion_rate[n], $rtoi(moving_doppler(n, 0) * TWO32)));
     end
 
     // Operating levels, with the forward signal as strong as the echo
@@ -3550,7 +4183,7 @@ module pcc_tb;
     // Software writes the first start states before any notice
     for (int i = 0; i < 5; i++) begin
       if (first_visit[i] <= 1) begin
-        start_moving_context(contexts[i], delays[i] + offsets[i], plan_switch[first_visit[i]]);
+        start_moving_context(contexts[i], plan_switch[first_visit[i]]);
         written[i] = 1'b1;
       end
     end
@@ -3565,7 +4198,7 @@ module pcc_tb;
                          plan_length[d], d == 0 ? 0 : gaps[d], plan_lead[d]));
       for (int i = 0; i < 5; i++) begin
         if (!written[i] && first_visit[i] <= d + 2) begin
-          start_moving_context(contexts[i], delays[i] + offsets[i], plan_switch[first_visit[i]]);
+          start_moving_context(contexts[i], plan_switch[first_visit[i]]);
           written[i] = 1'b1;
         end
       end
@@ -3580,24 +4213,370 @@ module pcc_tb;
     end
     wait_slot(plan_finish(17) + OUTPUT_LATENCY + 20);
 
-    // Figures
-    worst = report_dwells(0, 1'b1);
+    // Mixed dwells, whose end also closes the power window
+    mixed_worst = report_dwells(0, 1'b1);
+    mixed_dwells = dwell_log.size();
+    $display("FIGURE mixed_end_ns %0d", $time / 1000);
     for (int d = 0; d < dwell_log.size(); d++) begin
       if (!dwell_log[d].lock_end) begin
         fail($sformatf("dwell %0d ended without lock", d));
       end
     end
+    progress($sformatf("mixed dwells: worst %0.2f dB", mixed_worst));
+    expect_register(ADDR_VALID_LO, 32'h1002_0008, 32'hffff_ffff, "VALID_LO after the mixed dwells");
+    expect_register(ADDR_VALID_HI, 32'h0800_1000, 32'hffff_ffff, "VALID_HI after the mixed dwells");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Run workload, second part: every context in rotation, from the model's case files
+
+  localparam int CASE_DWELLS = 1024;
+  localparam int DOPPLER_BITS = 32;
+  localparam int START_STATE_CYCLES = 260;
+
+  string case_prefix;
+  string case_words[$];
+  string case_lines[$];
+  real case_setting[string];
+  int case_count;
+  int case_context[CASE_DWELLS];
+  longint case_notice[CASE_DWELLS];
+  int case_lead[CASE_DWELLS];
+  int case_length[CASE_DWELLS];
+  longint case_start[CASE_DWELLS];
+  bit case_known[CONTEXTS];
+  bit start_known[CONTEXTS];
+  int start_delay[CONTEXTS];
+  int start_doppler[CONTEXTS];
+  int start_phase[CONTEXTS];
+  int start_tap_i[CONTEXTS][NUM_TAPS];
+  int start_tap_q[CONTEXTS][NUM_TAPS];
+
+  // Split a line into words
+  function automatic void split_words(input string line);
+    int first;
+    byte character;
+    bit blank;
+    case_words.delete();
+    first = -1;
+    for (int n = 0; n <= line.len(); n++) begin
+      blank = 1'b1;
+      if (n < line.len()) begin
+        character = line.getc(n);
+        blank = character == 8'h20 || character == 8'h09 || character == 8'h0a || character == 8'h0d;
+      end
+      if (!blank && first < 0) begin
+        first = n;
+      end
+      if (blank && first >= 0) begin
+        case_words.push_back(line.substr(first, n - 1));
+        first = -1;
+      end
+    end
+  endfunction
+
+  // Read the lines of a case file that are not comments
+  function automatic bit read_case_file(input string path);
+    int fd;
+    string line;
+    case_lines.delete();
+    fd = $fopen(path, "r");
+    if (fd == 0) begin
+      fail($sformatf("cannot read the case file %s", path));
+      return 1'b0;
+    end
+    while (!$feof(fd)) begin
+      line = "";
+      if ($fgets(line, fd) == 0) begin
+        break;
+      end
+      split_words(line);
+      if (case_words.size() > 0 && case_words[0].getc(0) != 8'h23) begin
+        case_lines.push_back(line);
+      end
+    end
+    $fclose(fd);
+    return 1'b1;
+  endfunction
+
+  function automatic bit case_setting_given(input string name);
+    if (!case_setting.exists(name)) begin
+      fail($sformatf("the case settings have no %s", name));
+      return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  // Read the four case files of a workload
+  function automatic bit read_case(input string prefix);
+    string names[13];
+    int index;
+    names = '{"num_taps", "step_acq_shift", "step_track_shift", "step_acq_length", "track_step", "lock_avg_shift",
+              "lock_on", "lock_off", "reference_rms", "forward_rms", "carrier_ratio", "window_first", "window_last"};
+
+    // Settings
+    if (!read_case_file({prefix, "_settings.txt"})) begin
+      return 1'b0;
+    end
+    foreach (case_lines[n]) begin
+      split_words(case_lines[n]);
+      if (case_words.size() == 2) begin
+        case_setting[case_words[0]] = case_words[1].atoreal();
+      end
+    end
+    foreach (names[n]) begin
+      if (!case_setting_given(names[n])) begin
+        return 1'b0;
+      end
+    end
+    if ($rtoi(case_setting["num_taps"]) != NUM_TAPS) begin
+      fail($sformatf("the case files are for %0d taps, the design has %0d", $rtoi(case_setting["num_taps"]), NUM_TAPS));
+      return 1'b0;
+    end
+
+    // Echo paths
+    if (!read_case_file({prefix, "_contexts.txt"})) begin
+      return 1'b0;
+    end
+    foreach (case_lines[n]) begin
+      split_words(case_lines[n]);
+      index = case_words[0].atoi();
+      if (case_words.size() != 12 || index < 0 || index >= CONTEXTS) begin
+        fail($sformatf("unreadable context line: %s", case_lines[n]));
+        return 1'b0;
+      end
+      case_known[index] = 1'b1;
+      case_d0[index] = case_words[1].atoreal();
+      case_d1[index] = case_words[2].atoreal();
+      case_d2[index] = case_words[3].atoreal();
+      case_f0[index] = case_words[4].atoreal();
+      case_p0[index] = case_words[5].atoreal();
+      for (int j = 0; j < 3; j++) begin
+        case_path_re[index][j] = case_words[6 + 2 * j].atoreal();
+        case_path_im[index][j] = case_words[7 + 2 * j].atoreal();
+      end
+    end
+
+    // Dwells
+    if (!read_case_file({prefix, "_dwells.txt"})) begin
+      return 1'b0;
+    end
+    case_count = 0;
+    foreach (case_lines[n]) begin
+      split_words(case_lines[n]);
+      if (case_words.size() < 6 || case_count == CASE_DWELLS) begin
+        fail($sformatf("unreadable dwell line: %s", case_lines[n]));
+        return 1'b0;
+      end
+      case_context[case_count] = case_words[1].atoi();
+      case_notice[case_count] = longint'(case_words[2].atoi());
+      case_lead[case_count] = case_words[3].atoi();
+      case_length[case_count] = case_words[4].atoi();
+      case_start[case_count] = longint'(case_words[5].atoi());
+      if (case_context[case_count] < 0 || case_context[case_count] >= CONTEXTS
+          || !case_known[case_context[case_count]]
+          || case_notice[case_count] + case_lead[case_count] != case_start[case_count]
+          || (case_count > 0 && case_notice[case_count] <= case_notice[case_count - 1])) begin
+        fail($sformatf("inconsistent dwell line: %s", case_lines[n]));
+        return 1'b0;
+      end
+      case_count++;
+    end
+
+    // Software start states
+    if (!read_case_file({prefix, "_start.txt"})) begin
+      return 1'b0;
+    end
+    foreach (case_lines[n]) begin
+      split_words(case_lines[n]);
+      index = case_words[0].atoi();
+      if (case_words.size() != 4 + 2 * NUM_TAPS || index < 0 || index >= CONTEXTS) begin
+        fail($sformatf("unreadable start state line: %s", case_lines[n]));
+        return 1'b0;
+      end
+      start_known[index] = 1'b1;
+      start_delay[index] = case_words[1].atoi();
+      start_doppler[index] = case_words[2].atoi();
+      start_phase[index] = case_words[3].atoi();
+      for (int k = 0; k < NUM_TAPS; k++) begin
+        start_tap_i[index][k] = case_words[4 + 2 * k].atoi();
+        start_tap_q[index][k] = case_words[5 + 2 * k].atoi();
+      end
+    end
+    progress($sformatf("case %s: %0d dwells from slot %0d to %0d", prefix, case_count, case_start[0],
+                       case_start[case_count - 1] + case_length[case_count - 1]));
+    return 1'b1;
+  endfunction
+
+  // Announce the case dwells as their notice slots come near
+  task automatic announce_case();
+    for (int d = 0; d < case_count; d++) begin
+      wait_slot(case_notice[d] + case_offset - 8);
+      announce(case_context[d], case_start[d] + case_offset, case_length[d], case_lead[d]);
+    end
+  endtask
+
+  task automatic test_rotate();
+    int order[CONTEXTS];
+    int firsts;
+    bit seen[CONTEXTS];
+    longint offset;
+    longint start;
+    longint finish;
+    longint previous_finish;
+    longint switch_slot;
+    longint last;
+    int phase;
+    int expected_word;
+    int check_at;
+    real worst;
+    logic [63:0] visited;
+    logic [31:0] data;
+
+    if (!read_case(case_prefix)) begin
+      return;
+    end
+
+    // Levels and registers of the case
+    ref_sigma = case_setting["reference_rms"];
+    forward_sigma = case_setting["forward_rms"];
+    case_ratio = case_setting["carrier_ratio"];
+    window_first = $rtoi(case_setting["window_first"]);
+    window_last = $rtoi(case_setting["window_last"]);
+    echo_enable = 1'b1;
+    write_register(ADDR_CTRL, {29'h0, 1'b1, case_setting["track_step"] != 0.0, 1'b1});
+    write_register(ADDR_STEP, {8'h00, 16'($rtoi(case_setting["step_acq_length"])),
+                               4'($rtoi(case_setting["step_track_shift"])), 4'($rtoi(case_setting["step_acq_shift"]))});
+    write_register(ADDR_TRACK, {16'h0, 16'($rtoi(case_setting["track_step"]))});
+    write_register(ADDR_LOCK, {8'h00, 8'($rtoi(case_setting["lock_off"])), 8'($rtoi(case_setting["lock_on"])), 4'h0,
+                               4'($rtoi(case_setting["lock_avg_shift"]))});
+
+    // First visits
+    firsts = 0;
+    visited = '0;
+    for (int n = 0; n < CONTEXTS; n++) begin
+      seen[n] = 1'b0;
+    end
+    for (int d = 0; d < case_count; d++) begin
+      if (!seen[case_context[d]]) begin
+        seen[case_context[d]] = 1'b1;
+        visited[case_context[d]] = 1'b1;
+        order[firsts] = d;
+        firsts++;
+        if (!start_known[case_context[d]]) begin
+          fail($sformatf("context %0d has no start state", case_context[d]));
+          return;
+        end
+      end
+    end
+
+    // Slot offset
+    // Software writes every start state before the first prefetch, so the offset leaves room
+    // for one record write per context ahead of each first dwell.
+    offset = cycle + 300 - case_notice[0];
+    for (int k = 0; k < firsts; k++) begin
+      start = cycle + longint'(START_STATE_CYCLES) * longint'(k + 1) + 200 - (case_start[order[k]] - PREFETCH_LEAD);
+      if (start > offset) begin
+        offset = start;
+      end
+    end
+    case_offset = offset;
+    last = case_start[case_count - 1] + case_length[case_count - 1] + offset;
+    if (last + FIT_CYCLES + 5000 > watchdog_cycles) begin
+      watchdog_cycles = last + FIT_CYCLES + 5000;
+    end
+    if (count_from > case_start[0] + offset) begin
+      count_from = case_start[0] + offset;
+    end
+    count_to = last;
+
+    // Notices and echo of the case
+    case_cursor = 0;
+    case_echo = 1'b1;
+    fork
+      announce_case();
+    join_none
+
+    // Start states, with the phase carried to each first switch slot
+    // The file gives the phase for a switch NUM_TAPS - 1 slots before the start. A start after a
+    // gap of fewer slots switches later, at the end of the dwell before it.
+    for (int k = 0; k < firsts; k++) begin
+      int n;
+      int d;
+      d = order[k];
+      n = case_context[d];
+      start = case_start[d] + offset;
+      previous_finish = d > 0 ? case_start[d - 1] + case_length[d - 1] + offset : start - NUM_TAPS;
+      switch_slot = start - (NUM_TAPS - 1);
+      if (previous_finish > switch_slot) begin
+        switch_slot = previous_finish;
+      end
+      expected_word = $rtoi($floor(case_doppler(n, start) * TWO32 + 0.5));
+      if (start_doppler[n] - expected_word > 1 || expected_word - start_doppler[n] > 1) begin
+        fail($sformatf("start state of context %0d has Doppler word %0d against %0d for the echo at its first dwell; the files do not hold %0d-bit words",
+                       n, start_doppler[n], expected_word, DOPPLER_BITS));
+        return;
+      end
+      phase = start_phase[n] + $rtoi($floor(real'(start_doppler[n]) * real'(switch_slot - (start - (NUM_TAPS - 1)))
+                                            / 65536.0 + 0.5));
+      give_start_state(n, start_delay[n], start_doppler[n], phase & 16'hffff, start_tap_i[n], start_tap_q[n]);
+      if (cycle > start - PREFETCH_LEAD - 20) begin
+        fail($sformatf("bench: start state of context %0d written at slot %0d, after its prefetch", n, cycle));
+      end
+    end
+    progress($sformatf("start states of %0d contexts written, first dwell at slot %0d", firsts, case_start[0] + offset));
+
+    // Software during the run
+    for (int d = 0; d < case_count; d++) begin
+      start = case_start[d] + offset;
+      finish = start + case_length[d];
+      wait_slot(start + 300);
+      progress($sformatf("rotating dwell %0d of context %0d, %0d slots, gap %0d, lead %0d", d, case_context[d],
+                         case_length[d], d == 0 ? 0 : case_start[d] - case_start[d - 1] - case_length[d - 1],
+                         case_lead[d]));
+      check_at = case_length[d] - 900 < 2500 ? case_length[d] - 900 : 2500;
+      wait_slot(start + check_at);
+      expect_register(ADDR_STATUS, {19'h0, 5'h0, 6'(case_context[d]), 1'b1, 1'b0}, 32'h0000_00fe,
+                      $sformatf("STATUS in rotating dwell %0d", d));
+      expect_register(ADDR_ERROR, 32'h0, 32'hf, "ERROR during the rotating dwells");
+      if (d > 0) begin
+        show_record(case_context[d - 1]);
+      end
+      read_register(ADDR_TIME_LO, data);
+    end
+    wait_slot(last + OUTPUT_LATENCY + 20);
+
+    // Rotating dwells
+    worst = report_dwells(mixed_dwells, 1'b1);
+    for (int d = mixed_dwells; d < dwell_log.size(); d++) begin
+      if (!dwell_log[d].lock_end) begin
+        fail($sformatf("dwell %0d ended without lock", d));
+      end
+    end
+    progress($sformatf("rotating dwells: worst %0.2f dB", worst));
+    expect_register(ADDR_VALID_LO, visited[31:0], 32'hffff_ffff, "VALID_LO after the rotating dwells");
+    expect_register(ADDR_VALID_HI, visited[63:32], 32'hffff_ffff, "VALID_HI after the rotating dwells");
+  endtask
+
+  // Report the figures of the cancellation runs
+  task automatic report_workload();
+    real worst;
+    real ratio;
+    worst = report_dwells(0, 1'b0);
     ratio = real'(valid_outputs) / real'(counted_slots);
-    $display("FIGURE samples_per_cycle %0.4f", ratio);
-    $display("FIGURE cancellation_db %0.2f", worst);
+    if (dwell_log.size() == mixed_dwells) begin
+      fail("the rotating dwells did not run, so the cancellation figure would cover the mixed dwells alone");
+    end
+    else begin
+      $display("FIGURE samples_per_cycle %0.4f", ratio);
+      $display("FIGURE cancellation_db %0.2f", worst);
+    end
     if (ratio < 1.0) begin
       fail($sformatf("%0d output samples in %0d cycles", valid_outputs, counted_slots));
     end
     if (worst < 25.0) begin
       fail($sformatf("worst dwell cancels %0.2f dB, under 25 dB", worst));
     end
-    expect_register(ADDR_VALID_LO, 32'h1002_0008, 32'hffff_ffff, "VALID_LO after the workload");
-    expect_register(ADDR_VALID_HI, 32'h0800_1000, 32'hffff_ffff, "VALID_HI after the workload");
   endtask
 
   // ---------------------------------------------------------------------------
@@ -3629,24 +4608,25 @@ module pcc_tb;
     forward_sigma = 20.0;
 
     // Tracker against a known residual Doppler
-    // The echo turns 1,000 LSB faster or slower than the loaded Doppler, so every one of the
-    // 15 comparisons of a 4,224-slot dwell moves the word the same way by TRACK.STEP.
-    progress("track: residual Doppler of +1000 and -1000 LSB with TRACK.STEP 16");
+    // The echo turns 1,000 steps of 2^-24 cycles per slot faster or slower than the loaded
+    // Doppler, so every one of the 15 comparisons of a 4,224-slot dwell moves the word the same
+    // way by TRACK.STEP times 2^8.
+    progress("track: residual Doppler of +1000 and -1000 x 2^-24 cycles per slot with TRACK.STEP 16");
     configure(3'b011, 4, 4, 8192);
     write_register(ADDR_TRACK, 32'(TRACK_STEP));
     make_channel(TRACK_CONTEXT, 1800, 0.7);
-    offsets = '{1000, -1000};
+    offsets = '{256000, -256000};
     for (int n = 0; n < 2; n++) begin
-      doppler = 3000 - 500 * n;
+      doppler = 768000 - 128000 * n + 89;
       start = cycle + 1500;
       start_context(TRACK_CONTEXT, doppler, misc_range(0, 65535), start - (NUM_TAPS - 1));
-      echo_doppler[TRACK_CONTEXT] = real'(doppler + offsets[n]) / 16777216.0;
+      echo_doppler[TRACK_CONTEXT] = real'(doppler + offsets[n]) / TWO32;
       announce(TRACK_CONTEXT, start, TRACK_LENGTH, 600);
       read_frozen(TRACK_CONTEXT, start + TRACK_LENGTH, words);
-      expected = doppler + (offsets[n] > 0 ? TRACK_DECISIONS : -TRACK_DECISIONS) * TRACK_STEP;
-      if (int'($signed(words[9][23:0])) != expected) begin
+      expected = doppler + (offsets[n] > 0 ? TRACK_DECISIONS : -TRACK_DECISIONS) * (TRACK_STEP << 8);
+      if (word_doppler(words) != expected) begin
         fail($sformatf("track: frozen Doppler %0d after a dwell loaded with %0d, expected %0d",
-                       int'($signed(words[9][23:0])), doppler, expected));
+                       word_doppler(words), doppler, expected));
       end
       else begin
         progress($sformatf("track: Doppler moved from %0d to %0d", doppler, expected));
@@ -3694,33 +4674,49 @@ module pcc_tb;
   // ---------------------------------------------------------------------------
   // Run converge, second part: the predictor's fit and evaluation
   // Two contexts alternate with adaptation off, so that every frozen record holds the delay,
-  // Doppler and main tap that software gave it. Each fit state is compared with a
-  // floating-point least-squares fit of the records, and two predicted dwells with the
-  // evaluation of the stored fit.
+  // Doppler, phase and taps that software gave it. The bench measures the echo of those taps,
+  // keeps the history that the predictor must hold, and compares each fit state with a fit of
+  // that history by the rules of the specification. The last dwells compare the restore with
+  // the evaluation of the stored fit.
 
   localparam int FIT_VISITS = 9;
+  localparam int FIT_CONTEXTS[3] = '{12, 45, 46};
   localparam int FIT_LENGTH = 4224;
   localparam int FIT_GAP = 200;
   localparam int FIT_LEAD = 300;
   localparam int FIT_EARLY_SLOT = 40;
   localparam int FIT_PHASE_TOLERANCE = 4;
+  localparam longint FIT_WINDOW = 64'd1 << 30;
+  localparam real SLOPE_WEIGHT = 34359738368.0;
+  localparam real CURVE_WEIGHT = 37778931862957161709568.0;
+
+  // A pause after the third visit of each context lets the later records span more than 2^17
+  // slots, so that the last three fits of each context are quadratic.
+  localparam int FIT_PAUSE_AFTER = 3;
+  localparam int FIT_PAUSE = 80000;
+
+  // Error allowed in one history value against the bench's exact one: the echo offset within
+  // 2 LSB and the angle within 4 LSB in the record and in the newest record, the phase
+  // differences held in units of 2^-12 turn, and the linear residuals of pass 4 held to 2^-4
+  // of a unit.
+  localparam real FIT_DELAY_ERROR = 4.0625 / 256.0;
+  localparam real FIT_PHASE_ERROR = 25.0 / 65536.0;
 
   // Fit state fields
   typedef struct {
     bit valid;
     int head;
     int count;
-    int main_index;
     longint freeze_time;
     longint a0;
     longint a1;
     longint a2;
     longint b0;
     longint b1;
-    longint c2;
+    longint b2;
   } fit_state_t;
 
-  function automatic longint signed_field(input logic [199:0] state, input int low, input int width);
+  function automatic longint signed_field(input logic [191:0] state, input int low, input int width);
     longint value;
     value = 0;
     for (int b = 0; b < width; b++) begin
@@ -3732,81 +4728,160 @@ module pcc_tb;
     return value;
   endfunction
 
-  function automatic logic [199:0] state_bits(input logic [31:0] words[16]);
+  function automatic logic [191:0] state_bits(input logic [31:0] words[16]);
     logic [511:0] record;
     for (int n = 0; n < 16; n++) begin
       record[32 * n +: 32] = words[n];
     end
-    return record[511:312];
+    return record[511:320];
   endfunction
 
   function automatic fit_state_t decode_state(input logic [31:0] words[16]);
-    logic [199:0] state;
+    return decode_fields(state_bits(words));
+  endfunction
+
+  function automatic fit_state_t decode_fields(input logic [191:0] state);
     fit_state_t fields;
-    state = state_bits(words);
     fields.valid = state[0];
     fields.head = int'(state[4:1]);
     fields.count = int'(state[9:5]);
-    fields.main_index = int'(state[13:10]);
-    fields.freeze_time = longint'(state[77:14]);
-    fields.a0 = signed_field(state, 78, 22);
-    fields.a1 = signed_field(state, 100, 18);
-    fields.a2 = signed_field(state, 118, 18);
-    fields.b0 = signed_field(state, 136, 28);
-    fields.b1 = signed_field(state, 164, 17);
-    fields.c2 = signed_field(state, 181, 18);
+    fields.freeze_time = longint'(state[73:10]);
+    fields.a0 = signed_field(state, 74, 19);
+    fields.a1 = signed_field(state, 93, 18);
+    fields.a2 = signed_field(state, 111, 16);
+    fields.b0 = signed_field(state, 127, 28);
+    fields.b1 = signed_field(state, 155, 19);
+    fields.b2 = signed_field(state, 174, 18);
     return fields;
   endfunction
 
-  // Least-squares polynomial of up to second order through points (x, y)
-  function automatic void least_squares(input real x[16], input real y[16], input int count,
-                                        output real c0, output real c1, output real c2);
-    real m[3][4];
-    real factor;
-    int order;
-    c0 = 0.0;
-    c1 = 0.0;
-    c2 = 0.0;
-    if (count == 1) begin
-      c0 = y[0];
-      return;
+  // Angle in turns and group delay in samples of the taps of a record
+  function automatic void echo_measure(input logic [31:0] words[16], output real angle, output real offset);
+    real s0_re;
+    real s0_im;
+    real s1_re;
+    real s1_im;
+    real tap_re;
+    real tap_im;
+    s0_re = 0.0;
+    s0_im = 0.0;
+    s1_re = 0.0;
+    s1_im = 0.0;
+    for (int k = 0; k < NUM_TAPS; k++) begin
+      tap_re = real'($signed(words[k][15:0]));
+      tap_im = real'($signed(words[k][31:16]));
+      s0_re += tap_re;
+      s0_im += tap_im;
+      s1_re += real'(k - CENTRE) * tap_re;
+      s1_im += real'(k - CENTRE) * tap_im;
     end
-    order = count == 2 ? 2 : 3;
-    for (int r = 0; r < 3; r++) begin
-      for (int c = 0; c < 4; c++) begin
-        m[r][c] = 0.0;
-      end
+    angle = 0.0;
+    offset = 0.0;
+    if (s0_re != 0.0 || s0_im != 0.0) begin
+      angle = $atan2(s0_im, s0_re) / 6.283185307179586;
+      angle = angle - $floor(angle);
+      offset = (s1_re * s0_re + s1_im * s0_im) / (s0_re * s0_re + s0_im * s0_im);
+      offset = offset > 2047.0 / 256.0 ? 2047.0 / 256.0 : (offset < -2047.0 / 256.0 ? -2047.0 / 256.0 : offset);
     end
+  endfunction
+
+  function automatic int bit_length(input longint value);
+    int length;
+    length = 0;
+    while (length < 63 && (longint'(1) <<< length) <= value) begin
+      length++;
+    end
+    return length;
+  endfunction
+
+  // Quadratic by orthogonal polynomials with the slope held towards a prior and the curvature
+  // towards zero, coefficients of x^0 to x^2 with x in slots from the freeze
+  function automatic void weighted_fit(input real x[16], input real v[16], input int count, input real prior,
+                                       input bit square, output real coefficient[3]);
+    real mean_x;
+    real mean_v;
+    real p1[16];
+    real p2[16];
+    real sum_p1;
+    real sum_p1_cube;
+    real sum_p2;
+    real slope;
+    real curve;
+    real alpha2;
+    real beta1;
+    mean_x = 0.0;
+    mean_v = 0.0;
     for (int j = 0; j < count; j++) begin
-      real power[3];
-      power[0] = 1.0;
-      power[1] = x[j];
-      power[2] = x[j] * x[j];
-      for (int r = 0; r < order; r++) begin
-        for (int c = 0; c < order; c++) begin
-          m[r][c] += power[r] * power[c];
-        end
-        m[r][3] += power[r] * y[j];
+      mean_x += x[j] / real'(count);
+      mean_v += v[j] / real'(count);
+    end
+    sum_p1 = 0.0;
+    sum_p1_cube = 0.0;
+    slope = SLOPE_WEIGHT * prior;
+    for (int j = 0; j < count; j++) begin
+      p1[j] = x[j] - mean_x;
+      sum_p1 += p1[j] * p1[j];
+      sum_p1_cube += p1[j] * p1[j] * p1[j];
+      slope += v[j] * p1[j];
+    end
+    slope = slope / (sum_p1 + SLOPE_WEIGHT);
+    alpha2 = mean_x + sum_p1_cube / (sum_p1 + SLOPE_WEIGHT);
+    beta1 = sum_p1 / real'(count);
+    curve = 0.0;
+    if (square) begin
+      sum_p2 = CURVE_WEIGHT;
+      for (int j = 0; j < count; j++) begin
+        p2[j] = (x[j] - alpha2) * p1[j] - beta1;
+        sum_p2 += p2[j] * p2[j];
+      end
+      for (int j = 0; j < count; j++) begin
+        curve += (v[j] - slope * p1[j]) * p2[j] / sum_p2;
       end
     end
-    for (int p = 0; p < order; p++) begin
-      for (int r = p + 1; r < order; r++) begin
-        factor = m[r][p] / m[p][p];
-        for (int c = p; c < 4; c++) begin
-          if (c < order || c == 3) begin
-            m[r][c] -= factor * m[p][c];
-          end
-        end
-      end
+    coefficient[2] = curve;
+    coefficient[1] = slope - curve * (mean_x + alpha2);
+    coefficient[0] = mean_v - slope * mean_x + curve * (mean_x * alpha2 - beta1);
+  endfunction
+
+  // History that the predictor must hold for each context: freeze time, measured delay in
+  // samples and total phase in turns
+  longint fit_times[3][16];
+  real fit_delays[3][16];
+  real fit_phases[3][16];
+  int fit_records[3];
+  real fit_worst;
+  real fit_worst_share;
+  int fit_saturated;
+
+  // Coefficients in stored units of a fit of a context's history at its newest freeze
+  function automatic void fit_coefficients(input int lane, input longint freeze_time, input real prior,
+                                           input real delay_change[16], input real phase_change[16],
+                                           output real stored[6]);
+    real x[16];
+    real y[16];
+    real z[16];
+    real delay_fit[3];
+    real phase_fit[3];
+    int count;
+    int newest;
+    int scale;
+    count = fit_records[lane];
+    newest = count - 1;
+    for (int j = 0; j < count; j++) begin
+      x[j] = real'(fit_times[lane][j] - freeze_time);
+      y[j] = fit_delays[lane][j] + delay_change[j] - fit_delays[lane][newest];
+      z[j] = fit_phases[lane][j] + phase_change[j] - fit_phases[lane][newest];
     end
-    if (order == 3) begin
-      c2 = m[2][3] / m[2][2];
-      c1 = (m[1][3] - m[1][2] * c2) / m[1][1];
-    end
-    else begin
-      c1 = m[1][3] / m[1][1];
-    end
-    c0 = (m[0][3] - m[0][1] * c1 - m[0][2] * c2) / m[0][0];
+    scale = bit_length(freeze_time - fit_times[lane][0]);
+    scale = scale < 16 ? 16 : scale;
+    weighted_fit(x, y, count, 0.0, count >= 3 && scale >= 18, delay_fit);
+    weighted_fit(x, z, count, prior, count >= 3 && scale >= 18, phase_fit);
+    stored[0] = delay_fit[0] * 65536.0;
+    stored[1] = delay_fit[1] * TWO32;
+    stored[2] = delay_fit[2] * TWO32 * 65536.0;
+    stored[3] = phase_fit[0] * 16384.0;
+    stored[4] = phase_fit[1] * TWO32;
+    stored[5] = phase_fit[2] * TWO32 * 16777216.0;
   endfunction
 
   function automatic real magnitude(input real value);
@@ -3834,82 +4909,166 @@ module pcc_tb;
 
     // A coefficient well outside its range must hold the saturated value exactly
     if (expected > high + tolerance + 1.0 || expected < -high - tolerance - 2.0) begin
-      tolerance = 0.0;
+      fit_saturated++;
+      if (got != want) begin
+        fail($sformatf("context %0d fit %s %0d, the fit gives %0.2f outside the field, so %0d", context_index, name,
+                       got, expected, want));
+      end
+      return;
     end
-    difference = real'(got - want);
-    if (difference < 0.0) difference = -difference;
+    difference = magnitude(real'(got) - expected);
     if (difference > tolerance) begin
-      fail($sformatf("context %0d fit %s %0d, least squares gives %0d (%0.2f), tolerance %0.1f", context_index,
-                     name, got, want, expected, tolerance));
+      fail($sformatf("context %0d fit %s %0d, the fit gives %0.2f, tolerance %0.1f", context_index, name, got,
+                     expected, tolerance));
     end
     if (difference > fit_worst) begin
       fit_worst = difference;
     end
-  endfunction
-
-  real fit_worst;
-  real fit_times[2][16];
-  real fit_delays[2][16];
-  real fit_dopplers[2][16];
-  int fit_records[2];
-
-  // Compare a fit state with the least-squares fit of the records behind it
-  function automatic void check_fit(input int lane, input int context_index, input fit_state_t fields);
-    real x[16];
-    real y[16];
-    real z[16];
-    real a0;
-    real a1;
-    real a2;
-    real b0;
-    real b1;
-    real b2;
-    int count;
-    count = fit_records[lane];
-    for (int j = 0; j < count; j++) begin
-      x[j] = (fit_times[lane][j] - real'(fields.freeze_time)) / 65536.0;
-      y[j] = fit_delays[lane][j];
-      z[j] = fit_dopplers[lane][j];
+    if (difference / tolerance > fit_worst_share) begin
+      fit_worst_share = difference / tolerance;
     end
-    least_squares(x, y, count, a0, a1, a2);
-    least_squares(x, z, count, b0, b1, b2);
-    check_coefficient("a0", context_index, fields.a0, 256.0 * a0, 22, 2.0);
-    check_coefficient("a1", context_index, fields.a1, 256.0 * a1, 18, 2.0 + 0.001 * magnitude(256.0 * a1));
-    check_coefficient("a2", context_index, fields.a2, 256.0 * a2, 18, 2.0 + 0.002 * magnitude(256.0 * a2));
-    check_coefficient("b0", context_index, fields.b0, 16.0 * b0, 28, 2.0);
-    check_coefficient("b1", context_index, fields.b1, 16.0 * b1, 17, 2.0 + 0.001 * magnitude(16.0 * b1));
-    check_coefficient("c2", context_index, fields.c2, 32.0 * b2 / 3.0, 18, 2.0 + 0.002 * magnitude(32.0 * b2 / 3.0));
-    $display("  context %0d fit of %0d records: a0 %0d a1 %0d a2 %0d b0 %0d b1 %0d c2 %0d", context_index,
-             count, fields.a0, fields.a1, fields.a2, fields.b0, fields.b1, fields.c2);
-    $display("    least squares: a0 %0.1f a1 %0.1f a2 %0.1f b0 %0.1f b1 %0.1f c2 %0.1f", 256.0 * a0, 256.0 * a1,
-             256.0 * a2, 16.0 * b0, 16.0 * b1, 32.0 * b2 / 3.0);
   endfunction
 
-  // Record words of a fixed echo on tap main_index with the given fit state
-  task automatic fit_record(input int context_index, input int delay, input int main_index, input int doppler,
-                            input int phase, input longint switch_slot, input logic [199:0] state,
-                            output logic [31:0] words[16]);
+  // Compare a fit state with the fit of the history behind it
+  // Each history value may be off by the error allowed for it, and the fit is linear in them,
+  // so the tolerance of a coefficient adds the change that each such error makes to it.
+  function automatic void check_fit(input int lane, input int context_index, input fit_state_t fields,
+                                    input real prior);
+    string names[6];
+    int widths[6];
+    real rate[6];
+    real stored[6];
+    real changed[6];
+    real share[6];
+    real delay_change[16];
+    real phase_change[16];
+    longint got[6];
+    names = '{"a0", "a1", "a2", "b0", "b1", "b2"};
+    widths = '{19, 18, 16, 28, 19, 18};
+    rate = '{0.0, 0.001, 0.002, 0.0, 0.001, 0.002};
+    got = '{fields.a0, fields.a1, fields.a2, fields.b0, fields.b1, fields.b2};
+    if (fit_records[lane] == 0) begin
+      if (fields.a0 != 0 || fields.a1 != 0 || fields.a2 != 0 || fields.b0 != 0 || fields.b1 != 0 || fields.b2 != 0) begin
+        fail($sformatf("context %0d fit with no records: a0 %0d a1 %0d a2 %0d b0 %0d b1 %0d b2 %0d, expected zeros",
+                       context_index, fields.a0, fields.a1, fields.a2, fields.b0, fields.b1, fields.b2));
+      end
+      return;
+    end
+    for (int j = 0; j < 16; j++) begin
+      delay_change[j] = 0.0;
+      phase_change[j] = 0.0;
+    end
+    fit_coefficients(lane, fields.freeze_time, prior, delay_change, phase_change, stored);
+    for (int c = 0; c < 6; c++) begin
+      share[c] = 0.0;
+    end
+    for (int j = 0; j + 1 < fit_records[lane]; j++) begin
+      delay_change[j] = FIT_DELAY_ERROR;
+      fit_coefficients(lane, fields.freeze_time, prior, delay_change, phase_change, changed);
+      delay_change[j] = 0.0;
+      for (int c = 0; c < 3; c++) begin
+        share[c] += magnitude(changed[c] - stored[c]);
+      end
+      phase_change[j] = FIT_PHASE_ERROR;
+      fit_coefficients(lane, fields.freeze_time, prior, delay_change, phase_change, changed);
+      phase_change[j] = 0.0;
+      for (int c = 3; c < 6; c++) begin
+        share[c] += magnitude(changed[c] - stored[c]);
+      end
+    end
+    for (int c = 0; c < 6; c++) begin
+      check_coefficient(names[c], context_index, got[c], stored[c], widths[c],
+                        2.0 + rate[c] * magnitude(stored[c]) + share[c]);
+    end
+    $display("  context %0d fit of %0d records: a0 %0d a1 %0d a2 %0d b0 %0d b1 %0d b2 %0d", context_index,
+             fit_records[lane], fields.a0, fields.a1, fields.a2, fields.b0, fields.b1, fields.b2);
+    $display("    expected: a0 %0.1f a1 %0.1f a2 %0.1f b0 %0.1f b1 %0.1f b2 %0.1f", stored[0], stored[1], stored[2],
+             stored[3], stored[4], stored[5]);
+    $display("    allowed for the history: a0 %0.1f a1 %0.1f a2 %0.1f b0 %0.1f b1 %0.1f b2 %0.1f", share[0], share[1],
+             share[2], share[3], share[4], share[5]);
+  endfunction
+
+  // Phase that an old fit state predicts for a freeze, in turns, or none without a usable fit
+  function automatic bit fit_prediction(input int lane, input fit_state_t old, input longint freeze_time,
+                                        output real predicted);
+    real tau;
+    predicted = 0.0;
+    if (!old.valid || old.count == 0 || fit_records[lane] == 0 || freeze_time - old.freeze_time > FIT_WINDOW) begin
+      return 1'b0;
+    end
+    tau = real'(freeze_time - old.freeze_time) / 65536.0;
+    predicted = fit_phases[lane][fit_records[lane] - 1] + real'(old.b0) / 16384.0
+                + (real'(old.b1) * tau + real'(old.b2) * tau * tau / 256.0) / 65536.0;
+    return 1'b1;
+  endfunction
+
+  // Add a history record as the predictor forms it: the measured delay, and the total phase
+  // with the whole turns that put it within half a turn of the old fit's prediction
+  function automatic void add_history(input int lane, input int context_index, input logic [31:0] frozen[16],
+                                      input fit_state_t old, input longint freeze_time);
+    real angle;
+    real offset;
+    real phase;
+    real predicted;
+    real distance;
+    int n;
+    echo_measure(frozen, angle, offset);
+    phase = real'(frozen[8][31:16]) / 65536.0 + angle;
+    phase = phase - $floor(phase);
+    if (fit_prediction(lane, old, freeze_time, predicted)) begin
+      phase = phase + $floor(predicted - phase + 0.5);
+      distance = magnitude(phase - predicted);
+      if (distance > 0.5 - 64.0 / 65536.0) begin
+        fail($sformatf("bench: context %0d phase %0.5f lies %0.5f turn from its prediction, too near half a turn",
+                       context_index, phase, distance));
+      end
+    end
+    n = fit_records[lane];
+    fit_times[lane][n] = freeze_time;
+    fit_delays[lane][n] = real'(frozen[8][12:0]) + offset;
+    fit_phases[lane][n] = phase;
+    fit_records[lane] = n + 1;
+  endfunction
+
+  // Record words of a fixed echo of gain 0.7 on tap first and the next, split by fraction, with
+  // a rotator phase that gives the echo the wanted total phase at the freeze
+  task automatic fit_record(input int context_index, input int delay, input int first, input real fraction,
+                            input real angle, input int doppler, input real total_phase, input longint switch_slot,
+                            input longint finish, input logic [191:0] state, output logic [31:0] words[16],
+                            output int phase);
     int tap_i[NUM_TAPS];
     int tap_q[NUM_TAPS];
     logic [511:0] record;
-    real angle;
+    real taps_angle;
+    real taps_offset;
     echo_delay[context_index] = delay;
-    angle = 6.283185307179586 * misc_uniform();
     for (int k = 0; k < NUM_TAPS; k++) begin
-      echo_re[context_index][k] = k == main_index ? 0.7 * $cos(angle) : 0.0;
-      echo_im[context_index][k] = k == main_index ? 0.7 * $sin(angle) : 0.0;
+      echo_re[context_index][k] = 0.0;
+      echo_im[context_index][k] = 0.0;
     end
-    echo_doppler[context_index] = real'(doppler) / 16777216.0;
-    echo_phase[context_index] = real'(phase) / 65536.0;
-    echo_phase_slot[context_index] = switch_slot;
+    echo_re[context_index][first] = 0.7 * (1.0 - fraction) * $cos(6.283185307179586 * angle);
+    echo_im[context_index][first] = 0.7 * (1.0 - fraction) * $sin(6.283185307179586 * angle);
+    if (fraction > 0.0) begin
+      echo_re[context_index][first + 1] = 0.7 * fraction * $cos(6.283185307179586 * angle);
+      echo_im[context_index][first + 1] = 0.7 * fraction * $sin(6.283185307179586 * angle);
+    end
     calibrated_taps(context_index, doppler, tap_i, tap_q);
     record = '0;
     for (int k = 0; k < NUM_TAPS; k++) begin
       record[32 * k +: 32] = {tap_q[k][15:0], tap_i[k][15:0]};
     end
+    for (int n = 0; n < 16; n++) begin
+      words[n] = record[32 * n +: 32];
+    end
+    echo_measure(words, taps_angle, taps_offset);
+    phase = $rtoi($floor(65536.0 * (total_phase - taps_angle) - real'(doppler) * real'(finish - switch_slot) / 65536.0
+                         + 0.5)) & 16'hffff;
+    echo_doppler[context_index] = real'(doppler) / TWO32;
+    echo_phase[context_index] = real'(phase) / 65536.0;
+    echo_phase_slot[context_index] = switch_slot;
     record[256 +: 32] = {phase[15:0], 3'b000, delay[12:0]};
-    record[288 +: 24] = doppler[23:0];
-    record[511:312] = state;
+    record[288 +: 32] = doppler_word9(doppler);
+    record[511:320] = state;
     for (int n = 0; n < 16; n++) begin
       words[n] = record[32 * n +: 32];
     end
@@ -3919,52 +5078,73 @@ module pcc_tb;
   function automatic int phase_at_freeze(input int phase, input int doppler, input longint switch_slot,
                                          input longint finish);
     logic [31:0] accumulator;
-    accumulator = {phase[15:0], 16'h0} + 32'(longint'(doppler) * 256 * (finish - 1 - switch_slot));
-    return (int'(accumulator[31:16]) + (doppler >>> 8)) & 16'hffff;
+    accumulator = {phase[15:0], 16'h0} + 32'(longint'(doppler) * (finish - 1 - switch_slot));
+    return (int'(accumulator[31:16]) + (doppler >>> 16)) & 16'hffff;
   endfunction
 
   // Compare a predicted dwell with the evaluation of the fit state that it was restored from
-  function automatic void check_evaluation(input int context_index, input bit use_fit, input logic [31:0] restored_from[16],
-                                           input logic [31:0] frozen[16], input longint switch_time,
-                                           input longint switch_slot, input longint finish);
+  localparam int RESTORE_FROZEN = 0;
+  localparam int RESTORE_FIT = 1;
+  localparam int RESTORE_ADVANCED = 2;
+
+  function automatic void check_evaluation(input int context_index, input int restore, input logic [31:0] restored_from[16],
+                                           input logic [31:0] frozen[16], input real newest_delay,
+                                           input longint switch_time, input longint switch_slot, input longint finish);
     fit_state_t fields;
+    longint delta;
     real tau;
-    real delta;
     real predicted;
-    real doppler;
-    real turns;
+    real fraction;
     int delay;
-    int rounded;
+    int other_delay;
     int shift;
+    longint rate;
+    longint advance;
     int want_doppler;
     int want_phase;
     int got_phase;
     int got_doppler;
     int difference;
     fields = decode_state(restored_from);
-    delta = real'(switch_time - fields.freeze_time);
-    tau = delta / 65536.0;
-    if (use_fit) begin
-      predicted = (real'(fields.a0) + real'(fields.a1) * tau + real'(fields.a2) * tau * tau) / 256.0;
-      rounded = $rtoi($floor(predicted + 0.5));
-      delay = rounded < 0 ? 0 : (rounded > MAX_DELAY ? MAX_DELAY : rounded);
-      shift = delay - rounded + fields.main_index - CENTRE;
-      shift = shift > NUM_TAPS - 1 ? NUM_TAPS - 1 : (shift < 1 - NUM_TAPS ? 1 - NUM_TAPS : shift);
-      doppler = real'(fields.b0) / 16.0 + real'(fields.b1) / 16.0 * tau + 3.0 * real'(fields.c2) / 32.0 * tau * tau;
-      want_doppler = $rtoi($floor(doppler + 0.5));
-      turns = delta * (real'(fields.b0) / 16.0 + real'(fields.b1) / 32.0 * tau + real'(fields.c2) / 32.0 * tau * tau)
-              / 256.0;
-      want_phase = int'(restored_from[8][31:16]) + $rtoi($floor(turns - 65536.0 * $floor(turns / 65536.0)));
-      $display("  context %0d evaluated at tau %0.4f: delay %0.3f, Doppler %0.3f, phase advance %0.2f", context_index,
-               tau, predicted, doppler, turns);
+    delta = switch_time - fields.freeze_time;
+    tau = real'(delta) / 65536.0;
+    other_delay = -1;
+    if (restore == RESTORE_FIT) begin
+      predicted = newest_delay + (real'(fields.a0) + real'(fields.a1) * tau + real'(fields.a2) * tau * tau) / 65536.0;
+      delay = $rtoi($floor(predicted + 1.0));
+      delay = delay < 0 ? 0 : (delay > MAX_DELAY ? MAX_DELAY : delay);
+
+      // The bench knows the newest record's delay only to the echo measure's accuracy
+      fraction = predicted + 1.0 - $floor(predicted + 1.0);
+      if (fraction < FIT_DELAY_ERROR) begin
+        other_delay = delay - 1;
+      end
+      else if (fraction > 1.0 - FIT_DELAY_ERROR) begin
+        other_delay = delay + 1;
+      end
+      if (other_delay >= 0 && int'(frozen[8][12:0]) == other_delay) begin
+        note($sformatf("context %0d restored delay %0d, beside %0d within the accuracy of the history", context_index,
+                       other_delay, delay));
+        delay = other_delay;
+      end
+      want_doppler = int'(fields.b1 + ((fields.b2 * delta) >>> 23));
+      rate = (fields.b1 <<< 8) + ((fields.b2 * delta) >>> 16);
+      advance = (delta * rate) >>> 24;
+      want_phase = (int'(restored_from[8][31:16]) + int'(advance & 64'hffff)) & 16'hffff;
+      $display("  context %0d evaluated %0d slots after its freeze: delay %0.4f, Doppler %0d, phase advance %0d",
+               context_index, delta, predicted, want_doppler, advance);
     end
     else begin
       delay = int'(restored_from[8][12:0]);
-      shift = 0;
-      want_doppler = int'($signed(restored_from[9][23:0]));
+      want_doppler = word_doppler(restored_from);
       want_phase = int'(restored_from[8][31:16]);
+      if (restore == RESTORE_ADVANCED) begin
+        want_phase = (want_phase + int'(((longint'(want_doppler) * delta) >>> 16) & 64'hffff)) & 16'hffff;
+      end
     end
-    got_doppler = int'($signed(frozen[9][23:0]));
+    shift = delay - int'(restored_from[8][12:0]);
+    shift = shift > NUM_TAPS - 1 ? NUM_TAPS - 1 : (shift < 1 - NUM_TAPS ? 1 - NUM_TAPS : shift);
+    got_doppler = word_doppler(frozen);
     if (int'(frozen[8][12:0]) != delay) begin
       fail($sformatf("context %0d restored delay %0d, expected %0d", context_index, frozen[8][12:0], delay));
     end
@@ -3991,103 +5171,186 @@ module pcc_tb;
                        frozen[8][12:0], got_doppler, shift, difference));
   endfunction
 
+  // Echo of the gentle context: delay in samples and total phase in turns, slots from the start
+  function automatic real gentle_delay(input longint slots);
+    return 1000.3 + 6.0e-6 * real'(slots) + 0.6e-11 * real'(slots) * real'(slots);
+  endfunction
+
+  function automatic real gentle_phase(input longint slots);
+    return 0.3 + 1.15e-5 * real'(slots) + 2.0e-11 * real'(slots) * real'(slots);
+  endfunction
+
+  function automatic real gentle_doppler(input longint slots);
+    return 1.15e-5 + 4.0e-11 * real'(slots);
+  endfunction
+
+  // Tell whether out_lock was high in the last slot of the dwell that starts at a slot
+  function automatic bit dwell_locked(input longint start);
+    for (int d = dwell_log.size() - 1; d >= 0; d--) begin
+      if (dwell_log[d].start == start) begin
+        return dwell_log[d].lock_end;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // Start state of one visit of one context
+  task automatic fit_visit(input int lane, input int visit, input longint starts[2 * FIT_VISITS + 4],
+                           input longint base, input longint time_offset, input int delays[2][FIT_VISITS],
+                           input int dopplers[2][FIT_VISITS], input logic [191:0] state,
+                           output logic [31:0] words[16], output int phase);
+    int firsts[FIT_VISITS];
+    real fractions[FIT_VISITS];
+    longint start;
+    longint finish;
+    real delay;
+    real target;
+    real predicted;
+    firsts = '{5, 1, 0, 4, 2, 3, 0, 4, 1};
+    fractions = '{0.0, 0.4, 0.25, 0.0, 0.7, 0.5, 0.1, 0.8, 0.33};
+    start = starts[2 * visit + lane];
+    finish = start + FIT_LENGTH;
+    if (lane == 0) begin
+      delay = gentle_delay(finish - base);
+      fit_record(FIT_CONTEXTS[0], delays[0][visit], CENTRE - 1 - (visit == FIT_VISITS - 1), delay - $floor(delay),
+                 0.1 + 0.03 * real'(visit), dopplers[0][visit], gentle_phase(finish - base), start - (NUM_TAPS - 1),
+                 finish, state, words, phase);
+    end
+    else begin
+      target = misc_uniform();
+      if (fit_prediction(1, decode_fields(state), finish + time_offset, predicted)) begin
+        target = predicted + 0.7 * misc_uniform() - 0.35;
+      end
+      fit_record(FIT_CONTEXTS[1], delays[1][visit], firsts[visit], fractions[visit], misc_uniform(),
+                 dopplers[1][visit], target, start - (NUM_TAPS - 1), finish, state, words, phase);
+    end
+  endtask
+
   task automatic test_fit();
-    int contexts[2];
-    int delays[2];
-    int mains[2][FIT_VISITS];
+    int contexts[3];
+    int jumps[FIT_VISITS];
+    int delays[2][FIT_VISITS];
     int dopplers[2][FIT_VISITS];
-    int phases[2][FIT_VISITS + 1];
-    logic [199:0] states[2];
+    int phases[3][FIT_VISITS];
+    logic [191:0] states[2];
     logic [31:0] words[16];
     logic [31:0] early[16];
-    logic [31:0] last_words[2][16];
+    logic [31:0] written[2][16];
+    logic [31:0] last_words[3][16];
     fit_state_t fields;
-    longint starts[2 * FIT_VISITS + 2];
+    longint starts[2 * FIT_VISITS + 4];
     longint time_offset;
     longint base;
+    longint finish;
+    real delay;
     int early_hits;
     int lane;
     int visit;
-    contexts = '{12, 45};
-    delays = '{1000, 3000};
-    mains[0] = '{2, 2, 3, 3, 3, 4, 4, 5, 5};
-    mains[1] = '{5, 1, 0, 4, 2, 3, 0, 5, 1};
-    for (int n = 0; n < FIT_VISITS; n++) begin
-      dopplers[0][n] = 200 + 60 * n + 3 * n * n;
-      dopplers[1][n] = 900 * n - 250 * n * n;
-    end
+    contexts = FIT_CONTEXTS;
+    jumps = '{0, 55, -50, 45, -20, 52, -55, 35, -48};
     progress("fit: two contexts alternate with adaptation off");
     model_enable = 1'b0;
     ref_sigma = 100.0;
     forward_sigma = 10.0;
     echo_enable = 1'b1;
     fit_worst = 0.0;
+    fit_worst_share = 0.0;
+    fit_saturated = 0;
     early_hits = 0;
     time_offset = 0;
     configure(3'b000, 4, 8, 4096);
 
     // Announce every dwell at once, since the notices wait in the bench
+    // The last dwell follows its own context after the fit is stored.
     base = cycle + 3000;
-    for (int d = 0; d < 2 * FIT_VISITS + 2; d++) begin
-      starts[d] = base + longint'(d) * (FIT_LENGTH + FIT_GAP);
-      announce(contexts[d % 2], starts[d], FIT_LENGTH, FIT_LEAD);
+    for (int d = 0; d < 2 * FIT_VISITS + 3; d++) begin
+      starts[d] = base + longint'(d) * (FIT_LENGTH + FIT_GAP) + (d >= 2 * FIT_PAUSE_AFTER ? FIT_PAUSE : 0);
+    end
+    starts[2 * FIT_VISITS + 3] = starts[2 * FIT_VISITS + 2] + FIT_LENGTH + 2000;
+    for (int d = 0; d < 2 * FIT_VISITS + 4; d++) begin
+      announce(contexts[d < 2 * FIT_VISITS + 2 ? d % 2 : 2], starts[d], FIT_LENGTH, FIT_LEAD);
     end
 
-    // Start states with empty fit state
+    // Delay and Doppler of every visit
+    // The gentle context follows a smooth delay and phase, centring its window as software
+    // would, except on its last visit, whose window sits one sample late so that the predicted
+    // restore must shift the taps. The other context jumps in delay and turns faster than b1
+    // can hold, so that a0, a1 and b1 meet their limits. Its delays stay within 127 samples of
+    // each other, because the fit holds the delay differences in 16 bits.
     for (lane = 0; lane < 2; lane++) begin
       states[lane] = '0;
       fit_records[lane] = 0;
-      phases[lane][0] = misc_range(0, 65535);
-      fit_record(contexts[lane], delays[lane], mains[lane][0], dopplers[lane][0], phases[lane][0],
-                 starts[lane] - (NUM_TAPS - 1), states[lane], words);
-      window_write(contexts[lane], words);
+    end
+    for (int d = 0; d < 2 * FIT_VISITS; d++) begin
+      lane = d % 2;
+      visit = d / 2;
+      finish = starts[d] + FIT_LENGTH;
+      if (lane == 0) begin
+        delay = gentle_delay(finish - base);
+        delays[0][visit] = $rtoi($floor(delay + 1.0)) + (visit == FIT_VISITS - 1);
+        dopplers[0][visit] = $rtoi($floor(gentle_doppler(starts[d] - base) * TWO32 + 0.5));
+      end
+      else begin
+        delays[1][visit] = 3000 + jumps[visit];
+        dopplers[1][visit] = (visit % 2 == 0 ? 1 : -1) * (340000 + 9000 * visit) + 77;
+      end
+    end
+
+    for (lane = 0; lane < 2; lane++) begin
+      fit_visit(lane, 0, starts, base, time_offset, delays, dopplers, states[lane], written[lane], phases[lane][0]);
+      window_write(contexts[lane], written[lane]);
     end
 
     for (int d = 0; d < 2 * FIT_VISITS; d++) begin
       lane = d % 2;
       visit = d / 2;
+      finish = starts[d] + FIT_LENGTH;
 
       // Turn prediction on for the last two dwells
       if (d == 2 * FIT_VISITS - 1) begin
-        wait_slot(starts[d] + FIT_LENGTH - 100);
+        wait_slot(finish - 100);
         write_register(ADDR_CTRL, 32'h4);
       end
 
       // Read the record between the freeze write-back and the fit store
-      wait_slot(starts[d] + FIT_LENGTH - 20);
+      wait_slot(finish - 20);
       write_register(ADDR_WINDOW_CONTEXT, 32'(contexts[lane]));
-      wait_slot(starts[d] + FIT_LENGTH + FIT_EARLY_SLOT);
+      wait_slot(finish + FIT_EARLY_SLOT);
       write_register(ADDR_WINDOW_CMD, 32'd1);
       for (int n = 0; n < 16; n++) begin
         read_register(ADDR_WINDOW + 12'(4 * n), early[n]);
       end
 
       // Read the fitted record
-      wait_slot(starts[d] + FIT_LENGTH + FIT_CYCLES + 100);
+      wait_slot(finish + FIT_CYCLES + 100);
       window_read(contexts[lane], words);
       fields = decode_state(words);
-      if (visit == 0) begin
-        time_offset = fields.freeze_time - (starts[d] + FIT_LENGTH);
+      if (d == 0) begin
+        time_offset = fields.freeze_time - finish;
       end
-      if (fields.freeze_time - time_offset != starts[d] + FIT_LENGTH) begin
+      if (fields.freeze_time - time_offset != finish) begin
         fail($sformatf("context %0d fit freeze time %0d, expected %0d", contexts[lane], fields.freeze_time,
-                       starts[d] + FIT_LENGTH + time_offset));
+                       finish + time_offset));
       end
-      if (!fields.valid || fields.count != visit + 1 || fields.head != (visit + 1) % 16
-          || fields.main_index != mains[lane][visit]) begin
-        fail($sformatf("context %0d fit state valid %0d head %0d count %0d main %0d after visit %0d (main %0d)",
-                       contexts[lane], fields.valid, fields.head, fields.count, fields.main_index, visit,
-                       mains[lane][visit]));
+      if (!fields.valid || fields.count != visit + 1 || fields.head != (visit + 1) % 16) begin
+        fail($sformatf("context %0d fit state valid %0d head %0d count %0d after visit %0d", contexts[lane],
+                       fields.valid, fields.head, fields.count, visit));
       end
-      if (words[8][12:0] != 13'(delays[lane]) || words[9][23:0] != 24'(dopplers[lane][visit])) begin
+      if (words[8][12:0] != 13'(delays[lane][visit]) || word_doppler(words) != dopplers[lane][visit]) begin
         fail($sformatf("context %0d record delay %0d Doppler %0d, expected %0d and %0d", contexts[lane],
-                       words[8][12:0], $signed(words[9][23:0]), delays[lane], dopplers[lane][visit]));
+                       words[8][12:0], word_doppler(words), delays[lane][visit], dopplers[lane][visit]));
       end
       if (int'(words[8][31:16]) != phase_at_freeze(phases[lane][visit], dopplers[lane][visit],
-                                                   starts[d] - (NUM_TAPS - 1), starts[d] + FIT_LENGTH)) begin
+                                                   starts[d] - (NUM_TAPS - 1), finish)) begin
         fail($sformatf("context %0d record phase %0h, expected %0h", contexts[lane], words[8][31:16],
                        phase_at_freeze(phases[lane][visit], dopplers[lane][visit], starts[d] - (NUM_TAPS - 1),
-                                       starts[d] + FIT_LENGTH)));
+                                       finish)));
+      end
+      for (int k = 0; k < NUM_TAPS; k++) begin
+        if (words[k] != written[lane][k]) begin
+          fail($sformatf("context %0d frozen tap %0d %08h, written %08h", contexts[lane], k, words[k],
+                         written[lane][k]));
+        end
       end
 
       // The early read holds the frozen state with the old fit state, or the new record
@@ -4099,50 +5362,90 @@ module pcc_tb;
                        contexts[lane], FIT_EARLY_SLOT));
       end
 
-      // Least squares over the records so far
-      fit_times[lane][visit] = real'(fields.freeze_time);
-      fit_delays[lane][visit] = real'(delays[lane] + mains[lane][visit] - CENTRE);
-      fit_dopplers[lane][visit] = real'(dopplers[lane][visit]);
-      fit_records[lane] = visit + 1;
-      check_fit(lane, contexts[lane], fields);
+      // Fit of the history so far
+      if (!dwell_locked(starts[d])) begin
+        fail($sformatf("bench: context %0d out_lock low at the end of visit %0d", contexts[lane], visit));
+      end
+      add_history(lane, contexts[lane], words, decode_fields(states[lane]), fields.freeze_time);
+      check_fit(lane, contexts[lane], fields, real'(dopplers[lane][visit]) / TWO32);
       states[lane] = state_bits(words);
       last_words[lane] = words;
 
       // Next start state of this context, keeping its fit state
       if (visit + 1 < FIT_VISITS) begin
-        phases[lane][visit + 1] = misc_range(0, 65535);
-        fit_record(contexts[lane], delays[lane], mains[lane][visit + 1], dopplers[lane][visit + 1],
-                   phases[lane][visit + 1], starts[d + 2] - (NUM_TAPS - 1), states[lane], words);
-        window_write(contexts[lane], words);
+        fit_visit(lane, visit + 1, starts, base, time_offset, delays, dopplers, states[lane], written[lane],
+                  phases[lane][visit + 1]);
+        window_write(contexts[lane], written[lane]);
       end
     end
-    progress($sformatf("fit: largest coefficient difference %0.1f LSB, %0d of %0d early reads before the fit store",
-                       fit_worst, early_hits, 2 * FIT_VISITS));
+    progress($sformatf("fit: largest coefficient difference %0.1f LSB, largest share of its tolerance %0.2f, %0d coefficients saturated, %0d of %0d early reads before the fit store",
+                       fit_worst, fit_worst_share, fit_saturated, early_hits, 2 * FIT_VISITS));
     if (early_hits < FIT_VISITS) begin
       fail("fit: too few record reads fell between the freeze write-back and the fit store");
     end
 
-    // Move the freeze time of the second context 2^31 slots back, so that its fit is too old
+    // Move the freeze time of the second context 2^31 slots back, so that its fit is too old,
+    // and take its echo off the air, so that its freeze adds no record and the fit runs again
+    // over the records that it has
     words = last_words[1];
     begin
       logic [511:0] record;
       for (int n = 0; n < 16; n++) begin
         record[32 * n +: 32] = words[n];
       end
-      record[312 + 14 +: 64] = record[312 + 14 +: 64] - 64'h8000_0000;
+      record[320 + 10 +: 64] = record[320 + 10 +: 64] - 64'h8000_0000;
       for (int n = 0; n < 16; n++) begin
         words[n] = record[32 * n +: 32];
       end
     end
     window_write(contexts[1], words);
     last_words[1] = words;
+    for (int k = 0; k < NUM_TAPS; k++) begin
+      echo_re[contexts[1]][k] = 0.0;
+      echo_im[contexts[1]][k] = 0.0;
+    end
 
-    // Predicted dwell from the stored fit, and one whose fit is too old to use
-    for (int d = 2 * FIT_VISITS; d < 2 * FIT_VISITS + 2; d++) begin
-      wait_slot(starts[d] + FIT_LENGTH + FIT_CYCLES + 100);
-      window_read(contexts[d % 2], words);
-      check_evaluation(contexts[d % 2], d % 2 == 0, last_words[d % 2], words, starts[d] - (NUM_TAPS - 1) + time_offset,
-                       starts[d] - (NUM_TAPS - 1), starts[d] + FIT_LENGTH);
+    // A third context whose first freeze is not locked, so that its second dwell finds a fit
+    // state with no records
+    fit_records[2] = 0;
+    finish = starts[2 * FIT_VISITS + 2] + FIT_LENGTH;
+    fit_record(contexts[2], 2200, CENTRE, 0.0, 0.6, 150001, 0.0, starts[2 * FIT_VISITS + 2] - (NUM_TAPS - 1), finish,
+               '0, last_words[2], phases[2][0]);
+    for (int k = 0; k < NUM_TAPS; k++) begin
+      echo_re[contexts[2]][k] = 0.0;
+      echo_im[contexts[2]][k] = 0.0;
+    end
+    window_write(contexts[2], last_words[2]);
+
+    // Predicted dwell from the stored fit, one whose fit is too old to use, and two of the
+    // third context, each with the fit that follows it
+    for (int d = 2 * FIT_VISITS; d < 2 * FIT_VISITS + 4; d++) begin
+      lane = d < 2 * FIT_VISITS + 2 ? d % 2 : 2;
+      finish = starts[d] + FIT_LENGTH;
+      wait_slot(finish + FIT_CYCLES + 100);
+      window_read(contexts[lane], words);
+      check_evaluation(contexts[lane], d == 2 * FIT_VISITS ? RESTORE_FIT
+                                       : (d == 2 * FIT_VISITS + 3 ? RESTORE_ADVANCED : RESTORE_FROZEN), last_words[lane],
+                       words, lane < 2 ? fit_delays[lane][fit_records[lane] - 1] : 0.0,
+                       starts[d] - (NUM_TAPS - 1) + time_offset, starts[d] - (NUM_TAPS - 1), finish);
+      fields = decode_state(words);
+      if (fields.freeze_time - time_offset != finish) begin
+        fail($sformatf("context %0d fit freeze time %0d, expected %0d", contexts[lane], fields.freeze_time,
+                       finish + time_offset));
+      end
+      if (dwell_locked(starts[d]) != (d == 2 * FIT_VISITS)) begin
+        fail($sformatf("bench: context %0d out_lock %0d at the end of dwell %0d", contexts[lane], dwell_locked(starts[d]),
+                       d));
+      end
+      if (dwell_locked(starts[d])) begin
+        add_history(lane, contexts[lane], words, decode_state(last_words[lane]), fields.freeze_time);
+      end
+      if (!fields.valid || fields.count != fit_records[lane] || fields.head != fit_records[lane] % 16) begin
+        fail($sformatf("context %0d fit state valid %0d head %0d count %0d after dwell %0d, with %0d records",
+                       contexts[lane], fields.valid, fields.head, fields.count, d, fit_records[lane]));
+      end
+      check_fit(lane, contexts[lane], fields, real'(word_doppler(words)) / TWO32);
+      last_words[lane] = words;
     end
   endtask
 
@@ -4211,6 +5514,17 @@ module pcc_tb;
     rx_gap_to = -2;
     echo_enable = 1'b0;
     moving_echo = 1'b0;
+    case_echo = 1'b0;
+    case_cursor = 0;
+    case_offset = 0;
+    case_count = 0;
+    mixed_dwells = 0;
+    window_first = 1792;
+    window_last = 2047;
+    for (int n = 0; n < CONTEXTS; n++) begin
+      case_known[n] = 1'b0;
+      start_known[n] = 1'b0;
+    end
     ring_check = 1'b0;
     lock_check = 1'b0;
     lock_dwell = -1;
@@ -4263,6 +5577,8 @@ module pcc_tb;
     void'($value$plusargs("composite_skew=%d", composite_skew));
     void'($value$plusargs("switch_skew=%d", switch_skew));
     void'($value$plusargs("failure_limit=%d", failure_limit));
+    case_prefix = $sformatf("tests/cases/rotate_n%0d", NUM_TAPS);
+    void'($value$plusargs("cases=%s", case_prefix));
     sample_state = 64'h9e37_79b9_7f4a_7c15 ^ longint'(seed);
     misc_state = 64'hd1b5_4a32_d192_ed03 ^ (longint'(seed) << 1);
     $display("run %s, seed %0d, clk period %0d ps", test_name, seed, period_ps);
@@ -4271,13 +5587,23 @@ module pcc_tb;
       "workload": begin
         watchdog_cycles = 130000;
         test_workload();
+        test_rotate();
+        report_workload();
+      end
+      "rotate": begin
+        watchdog_cycles = 20000;
+        model_enable = 1'b0;
+        start_bench();
+        lock_check = 1'b1;
+        test_rotate();
+        report_workload();
       end
       "ring": begin
         watchdog_cycles = 40000;
         test_ring();
       end
       "converge": begin
-        watchdog_cycles = 130000;
+        watchdog_cycles = 220000;
         test_converge();
         test_fit();
       end
@@ -4286,7 +5612,7 @@ module pcc_tb;
         test_gaps();
       end
       "queue": begin
-        watchdog_cycles = 160000;
+        watchdog_cycles = 180000;
         test_queue();
       end
       "axi_reset": begin
@@ -4294,7 +5620,7 @@ module pcc_tb;
         test_axi_reset();
       end
       "core_reset": begin
-        watchdog_cycles = 40000;
+        watchdog_cycles = 60000;
         test_core_reset();
       end
       "resets": begin
@@ -4306,7 +5632,7 @@ module pcc_tb;
         test_valid();
       end
       "regs": begin
-        watchdog_cycles = 40000;
+        watchdog_cycles = 80000;
         test_regs();
       end
       "back_to_back": begin

@@ -149,7 +149,7 @@ Rotator
    * - ``in_valid``, ``in_epoch``, ``in_i[9:0]``, ``in_q[9:0]``
      - in
      - sample from the buffer
-   * - ``load``, ``phase_next[15:0]``, ``doppler_next[23:0]``
+   * - ``load``, ``phase_next[15:0]``, ``doppler_next[31:0]``
      - in
      - sets the phase and Doppler word for the sample captured at the same edge
    * - ``track_enable``, ``track_step[15:0]``
@@ -161,17 +161,18 @@ Rotator
    * - ``out_valid``, ``out_epoch``, ``out_i[11:0]``, ``out_q[11:0]``
      - out
      - rotated sample, valid and epoch passed through
-   * - ``phase[15:0]``, ``doppler[23:0]``
+   * - ``phase[15:0]``, ``doppler[31:0]``
      - out
      - ``P[31:16]`` and the Doppler word of the sample captured at the latest edge
 
 Phase accumulator
 ~~~~~~~~~~~~~~~~~
 
-The 32-bit accumulator ``P`` advances by the Doppler word times 2\ :sup:`8` at every edge,
-whatever the valid bit, and wraps modulo 2\ :sup:`32`. A ``load`` at edge ``u`` sets ``P`` of
+The 32-bit accumulator ``P`` advances by the 32-bit Doppler word at every edge, whatever the
+valid bit, and wraps modulo 2\ :sup:`32`. The word counts cycles per slot times
+2\ :sup:`32`, so every bit of the accumulator moves. A ``load`` at edge ``u`` sets ``P`` of
 edge ``u`` to ``phase_next`` times 2\ :sup:`16` and the Doppler word to ``doppler_next``, so
-``P`` of edge ``u + 1`` is ``P(u)`` plus ``doppler_next`` times 2\ :sup:`8`. Reset clears both.
+``P`` of edge ``u + 1`` is ``P(u)`` plus ``doppler_next``. Reset clears both.
 The ``phase`` and ``doppler`` outputs come straight from these registers, so you read the values
 that apply to the sample captured at the latest edge.
 
@@ -240,7 +241,7 @@ Frequency tracker
 The tracker counts the edges at which ``track_enable`` is high. At every 256th counted edge
 ``s`` it takes a snapshot of ``main_index``, ``main_i`` and ``main_q``. If it holds an earlier
 snapshot with the same index, it computes ``Re(old) Im(new) - Im(old) Re(new)`` exactly, and
-the Doppler word moves by ``track_step``, sign-extended to 24 bits, where the result is
+the Doppler word moves by ``track_step`` times 2\ :sup:`8`, sign-extended, where the result is
 positive. It moves by the negated step where the result is negative, and stays where the
 result is zero. The new snapshot then replaces the old one, also when the index had changed.
 
@@ -264,7 +265,7 @@ snapshot.
 
 A ``load`` clears the old snapshot, cancels a comparison in flight, and restarts the count, so
 the first snapshot after a load comes at the 256th counted edge after it and the first step
-256 counted edges later. The Doppler word wraps modulo 2\ :sup:`24` and is not saturated.
+256 counted edges later. The Doppler word wraps modulo 2\ :sup:`32` and is not saturated.
 Reset clears the tracker as a load does.
 
 Unit tests

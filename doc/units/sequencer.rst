@@ -33,17 +33,17 @@ Ports
      - restored state, valid in the cycle of ``load_next``. Delay, phase and Doppler hold
        until the next prefetch.
    * - Frozen state
-     - ``frozen_ready``, ``frozen_taps``, ``frozen_main_index``, ``frozen_phase``,
-       ``frozen_doppler``, ``frozen_lock``
+     - ``frozen_ready``, ``frozen_taps``, ``frozen_phase``, ``frozen_doppler``,
+       ``frozen_lock``
      - valid in the cycle of ``frozen_ready``
    * - Evaluation
      - ``eval_request``, ``eval_context``, ``eval_time``, ``eval_record``, ``eval_done``,
        ``eval_delay``, ``eval_shift``, ``eval_phase``, ``eval_doppler``
      - request fields hold until ``eval_done``
    * - Fit
-     - ``fit_request``, ``fit_context``, ``fit_time``, ``fit_delay``, ``fit_main_index``,
-       ``fit_phase``, ``fit_doppler``, ``fit_lock``, ``fit_state_old``, ``fit_done``,
-       ``fit_state_new``, ``fit_busy``
+     - ``fit_request``, ``fit_context``, ``fit_time``, ``fit_delay``, ``fit_phase``,
+       ``fit_doppler``, ``fit_lock``, ``fit_state_old``, ``fit_done``, ``fit_state_new``,
+       ``fit_busy``
      - request fields hold until ``fit_done``. ``fit_state_new`` is read with ``fit_done``.
    * - Record window
      - ``window_request``, ``window_write``, ``window_context``, ``window_wdata``,
@@ -201,11 +201,11 @@ in the same cycle.
      - ``{frozen_phase, 3'b000, D}``
      - same
    * - 9
-     - ``{old fit state [7:0], frozen_doppler}``
-     - ``{new fit state [7:0], frozen_doppler}``
+     - ``{frozen_doppler[7:0], frozen_doppler[31:8]}``
+     - same
    * - 10 to 15
-     - old fit state ``[199:8]``
-     - new fit state ``[199:8]``
+     - old fit state
+     - new fit state
 
 ``D`` is the delay loaded for the dwell (the evaluated delay, ``DEFAULT_DELAY`` for a cold
 dwell, or the previous dwell's delay for a same-context dwell). The old fit state is the one
@@ -267,8 +267,8 @@ dwell cold. A bit cleared while the dwell is live is set again by its freeze wri
 Cold contexts
 -------------
 
-A cold dwell starts from ``DEFAULT_DELAY``, ``DEFAULT_DOPPLER``, ``DEFAULT_PHASE`` and zero
-taps, and raises ``error_cold`` at its decision. Its freeze writes a complete record with a zero
+A cold dwell starts from ``DEFAULT_DELAY``, ``DEFAULT_DOPPLER`` times 2\ :sup:`8`,
+``DEFAULT_PHASE`` and zero taps, and raises ``error_cold`` at its decision. Its freeze writes a complete record with a zero
 old fit state and sets the valid bit, so the next dwell of that context is restored from
 memory.
 

@@ -361,7 +361,7 @@ module pcc_regport_tb;
     case (word)
       0:       return BLOCK_ID;
       1:       return 32'h0000_0005;
-      2:       return 32'h0004_0098;
+      2:       return 32'h0002_0098;
       3:       return 32'h0000_0000;
       4:       return 32'h00DA_C00A;
       default: return 32'h0000_0000;
@@ -1076,7 +1076,7 @@ module pcc_regport_tb;
     begin_test("reset_values");
     read_check(12'h000, BLOCK_ID);
     read_check(12'h004, 32'h0000_0005);
-    read_check(12'h008, 32'h0004_0098);
+    read_check(12'h008, 32'h0002_0098);
     read_check(12'h00C, 32'h0000_0000);
     read_check(12'h010, 32'h00DA_C00A);
     for (int word = 5; word < 18; word++) begin
@@ -1088,7 +1088,7 @@ module pcc_regport_tb;
     if (resp != OKAY || data < 32'd10 || data > 32'd2000) begin
       fail($sformatf("TIME_LO after reset reads %0d", data));
     end
-    if (acq_shift != 4'd8 || track_shift != 4'd9 || acq_length != 16'd1024 || track_step != 16'd0
+    if (acq_shift != 4'd8 || track_shift != 4'd9 || acq_length != 16'd512 || track_step != 16'd0
         || lock_avg_shift != 4'd10 || lock_on != 8'd192 || lock_off != 8'd218 || track_enable) begin
       fail("tuned settings not at their reset values");
     end

@@ -15,7 +15,7 @@ module pcc_rotator_tb;
   logic [9:0]  in_q = '0;
   logic        load = 1'b0;
   logic [15:0] phase_next = '0;
-  logic [23:0] doppler_next = '0;
+  logic [31:0] doppler_next = '0;
   logic        track_enable = 1'b0;
   logic [15:0] track_step = '0;
   logic [3:0]  main_index = '0;
@@ -26,7 +26,7 @@ module pcc_rotator_tb;
   logic [11:0] out_i;
   logic [11:0] out_q;
   logic [15:0] phase;
-  logic [23:0] doppler;
+  logic [31:0] doppler;
 
   pcc_rotator dut (
     .clk          (clk),
@@ -71,7 +71,7 @@ module pcc_rotator_tb;
   // Model state
   int          slot = 0;
   logic [31:0] model_phase = '0;
-  logic [23:0] model_doppler = '0;
+  logic [31:0] model_doppler = '0;
   int          model_count = 0;
   logic        model_old_valid = 1'b0;
   logic [3:0]  model_old_index = '0;
@@ -129,12 +129,12 @@ module pcc_rotator_tb;
       end
       step_due = -1;
     end else begin
-      model_phase = model_phase + {model_doppler, 8'd0};
+      model_phase = model_phase + model_doppler;
       if (step_due == slot) begin
         if (step_sign > 0) begin
-          model_doppler = model_doppler + {{8{step_taken[slot - 1][15]}}, step_taken[slot - 1]};
+          model_doppler = model_doppler + {{8{step_taken[slot - 1][15]}}, step_taken[slot - 1], 8'd0};
         end else if (step_sign < 0) begin
-          model_doppler = model_doppler - {{8{step_taken[slot - 1][15]}}, step_taken[slot - 1]};
+          model_doppler = model_doppler - {{8{step_taken[slot - 1][15]}}, step_taken[slot - 1], 8'd0};
         end
         step_due = -1;
       end
@@ -256,7 +256,7 @@ module pcc_rotator_tb;
     for (int sweep = 0; sweep < 48; sweep++) begin
       load = 1'b1;
       phase_next = 16'($urandom);
-      doppler_next = (sweep % 2 == 0) ? 24'h004000 : 24'hffc000;
+      doppler_next = (sweep % 2 == 0) ? 32'h0040_0000 : 32'hffc0_0000;
       repeat (1024) begin
         random_sample();
         tick();
@@ -270,7 +270,7 @@ module pcc_rotator_tb;
       if ($urandom_range(40) == 0) begin
         load = 1'b1;
         phase_next = 16'($urandom);
-        doppler_next = 24'($urandom);
+        doppler_next = 32'($urandom);
       end
       tick();
     end
@@ -279,7 +279,7 @@ module pcc_rotator_tb;
     $display("tracking a turning tap from slot %0d", slot);
     load = 1'b1;
     phase_next = '0;
-    doppler_next = 24'h001000;
+    doppler_next = 32'h0010_0000;
     track_step = 16'd64;
     main_index = 4'd4;
     track_enable = 1'b1;
@@ -317,7 +317,7 @@ module pcc_rotator_tb;
       if ($urandom_range(3000) == 0) begin
         load = 1'b1;
         phase_next = 16'($urandom);
-        doppler_next = 24'($urandom);
+        doppler_next = 32'($urandom);
       end
       if ($urandom_range(20000) == 0) begin
         rst = 1'b1;

@@ -35,12 +35,11 @@ module pcc_sequencer_tb;
   logic signed [4:0]        next_shift;
   logic [12:0]              next_delay;
   logic [15:0]              next_phase;
-  logic [23:0]              next_doppler;
+  logic [31:0]              next_doppler;
   logic                     frozen_ready = 1'b0;
   logic [NUM_TAPS*32-1:0]   frozen_taps = '0;
-  logic [3:0]               frozen_main_index = '0;
   logic [15:0]              frozen_phase = '0;
-  logic [23:0]              frozen_doppler = '0;
+  logic [31:0]              frozen_doppler = '0;
   logic                     frozen_lock = 1'b0;
   logic                     eval_request;
   logic [5:0]               eval_context;
@@ -50,18 +49,17 @@ module pcc_sequencer_tb;
   logic [12:0]              eval_delay = '0;
   logic signed [4:0]        eval_shift = '0;
   logic [15:0]              eval_phase = '0;
-  logic [23:0]              eval_doppler = '0;
+  logic [31:0]              eval_doppler = '0;
   logic                     fit_request;
   logic [5:0]               fit_context;
   logic [63:0]              fit_time;
   logic [12:0]              fit_delay;
-  logic [3:0]               fit_main_index;
   logic [15:0]              fit_phase;
-  logic [23:0]              fit_doppler;
+  logic [31:0]              fit_doppler;
   logic                     fit_lock;
-  logic [199:0]             fit_state_old;
+  logic [191:0]             fit_state_old;
   logic                     fit_done = 1'b0;
-  logic [199:0]             fit_state_new = '0;
+  logic [191:0]             fit_state_new = '0;
   logic                     fit_busy = 1'b0;
   logic                     window_request = 1'b0;
   logic                     window_write = 1'b0;
@@ -110,14 +108,14 @@ module pcc_sequencer_tb;
     return record[31:16] + slot[15:0];
   endfunction
 
-  function automatic logic [23:0] model_doppler(input logic [255:0] record);
-    return record[55:32] ^ 24'h00f0f0;
+  function automatic logic [31:0] model_doppler(input logic [255:0] record);
+    return {record[55:32], record[63:56]} ^ 32'h00f0_f0a5;
   endfunction
 
-  function automatic logic [199:0] model_fit(input logic [199:0] old, input logic [63:0] slot,
+  function automatic logic [191:0] model_fit(input logic [191:0] old, input logic [63:0] slot,
                                              input logic [12:0] delay, input logic lock,
-                                             input logic [3:0] main, input logic [5:0] context_id);
-    return {old[135:0], slot[31:0], delay, lock, main, context_id, 8'ha5};
+                                             input logic [5:0] context_id);
+    return {old[131:0], slot[31:0], delay, lock, context_id, 8'ha5};
   endfunction
 
   function automatic logic [255:0] model_taps(input int context_id, input logic [63:0] slot);
@@ -133,7 +131,7 @@ module pcc_sequencer_tb;
   logic [255:0] model_b [64];
   logic [63:0]  model_valid = '0;
   bit           window_since_freeze [64];
-  logic [199:0] last_fit_new;
+  logic [191:0] last_fit_new;
 
   // Expected dwells, in order of start
   typedef struct {
@@ -152,7 +150,7 @@ module pcc_sequencer_tb;
     logic [255:0] record_a;
     logic [255:0] record_b;
     logic [12:0]  delay;
-    logic [199:0] state_old;
+    logic [191:0] state_old;
   } dwell_t;
 
   dwell_t      dwells [$];
@@ -179,7 +177,7 @@ module pcc_sequencer_tb;
   logic [12:0]  expect_delay;
   logic [4:0]   expect_shift;
   logic [15:0]  expect_phase;
-  logic [23:0]  expect_doppler;
+  logic [31:0]  expect_doppler;
 
   bit           frozen_armed = 1'b0;
   logic [63:0]  frozen_due;
@@ -225,7 +223,7 @@ module pcc_sequencer_tb;
           dwells[index].eval_slot = now;
           dwells[index].record_a = model_a[dwell.context_id];
           dwells[index].record_b = model_b[dwell.context_id];
-          dwells[index].state_old = model_b[dwell.context_id][255:56];
+          dwells[index].state_old = model_b[dwell.context_id][255:64];
           eval_armed = 1'b1;
           eval_due = now + 64'(eval_latency);
           eval_saved_record = eval_record;
@@ -245,13 +243,15 @@ module pcc_sequencer_tb;
           if (dwell.cold) begin
             check(next_taps == '0 && next_shift == '0, "cold restore has zero taps and shift");
             check(next_delay == default_delay && next_phase == default_phase
-                  && next_doppler == default_doppler, "cold restore has the defaults");
+                  && next_doppler == {default_doppler, 8'd0}, "cold restore has the defaults");
           end else begin
             check(dwell.evaluated, "load_next after an evaluation");
             check(next_taps == dwell.record_a, $sformatf("next_taps of dwell %0d", index));
             check(next_delay == expect_delay && next_shift == expect_shift
                   && next_phase == expect_phase && next_doppler == expect_doppler,
-                  $sformatf("next state of dwell %0d is the evaluation", index));
+                  $sformatf("next state of dwell %0d is the evaluation: %0d %0d %h %h, expected %0d %0d %h %h", index,
+                            next_delay, next_shift, next_phase, next_doppler, expect_delay, expect_shift, expect_phase,
+                            expect_doppler));
           end
           dwells[index].loaded = 1'b1;
           dwells[index].load_slot = now;
@@ -316,8 +316,8 @@ module pcc_sequencer_tb;
           check(!fit_busy, "fit_request waits while fit_busy is high");
           check(fit_context == 6'(dwell.context_id) && fit_time == dwell.stop && fit_delay == dwell.delay,
                 $sformatf("fit context, time and delay of dwell %0d", index));
-          check(fit_main_index == 4'(dwell.stop[2:0]) && fit_phase == dwell.stop[31:16]
-                && fit_doppler == (dwell.stop[23:0] ^ 24'h5a5a5a) && fit_lock == dwell.stop[5],
+          check(fit_phase == dwell.stop[31:16]
+                && fit_doppler == {dwell.stop[23:0] ^ 24'h5a5a5a, dwell.stop[39:32]} && fit_lock == dwell.stop[5],
                 $sformatf("fit frozen values of dwell %0d", index));
           check(fit_state_old == dwell.state_old, $sformatf("fit_state_old of dwell %0d", index));
           fit_armed = 1'b1;
@@ -358,14 +358,13 @@ module pcc_sequencer_tb;
       // Give the frozen state, and expect it in the record
       frozen_ready = 1'b0;
       if (frozen_armed && now == frozen_due) begin
-        logic [199:0] old_state;
+        logic [191:0] old_state;
         frozen_armed = 1'b0;
         dwell = dwells[frozen_index];
         frozen_ready = 1'b1;
         frozen_taps = model_taps(dwell.context_id, dwell.stop);
-        frozen_main_index = 4'(dwell.stop[2:0]);
         frozen_phase = dwell.stop[31:16];
-        frozen_doppler = dwell.stop[23:0] ^ 24'h5a5a5a;
+        frozen_doppler = {dwell.stop[23:0] ^ 24'h5a5a5a, dwell.stop[39:32]};
         frozen_lock = dwell.stop[5];
         if (dwell.bypass) begin
           old_state = last_fit_new;
@@ -376,7 +375,8 @@ module pcc_sequencer_tb;
         end
         dwells[frozen_index].state_old = old_state;
         model_a[dwell.context_id] = frozen_taps;
-        model_b[dwell.context_id] = {old_state, frozen_doppler, frozen_phase, 3'b000, dwell.delay};
+        model_b[dwell.context_id] = {old_state, frozen_doppler[7:0], frozen_doppler[31:8], frozen_phase, 3'b000,
+                                     dwell.delay};
         model_valid[dwell.context_id] = 1'b1;
         window_since_freeze[dwell.context_id] = 1'b0;
       end
@@ -393,10 +393,10 @@ module pcc_sequencer_tb;
           fit_armed = 1'b0;
           fit_done = 1'b1;
           dwell = dwells[fit_index];
-          fit_state_new = model_fit(fit_state_old, fit_time, fit_delay, fit_lock, fit_main_index, fit_context);
+          fit_state_new = model_fit(fit_state_old, fit_time, fit_delay, fit_lock, fit_context);
           last_fit_new = fit_state_new;
           if (!window_since_freeze[dwell.context_id]) begin
-            model_b[dwell.context_id][255:56] = fit_state_new;
+            model_b[dwell.context_id][255:64] = fit_state_new;
           end
           fits_done++;
         end

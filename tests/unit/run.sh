@@ -11,6 +11,7 @@ declare -A sources=(
   [lockdet]="rtl/pcc_lockdet.sv"
   [sequencer]="models/fakeram7_64x256.v rtl/pcc_ram_64x256.sv rtl/pcc_sequencer.sv"
   [predictor]="models/fakeram_256x128.v rtl/pcc_ram_256x128.sv rtl/pcc_predictor.sv"
+  [echo]="rtl/pcc_echo.sv"
   [regport]="rtl/pcc_clock_gate.sv rtl/pcc_reset_sync.sv rtl/pcc_axil.sv rtl/pcc_regs.sv"
 )
 
