@@ -128,3 +128,43 @@ uncertainty, in ps. A record of each run that decided something follows the tabl
      - 0
      - 1 router marker
      - 27,902 after the ECO
+   * - Clock tree trials on the route3 placement, judged by clock arrival (:doc:`closure_trials`)
+     - global route, no repair
+     - not read
+     - not read
+     - not read
+     - not read
+     - not run
+     - not read
+   * - First tree of route4, memory buffers moved up, stopped (:doc:`closure_trials`)
+     - clock tree
+     - -89.6
+     - -280
+     - 9.1 (FF)
+     - not run
+     - not run
+     - not read
+   * - New grid stage, clock tree, chains and ECO, route3's RTL (:doc:`route4`)
+     - clock tree
+     - -89.6
+     - -171
+     - 9.1 (FF)
+     - not run
+     - not run
+     - 27,906
+   * - Same, global route (:doc:`route4`)
+     - global route
+     - 18.1
+     - 0
+     - -11.6 (FF)
+     - 0
+     - not run
+     - 28,071
+   * - Same, detailed route, extracted (:doc:`route4`)
+     - detailed route
+     - 17.0
+     - 0
+     - -8.5 (FF)
+     - 0
+     - 0 router markers
+     - 28,071
