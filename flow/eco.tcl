@@ -165,13 +165,21 @@ global_route -end_incremental -congestion_report_file $reports/eco_congestion.rp
 global_connect
 
 # Route them in detail. The router can stop on a pin of an untouched net beside the new cells, finding no
-# access point (DRT-1231): take that net's wires off too and route again.
+# access point (DRT-1231): take that net's wires off too and route again. The error that the command returns
+# carries only the message's number, so the pin is read from the router's own output, which is kept for that.
 for {set attempt 1} {1} {incr attempt} {
-  if {![catch {detailed_route -output_drc $eco_drc_report -verbose 1} message]} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $eco_drc_report -verbose 1} message]
+  set output [utl::teeStringEnd]
+  if {!$failed} {
     break
   }
+  set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $output]
   set blocked {}
-  foreach {-> inst_name pin_name} [regexp -all -inline {([^\s/()]+)/([^\s/()]+)} $message] {
+  foreach {-> pin} $pins {
+    if {![regexp {^(.*)/([^/]+)$} $pin -> inst_name pin_name]} {
+      continue
+    }
     set inst [$block findInst $inst_name]
     if {$inst eq "NULL"} {
       set inst [$block findInst [string map {\\ {}} $inst_name]]
