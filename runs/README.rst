@@ -168,3 +168,11 @@ uncertainty, in ps. A record of each run that decided something follows the tabl
      - 0
      - 0 router markers
      - 28,071
+   * - Same, ECO first pass, stopped in its route on DRT-1231 (:doc:`route4`)
+     - ECO
+     - not read
+     - not read
+     - 10.0 (FF, estimated after hold repair)
+     - not run
+     - not run
+     - not read

@@ -103,3 +103,30 @@ repair, gives::
 Setup is met at SS on the routed layout, against -39.4 ps at the same point of route3. The
 global route estimate (+18.1 ps) and the extraction (+17.0 ps) now agree within 1.1 ps. Hold
 at FF misses by 8.5 ps, which the ECO repairs.
+
+ECO
+---
+
+The first ECO pass read the routed layout with its extraction. Setup needed no repair, and
+hold repair found 258 endpoints under the 10 ps margin at FF, the worst at a register file's
+write data input (-8.5 ps), and inserted 165 delay cells. The pass then took the wires off
+514 nets and routed them again. At 90% of the router's first iteration it stopped::
+
+    [ERROR DRT-1231] Pin u_sequencer.queue_length\[4\]\[21\]$_DFFE_PP_/SE does not have access point
+    Error: eco.tcl, 192 the ECO route stopped: DRT-1231
+
+The ECO had a retry for this message, which takes the wires off the net of the named pin and
+routes again. It never ran, because the error that the command returns holds only
+``DRT-1231``, and the retry looked for the pin there. The retry now reads the pin from the
+router's own output (commit ``ee5abd8``). A rerun of the ECO stage with that change, on the
+same routed layout, was started at the end of this record's session and had not finished
+when the record was written. Whether taking the net's wires off restores the pin's access is
+not known: the message says that the pin has no access point, which a new cell placed
+beside it can cause, and the retry does not move that cell.
+
+Not run
+-------
+
+The final stage, the hand-off views and the whole sign-off run on this layout were not run,
+so the clock report, port skew, slew, static drop and power of route4 are not known. The
+figures that the README's table gives are those of route3's whole run.
