@@ -118,11 +118,18 @@ write data input (-8.5 ps), and inserted 165 delay cells. The pass then took the
 The ECO had a retry for this message, which takes the wires off the net of the named pin and
 routes again. It never ran, because the error that the command returns holds only
 ``DRT-1231``, and the retry looked for the pin there. The retry now reads the pin from the
-router's own output (commit ``ee5abd8``). A rerun of the ECO stage with that change, on the
-same routed layout, was started at the end of this record's session and had not finished
-when the record was written. Whether taking the net's wires off restores the pin's access is
-not known: the message says that the pin has no access point, which a new cell placed
-beside it can cause, and the retry does not move that cell.
+router's own output (commit ``ee5abd8``). The ECO stage was run again with that change, on
+the same routed layout, from a branch of ``1daadb0`` that carries only this change. It
+repaired the same 165 hold endpoints, stopped at the same pin, and then went on::
+
+    ECO route try 1 stopped on net22460; routing those nets again
+    [INFO DRT-0199]   Number of violations = 1235.
+    [INFO DRT-0195] Start 1st optimization iteration.
+
+Taking the wires off the pin's net (``net22460``) let the second try through its first
+iteration. When this record was written it was in its third iteration, with 650 violations
+left after the second, and it ends with the session, so whether the pass closes its markers
+and what the second pass finds are not known.
 
 Not run
 -------

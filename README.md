@@ -59,7 +59,7 @@ Each miss of the last whole run stands in `signoff/pending` with its figure. The
 | Routing | closed on the fourth route | route3: one M4 spacing marker, every route. The stacked context memories abutted; with 1.08 um between them route4's detailed route left no marker |
 | Static drop | open in the last whole run; estimated to pass | route3: 4.17% on VDD. With a VDD bump column at the east edge the same layout gives 2.26% (VSS 2.71%), an estimate until a layout routed with it is analysed |
 | Power grid stage | closed | `flow/pdn.tcl`, its own key and database; feed points generated into `signoff/pcc_bumps.toml` with no hand edits |
-| ECO | open | route4's first pass repaired hold (165 delay cells) and stopped in its route on DRT-1231; the retry for that message now reads the pin from the router's output, untested on a full run |
+| ECO | open | route4's first pass repaired hold (165 delay cells) and stopped in its route on DRT-1231; the retry for that message now reads the pin from the router's output, and a rerun got past the pin (net's wires taken off) but did not finish in the session |
 | Detailed route memory | open | 41.0 GB in route4; it follows neither the thread count nor the allocator (runs/closure_trials.rst) |
 | Cancellation over the hop schedule | partly closed | the bench gives 25.70 dB over the mixed dwells and a rotation of 64 contexts; the model misses over part of the envelope (24.5 dB over 64 contexts on 12 seeds, 13.5 dB over revisits of 1.0 to 1.3 million slots) |
 | Release 1.0 | not made | it needs one clean `make signoff` on the current RTL |
