@@ -5,7 +5,7 @@ SHELL := /bin/bash
 export TMPDIR := /tmp
 
 BUILD ?= build/pcc
-THREADS := 8
+THREADS := 12
 RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
 export BUILD_DIR := $(BUILD)

@@ -86,8 +86,9 @@ constraints of each mode with the port delays resolved, read back in plain OpenS
 beside it (scan flush, four-state reset simulation, clock report, hold buffer and Vt shares,
 floorplan rules, each with its self-test). `make unit` runs the unit testbenches, `make
 picture` draws the floorplan picture above from the final layout, and `python3
-model/pcc_model.py` runs the reference model. The whole flow takes about four hours on 8
-threads, half of it in detailed routing, which needs about 42 GB of memory, so nothing else
+model/pcc_model.py` runs the reference model. The whole flow runs on 12 threads
+(THREADS in the Makefile; results repeat exactly only at one thread count) and took about four
+hours on 8 threads in route4, half of it in detailed routing, which needs about 42 GB of memory, so nothing else
 of size should run beside it (runs/closure_trials.rst).
 
 `make signoff` exits with an error while a check misses. `make signoff SIGNOFF_FLAGS=--record`
