@@ -26,11 +26,13 @@ read_slang {*}$sources --top $design --keep-hierarchy {*}$parameters
 hierarchy -check -top $design
 
 # Map arrays to registers a word at a time, so that every register keeps its RTL name. Widened, an array took
-# the name of its first word, and the RTL comparison found 912 registers without a partner.
+# the name of its first word, and the RTL comparison found 912 registers without a partner. Registers are kept
+# out of read ports too: a case table behind a register became a ROM with an unnamed output register, and the
+# RTL comparison could not match the 18 flops of the echo measure's arctangent table.
 yosys proc
 yosys opt_expr
 yosys opt_clean
-yosys memory -nowiden
+yosys memory -nowiden -nordff
 
 # Map to generic gates, with Booth multipliers and carries on a Kogge-Stone tree. Against the default carries the
 # tree halved the sum of negative slack after placement.
