@@ -176,3 +176,27 @@ uncertainty, in ps. A record of each run that decided something follows the tabl
      - not run
      - not run
      - not read
+   * - Release run, current RTL, clean checkout (:doc:`release1`)
+     - clock tree
+     - -105.1
+     - -1,116
+     - 9.1 (FF)
+     - not run
+     - not run
+     - not read
+   * - Same, global route (:doc:`release1`)
+     - global route
+     - 14.1
+     - 0
+     - -7.0 (FF)
+     - 0
+     - not run
+     - 28,491
+   * - Same, detailed route, two ECO passes, final layout and whole sign-off (:doc:`release1`)
+     - final layout, GDS, whole sign-off run
+     - 13.7
+     - 0
+     - 6.1 (FF)
+     - 0
+     - 0 router markers (553 after the first ECO pass)
+     - 28,319 (sign-off's cell and memory area)
