@@ -8,10 +8,10 @@ in straps on M9, on which bumps are assumed to land directly. Its signals use M1
 see at the ports and registers is specified in :doc:`interface`, and the block's floorplan and
 tree are described in :doc:`floorplan`.
 
-The block is not signed off. The figures on this page come from run route3 (``runs/route3.rst``)
-and its sign-off run (``runs/signoff_route3.rst``), and each table names the run and the report
-or command that it comes from. The floorplan, clock tree and drop figures will change with the
-next closure run.
+The block is not signed off. The figures on this page come from the release run (run release1,
+``runs/release1.rst``), which built commit ``dd15be1`` from a clean checkout with an empty build
+folder and ran the whole sign-off and the project's own checks on it. Each table names the run
+and the report or command that it comes from.
 
 Views
 -----
@@ -55,16 +55,18 @@ back with ``write_sdc``. Each port delay then names the register nearest the mea
 at both corners (``-reference_pin``), so the written files need nothing but the netlist and the
 kit's Liberty. The script fails if any port delay is left without a reference register. Because
 the register is chosen over both corners together, it can differ from the one that the sign-off
-tool picks one corner at a time. In run route3 it was within 0.1 ps of the mean at both corners.
+tool picks one corner at a time. In the release run it was within 0.2 ps of the mean at both
+corners.
 
 ``make views`` then reads each written file in a plain ``sta`` session, with ``pcc.v``, the
 kit's Liberty of the corner and ``pcc_CORNER.spef`` (``flow/views_check.tcl``). The check
 refuses any ``source`` command, fails on any warning or error while the file is read, and fails
 where ``check_setup`` finds a clock or a port delay missing or a combinational loop. The target
 ``views-selftest`` shows that it fails on ``constraints/func.sdc`` and on a written file with one
-constraint on a port that does not exist.
+constraint on a port that does not exist. Both ``make views`` and ``views-selftest`` passed in
+the release run.
 
-.. list-table:: Plain ``sta`` read of the written constraints (``make views``, run route3)
+.. list-table:: Plain ``sta`` read of the written constraints (``make views``, release run)
    :header-rows: 1
 
    * - Mode
@@ -76,32 +78,32 @@ constraint on a port that does not exist.
    * - ``func``
      - SS
      - no warning
-     - -24.7
-     - 25.7
+     - 13.7
+     - 17.2
      - 0
    * - ``func``
      - FF
      - no warning
-     - 214.4
-     - 1.3
+     - 218.8
+     - 6.1
      - 0
    * - ``shift``
      - SS
      - no warning
-     - 5,610.2
-     - 25.7
-     - 1,286
+     - 5,608.7
+     - 24.2
+     - 1,184
    * - ``shift``
      - FF
      - no warning
-     - 5,733.4
-     - 4.2
-     - 1,286
+     - 5,732.7
+     - 6.1
+     - 1,184
 
 The setup slack at SS and the hold slacks in ``func`` equal those of the sign-off run. In shift
 mode ``scan_en`` is held high, and OpenSTA then passes no clock through the kit's clock gate, so the
-1,184 registers behind the four clock gates launch and capture nothing there. The 1,286 scan
-and data inputs that only they feed are left untimed in plain OpenSTA. The check accepts an
+1,184 registers behind the four clock gates launch and capture nothing there. The 1,184
+endpoints that only they feed are left untimed in plain OpenSTA. The check accepts an
 unconstrained endpoint only where all the start points that feed it are such registers. The
 sign-off tool times those paths.
 
@@ -113,7 +115,7 @@ Pins
 
 Each port is registered next to its pin, and each output comes straight from a flop. Pins on
 the north and south edges are on M5, pins on the west and east edges on M4. Positions are from
-the lower left corner of the outline, as ``pcc.lef`` of run route3 gives them.
+the lower left corner of the outline, as ``pcc.lef`` of the release run gives them.
 
 .. list-table::
    :header-rows: 1
@@ -133,7 +135,7 @@ the lower left corner of the outline, as ``pcc.lef`` of run route3 gives them.
    * - west
      - M4
      - ``rx_valid``, ``rx_i[9:0]``, ``rx_q[9:0]``, ``scan_en``, ``scan_in[7:0]``
-     - y = 78.5 to 81.3
+     - y = 77.5 to 80.3
    * - east
      - M4
      - ``out_valid``, ``out_i[11:0]``, ``out_q[11:0]``, ``out_lock``, ``scan_out[7:0]``
@@ -155,23 +157,23 @@ Clocks
 ------
 
 ``clk`` enters at the southwest corner of the south edge. A trunk of SLVT ``BUFx16f`` buffers
-carries it north and east to the centroid of its sinks at (121.1, 77.5) um, where the tree
-starts, because the memories and most of the datapath lie to the north and east. ``axi_clk``
-enters beside it and has a separate trunk and tree, delayed at its root so that the registers that
-cross between the clocks are clocked within 15 ps of each other. Inside the block the crossings
-are timed as ordinary paths with both pins' rising edges aligned, so you must deliver ``axi_clk``
-with its rising edge at the pin on every second rising edge of ``clk``. Skew between the two pins
-comes out of the crossing paths' hold slack at FF, which ``make views`` gives as 19.2 ps from
-``axi_clk`` to ``clk`` and 49.8 ps from ``clk`` to ``axi_clk`` in run route3. ``clk`` can
-therefore arrive at most 19.2 ps after ``axi_clk``, and ``axi_clk`` at most 49.8 ps after
-``clk``. The crossings have 274.0 ps or more of setup slack at SS.
+carries it north and east to the roots of its tree, because the memories and most of the datapath
+lie to the north and east. In the release run the trunk has 2 buffers over 98.3 um and ends at
+(71.2, 40.8) um. ``axi_clk`` enters beside it and has a separate trunk and tree, delayed at its
+root so that the registers that cross between the clocks are clocked within 15 ps of each other.
+Inside the block the crossings are timed as ordinary paths with both pins' rising edges aligned, so
+you must deliver ``axi_clk`` with its rising edge at the pin on every second rising edge of
+``clk``. Skew between the two pins comes out of the crossing paths' hold slack at FF, which
+``make views`` gives as 16.2 ps from ``axi_clk`` to ``clk`` and 50.2 ps from ``clk`` to ``axi_clk``
+in the release run. ``clk`` can therefore arrive at most 16.2 ps after ``axi_clk``, and ``axi_clk``
+at most 50.2 ps after ``clk``. The crossings have 274.3 ps or more of setup slack at SS.
 
 The port budgets count from the mean clock arrival at the block's registers. You must clock the
 chip's registers that exchange data with ``pcc`` at that time, that is at your latency to
 the ``clk`` pin plus the figures below, or take the difference out of the budgets. The Liberty
 views carry the block's tree in their arcs, so a chip timed with them sees this directly.
 
-.. list-table:: Insertion delay that the chip must match (``make views``, run route3)
+.. list-table:: Insertion delay that the chip must match (``make views``, release run)
    :header-rows: 1
 
    * - Clock
@@ -181,48 +183,50 @@ views carry the block's tree in their arcs, so a chip timed with them sees this 
      - FF (ps)
    * - ``clk``
      - ``func``
-     - ``u_sequencer.u_memory_b.read_data[177]$_DFF_P_``
-     - 295.0
-     - 218.1
+     - ``u_sequencer.queue_context[5][3]$_DFFE_PP_``
+     - 301.4
+     - 215.7
    * - ``clk``
      - ``shift``
-     - ``rx_line[0][3]$_SDFF_PN0_``
-     - 295.4
-     - 218.9
+     - ``u_predictor.uw_h[2]$_DFFE_PP_``
+     - 302.1
+     - 216.6
    * - ``axi_clk``
      - both
-     - ``u_axil.s_axi_rdata[21]$_SDFFE_PP0P_``
-     - 302.4
-     - 198.8
+     - ``u_axil.request_data[1]$_DFFE_PP_``
+     - 284.6
+     - 189.8
 
 The clock report gives the arrival at each sink of the routed tree with its extracted
 parasitics, midway between early and late, grouped into the flops of each clock and the three
 kinds of memory. Each group is judged against the specification's 350 ps of insertion and 80 ps
 of skew. You renew it with ``make clock-report``, which writes
-``build/pcc/reports/clock_report.txt``. The excerpt below is from the final layout of run
-route3::
+``build/pcc/reports/clock_report.txt``. The excerpt below is from the final layout of the
+release run::
 
     SS
       group                   sinks earliest     mean   latest     skew
-      clk flops               15477    272.2    295.0    402.5    130.2  OVER
-      axi_clk flops              88    301.0    302.4    303.9      2.9  ok
-      history memories            4    283.6    289.0    292.5      8.9  ok
-      register files             24    304.5    335.2    413.0    108.5  OVER
-      context memories            2    302.4    303.3    304.3      1.9  ok
-      clk, all sinks          15507    272.2    295.0    413.0    140.8  OVER
+      clk flops               15649    280.8    301.5    355.9     75.1  OVER
+      axi_clk flops              88    282.9    284.8    286.3      3.4  ok
+      history memories            4    301.1    307.1    311.7     10.6  ok
+      register files             24    305.7    327.5    365.8     60.1  OVER
+      context memories            2    296.0    302.0    308.0     12.0  ok
+      clk, all sinks          15679    280.8    301.5    365.8     85.1  OVER
     FF
       group                   sinks earliest     mean   latest     skew
-      clk flops               15477    198.6    218.1    321.4    122.9  OVER
-      axi_clk flops              88    197.4    198.9    200.4      3.0  ok
-      history memories            4    205.9    211.1    213.4      7.5  ok
-      register files             24    222.1    252.8    326.2    104.2  OVER
-      context memories            2    223.9    225.2    226.5      2.5  ok
-      clk, all sinks          15507    198.6    218.2    326.2    127.7  OVER
+      clk flops               15649    194.9    215.7    266.9     72.0  ok
+      axi_clk flops              88    188.0    189.9    191.6      3.6  ok
+      history memories            4    216.0    221.7    227.2     11.3  ok
+      register files             24    213.2    235.5    271.4     58.1  ok
+      context memories            2    209.9    215.7    221.5     11.5  ok
+      clk, all sinks          15679    194.9    215.7    271.4     76.5  ok
 
 Each register file has a read and a write clock pin, both on ``clk``, so the 12 files give 24
-sinks. The latest column is the insertion delay. The late register files are ``ring[8]`` and
-``ring[9]`` (413.0 and 412.4 ps at SS), on the late branch in the northeast that the record of
-run route3 describes. The report also lists each memory clock pin.
+sinks. The latest column is the insertion delay. The report fails at SS on three rows. The
+latest register file pin is at 365.8 ps and the latest ``clk`` flop at 355.9 ps, against
+350 ps, and the skew over all ``clk`` sinks is 85.1 ps, against 80 ps. Every group is within
+the limits at FF. The late register files are ``ring[8]`` and ``ring[9]`` (365.1 and 365.8 ps
+at SS). The report also lists each memory clock pin.
 
 Port timing
 -----------
@@ -279,10 +283,10 @@ zero clock source latency. They give setup and hold arcs on 160 inputs against `
 and the block's tree as the minimum and maximum clock tree path of each clock pin. ``scan_en``
 is held low, so it has no arc, and neither do the four address bits that are not read or
 ``s_axi_bresp[0]`` and ``s_axi_rresp[0]``, which are always zero. The views carry no power data,
-and their area is the cell area (27,642.7 um2), not the outline. Shift timing is in
-``pcc_shift.sdc`` only.
+and their area is the area of the instances that the timing model counts (28,059.4 um2 in the
+release run), not the outline. Shift timing is in ``pcc_shift.sdc`` only.
 
-.. list-table:: Tree in the Liberty views (rising edge, run route3)
+.. list-table:: Tree in the Liberty views (rising edge, release run)
    :header-rows: 1
 
    * - Clock pin
@@ -291,15 +295,15 @@ and their area is the cell area (27,642.7 um2), not the outline. Shift timing is
      - FF minimum (ps)
      - FF maximum (ps)
    * - ``clk``
-     - 258.5
-     - 416.4
-     - 190.2
-     - 331.3
+     - 265.6
+     - 366.5
+     - 186.2
+     - 273.8
    * - ``axi_clk``
-     - 289.0
-     - 301.0
+     - 271.2
+     - 283.2
+     - 181.4
      - 190.5
-     - 199.7
 
 Resets
 ------
@@ -336,10 +340,11 @@ Scan
 All flops are ``SDFH`` scan flops, stitched into 8 chains so that no chain changes clock and
 no lockup latch is needed. In the shift mode both clocks run at 100 MHz and ``scan_en`` is high,
 which also opens the clock gates. ``SDFH`` has only an inverted output, so a chain inverts once
-per flop. Chains 0 to 6 have an odd length and return the shifted pattern inverted, and chain 7
-returns it as shifted in. ``pcc_scan_chains.txt`` lists the order.
+per flop. In the release run chains 1, 3, 4, 5 and 6 have an odd length and return the
+shifted pattern inverted, and chains 0, 2 and 7 have an even length and return it as shifted
+in. ``pcc_scan_chains.txt`` lists the order.
 
-.. list-table::
+.. list-table:: Scan chains (``pcc_scan_chains.txt``, release run)
    :header-rows: 1
 
    * - Chains
@@ -349,7 +354,7 @@ returns it as shifted in. ``pcc_scan_chains.txt`` lists the order.
      - Output
    * - 0 to 6
      - ``clk``
-     - 2,211
+     - 2,236 in chains 0 and 2, 2,229 in chain 4, 2,237 in the others
      - ``scan_in[6:0]``, west
      - ``scan_out[6:0]``, east
    * - 7
@@ -359,7 +364,7 @@ returns it as shifted in. ``pcc_scan_chains.txt`` lists the order.
      - ``scan_out[7]``, east
 
 ``make scan-sim`` flushes a pattern through each chain of the routed netlist. It passed in the
-sign-off run of route3 (8 chains, 15,565 flops).
+release run (8 chains, 15,737 flops, no mismatch).
 
 Supply
 ------
@@ -370,14 +375,15 @@ strap in each 8 um. M7 risers at a 4 um pitch take the rails up to M8, and M5 st
 each memory reach its M4 supply pins. M8 and M9 are kept for the supply, and signals are
 routed on M1 to M7 only.
 
-The block assumes that bumps land directly on its M9 straps. ``VDD`` bumps start at (10, 10) um
-and ``VSS`` bumps at (30, 30) um, each at a 40 um pitch in both directions, which gives 35
-``VDD`` and 28 ``VSS`` bumps over the outline. Each bump has a 16 um pad on a strap of its own
-net. The drop analysis feeds each bump at points 2 um apart along that strap under the pad, 252
-points for ``VDD`` and 224 for ``VSS``, as ideal sources. The drop from the package to the bump
-is not included and comes on top, since the drops of the levels add.
+The block assumes that bumps land directly on its M9 straps. ``VDD`` bumps are centred from
+(9, 9) um and ``VSS`` bumps from (29, 29) um, each at a 40 um pitch in both directions, and ``VDD``
+has one more column at x = 273 um by the east edge. This gives 40 ``VDD`` and 28 ``VSS`` bumps over
+the outline. Each bump has a 16 um pad on a strap of its own net. The drop analysis feeds each bump
+at points 2 um apart along that strap under the pad, 296 points for ``VDD`` and 224 for ``VSS`` in
+the release run, as ideal sources. The drop from the package to the bump is not included and comes
+on top, since the drops of the levels add.
 
-.. list-table:: Static drop at SS, 0.63 V, 196.3 mW, an estimate (``signoff`` ir, run route3)
+.. list-table:: Static drop at SS, 0.63 V, 196.9 mW, an estimate (``signoff`` ir, release run)
    :header-rows: 1
 
    * - Net
@@ -385,12 +391,12 @@ is not included and comes on top, since the drops of the levels add.
      - Where
      - Limit
    * - ``VDD``
-     - 26.2 mV (4.17%)
-     - register file ``ring[9]`` on the east edge, 30 um east of the last ``VDD`` bump column
+     - 12.7 mV (2.02%)
+     - register file ``ring[4]``, at (232.1, 160.2) um
      - 3%
    * - ``VSS``
      - 17.1 mV (2.72%)
-     - register file ``ring[5]``
+     - register file ``ring[5]``, at (251.3, 160.5) um
      - 3%
 
 Power
@@ -410,7 +416,7 @@ register file's view counts internal power on both its read and write clock pins
 therefore carry 149.5 mW in the analysis, not the 60 mW that the grid was sized for
 (:doc:`floorplan`, Power grid).
 
-.. list-table:: Power per memory in the drop analysis, estimates (``signoff`` power, run route3)
+.. list-table:: Power per memory in the drop analysis, estimates (``signoff`` power, release run)
    :header-rows: 1
 
    * - Memory
@@ -444,7 +450,7 @@ therefore carry 149.5 mW in the analysis, not the 60 mW that the grid was sized 
      -
      - 149.5
 
-.. list-table:: Power at SS, sustained workload (``signoff`` power, run route3)
+.. list-table:: Power at SS, sustained workload (``signoff`` power, release run)
    :header-rows: 1
 
    * - Part
@@ -452,15 +458,15 @@ therefore carry 149.5 mW in the analysis, not the 60 mW that the grid was sized 
    * - clock tree
      - 12.5
    * - flops
-     - 19.9
+     - 20.1
    * - combinational logic
-     - 14.4
+     - 14.9
    * - memories, as above
      - 149.5
    * - total
-     - 196.3
+     - 196.9
 
-Leakage is 4.0 mW of the total.
+Leakage is 4.2 mW of the total.
 
 Registers
 ---------
@@ -472,45 +478,46 @@ registers on ``axi_clk``, and ``ID`` at 0x000 reads 0x50434301.
 Open items
 ----------
 
-Each item stands in ``signoff/pending`` with its figure, and the README lists the main ones.
-The sign-off verdict of run route3 is SIGNOFF OPEN.
+Each miss of the sign-off or of the project's own checks stands in ``signoff/pending`` with its
+figure, and the README lists the main ones. The size is listed here as well, because it is more
+than twice the first estimate. The sign-off verdict of the release run is SIGNOFF FAIL, with 22
+classes passed. Of the failed classes, routing, ir and slack failed only because their pending rows
+still named misses of run route3, while every item under them passed. rtl failed on a miss of its
+own, and clocks and electrical are open. Setup, port skew, routing and the static drop pass in the
+release run (setup +13.7 ps at SS, port skew 28.9 ps at SS, no router marker, 2.02% on ``VDD``).
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Figure (run route3)
+     - Figure (release run)
      - Target
-   * - Setup at SS
-     - -24.7 ps on 30 of 33,111 endpoints, filter tap update ``u_filter.step_q[5][0]`` to
-       ``u_filter.live_q[5][4]``
-     - 0 ps
+   * - Registers against the RTL
+     - 20 of 16,049 registers not matched, the bits of ``u_echo.turns``. Synthesis made the
+       arctangent table of ``u_echo`` a ROM and merged the count register into its read port,
+       so 18 flops of the netlist have no RTL name. The gate-level runs and the testbench
+       passed. Synthesis now keeps registers out of read ports, but that netlist has not been
+       laid out.
+     - every register matched
    * - Clock insertion
-     - 413.0 ps at the latest register file, 402.5 ps at the latest ``clk`` flop, at SS
+     - 365.8 ps at the latest register file (``ring[9]``), 355.9 ps at the latest ``clk`` flop,
+       at SS
      - 350 ps
    * - Clock skew
-     - 140.8 ps over all ``clk`` sinks at SS, 108.5 ps among the register files
+     - 85.1 ps over all ``clk`` sinks at SS (75.1 ps among the ``clk`` flops, 60.1 ps among the
+       register files)
      - 80 ps
-   * - Port skew
-     - 101.2 ps at SS (``u_refbuf.ring_data[5][58]`` at 396 ps against a mean of 295 ps)
-     - 46.3 ps
    * - Clock pin slew at TT
-     - 74.1 ps on 22 pins, worst at ``u_refbuf.ring_data[6][27]``
+     - 94.1 ps, 27 of 15,737 pins over, worst at ``u_refbuf.ring_data[3][61]``
      - 60 ps
-   * - Signal slew and load
-     - 12 pins over 0.32 ns at SS and 2 at TT, worst 0.557 ns at
-       ``u_refbuf.ring_data[4][1]$_DFF_P_/SI`` behind ``hold25348``, whose output carries
-       28.0 fF
+   * - Signal slew
+     - 3 pins over 0.32 ns at SS and none at TT or FF, worst 0.3456 ns at ``place19298/A``
+       behind ECO hold cell ``hold26666`` (``HB4xp67``), which drives 18.0 fF over a 26 um
+       net. No pin is over the load limit.
      - 0.32 ns and 23.04 fF
-   * - Routing
-     - 1 M4 spacing marker at context memory ``u_memory_a``
-     - none
-   * - Static drop on ``VDD``
-     - 4.17% (26.2 mV)
-     - 3%
    * - Size
-     - 104,376 cells placed
-     - about 50,000 planned
+     - 113,497 cells placed (100,234 at synthesis)
+     - about 50,000 planned, corrected to about 100,000 (:doc:`spec`)
    * - Arithmetic
      - the limits that the reference model shows (:doc:`spec`, Limitations)
      -

@@ -81,7 +81,7 @@ cell-mix: $(BUILD)/final.odb
 
 # Show that the cell mix check fails on a hold buffer limit of 0.1%
 cell-mix-selftest: $(BUILD)/final.odb
-	! HOLD_AREA_LIMIT=0.1 $(OPENROAD) scripts/cell_mix.tcl
+	! HOLD_AREA_LIMIT=0.1 CELL_MIX_REPORT=$(BUILD)/reports/cell_mix_selftest.txt $(OPENROAD) scripts/cell_mix.tcl
 	@echo "cell-mix-selftest: the check failed on a 0.1% hold buffer limit, as it should"
 
 # Flush every scan chain of the routed netlist

@@ -171,8 +171,12 @@ The misses and their causes:
   No pin is over at TT or FF.
 - **clocks**: 27 clock pins exceed 60 ps at TT. The worst leaf, ``clknet_leaf_230_clk_regs``
   in the reference buffer, drives 30 flops over a box of 28.8 by 6.2 um with 18.5 fF and
-  5.2 kOhm of wire, while its buffer sees 32.9 ps at its input. The leaf wires on the lower
-  metals are the cause, not the buffer.
+  5.2 kOhm of wire, while its buffer sees 32.9 ps at its input. The routed net holds 116.5 um
+  of wire, 80.7 um of it on M3 and 15.4 um on M2, and only 20.4 um on M4, although the global
+  route gives clock nets M4 to M7. The leaf wires on the lower metals are the cause, not the
+  buffer. The placement estimate, which takes clock wires on M5, gave this layout's worst
+  register clock pin 49.7 ps at SS, so the estimate hides the miss until the layout is
+  extracted.
 
 The own checks, run beside the sign-off:
 
@@ -186,9 +190,9 @@ The own checks, run beside the sign-off:
    * - ``reset-sim``, and its self-test
      - pass; the self-test failed without a core reset, as it should
    * - ``clock-report``, and its self-test
-     - **fail**, 12 over the limits at SS; the self-test failed on a 1 ps limit, as it should
+     - **fail**, 3 groups over the limits at SS; the self-test failed on a 1 ps limit, as it should
    * - ``cell-mix``, and its self-test
-     - pass (hold cells 1.9% of the cell area, SLVT 3.9% of the cells); the self-test failed, as it should
+     - pass (hold cells 1.9% of the cell area, SLVT 3.9% of the cells); the self-test failed on a 0.1% limit, as it should, but wrote its report over the real one (the self-test now writes a file of its own)
    * - ``check-floorplan-final``
      - pass
 

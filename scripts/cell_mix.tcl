@@ -41,7 +41,8 @@ foreach inst [$block getInsts] {
 set hold_share [expr {100.0 * $hold_area / $area}]
 set slvt_share [expr {100.0 * $slvt / $cells}]
 set failures 0
-set report [open $reports/cell_mix.txt w]
+set report_file [expr {[info exists ::env(CELL_MIX_REPORT)] ? $::env(CELL_MIX_REPORT) : "$reports/cell_mix.txt"}]
+set report [open $report_file w]
 foreach {label value limit text} [list \
     "Hold buffers" $hold_share $hold_limit [format "%d cells, %.1f of %.1f um2 of cell area" $hold_count $hold_area $area] \
     "SLVT cells" $slvt_share $slvt_limit [format "%d of %d cells" $slvt $cells]] {
