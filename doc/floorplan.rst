@@ -205,8 +205,9 @@ on the safe side.
 The table gives the drop on the route3 layout, from ``signoff run signoff/pcc.toml --only ir``
 with the route3 feed points and with those of the current bump plan. The grid that the stage
 builds from the route3 floorplan matches the route3 grid shape for shape, so only the feed
-points differ between the two columns. These are estimates until a layout routed with the
-current floorplan has been analysed.
+points differ between the two columns. The release run, routed with the current bump plan, gave
+2.02% on VDD (12.7 mV at register file ``u_refbuf.ring[4]``) and 2.72% on VSS (17.1 mV at
+``u_refbuf.ring[5]``), at 196.9 mW (``runs/release1.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -328,6 +329,10 @@ register file columns force on the branches at the east edge. The memories stay 
 are, since the budget closes with the ring in the northeast corner once its branches are
 buffered. The memory clocks are not advanced, because every read path has over 460 ps of
 slack at SS (``runs/closure_trials.rst``).
+
+The release run's tree, built this way, reached its latest sink, register file ``ring[9]``, at
+365.8 ps and its latest ``clk`` flop at 355.9 ps, with 85.1 ps of skew, so it is still 15.8 ps
+over the target (``runs/release1.rst``). Its delay per stage has not been taken apart.
 
 ``scripts/clock_report.tcl`` (``make clock-report``) gives the clock arrival at every sink,
 midway between its early and late arrival, in groups: the flops of each clock, each kind of
