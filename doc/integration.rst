@@ -512,8 +512,8 @@ release run (setup +13.7 ps at SS, port skew 28.9 ps at SS, no router marker, 2.
      - 60 ps
    * - Signal slew
      - 3 pins over 0.32 ns at SS and none at TT or FF, worst 0.3456 ns at ``place19298/A``
-       behind ECO hold cell ``hold26666`` (``HB4xp67``), which drives 18.0 fF over a 26 um
-       net. No pin is over the load limit.
+       behind hold delay cell ``hold26666`` (``HB4xp67``), which drives 18.0 fF over a net
+       routed with 82.7 um of wire between pins 26 um apart. No pin is over the load limit.
      - 0.32 ns and 23.04 fF
    * - Size
      - 113,497 cells placed (100,234 at synthesis)

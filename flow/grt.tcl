@@ -47,6 +47,18 @@ if {[llength $delay_cells]} {
   unset_dont_touch $delay_cells
 }
 puts "[llength $delay_cells] delay cells held through the last setup repair"
+
+# Repair slew once more, with the delay cells held, since the hold repair puts them at the driver end of long
+# nets after the first slew repair
+if {[llength $delay_cells]} {
+  set_dont_touch $delay_cells
+}
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 25
+set_case_analysis 0 [get_ports scan_en]
+if {[llength $delay_cells]} {
+  unset_dont_touch $delay_cells
+}
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/grt_congestion_repair.rpt

@@ -200,3 +200,11 @@ uncertainty, in ps. A record of each run that decided something follows the tabl
      - 0
      - 0 router markers (553 after the first ECO pass)
      - 28,319 (sign-off's cell and memory area)
+   * - Second slew repair after the hold repair, on the release run's tree (:doc:`closure_trials`)
+     - global route
+     - 14.1
+     - 0
+     - -7.0 (FF)
+     - not read
+     - not run
+     - not read

@@ -166,3 +166,29 @@ The memory neither follows the thread count nor the allocator, so it is held by 
 own data, which grows through the first third of the first iteration and then stays. What
 that data is was not found. Until it is, nothing else of size runs beside a detailed route,
 and the route and ECO stages run alone.
+
+Slew repair after the hold repair
+---------------------------------
+
+The release run (:doc:`release1`) left 3 pins over the slew limit at SS, all on net
+``net26666``, which the hold delay cell ``hold26666`` (``HB4xp67``) drives to ``place19298``.
+The cell was inserted by the global route stage's hold repair, which runs after that stage's
+slew repair, so no repair looked at the delay cells' output slew. This trial reran the global
+route stage on the release run's tree database, at the same 12 threads, with a second
+``repair_design -slew_margin 25`` after the last setup repair and the delay cells held::
+
+    [INFO RSZ-0034] Found 2 slew violations.
+    [INFO RSZ-0038] Inserted 4 buffers in 2 nets.
+    grt SS: setup WNS 14.1 ps, hold WNS 7.8 ps
+    grt FF: setup WNS 224.1 ps, hold WNS -7.0 ps
+
+Timing at global route is the release run's to 0.1 ps, and the stage now leaves no delay cell
+over the held slew on the global route estimate. ``hold26666`` still drives ``place19298``
+directly, though, so on the estimate its slew was under 240 ps, where the extraction of the
+release layout gave 345.6 ps. The routed net explains the gap: it holds 82.7 um of wire
+(31.0 um on M5, 21.2 on M3, 19.4 on M6) between pins 25.8 by 11.1 um apart, a detour of more
+than twice the length that the global route estimate assumes. The second slew repair is kept
+in the flow, since it covers a real gap in the order of the repairs, but it does not remove
+this miss. The ECO, which reads the extraction, has to repair such nets, and ``repair_design``
+cannot run there (RSZ-0074), so a scripted fix (a buffer at the load end, or the delay cell
+moved to it) is the next step. It has not been written.

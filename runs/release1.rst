@@ -165,10 +165,11 @@ The misses and their causes:
   read port, so the table's output became 18 flops with no RTL name. The gate-level runs and
   the bench passed. Synthesis now keeps registers out of read ports (``memory -nordff``), which
   leaves no unnamed flop and 278 more cells in Yosys's count, but that netlist has not been laid out.
-- **electrical**: the three pins over the slew limit at SS lie on one net, driven by ECO hold
-  cell ``hold26666`` (``HB4xp67``), which the hold repair put at the driver end of a 26 um net
-  of 18.0 fF. A delay cell at the load end of such a net, or a buffer ahead of it, is needed.
-  No pin is over at TT or FF.
+- **electrical**: the three pins over the slew limit at SS lie on one net, driven by hold
+  delay cell ``hold26666`` (``HB4xp67``), which the global route stage's hold repair put at the
+  driver end of a net of 18.0 fF to ``place19298``. The pins are 25.8 by 11.1 um apart, but the
+  routed net holds 82.7 um of wire, so the estimate at global route saw no miss
+  (:doc:`closure_trials`, slew repair after the hold repair). No pin is over at TT or FF.
 - **clocks**: 27 clock pins exceed 60 ps at TT. The worst leaf, ``clknet_leaf_230_clk_regs``
   in the reference buffer, drives 30 flops over a box of 28.8 by 6.2 um with 18.5 fF and
   5.2 kOhm of wire, while its buffer sees 32.9 ps at its input. The routed net holds 116.5 um

@@ -33,8 +33,8 @@ Three misses remain, each in `signoff/pending` with its figure:
   netlist has not been laid out.
 - **clocks**: 27 clock pins have over 60 ps of slew at TT (94.1 ps at worst), at the leaves of
   the reference buffer, whose lower-metal wires are the cause.
-- **electrical**: 3 pins have over 0.32 ns of slew at SS (0.346 ns at worst), behind one ECO
-  hold cell at the driver end of a 26 um net.
+- **electrical**: 3 pins have over 0.32 ns of slew at SS (0.346 ns at worst), behind one hold
+  delay cell whose net the detailed route took on a detour of over twice its length.
 
 The project's clock report also misses (365.8 ps insertion and 85.1 ps skew at SS, against
 350 and 80), and the reference model misses 25 dB over part of the service envelope
@@ -78,7 +78,7 @@ another source.
 | Power grid stage | closed | `flow/pdn.tcl`, its own key and database; feed points generated into `signoff/pcc_bumps.toml` with no hand edits |
 | Clock tree | open | route3: 413.0 ps insertion and 140.8 ps skew at SS. Release run: 365.8 ps and 85.1 ps; the register files `ring[8]` and `ring[9]` are the latest sinks |
 | Clock pin slew | open | route3: 74.1 ps at TT on 22 pins. Release run: 94.1 ps on 27 pins, at leaves of the reference buffer with 5.2 kOhm of wire |
-| Electrical | open | route3: 12 pins over the slew limit. Release run: 3 pins, behind one ECO hold cell at the driver end of a 26 um net |
+| Electrical | open | route3: 12 pins over the slew limit. Release run: 3 pins, behind one hold delay cell on a net routed with 82.7 um of wire between pins 26 um apart; a second slew repair after the hold repair is now in the flow but did not catch it on the estimate (runs/closure_trials.rst) |
 | RTL comparison | open | release run: synthesis moved the echo measure's table into a ROM read port; fixed in synthesis, not yet laid out |
 | ECO | open | the route retry after a pin without access point ran in the same session and stalled at 553 markers; the second pass, in a new session, cleared them |
 | Detailed route memory | open | 42.8 GB in the detailed route and 45.3 GB in the ECO routes of the release run, on a machine of 47 GB; it follows neither the thread count nor the allocator (runs/closure_trials.rst) |
