@@ -2,7 +2,8 @@ Trials before the fourth route
 ==============================
 
 These trials were run on the databases of :doc:`route3` to decide the changes of the fourth
-route before it started. Each one stops short of a full run, so its figures are estimates.
+route before it started, and the last one on those of the release run (:doc:`release1`).
+Each one stops short of a full run, so its figures are estimates.
 Times are in ps at SS unless a corner is named.
 
 Clock tree

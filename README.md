@@ -38,7 +38,10 @@ Three misses remain, each in `signoff/pending` with its figure:
 
 The project's clock report also misses (365.8 ps insertion and 85.1 ps skew at SS, against
 350 and 80), and the reference model misses 25 dB over part of the service envelope
-(`cancellation_envelope`). `signoff run --release` was not run.
+(`cancellation_envelope`). `signoff run --release` was not run. Since the release commit the
+flow has changed in synthesis (registers kept out of read ports) and in the global route
+stage (a second slew repair after the hold repair), so a build of a later commit does not
+remake the release layout; check out `dd15be1` for that.
 
 ## Targets and results
 
