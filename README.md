@@ -34,7 +34,7 @@ Three misses remain, each in `signoff/pending` with its figure:
 - **clocks**: 27 clock pins have over 60 ps of slew at TT (94.1 ps at worst), at the leaves of
   the reference buffer, whose lower-metal wires are the cause.
 - **electrical**: 3 pins have over 0.32 ns of slew at SS (0.346 ns at worst), behind one hold
-  delay cell whose net the detailed route took on a detour of over twice its length.
+  delay cell whose net was routed with a detour of over twice its length.
 
 The project's clock report also misses (365.8 ps insertion and 85.1 ps skew at SS, against
 350 and 80), and the reference model misses 25 dB over part of the service envelope
