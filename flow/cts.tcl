@@ -185,11 +185,12 @@ foreach pin [all_registers -clock clk -clock_pins] {
   }
 }
 set free_mean [mean_arrival $free_pins]
-dict for {gate pins} $gated {
-  set input [$gate findITerm CLK]
-  set late [expr {[mean_arrival $pins] - $free_mean}]
+# Move a clock input up its tree, one buffer at a time, while the pins that it clocks are clocked more than the
+# limit after the reference, and keep a move only where it brings them closer. Returns the moves and the lateness.
+proc move_up {input pins reference limit} {
+  set late [expr {[mean_arrival $pins] - $reference}]
   set moves 0
-  while {$late > $gated_late_limit} {
+  while {$late > $limit} {
     set driver [[$input getNet] getFirstOutput]
     if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
       break
@@ -198,7 +199,7 @@ dict for {gate pins} $gated {
     $input disconnect
     $input connect [[[$driver getInst] findITerm A] getNet]
     estimate_parasitics -placement
-    set moved [expr {[mean_arrival $pins] - $free_mean}]
+    set moved [expr {[mean_arrival $pins] - $reference}]
     if {abs($moved) >= abs($late)} {
       $input disconnect
       $input connect $below
@@ -208,6 +209,10 @@ dict for {gate pins} $gated {
     set late $moved
     incr moves
   }
+  return [list $moves $late]
+}
+dict for {gate pins} $gated {
+  lassign [move_up [$gate findITerm CLK] $pins $free_mean $gated_late_limit] moves late
   puts [format "Clock gate %s: %d registers, %.1f ps after the free registers, moved up %d buffers" \
     [$gate getName] [llength $pins] $late $moves]
 }
@@ -250,9 +255,17 @@ dict for {memory pins} $memory_pins {
 global_connect
 estimate_parasitics -placement
 
-# Leave each memory on its own buffer beside the leaves, where its heavier pin load clocks it somewhat after the
-# flops around it. The read paths of every memory group had over 460 ps of setup slack at SS in run route3, while
-# the context memories' inputs had 23 ps, so no memory clock is advanced.
+# A memory's heavier pin load clocks it somewhat after the flops around it. In run release1 the register files
+# ring[8] and ring[9] were clocked 64 ps after the mean of the flops, and set the tree's insertion at 365.8 ps:
+# move the buffer of a memory that is clocked more than the limit after the free registers up the tree, as the
+# clock gates are. Early memories stay, since the context memories' inputs need the time.
+set free_mean [mean_arrival $free_pins]
+foreach {memory buffer} $memory_buffers {
+  set pins [lmap iterm [dict get $memory_pins $memory] {sta::find_pin [$memory getName]/[[$iterm getMTerm] getName]}]
+  lassign [move_up [$buffer findITerm A] $pins $free_mean $memory_late_limit] moves late
+  puts [format "Memory %s: %.1f ps after the free registers, its clock buffer moved up %d buffers" \
+    [$memory getName] $late $moves]
+}
 
 # Find the registers that a register reaches through logic, forward or back
 proc partners {register forward} {

@@ -3,6 +3,7 @@ source flow/config.tcl
 source flow/common.tcl
 source flow/post_config.tcl
 source flow/post_common.tcl
+source flow/eco_slew.tcl
 set_thread_count $route_threads
 
 # Read the routed layout with its extracted parasitics. The first pass starts from the route and the second from the
@@ -89,6 +90,11 @@ if {[file exists $drc_report]} {
   puts "[dict size $cleared] nets cleared for the ECO route"
 }
 
+# Find the clock leaves whose sinks see too slow an edge on the extracted wires, and the signal nets that do
+set slow_leaves [find_slow_leaves $block $leaf_slew_limit]
+set slow_nets [find_slow_nets $block $signal_slew_limit]
+puts "[llength $slow_leaves] clock leaves over $leaf_slew_limit ps and [llength $slow_nets] signal nets over $signal_slew_limit ps"
+
 # Stop here when nothing is left to fix
 set missing 0
 foreach corner $corners {
@@ -97,7 +103,7 @@ foreach corner $corners {
     set missing 1
   }
 }
-if {!$missing && ![dict size $cleared]} {
+if {!$missing && ![dict size $cleared] && ![llength $slow_leaves] && ![llength $slow_nets]} {
   puts "No setup or hold miss at any corner; the routed layout stands"
   write_db $output_db
   foreach corner $corners {
@@ -115,6 +121,11 @@ foreach inst [$block getInsts] {
 # Repair setup, then hold with the delay cells. Setup repair only resizes and swaps: rebuffering reads the global
 # routes, which a routed database read back lacks (RSZ-0074), and buffer removal crashed in its slew estimate.
 global_route -start_incremental
+
+# Split the slow clock leaves and buffer the slow signal nets before the timing repairs, which then see the new
+# cells. The changes come after the incremental route starts, so that it routes their nets again.
+set cleared [dict merge $cleared [split_leaves $block $slow_leaves eco_$pass]]
+set cleared [dict merge $cleared [buffer_nets $block $slow_nets $slew_buffer eco_$pass]]
 repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_max_utilization -skip_buffering \
   -skip_buffer_removal
 unset_dont_use $hold_cells

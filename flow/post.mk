@@ -4,7 +4,7 @@ POST_COMMON := flow/config.tcl flow/common.tcl flow/post_config.tcl flow/post_co
 CTS_KEY := $(PLACE_KEY)-$(call hash,flow/cts.tcl $(POST_COMMON))
 GRT_KEY := $(CTS_KEY)-$(call hash,flow/grt.tcl $(POST_COMMON))
 ROUTE_KEY := $(GRT_KEY)-$(call hash,flow/route.tcl $(POST_COMMON))
-ECO_KEY := $(ROUTE_KEY)-$(call hash,flow/eco.tcl $(POST_COMMON))
+ECO_KEY := $(ROUTE_KEY)-$(call hash,flow/eco.tcl flow/eco_slew.tcl $(POST_COMMON))
 FINAL_KEY := $(ECO_KEY)-$(call hash,flow/final.tcl flow/liberty.tcl flow/gds.py constraints/shift.sdc $(POST_COMMON))
 
 .PHONY: cts grt route eco final views views-selftest clock-report clock-report-selftest cell-mix cell-mix-selftest \

@@ -33,6 +33,7 @@ set clock_buffer_distance 50.0
 set memory_clock_buffer BUFx16f_ASAP7_75t_SL
 set memory_pin_clearance 3.0
 set gated_late_limit 15.0
+set memory_late_limit 20.0
 set insertion_target 350.0
 set skew_target 80.0
 set memory_groups {fakeregfile_128x64 "register files" fakeram7_64x256 "context memories" fakeram_256x128 "history memories"}

@@ -1,0 +1,180 @@
+# Slew repairs for the ECO, made on the extracted parasitics of the layout that the pass reads. repair_design
+# cannot run on a routed database read back (RSZ-0074) and judges nets by estimates, which miss the detours that
+# the router takes in crowded areas: in the release run a hold delay cell drove 82.7 um of wire to pins 26 um
+# away, and a clock leaf over a 29 by 6 um box got 116.5 um of wire, 96 um of it on M2 and M3.
+
+# Clock sinks are judged at 48 ps, 12 ps under the 60 ps clock pin limit, and signal pins at 280 ps, 40 ps under
+# the cells' 320 ps. The margins cover the difference between this extraction and the sign-off's, and the slew
+# that a rerouted net can gain.
+set leaf_slew_limit 48.0
+set signal_slew_limit 280.0
+set slew_buffer BUFx4_ASAP7_75t_L
+
+# Worst slew at a pin over both edges and all corners, in ps
+proc pin_slew {pin} {
+  set vertex [lindex [$pin vertices] 0]
+  return [sta::time_sta_ui [expr {max([$vertex slew rise max], [$vertex slew fall max])}]]
+}
+
+# The STA pin of an instance terminal
+proc iterm_pin {iterm} {
+  return [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+}
+
+# The driving terminal of a net, or NULL if a port or nothing drives it
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# Worst slew over a net's driver output and its loads
+proc net_worst_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    set slew [pin_slew [iterm_pin $iterm]]
+    if {$slew > $worst} {
+      set worst $slew
+    }
+  }
+  return $worst
+}
+
+# Clock leaves whose sinks see more than the limit, each with its worst slew
+proc find_slow_leaves {block limit} {
+  set slow {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || !([string match clknet_leaf_* [$net getName]] || [string match *_leaf_net_* [$net getName]])} {
+      continue
+    }
+    if {[net_driver $net] eq "NULL"} {
+      continue
+    }
+    set worst [net_worst_slew $net]
+    if {$worst > $limit} {
+      lappend slow [list $net $worst]
+    }
+  }
+  return $slow
+}
+
+# Split each slow clock leaf: a copy of the leaf buffer, fed from the same branch and placed at the centre of the
+# half of the sinks farther from the buffer, drives that half on a net of its own. New cells and nets are named
+# after the prefix. Returns the nets whose wires must go.
+proc split_leaves {block slow prefix} {
+  set changed {}
+  set count 0
+  foreach entry $slow {
+    lassign $entry net worst
+    set driver [net_driver $net]
+    set buffer [$driver getInst]
+    set input NULL
+    foreach iterm [$buffer getITerms] {
+      if {[$iterm isInputSignal]} {
+        set input $iterm
+      }
+    }
+    set sinks [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {$input eq "NULL" || [$input getNet] eq "NULL" || [llength $sinks] < 2} {
+      continue
+    }
+    # Halve the sinks across the longer side of their box, and move the half whose centre is farther from the buffer
+    set box [$net getTermBBox]
+    set axis [expr {[$box dx] >= [$box dy] ? 0 : 1}]
+    set sorted [lsort -real -index 1 [lmap iterm $sinks {list $iterm [lindex [$iterm getAvgXY] [expr {$axis + 1}]]}]]
+    set half [expr {[llength $sorted] / 2}]
+    set parts [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]]
+    set origin [lindex [$buffer getLocation] $axis]
+    set centres [lmap part $parts {expr {([lindex $part 0 1] + [lindex $part end 1]) / 2.0}}]
+    set far [expr {abs([lindex $centres 1] - $origin) > abs([lindex $centres 0] - $origin) ? 1 : 0}]
+    set moved [lmap item [lindex $parts $far] {lindex $item 0}]
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $moved {
+      lassign [$iterm getAvgXY] -> x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    incr count
+    set copy [odb::dbInst_create $block [$buffer getMaster] ${prefix}_leaf_$count]
+    $copy setLocation [expr {$sum_x / [llength $moved]}] [expr {$sum_y / [llength $moved]}]
+    $copy setPlacementStatus PLACED
+    set leaf [odb::dbNet_create $block ${prefix}_leaf_net_$count]
+    $leaf setSigType CLOCK
+    foreach iterm [$copy getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm connect [$input getNet]
+      } elseif {[$iterm isOutputSignal]} {
+        $iterm connect $leaf
+      }
+    }
+    foreach iterm $moved {
+      $iterm disconnect
+      $iterm connect $leaf
+    }
+    puts [format "Leaf %s: %.1f ps at its sinks; %d of its %d sinks moved to %s" [$net getName] $worst \
+      [llength $moved] [llength $sinks] [$copy getName]]
+    dict set changed [$net getName] $net
+    dict set changed [$leaf getName] $leaf
+    dict set changed [[$input getNet] getName] [$input getNet]
+  }
+  puts "$count clock leaves split"
+  return $changed
+}
+
+# Signal nets whose driver or loads see more than the limit, each with its driver and worst slew
+proc find_slow_nets {block limit} {
+  set slow {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {SIGNAL} || [llength [$net getBTerms]]} {
+      continue
+    }
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || [[[$driver getInst] getMaster] isBlock]} {
+      continue
+    }
+    set worst [net_worst_slew $net]
+    if {$worst > $limit} {
+      lappend slow [list $net $driver $worst]
+    }
+  }
+  return $slow
+}
+
+# Put a buffer beside the driver of each slow signal net, so that the buffer, not the driver, carries the net's
+# wire. Returns the nets whose wires must go.
+proc buffer_nets {block slow master_name prefix} {
+  set master [[ord::get_db] findMaster $master_name]
+  set changed {}
+  set count 0
+  foreach entry $slow {
+    lassign $entry net driver worst
+    incr count
+    set buffer [odb::dbInst_create $block $master ${prefix}_slew_$count]
+    lassign [$driver getAvgXY] -> x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set output [odb::dbNet_create $block ${prefix}_slew_net_$count]
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $output
+    }
+    foreach iterm [$buffer getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm connect $net
+      } elseif {[$iterm isOutputSignal]} {
+        $iterm connect $output
+      }
+    }
+    puts [format "Net %s: %.1f ps behind %s (%s); %s now drives its %d loads" [$net getName] $worst \
+      [[$driver getInst] getName] [[[$driver getInst] getMaster] getName] [$buffer getName] [llength $loads]]
+    dict set changed [$net getName] $net
+    dict set changed [$output getName] $output
+  }
+  puts "$count signal nets buffered"
+  return $changed
+}
