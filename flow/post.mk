@@ -4,7 +4,7 @@ POST_COMMON := flow/config.tcl flow/common.tcl flow/post_config.tcl flow/post_co
 CTS_KEY := $(PLACE_KEY)-$(call hash,flow/cts.tcl $(POST_COMMON))
 GRT_KEY := $(CTS_KEY)-$(call hash,flow/grt.tcl $(POST_COMMON))
 ROUTE_KEY := $(GRT_KEY)-$(call hash,flow/route.tcl $(POST_COMMON))
-ECO_KEY := $(ROUTE_KEY)-$(call hash,flow/eco.tcl flow/eco_slew.tcl $(POST_COMMON))
+ECO_KEY := $(ROUTE_KEY)-$(call hash,flow/eco.tcl flow/eco_slew.tcl flow/eco_route.tcl $(POST_COMMON))
 FINAL_KEY := $(ECO_KEY)-$(call hash,flow/final.tcl flow/liberty.tcl flow/gds.py constraints/shift.sdc $(POST_COMMON))
 
 .PHONY: cts grt route eco final views views-selftest clock-report clock-report-selftest cell-mix cell-mix-selftest \
@@ -25,9 +25,11 @@ $(BUILD)/grt.odb: $(BUILD)/cts.odb FORCE
 $(BUILD)/route.odb: $(BUILD)/grt.odb FORCE
 	$(call stage,route,$(ROUTE_KEY),$(OPENROAD) flow/route.tcl)
 
-# Two ECO passes, the second on the extracted layout of the first
+# Two ECO passes, the second on the extracted layout of the first. Each repairs in one session and routes in
+# another, so that the router does not share the machine's memory with the timing data.
 $(BUILD)/eco.odb: $(BUILD)/route.odb FORCE
-	$(call stage,eco,$(ECO_KEY),{ ECO_PASS=1 $(OPENROAD) flow/eco.tcl && ECO_PASS=2 $(OPENROAD) flow/eco.tcl; })
+	$(call stage,eco,$(ECO_KEY),{ ECO_PASS=1 $(OPENROAD) flow/eco.tcl && ECO_PASS=1 $(OPENROAD) flow/eco_route.tcl && \
+	  ECO_PASS=2 $(OPENROAD) flow/eco.tcl && ECO_PASS=2 $(OPENROAD) flow/eco_route.tcl; })
 
 # Final layout, netlist, SPEF, SDC, LEF, GDS, and one Liberty view a corner, each from a session of its own
 $(BUILD)/final.odb: $(BUILD)/eco.odb FORCE
