@@ -271,9 +271,12 @@ Clock tree
 * The memory clock pins are taken off the clock net before the tree is built, so that the
   tree builder does not give the memories a tree of their own. Each memory is then hung on
   the register tree by a buffer beside its clock pin, fed from the net that feeds the nearest
-  leaf buffer. A memory is not moved up the tree. Its heavier pin load clocks it somewhat
-  after the flops around it, which the read paths allow, since every memory output is
-  registered with no logic in between, while the context memories' inputs need the time.
+  leaf buffer. Its heavier pin load clocks it somewhat after the flops around it, which the
+  read paths allow, since every memory output is registered with no logic in between, while
+  the context memories' inputs need the time. Where placement estimates clock a memory more
+  than 20 ps after the free registers, its buffer is moved up the tree one buffer at a time,
+  as long as each move brings it closer; in route5 this moved the register files ``ring[8]``
+  and ``ring[9]``, which set the release run's insertion, one buffer up.
 * The tree builder clusters up to 30 sinks within 40 um and uses SLVT ``BUFx8``, ``BUFx12``
   and ``BUFx16f`` cells. A first tree of LVT buffers had ten levels and 397 ps of insertion
   at SS. Clusters of up to 60 um left a leaf net that spread over 51 by 32 um, whose sinks
@@ -327,12 +330,23 @@ against 80. Their wires ran around the register files at the east edge, so the t
 breaks its branches every 50 um. The 40 ps left under the target covers the detours that the
 register file columns force on the branches at the east edge. The memories stay where they
 are, since the budget closes with the ring in the northeast corner once its branches are
-buffered. The memory clocks are not advanced, because every read path has over 460 ps of
-slack at SS (``runs/closure_trials.rst``).
+buffered. The memory clocks are not advanced for their read paths, because every read path has over
+460 ps of slack at SS (``runs/closure_trials.rst``); the late register files are moved up the
+tree for the insertion target only.
 
 The release run's tree, built this way, reached its latest sink, register file ``ring[9]``, at
 365.8 ps and its latest ``clk`` flop at 355.9 ps, with 85.1 ps of skew, so it is still 15.8 ps
 over the target (``runs/release1.rst``). Its delay per stage has not been taken apart.
+
+Run route5 moved the late register files up the tree and split, in the ECO, the 6 leaves whose
+routed wires gave their sinks over 48 ps of slew at SS (``runs/closure_trials.rst``). Its
+register files arrive by 350.3 ps and no clock pin is over 60 ps of slew at TT (43.5 ps at
+worst), but its latest flops arrive at 379.1 ps, with 101.7 ps of skew over all ``clk`` sinks
+(``runs/route5.rst``). They hang on five leaves under one branch at the east edge,
+``clknet_6_62__leaf_clk_regs``, whose nine leaf buffers see 134 to 141 ps of slew at their
+inputs and are clocked 72 ps after the branch buffer's input, against the 40 ps of the budget's
+branch stage. The next latest leaf arrives at 352.2 ps. The ECO does not split branch nets,
+and no check judges their slew; doing so is the next step for the insertion target.
 
 ``scripts/clock_report.tcl`` (``make clock-report``) gives the clock arrival at every sink,
 midway between its early and late arrival, in groups: the flops of each clock, each kind of

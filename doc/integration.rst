@@ -13,6 +13,13 @@ The block is not signed off. The figures on this page come from the release run 
 folder and ran the whole sign-off and the project's own checks on it. Each table names the run
 and the report or command that it comes from.
 
+A later run, route5 (``runs/route5.rst``, commit ``44d1dd0``, the same RTL), passes every class
+of the sign-off; its figures are in the README and in its record, and this page has not been
+redone from it. Its views differ from the release run's in the tree (two memory clocks moved up,
+six leaves split by the ECO), the cells added by the ECO and the scan chains, which hold 15,719
+flops there, since synthesis no longer leaves the 18 flops of a ROM read port. The project's
+own clock report still misses on that run (379.1 ps insertion, 101.7 ps skew at SS).
+
 Views
 -----
 

@@ -208,3 +208,43 @@ uncertainty, in ps. A record of each run that decided something follows the tabl
      - not read
      - not run
      - not read
+   * - ECO slew repair without routing, on the release run's route and first ECO pass (:doc:`closure_trials`)
+     - ECO repairs only
+     - 12.1 (before repair)
+     - not read
+     - -25.1 (before repair)
+     - not run
+     - not run
+     - not read
+   * - Route5: synthesis without registers in ROM read ports, late memory clocks moved up the tree (:doc:`route5`)
+     - clock tree
+     - -15.5
+     - -15.6
+     - 9.2 (FF)
+     - not run
+     - not run
+     - not read
+   * - Same, global route (:doc:`route5`)
+     - global route
+     - 26.2
+     - 0
+     - 0.2 (FF)
+     - 0
+     - not run
+     - not read
+   * - Same, detailed route and the first ECO pass with its route in the repair session (:doc:`route5`)
+     - ECO, ended out of memory in its route
+     - 5.8 (before repair)
+     - 0
+     - 1.3 (FF, before repair)
+     - 0
+     - 0 router markers after the detailed route
+     - not read
+   * - Same, ECO with slew repair and each route in a session of its own, final layout and whole sign-off (:doc:`route5`)
+     - final layout, GDS, whole sign-off run
+     - 6.6
+     - 0
+     - 2.9 (FF)
+     - 0
+     - 0 router markers
+     - 28,330 (sign-off's cell and memory area)

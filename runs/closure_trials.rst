@@ -1,9 +1,10 @@
-Trials before the fourth route
-==============================
+Closure trials
+==============
 
 These trials were run on the databases of :doc:`route3` to decide the changes of the fourth
-route before it started, and the last one on those of the release run (:doc:`release1`).
-Each one stops short of a full run, so its figures are estimates.
+route before it started, and the last two on those of the release run (:doc:`release1`); the
+section on memory clocks reads the tree stage of :doc:`route5`. Each one stops short of a
+full run, so its figures are estimates.
 Times are in ps at SS unless a corner is named.
 
 Clock tree
@@ -168,6 +169,13 @@ own data, which grows through the first third of the first iteration and then st
 that data is was not found. Until it is, nothing else of size runs beside a detailed route,
 and the route and ECO stages run alone.
 
+In :doc:`route5` the first ECO pass, which routed in the session that had read the views and
+both corners' extracted parasitics, began its route at 7.3 GB and was ended out of memory at
+46.7 GB. Run again with the route in a session of its own, which reads the repaired layout
+only, the route began at 3.3 GB and peaked at 44.2 GB; the detailed route stage of the same run
+peaked at 43.4 GB. The router's growth, about 38 GB over its first iteration, is the same in
+both, so what it holds is still not found; the split only takes the repair session's share off.
+
 Slew repair after the hold repair
 ---------------------------------
 
@@ -193,3 +201,55 @@ in the flow, since it covers a real gap in the order of the repairs, but it does
 this miss. The ECO, which reads the extraction, has to repair such nets, and ``repair_design``
 cannot run there (RSZ-0074), so a scripted fix (a buffer at the load end, or the delay cell
 moved to it) is the next step. It has not been written.
+
+ECO slew repair on the extracted wires
+--------------------------------------
+
+Two of the release run's misses are slew on wires that the router lengthened, which no
+estimate before routing shows: the 3 pins behind ``hold26666`` above, and the clock pins of
+leaf ``clknet_leaf_230_clk_regs``, whose 30 sinks lie in a box of 28.8 by 6.2 um and whose
+net holds 116.5 um of wire, 80.7 um of it on M3. A scan of every leaf net of the release
+layout with its extracted parasitics at SS (worst slew over a leaf's sinks) found 514 leaves,
+of which 5 are over 60 ps and 9 over 40 ps::
+
+    clknet_leaf_230_clk_regs          30 sinks   96.8 ps   box 28.8 x  6.2 um
+    clknet_leaf_220_clk_regs          30 sinks   76.3 ps   box 29.5 x 10.5 um
+    clknet_leaf_8_u_filter.live_clk   30 sinks   65.7 ps   box 37.2 x 17.0 um
+    clknet_leaf_124_clk_regs          30 sinks   63.9 ps   box 32.7 x  5.4 um
+    clknet_leaf_122_clk_regs          30 sinks   62.8 ps   box 25.6 x 21.3 um
+    clknet_leaf_211_clk_regs          30 sinks   49.5 ps   box 30.2 x  5.9 um
+    clknet_leaf_247_clk_regs          30 sinks   48.5 ps   box 26.9 x 13.2 um
+
+The slow leaves are not the widest ones, so smaller clusters for all 514 leaves would treat
+the wrong cause and add buffers everywhere. The ECO now repairs both kinds of net on the
+extraction that it reads (``flow/eco_slew.tcl``): a leaf whose sinks see more than 48 ps at
+SS gets a copy of its buffer, fed from the same branch, for the half of its sinks farther
+from the buffer; a signal net whose driver or loads see more than 280 ps gets a ``BUFx4`` at
+its driver, which then carries the wire. The margins under the limits (60 ps at TT for clock
+pins, 320 ps for every pin) cover the difference between this extraction and the
+sign-off's. The changes are made after the incremental global route starts, so that their
+nets are routed again, and before the timing repairs, so that these see the new cells.
+
+The repair was run without routing on the release run's detailed route and on its first ECO
+pass, each read with its extraction. On both it split the 7 leaves above and buffered 4
+nets, each driven by a global-route delay cell (``HB4xp67``) with one load::
+
+    net26666   345.6 ps behind hold26666
+    net26692   323.6 ps behind hold26692
+    net26694   311.1 ps behind hold26694
+    net26676   308.4 ps behind hold26676
+
+Legalizing the 11 new cells moved them by at most 11.1 um. Its effect on the routed slew is
+read in the next full run (:doc:`route5`).
+
+Memory clocks moved up the tree
+-------------------------------
+
+In the release run the register files ``ring[8]`` and ``ring[9]`` were clocked at 365 ps,
+64 ps after the mean of the ``clk`` flops, and set the insertion miss. The tree stage hangs each
+memory on the net that feeds its nearest leaf buffer; it now moves that memory's buffer up
+the tree, one buffer at a time, while placement estimates clock the memory more than 20 ps
+after the free registers, keeping a move only where it brings the memory closer, as it does
+for the clock gates. On route5's placement the estimates put ``ring[8]`` and ``ring[9]``
+over the limit and moved each up one buffer, to 9.8 and 6.8 ps before the free registers;
+every other memory stayed (from -4.8 to 18.4 ps after).
