@@ -253,3 +253,18 @@ after the free registers, keeping a move only where it brings the memory closer,
 for the clock gates. On route5's placement the estimates put ``ring[8]`` and ``ring[9]``
 over the limit and moved each up one buffer, to 9.8 and 6.8 ps before the free registers;
 every other memory stayed (from -4.8 to 18.4 ps after).
+
+East-edge branch of route5
+--------------------------
+
+Route5's latest flops hang on branch ``clknet_6_62__leaf_clk_regs`` (read from the final layout
+with its extracted parasitics at SS). Its ``BUFx16f`` sits at (244, 146) um and drives nine
+``BUFx16f`` inputs: four beside it (leaves 225 and 226 and the clock buffers of register files
+``ring[4]`` and ``ring[5]``) and five 25 to 28 um east of it, leaves 220 to 224 at x = 269 to
+272 um, over 137 to 152 um in y. The net carries 21.4 fF of wire and 15.5 to 21.0 fF of pins.
+The five far leaf buffers see 134 to 141 ps of slew at their inputs and are clocked 72 ps after
+the branch buffer's input; their sinks arrive at 376.6 to 379.1 ps. The neighbouring branch
+``clknet_6_63__leaf_clk_regs`` has eleven loads over a similar span, 14.4 fF of wire and 61 to
+63 ps of slew at its far leaves. The wire of the slow branch has not been taken apart by layer,
+so whether it left M4 to M7 or took a detour is not known. A split of branch nets by the slew at
+their loads, as the ECO splits leaves, is the next step; it has not been written or tried.
