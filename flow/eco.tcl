@@ -92,10 +92,13 @@ if {[file exists $drc_report]} {
   puts "[dict size $cleared] nets cleared for the ECO route"
 }
 
-# Find the clock leaves whose sinks see too slow an edge on the extracted wires, and the signal nets that do
+# Find the clock branches and leaves whose loads see too slow an edge on the extracted wires, and the signal nets
+# that do
+set slow_branches [find_slow_branches $block $branch_slew_limit]
 set slow_leaves [find_slow_leaves $block $leaf_slew_limit]
 set slow_nets [find_slow_nets $block $signal_slew_limit]
-puts "[llength $slow_leaves] clock leaves over $leaf_slew_limit ps and [llength $slow_nets] signal nets over $signal_slew_limit ps"
+puts "[llength $slow_branches] clock branches over $branch_slew_limit ps, [llength $slow_leaves] clock leaves over\
+  $leaf_slew_limit ps and [llength $slow_nets] signal nets over $signal_slew_limit ps"
 
 # Stop here when nothing is left to fix
 set missing 0
@@ -105,7 +108,7 @@ foreach corner $corners {
     set missing 1
   }
 }
-if {!$missing && ![dict size $cleared] && ![llength $slow_leaves] && ![llength $slow_nets]} {
+if {!$missing && ![dict size $cleared] && ![llength $slow_branches] && ![llength $slow_leaves] && ![llength $slow_nets]} {
   puts "No setup or hold miss at any corner; the routed layout stands"
   write_db $output_db
   foreach corner $corners {
@@ -124,8 +127,10 @@ foreach inst [$block getInsts] {
 # routes, which a routed database read back lacks (RSZ-0074), and buffer removal crashed in its slew estimate.
 global_route -start_incremental
 
-# Split the slow clock leaves and buffer the slow signal nets before the timing repairs, which then see the new
-# cells. The changes come after the incremental route starts, so that it routes their nets again.
+# Split the slow clock branches, then the slow leaves, whose copies are then fed from the branches' copies, and
+# buffer the slow signal nets before the timing repairs, which then see the new cells. The changes come after the
+# incremental route starts, so that it routes their nets again.
+set cleared [dict merge $cleared [split_branches $block $slow_branches eco_$pass]]
 set cleared [dict merge $cleared [split_leaves $block $slow_leaves eco_$pass]]
 set cleared [dict merge $cleared [buffer_nets $block $slow_nets $slew_buffer eco_$pass]]
 repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_max_utilization -skip_buffering \

@@ -8,6 +8,12 @@
 # that a rerouted net can gain.
 set leaf_slew_limit 48.0
 set signal_slew_limit 280.0
+
+# Branch nets, whose loads are the leaf buffers and the memory clock buffers, are judged at 60 ps at their loads.
+# Run route5 read 38 to 50 ps at the loads of most branches, and 134 to 144 ps at the register files, where a
+# branch buffer in one channel between register-file columns fed leaf buffers in the next channel but one: its
+# wire went round the columns, since their blockages take M1 to M4, and gave 72 ps from branch to leaf input.
+set branch_slew_limit 60.0
 set slew_buffer BUFx4_ASAP7_75t_L
 
 # Worst slew at a pin over both edges and all corners, in ps
@@ -61,6 +67,47 @@ proc find_slow_leaves {block limit} {
   return $slow
 }
 
+# The input terminal of a clock buffer, or NULL
+proc buffer_input {buffer} {
+  foreach iterm [$buffer getITerms] {
+    if {[$iterm isInputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# Move some loads of a clock net to a copy of its driving buffer, fed from the same input net and placed at the
+# centre of the moved loads. The copy and its net take the names given. Returns the nets whose wires must go.
+proc move_to_copy {block net moved name net_name} {
+  set buffer [[net_driver $net] getInst]
+  set input [buffer_input $buffer]
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $moved {
+    lassign [$iterm getAvgXY] -> x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set copy [odb::dbInst_create $block [$buffer getMaster] $name]
+  $copy setLocation [expr {$sum_x / [llength $moved]}] [expr {$sum_y / [llength $moved]}]
+  $copy setPlacementStatus PLACED
+  set output [odb::dbNet_create $block $net_name]
+  $output setSigType CLOCK
+  foreach iterm [$copy getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm connect [$input getNet]
+    } elseif {[$iterm isOutputSignal]} {
+      $iterm connect $output
+    }
+  }
+  foreach iterm $moved {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  return [dict create [$net getName] $net [$output getName] $output [[$input getNet] getName] [$input getNet]]
+}
+
 # Split each slow clock leaf: a copy of the leaf buffer, fed from the same branch and placed at the centre of the
 # half of the sinks farther from the buffer, drives that half on a net of its own. New cells and nets are named
 # after the prefix. Returns the nets whose wires must go.
@@ -71,12 +118,7 @@ proc split_leaves {block slow prefix} {
     lassign $entry net worst
     set driver [net_driver $net]
     set buffer [$driver getInst]
-    set input NULL
-    foreach iterm [$buffer getITerms] {
-      if {[$iterm isInputSignal]} {
-        set input $iterm
-      }
-    }
+    set input [buffer_input $buffer]
     set sinks [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
     if {$input eq "NULL" || [$input getNet] eq "NULL" || [llength $sinks] < 2} {
       continue
@@ -91,37 +133,76 @@ proc split_leaves {block slow prefix} {
     set centres [lmap part $parts {expr {([lindex $part 0 1] + [lindex $part end 1]) / 2.0}}]
     set far [expr {abs([lindex $centres 1] - $origin) > abs([lindex $centres 0] - $origin) ? 1 : 0}]
     set moved [lmap item [lindex $parts $far] {lindex $item 0}]
-    set sum_x 0
-    set sum_y 0
-    foreach iterm $moved {
-      lassign [$iterm getAvgXY] -> x y
-      incr sum_x $x
-      incr sum_y $y
-    }
     incr count
-    set copy [odb::dbInst_create $block [$buffer getMaster] ${prefix}_leaf_$count]
-    $copy setLocation [expr {$sum_x / [llength $moved]}] [expr {$sum_y / [llength $moved]}]
-    $copy setPlacementStatus PLACED
-    set leaf [odb::dbNet_create $block ${prefix}_leaf_net_$count]
-    $leaf setSigType CLOCK
-    foreach iterm [$copy getITerms] {
-      if {[$iterm isInputSignal]} {
-        $iterm connect [$input getNet]
-      } elseif {[$iterm isOutputSignal]} {
-        $iterm connect $leaf
-      }
-    }
-    foreach iterm $moved {
-      $iterm disconnect
-      $iterm connect $leaf
-    }
+    set changed [dict merge $changed [move_to_copy $block $net $moved ${prefix}_leaf_$count ${prefix}_leaf_net_$count]]
     puts [format "Leaf %s: %.1f ps at its sinks; %d of its %d sinks moved to %s" [$net getName] $worst \
-      [llength $moved] [llength $sinks] [$copy getName]]
-    dict set changed [$net getName] $net
-    dict set changed [$leaf getName] $leaf
-    dict set changed [[$input getNet] getName] [$input getNet]
+      [llength $moved] [llength $sinks] ${prefix}_leaf_$count]
   }
   puts "$count clock leaves split"
+  return $changed
+}
+
+# Clock branches whose loads see more than the limit: nets driven by a clock buffer whose loads are all buffers
+# (leaf, branch and memory clock buffers), each with its slow loads and its worst slew
+proc find_slow_branches {block limit} {
+  set slow {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    set branch 1
+    foreach iterm $loads {
+      if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        set branch 0
+      }
+    }
+    if {!$branch || [llength $loads] < 2} {
+      continue
+    }
+    set worst 0.0
+    set over {}
+    foreach iterm $loads {
+      set slew [pin_slew [iterm_pin $iterm]]
+      set worst [expr {max($worst, $slew)}]
+      if {$slew > $limit} {
+        lappend over $iterm
+      }
+    }
+    if {[llength $over]} {
+      lappend slow [list $net $over $worst [llength $loads]]
+    }
+  }
+  return $slow
+}
+
+# Split each slow clock branch: a copy of the branch buffer, fed from the same input net and placed at the centre
+# of the slow loads, drives those loads on a net of its own, so that the branch's long wire to them goes. A branch
+# whose loads are all slow has its slow edge ahead of them, and is left. Returns the nets whose wires must go.
+proc split_branches {block slow prefix} {
+  set changed {}
+  set count 0
+  foreach entry $slow {
+    lassign $entry net over worst loads
+    if {[llength $over] == $loads} {
+      puts [format "Branch %s: %.1f ps at all its %d loads; left, since the slow edge comes from its input" \
+        [$net getName] $worst $loads]
+      continue
+    }
+    set input [buffer_input [[net_driver $net] getInst]]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      continue
+    }
+    incr count
+    set changed [dict merge $changed [move_to_copy $block $net $over ${prefix}_branch_$count ${prefix}_branch_net_$count]]
+    puts [format "Branch %s: %.1f ps at its loads; %d of its %d loads moved to %s" [$net getName] $worst \
+      [llength $over] $loads ${prefix}_branch_$count]
+  }
+  puts "$count clock branches split"
   return $changed
 }
 
