@@ -306,24 +306,31 @@ extracted parasitics, on the path to the latest sink. Every stage is a SLVT ``BU
    * - Stage
      - Budget
      - Route3, latest sink
+     - Route6, latest sink
    * - clock pin and its wire
      - 5
      - 4.5
+     - 3.8
    * - trunk from the southwest corner to the tree root, about 185 um
      - 100
      - 112.0 (two stages 100 um apart and the root)
-   * - five tree levels
+     - 121.8 (five buffers up to the root's input)
+   * - tree levels
      - 125
-     - 129.9
+     - 129.9 (five)
+     - 144.7 (four, one of them the ECO's copy of a level-4 buffer at the east edge)
    * - branch to the leaf buffer
      - 40
      - 81.5
+     - 33.3
    * - leaf buffer to the sink
      - 40
      - 98.1
+     - 30.2
    * - total
      - 310
      - 426.0 (428.3 at the clock pin)
+     - 333.8
 
 The trunk and the tree levels are near their budget, and the last two stages took 180 ps
 against 80. Their wires ran around the register files at the east edge, so the tree now
@@ -340,13 +347,22 @@ over the target (``runs/release1.rst``). Its delay per stage has not been taken 
 
 Run route5 moved the late register files up the tree and split, in the ECO, the 6 leaves whose
 routed wires gave their sinks over 48 ps of slew at SS (``runs/closure_trials.rst``). Its
-register files arrive by 350.3 ps and no clock pin is over 60 ps of slew at TT (43.5 ps at
-worst), but its latest flops arrive at 379.1 ps, with 101.7 ps of skew over all ``clk`` sinks
-(``runs/route5.rst``). They hang on five leaves under one branch at the east edge,
-``clknet_6_62__leaf_clk_regs``, whose nine leaf buffers see 134 to 141 ps of slew at their
-inputs and are clocked 72 ps after the branch buffer's input, against the 40 ps of the budget's
-branch stage. The next latest leaf arrives at 352.2 ps. The ECO does not split branch nets,
-and no check judges their slew; doing so is the next step for the insertion target.
+register files arrived by 350.3 ps and no clock pin was over 60 ps of slew at TT (43.5 ps at
+worst), but its latest flops arrived at 379.1 ps, with 101.7 ps of skew over all ``clk`` sinks
+(``runs/route5.rst``). They hung on five leaves under one branch at the east edge,
+``clknet_6_62__leaf_clk_regs``, whose far leaf buffers saw 134 to 141 ps of slew at their inputs
+and were clocked 72 ps after the branch buffer's input, against the 40 ps of the budget's branch
+stage. That branch and the one above it crossed the register-file columns by routes round their
+south end, about 120 and 207 um of wire for loads within 33 and 59 um.
+
+Run route6 splits such branches in the ECO as well: a clock net that a buffer drives and whose
+loads are all buffers gets a copy of its buffer, fed from the same input net, for the loads that
+see over 60 ps at SS on the ECO's extraction. Its tree reaches its latest sink at 333.8 ps with
+57.7 ps of skew at SS (56.0 ps at FF), and its register files by 330.1 ps, within the targets
+(``runs/route6.rst``). The east-edge loads now hang on a copy of a level-4 buffer at (267, 150)
+um, fed across the columns by the level-2 net with 58 ps of delay and 125.6 ps of slew, the
+slowest stage left; the branches below it see 36 to 40 ps at their loads. The trunk reads 121.8
+ps against its budget of 100.
 
 ``scripts/clock_report.tcl`` (``make clock-report``) gives the clock arrival at every sink,
 midway between its early and late arrival, in groups: the flops of each clock, each kind of

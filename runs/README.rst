@@ -248,3 +248,11 @@ uncertainty, in ps. A record of each run that decided something follows the tabl
      - 0
      - 0 router markers
      - 28,330 (sign-off's cell and memory area)
+   * - Route6: route5's detailed route, ECO that also splits slow clock branches, final layout, whole sign-off and release bars (:doc:`route6`)
+     - final layout, GDS, whole sign-off run, ``--release``
+     - 0.5
+     - 0
+     - 3.1 (FF)
+     - 0
+     - 0 router markers
+     - 28,351 (sign-off's cell and memory area)

@@ -265,6 +265,7 @@ with its extracted parasitics at SS). Its ``BUFx16f`` sits at (244, 146) um and 
 The five far leaf buffers see 134 to 141 ps of slew at their inputs and are clocked 72 ps after
 the branch buffer's input; their sinks arrive at 376.6 to 379.1 ps. The neighbouring branch
 ``clknet_6_63__leaf_clk_regs`` has eleven loads over a similar span, 14.4 fF of wire and 61 to
-63 ps of slew at its far leaves. The wire of the slow branch has not been taken apart by layer,
-so whether it left M4 to M7 or took a detour is not known. A split of branch nets by the slew at
-their loads, as the ECO splits leaves, is the next step; it has not been written or tried.
+63 ps of slew at its far leaves. Taken apart by layer on route5's detailed route, the slow
+branch's wire was about 120 um long and went round the south end of the register-file columns
+(:doc:`route6`). The ECO now splits branch nets by the slew at their loads, as it splits leaves;
+run route6 made that change alone and met the clock targets (:doc:`route6`).

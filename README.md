@@ -8,7 +8,7 @@ transmitted reference, and subtracts a replica made by a sign-error LMS filter o
 with delay, Doppler and phase extrapolated by a least-squares fit over recent dwells. The
 block is one flat level on ASAP7 at 1.08 GHz, with 18 SRAM macros.
 
-![Final layout of run route5: memories dark grey, cells coloured by unit, the clk trunk in black from its pin at the southwest corner](runs/pcc_floorplan.png)
+![Final layout of run route6: memories dark grey, cells coloured by unit, the clk trunk in black from its pin at the southwest corner](runs/pcc_floorplan.png)
 
 In the picture the history memories lie in the northwest, the two context memories in the
 north centre and the twelve ring register files in the northeast. The cells are coloured by
@@ -19,55 +19,50 @@ light blue, lock detector yellow, register port pink and purple, the rest grey.
 
 | Run | Commit of the figures | Verdict |
 |---|---|---|
-| route5 (runs/route5.rst), the last whole run | `44d1dd0`, RTL prefix `ef5d52641cb0f887` | SIGNOFF PASS: 28 passed, none failed or open (the project build folder, not a clean checkout); the own clock report misses |
-| Release 1.0, release run (runs/release1.rst) | `dd15be1`, RTL prefix `ef5d52641cb0f887` | SIGNOFF FAIL: 22 passed; failed rtl, routing, ir, slack; open clocks, electrical |
+| route6 (runs/route6.rst), the last whole sign-off run | `45e8e12` (flow change `b0e6b7b`), RTL prefix `ef5d52641cb0f887` | SIGNOFF PASS: 28 passed with `make signoff` from a clean checkout, every own check passing; `signoff run --release` SIGNOFF PASS, 29 passed |
+| route5 (runs/route5.rst) | `44d1dd0`, same RTL | SIGNOFF PASS: 28 passed; the own clock report missed |
+| Release 1.0, release run (runs/release1.rst) | `dd15be1`, same RTL | SIGNOFF FAIL: 22 passed; failed rtl, routing, ir, slack; open clocks, electrical |
 
-**The sign-off passes on run route5, but the design is not released.** Run route5 took the
-present flow from synthesis to the final layout in the project's build folder, and `make
-signoff` gave SIGNOFF PASS with every class passed. Setup, hold, clock pin slew, slew and
-capacitance, port skew, routing, static drop, the RTL comparison and the outline all pass; the
-first sign-off run on the layout failed only on three pending rows that still named the release
-run's misses, and those rows are removed. The run was made in the project's build folder and its
-ECO was run a second time on the same detailed route, after the first attempt ran out of memory,
-so it is not one build from a clean checkout; and the project's own clock report fails on it.
+**The sign-off passes on run route6, with the release bars, and every own check passes.**
+`make signoff` was run from a clean checkout of `b0e6b7b` and gave SIGNOFF PASS, with the scan
+flush, the reset simulation, the clock report, the cell mix and the floorplan check passing
+beside it. With the figures recorded, `signoff run --release` on a clean checkout of `45e8e12`
+gave SIGNOFF PASS. The stages from synthesis to the detailed route of that build are route5's,
+which `make` found up to date by the content keys of their inputs; only the ECO and later
+stages were run for route6.
 
-Two misses remain, each in `signoff/pending` with its figure:
+**One requirement is still missed, outside what the sign-off judges**, and stands in
+`signoff/pending`. The reference model misses 25 dB of cancellation over part of the service
+envelope: 24.5 dB over 64 contexts and 13.5 dB over revisits of 1.0 to 1.3 million slots, after
+three recorded attempts (doc/model.rst). The bench's cancellation runs give 25.70 dB. Until
+that is closed, the block meets its specification only for revisits that the bench covers.
 
-- **Clock tree** (the project's clock report, `make clock-report`): 379.1 ps insertion and
-  101.7 ps skew at SS over all `clk` sinks, against 350 and 80. The five latest leaves hang on
-  one branch at the east edge whose leaf buffers see 134 to 141 ps of slew at their inputs.
-  The register files, the release run's latest sinks, now arrive by 350.3 ps.
-- **Cancellation over the whole service envelope** (the reference model): 24.5 dB over 64
-  contexts and 13.5 dB over revisits of 1.0 to 1.3 million slots, after three recorded
-  attempts (doc/model.rst). The bench's cancellation runs give 25.70 dB.
-
-Release 1.0 is not signed off and stays as it was: check out `dd15be1` to remake its layout.
-`signoff run --release` has not been run for any commit.
+Release 1.0 stays as it was and is not signed off: check out `dd15be1` to remake its layout.
 
 ## Targets and results
 
-Figures from run route5 at commit `44d1dd0` (runs/route5.rst), unless a row names another
+Figures from run route6 at commit `45e8e12` (runs/route6.rst), unless a row names another
 source.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock | 1.08 GHz (925.9 ps) at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | WNS +6.6 ps at SS, TNS 0 | signoff slack |
+| Core clock | 1.08 GHz (925.9 ps) at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | WNS +0.5 ps at SS, TNS 0 | signoff slack |
 | AXI4-Lite clock | 540 MHz, synchronous 2:1 | no failing path | signoff slack |
-| Hold | 8 ps uncertainty at SS, TT and FF | +2.9 ps at FF, +11.3 ps at TT, +20.1 ps at SS | signoff slack |
+| Hold | 8 ps uncertainty at SS, TT and FF | +3.1 ps at FF, +11.9 ps at TT, +21.0 ps at SS | signoff slack |
 | Throughput | 1 sample per clock | 1.0000 | bench `workload` |
 | Cancellation | 25 dB within the first 2,048 samples of every dwell | 25.70 dB, worst dwell over the mixed dwells and a rotation of 64 contexts; the model misses over part of the service envelope (24.5 dB over 64 contexts, 13.5 dB over revisits of 1.0 to 1.3 million slots) | bench `workload`; doc/model.rst |
-| Size | about 50,000 cells (an estimate), `NUM_TAPS` 6 to 10 | 100,512 cells at synthesis (99,645 without buffers and ties) and 114,070 placed at `NUM_TAPS` 6; corrected estimate about 100,000 placed (doc/spec.rst) | signoff size; runs/size.rst |
+| Size | about 50,000 cells (an estimate), `NUM_TAPS` 6 to 10 | 100,512 cells at synthesis (99,645 without buffers and ties) and 114,262 placed at `NUM_TAPS` 6; corrected estimate about 100,000 placed (doc/spec.rst) | signoff size; runs/size.rst |
 | Outline | rectangle about 1.6:1 at 53% starting utilization, die at most 50,809 um2 | die 285.12 x 178.20 um (50,808 um2), core 282.96 x 176.04 um, 57.3% at the end | signoff goals |
-| Clock skew and insertion | 80 ps and 350 ps, SRAM clock pins included | 101.7 ps and 379.1 ps at SS over all clk sinks, routed | `make clock-report` |
-| Port skew | 46.3 ps at SS | 18.2 ps at SS, 20.4 ps at FF | signoff clocks |
+| Clock skew and insertion | 80 ps and 350 ps, SRAM clock pins included | 57.7 ps and 333.8 ps at SS over all clk sinks, routed (56.0 ps skew at FF) | `make clock-report` |
+| Port skew | 46.3 ps at SS | 22.6 ps at SS, 21.7 ps at FF | signoff clocks |
 | Clock pin slew | 60 ps at TT | 43.5 ps, none over | signoff clocks |
-| Slew and capacitance | 320 ps and 23.04 fF | 267.5 ps and 16.3 fF at most, none over at any corner | signoff electrical |
-| Hold buffers | under 10% of cell area | 1.8% | `make cell-mix` |
+| Slew and capacitance | 320 ps and 23.04 fF | 266.7 ps and 16.3 fF at most, none over at any corner | signoff electrical |
+| Hold buffers | under 10% of cell area | 1.9% | `make cell-mix` |
 | SLVT share | at most 28% of cells | 2.8% | `make cell-mix` |
 | Static IR drop | 3% per rail, 3 mW per 128x64 memory and 4 mW per other memory | 2.03% on VDD, 2.72% on VSS, at 196.9 mW (the analysis adds these estimates to the memories' Liberty power) | signoff ir and power |
-| DRC | no marker | no router marker; no judged deck marker on the 105 of 522 windows checked (99,980 markers in 17 rules that stock blocks break too are not judged by the sign-off) | signoff drc and routing |
+| DRC | no marker | no router marker; no judged deck marker on the 105 of 522 windows checked (99,984 markers in 17 rules that stock blocks break too are not judged by the sign-off) | signoff drc and routing |
 | LVS | layout matches netlist | passes (wiring traced to the cells' pins; the kit has no device-level deck) | signoff lvs |
-| RTL against netlist | every register proved | 15,923 of 16,049 registers proved; 126 registers of the rotator rest on 64 random runs of 20,000 cycles with no difference, which the sign-off notes as not a full proof | signoff rtl |
+| RTL against netlist | every register proved | 15,919 of 16,049 registers proved; 130 compare points of the rotator rest on 64 random runs of 20,000 cycles with no difference, which the sign-off notes as not a full proof | signoff rtl |
 | Coverage | 90% of lines and branches | 99.15% and 96.66% | signoff coverage |
 | Mutants | 26 of 30, 14 of 20 in control logic | 27 of 30, 17 of 20 | signoff mutants |
 
@@ -75,17 +70,17 @@ source.
 
 | Class | State | Figures |
 |---|---|---|
-| Setup and hold | closed | route3: -24.7 ps at SS. Release run: +13.7 ps. Route5: +6.6 ps at SS, hold +2.9 ps at FF |
-| Port skew | closed | route3: 101.2 ps at a scan chain end in the register files. Release run: 28.9 ps. Route5: 18.2 ps |
-| Routing | closed | route3: one M4 spacing marker at the abutted context memories. Release run and route5: none, with 1.08 um between them |
-| Static drop | closed | route3: 4.17% on VDD. Route5: 2.03% on VDD and 2.72% on VSS, with a VDD bump column at the east edge |
+| Setup and hold | closed | route3: -24.7 ps at SS. Release run: +13.7 ps. Route5: +6.6 ps at SS, hold +2.9 ps at FF. Route6: +0.5 ps at SS, hold +3.1 ps at FF |
+| Port skew | closed | route3: 101.2 ps at a scan chain end in the register files. Release run: 28.9 ps. Route5: 18.2 ps. Route6: 22.6 ps |
+| Routing | closed | route3: one M4 spacing marker at the abutted context memories. Release run, route5 and route6: none, with 1.08 um between them |
+| Static drop | closed | route3: 4.17% on VDD. Route5 and route6: 2.03% on VDD and 2.72% on VSS, with a VDD bump column at the east edge |
 | Power grid stage | closed | `flow/pdn.tcl`, its own key and database; feed points generated into `signoff/pcc_bumps.toml` with no hand edits |
-| Clock pin slew | closed | release run: 94.1 ps at TT on 27 pins, at leaves whose routed wire ran on M2 and M3. Route5: 43.5 ps, after the ECO split the 6 leaves over 48 ps on its own extraction (runs/closure_trials.rst) |
-| Electrical | closed | release run: 3 pins over the slew limit behind a hold delay cell. Route5: none over, worst 267.5 ps; the second slew repair at global route and the ECO's buffering of slow nets on its extraction |
+| Clock pin slew | closed | release run: 94.1 ps at TT on 27 pins, at leaves whose routed wire ran on M2 and M3. Route5: 43.5 ps, after the ECO split the 6 leaves over 48 ps on its own extraction (runs/closure_trials.rst). Route6: 43.5 ps |
+| Electrical | closed | release run: 3 pins over the slew limit behind a hold delay cell. Route5: none over, worst 267.5 ps; the second slew repair at global route and the ECO's buffering of slow nets on its extraction. Route6: none over, worst 266.7 ps |
 | RTL comparison | closed | release run: 20 bits of `u_echo.turns` unmatched. Route5: none, with synthesis keeping registers out of ROM read ports |
-| ECO memory | closed | route5's first ECO pass, routing in the repair session, was ended out of memory at 46.7 GB; each ECO pass now routes in a session of its own, which peaked at 44.2 GB |
-| Clock tree | open | route3: 413.0 ps insertion and 140.8 ps skew at SS. Release run: 365.8 ps and 85.1 ps. Route5: 379.1 ps and 101.7 ps, from one east-edge branch with 141 ps of slew at its leaf buffers; the register files now arrive by 350.3 ps |
-| Detailed route memory | open | 43.4 GB in route5's detailed route and 44.2 GB in its ECO route, on a machine of 47 GB; it follows neither the thread count nor the allocator, and what the router holds is not found (runs/closure_trials.rst) |
+| ECO memory | closed | route5's first ECO pass, routing in the repair session, was ended out of memory at 46.7 GB; each ECO pass now routes in a session of its own, which peaked at 44.2 GB. Route6's ECO routes peaked at 45.3 and 42.8 GB |
+| Clock tree | closed | route3: 413.0 ps insertion and 140.8 ps skew at SS. Release run: 365.8 ps and 85.1 ps. Route5: 379.1 ps and 101.7 ps, from east-edge branches whose wires went round the register-file columns. Route6: 333.8 ps and 57.7 ps, after the ECO split the branches whose loads saw over 60 ps (runs/route6.rst) |
+| Detailed route memory | open | 43.4 GB in route5's detailed route, and 44.2 GB in its ECO route and 45.3 GB in route6's first ECO route, on a machine of 47 GB; it follows neither the thread count nor the allocator, and what the router holds is not found (runs/closure_trials.rst) |
 | Cancellation over the hop schedule | partly closed | the bench gives 25.70 dB over the mixed dwells and a rotation of 64 contexts; the model misses over part of the envelope (24.5 dB over 64 contexts on 12 seeds, 13.5 dB over revisits of 1.0 to 1.3 million slots) |
 
 ## Building and testing
@@ -114,7 +109,8 @@ model/pcc_model.py` runs the reference model. The whole flow runs on 12 threads
 3 hours from an empty build folder to the sign-off's verdict, two thirds of it in detailed
 routing and the ECO, whose routes need up to 45 GB of memory, so nothing else of size should run
 beside them (runs/release1.rst). Each ECO pass repairs in one OpenROAD session and routes in
-another, since together they outgrew the machine's 47 GB (runs/route5.rst).
+another, since together they outgrew the machine's 47 GB (runs/route5.rst). In route6 the two
+ECO passes took 1 h 4 min and the sign-off 31 min (runs/route6.rst).
 
 `make signoff` exits with an error while a check misses. `make signoff SIGNOFF_FLAGS=--record`
 also renews `runs/signoff.csv`, the figures that the sign-off's record check compares.
