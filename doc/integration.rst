@@ -8,17 +8,19 @@ in straps on M9, on which bumps are assumed to land directly. Its signals use M1
 see at the ports and registers is specified in :doc:`interface`, and the block's floorplan and
 tree are described in :doc:`floorplan`.
 
-The block is not signed off. The figures on this page come from the release run (run release1,
-``runs/release1.rst``), which built commit ``dd15be1`` from a clean checkout with an empty build
-folder and ran the whole sign-off and the project's own checks on it. Each table names the run
-and the report or command that it comes from.
+The figures on this page come from run route6 (``runs/route6.rst``), the last whole run. It
+took commit ``b0e6b7b``, which keeps the RTL of the release run and changes only the ECO from
+route5, and ran the whole sign-off and the project's own checks from a clean checkout. The
+stages from synthesis to the detailed route were not run again, because their inputs matched
+those of route5's databases in the build folder. The sign-off gives SIGNOFF PASS with 28 classes
+passed, and every one of the project's own checks passes beside it. ``signoff run --release``
+was then run on the same layout, with route6's figures recorded (commit ``45e8e12``), and gave
+SIGNOFF PASS, so the release bars pass on this layout. Each table names the run and the report
+or command that it comes from.
 
-A later run, route5 (``runs/route5.rst``, commit ``44d1dd0``, the same RTL), passes every class
-of the sign-off; its figures are in the README and in its record, and this page has not been
-redone from it. Its views differ from the release run's in the tree (two memory clocks moved up,
-six leaves split by the ECO), the cells added by the ECO and the scan chains, which hold 15,719
-flops there, since synthesis no longer leaves the 18 flops of a ROM read port. The project's
-own clock report still misses on that run (379.1 ps insertion, 101.7 ps skew at SS).
+One requirement is still open. The reference model misses the specification's 25 dB of
+cancellation over part of the service envelope, as ``signoff/pending`` (row
+``cancellation_envelope``) and the README record. Its figures are under Open items below.
 
 Views
 -----
@@ -62,18 +64,17 @@ back with ``write_sdc``. Each port delay then names the register nearest the mea
 at both corners (``-reference_pin``), so the written files need nothing but the netlist and the
 kit's Liberty. The script fails if any port delay is left without a reference register. Because
 the register is chosen over both corners together, it can differ from the one that the sign-off
-tool picks one corner at a time. In the release run it was within 0.2 ps of the mean at both
-corners.
+tool picks one corner at a time. In route6 it was within 0.1 ps of the mean at both corners.
 
 ``make views`` then reads each written file in a plain ``sta`` session, with ``pcc.v``, the
 kit's Liberty of the corner and ``pcc_CORNER.spef`` (``flow/views_check.tcl``). The check
 refuses any ``source`` command, fails on any warning or error while the file is read, and fails
 where ``check_setup`` finds a clock or a port delay missing or a combinational loop. The target
 ``views-selftest`` shows that it fails on ``constraints/func.sdc`` and on a written file with one
-constraint on a port that does not exist. Both ``make views`` and ``views-selftest`` passed in
-the release run.
+constraint on a port that does not exist. Both ``make views`` and ``views-selftest`` passed on
+the layout of route6.
 
-.. list-table:: Plain ``sta`` read of the written constraints (``make views``, release run)
+.. list-table:: Plain ``sta`` read of the written constraints (``make views``, route6)
    :header-rows: 1
 
    * - Mode
@@ -85,29 +86,29 @@ the release run.
    * - ``func``
      - SS
      - no warning
-     - 13.7
-     - 17.2
+     - 0.5
+     - 21.0
      - 0
    * - ``func``
      - FF
      - no warning
-     - 218.8
-     - 6.1
+     - 230.2
+     - 3.1
      - 0
    * - ``shift``
      - SS
      - no warning
-     - 5,608.7
-     - 24.2
+     - 5,617.5
+     - 26.1
      - 1,184
    * - ``shift``
      - FF
      - no warning
-     - 5,732.7
-     - 6.1
+     - 5,738.1
+     - 3.1
      - 1,184
 
-The setup slack at SS and the hold slacks in ``func`` equal those of the sign-off run. In shift
+The setup slack at SS and the hold slacks in ``func`` equal those of route6's sign-off. In shift
 mode ``scan_en`` is held high, and OpenSTA then passes no clock through the kit's clock gate, so the
 1,184 registers behind the four clock gates launch and capture nothing there. The 1,184
 endpoints that only they feed are left untimed in plain OpenSTA. The check accepts an
@@ -122,7 +123,7 @@ Pins
 
 Each port is registered next to its pin, and each output comes straight from a flop. Pins on
 the north and south edges are on M5, pins on the west and east edges on M4. Positions are from
-the lower left corner of the outline, as ``pcc.lef`` of the release run gives them.
+the lower left corner of the outline, as ``pcc.lef`` of route6 gives them.
 
 .. list-table::
    :header-rows: 1
@@ -165,22 +166,22 @@ Clocks
 
 ``clk`` enters at the southwest corner of the south edge. A trunk of SLVT ``BUFx16f`` buffers
 carries it north and east to the roots of its tree, because the memories and most of the datapath
-lie to the north and east. In the release run the trunk has 2 buffers over 98.3 um and ends at
-(71.2, 40.8) um. ``axi_clk`` enters beside it and has a separate trunk and tree, delayed at its
+lie to the north and east. In route6 the trunk has 2 buffers over 95.8 um and ends at
+(69.6, 40.0) um. ``axi_clk`` enters beside it and has a separate trunk and tree, delayed at its
 root so that the registers that cross between the clocks are clocked within 15 ps of each other.
 Inside the block the crossings are timed as ordinary paths with both pins' rising edges aligned, so
 you must deliver ``axi_clk`` with its rising edge at the pin on every second rising edge of
 ``clk``. Skew between the two pins comes out of the crossing paths' hold slack at FF, which
-``make views`` gives as 16.2 ps from ``axi_clk`` to ``clk`` and 50.2 ps from ``clk`` to ``axi_clk``
-in the release run. ``clk`` can therefore arrive at most 16.2 ps after ``axi_clk``, and ``axi_clk``
-at most 50.2 ps after ``clk``. The crossings have 274.3 ps or more of setup slack at SS.
+``make views`` gives as 21.5 ps from ``axi_clk`` to ``clk`` and 51.7 ps from ``clk`` to ``axi_clk``
+in route6. ``clk`` can therefore arrive at most 21.5 ps after ``axi_clk``, and ``axi_clk``
+at most 51.7 ps after ``clk``. The crossings have 290.3 ps or more of setup slack at SS.
 
 The port budgets count from the mean clock arrival at the block's registers. You must clock the
 chip's registers that exchange data with ``pcc`` at that time, that is at your latency to
 the ``clk`` pin plus the figures below, or take the difference out of the budgets. The Liberty
 views carry the block's tree in their arcs, so a chip timed with them sees this directly.
 
-.. list-table:: Insertion delay that the chip must match (``make views``, release run)
+.. list-table:: Insertion delay that the chip must match (``make views``, route6)
    :header-rows: 1
 
    * - Clock
@@ -190,50 +191,51 @@ views carry the block's tree in their arcs, so a chip timed with them sees this 
      - FF (ps)
    * - ``clk``
      - ``func``
-     - ``u_sequencer.queue_context[5][3]$_DFFE_PP_``
-     - 301.4
-     - 215.7
+     - ``u_predictor.product[37]$_DFF_P_``
+     - 298.7
+     - 213.5
    * - ``clk``
      - ``shift``
-     - ``u_predictor.uw_h[2]$_DFFE_PP_``
-     - 302.1
-     - 216.6
+     - ``u_predictor.acc_high[13]$_SDFFE_PP0P_``
+     - 299.4
+     - 214.6
    * - ``axi_clk``
      - both
-     - ``u_axil.request_data[1]$_DFFE_PP_``
-     - 284.6
-     - 189.8
+     - ``u_axil.request_data[7]$_DFFE_PP_``
+     - 285.7
+     - 190.8
 
 The clock report gives the arrival at each sink of the routed tree with its extracted
 parasitics, midway between early and late, grouped into the flops of each clock and the three
 kinds of memory. Each group is judged against the specification's 350 ps of insertion and 80 ps
 of skew. You renew it with ``make clock-report``, which writes
-``build/pcc/reports/clock_report.txt``. The excerpt below is from the final layout of the
-release run::
+``build/pcc/reports/clock_report.txt``. The excerpt below is from the final layout of
+route6::
 
     SS
       group                   sinks earliest     mean   latest     skew
-      clk flops               15649    280.8    301.5    355.9     75.1  OVER
-      axi_clk flops              88    282.9    284.8    286.3      3.4  ok
-      history memories            4    301.1    307.1    311.7     10.6  ok
-      register files             24    305.7    327.5    365.8     60.1  OVER
-      context memories            2    296.0    302.0    308.0     12.0  ok
-      clk, all sinks          15679    280.8    301.5    365.8     85.1  OVER
+      clk flops               15631    276.1    298.6    333.8     57.7  ok
+      axi_clk flops              88    284.4    285.7    287.7      3.2  ok
+      history memories            4    279.9    294.7    312.1     32.2  ok
+      register files             24    302.1    318.0    330.1     28.0  ok
+      context memories            2    301.4    301.6    301.7      0.4  ok
+      clk, all sinks          15661    276.1    298.7    333.8     57.7  ok
     FF
       group                   sinks earliest     mean   latest     skew
-      clk flops               15649    194.9    215.7    266.9     72.0  ok
-      axi_clk flops              88    188.0    189.9    191.6      3.6  ok
-      history memories            4    216.0    221.7    227.2     11.3  ok
-      register files             24    213.2    235.5    271.4     58.1  ok
-      context memories            2    209.9    215.7    221.5     11.5  ok
-      clk, all sinks          15679    194.9    215.7    271.4     76.5  ok
+      clk flops               15631    191.8    213.5    247.8     56.0  ok
+      axi_clk flops              88    189.4    190.8    192.4      3.1  ok
+      history memories            4    196.7    208.8    223.3     26.7  ok
+      register files             24    220.1    229.1    241.1     21.1  ok
+      context memories            2    213.7    214.1    214.4      0.7  ok
+      clk, all sinks          15661    191.8    213.5    247.8     56.0  ok
 
 Each register file has a read and a write clock pin, both on ``clk``, so the 12 files give 24
-sinks. The latest column is the insertion delay. The report fails at SS on three rows. The
-latest register file pin is at 365.8 ps and the latest ``clk`` flop at 355.9 ps, against
-350 ps, and the skew over all ``clk`` sinks is 85.1 ps, against 80 ps. Every group is within
-the limits at FF. The late register files are ``ring[8]`` and ``ring[9]`` (365.1 and 365.8 ps
-at SS). The report also lists each memory clock pin.
+sinks. The latest column is the insertion delay. Every group is within the limits at both
+corners. The latest sink is a ``clk`` flop, and the latest register file is ``ring[4]``
+(330.1 ps at SS). The report also lists each memory clock pin, and it gives the worst slew over
+all 17,153 clock pins, 126.9 ps at the input of the ECO's branch buffer ``eco_2_branch_1``.
+That figure is not judged, because the constraints set no limit on clock paths. The sign-off
+judges the slew at the register clock pins instead (43.5 ps at TT in route6, against 60 ps).
 
 Port timing
 -----------
@@ -290,10 +292,10 @@ zero clock source latency. They give setup and hold arcs on 160 inputs against `
 and the block's tree as the minimum and maximum clock tree path of each clock pin. ``scan_en``
 is held low, so it has no arc, and neither do the four address bits that are not read or
 ``s_axi_bresp[0]`` and ``s_axi_rresp[0]``, which are always zero. The views carry no power data,
-and their area is the area of the instances that the timing model counts (28,059.4 um2 in the
-release run), not the outline. Shift timing is in ``pcc_shift.sdc`` only.
+and their area is the area of the instances that the timing model counts (28,091.6 um2 in
+route6), not the outline. Shift timing is in ``pcc_shift.sdc`` only.
 
-.. list-table:: Tree in the Liberty views (rising edge, release run)
+.. list-table:: Tree in the Liberty views (rising edge, route6)
    :header-rows: 1
 
    * - Clock pin
@@ -302,15 +304,15 @@ release run), not the outline. Shift timing is in ``pcc_shift.sdc`` only.
      - FF minimum (ps)
      - FF maximum (ps)
    * - ``clk``
-     - 265.6
-     - 366.5
-     - 186.2
-     - 273.8
+     - 262.2
+     - 335.1
+     - 183.1
+     - 250.2
    * - ``axi_clk``
-     - 271.2
-     - 283.2
-     - 181.4
-     - 190.5
+     - 272.6
+     - 284.6
+     - 182.7
+     - 191.4
 
 Resets
 ------
@@ -347,11 +349,11 @@ Scan
 All flops are ``SDFH`` scan flops, stitched into 8 chains so that no chain changes clock and
 no lockup latch is needed. In the shift mode both clocks run at 100 MHz and ``scan_en`` is high,
 which also opens the clock gates. ``SDFH`` has only an inverted output, so a chain inverts once
-per flop. In the release run chains 1, 3, 4, 5 and 6 have an odd length and return the
-shifted pattern inverted, and chains 0, 2 and 7 have an even length and return it as shifted
-in. ``pcc_scan_chains.txt`` lists the order.
+per flop. In route6 chain 4 has an odd length and returns the shifted pattern inverted, and
+the other seven chains have an even length and return it as shifted in.
+``pcc_scan_chains.txt`` lists the order.
 
-.. list-table:: Scan chains (``pcc_scan_chains.txt``, release run)
+.. list-table:: Scan chains (``pcc_scan_chains.txt``, route6)
    :header-rows: 1
 
    * - Chains
@@ -361,7 +363,7 @@ in. ``pcc_scan_chains.txt`` lists the order.
      - Output
    * - 0 to 6
      - ``clk``
-     - 2,236 in chains 0 and 2, 2,229 in chain 4, 2,237 in the others
+     - 2,227 in chain 4, 2,234 in the others
      - ``scan_in[6:0]``, west
      - ``scan_out[6:0]``, east
    * - 7
@@ -370,8 +372,8 @@ in. ``pcc_scan_chains.txt`` lists the order.
      - ``scan_in[7]``, west
      - ``scan_out[7]``, east
 
-``make scan-sim`` flushes a pattern through each chain of the routed netlist. It passed in the
-release run (8 chains, 15,737 flops, no mismatch).
+``make scan-sim`` flushes a pattern through each chain of the routed netlist. It passed in
+route6 (8 chains, 15,719 flops, no mismatch).
 
 Supply
 ------
@@ -387,10 +389,10 @@ The block assumes that bumps land directly on its M9 straps. ``VDD`` bumps are c
 has one more column at x = 273 um by the east edge. This gives 40 ``VDD`` and 28 ``VSS`` bumps over
 the outline. Each bump has a 16 um pad on a strap of its own net. The drop analysis feeds each bump
 at points 2 um apart along that strap under the pad, 296 points for ``VDD`` and 224 for ``VSS`` in
-the release run, as ideal sources. The drop from the package to the bump is not included and comes
+route6, as ideal sources. The drop from the package to the bump is not included and comes
 on top, since the drops of the levels add.
 
-.. list-table:: Static drop at SS, 0.63 V, 196.9 mW, an estimate (``signoff`` ir, release run)
+.. list-table:: Static drop at SS, 0.63 V, 196.9 mW, an estimate (``signoff`` ir, route6)
    :header-rows: 1
 
    * - Net
@@ -398,8 +400,8 @@ on top, since the drops of the levels add.
      - Where
      - Limit
    * - ``VDD``
-     - 12.7 mV (2.02%)
-     - register file ``ring[4]``, at (232.1, 160.2) um
+     - 12.8 mV (2.03%)
+     - clock buffer ``clkbuf_leaf_245_clk_regs``, at (230.0, 107.7) um
      - 3%
    * - ``VSS``
      - 17.1 mV (2.72%)
@@ -409,12 +411,12 @@ on top, since the drops of the levels add.
 Power
 -----
 
-The power behind the drop analysis is that of the sign-off run's power check, at the slow corner
+The power behind the drop analysis is that of route6's power check, at the slow corner
 (SS, 0.63 V, 100 C), in the functional mode. The logic's power comes from the activity of the
 testbench's sustained workload (seed 1, 93.4 us of simulated time at 926 ps), run on the final
 netlist with the extracted parasitics. The memories have only a typical view, so their power,
-like their timing, is an estimate. The split below is read from the power check's table of
-instances.
+like their timing, is an estimate. The power of each memory below is read from the power
+check's table of instances, and the split by part from its report.
 
 The sign-off configuration adds 3 mW to each register file and 4 mW to each other memory
 (``macro_mw`` in ``signoff/pcc.toml`` and in the limits). The tool adds that figure to the power
@@ -423,7 +425,7 @@ register file's view counts internal power on both its read and write clock pins
 therefore carry 149.5 mW in the analysis, not the 60 mW that the grid was sized for
 (:doc:`floorplan`, Power grid).
 
-.. list-table:: Power per memory in the drop analysis, estimates (``signoff`` power, release run)
+.. list-table:: Power per memory in the drop analysis, estimates (``signoff`` power, route6)
    :header-rows: 1
 
    * - Memory
@@ -457,17 +459,17 @@ therefore carry 149.5 mW in the analysis, not the 60 mW that the grid was sized 
      -
      - 149.5
 
-.. list-table:: Power at SS, sustained workload (``signoff`` power, release run)
+.. list-table:: Power at SS, sustained workload (``signoff`` power, route6)
    :header-rows: 1
 
    * - Part
      - Power (mW)
    * - clock tree
-     - 12.5
+     - 12.4
    * - flops
-     - 20.1
+     - 20.2
    * - combinational logic
-     - 14.9
+     - 14.7
    * - memories, as above
      - 149.5
    * - total
@@ -486,44 +488,31 @@ Open items
 ----------
 
 Each miss of the sign-off or of the project's own checks stands in ``signoff/pending`` with its
-figure, and the README lists the main ones. The size is listed here as well, because it is more
-than twice the first estimate. The sign-off verdict of the release run is SIGNOFF FAIL, with 22
-classes passed. Of the failed classes, routing, ir and slack failed only because their pending rows
-still named misses of run route3, while every item under them passed. rtl failed on a miss of its
-own, and clocks and electrical are open. Setup, port skew, routing and the static drop pass in the
-release run (setup +13.7 ps at SS, port skew 28.9 ps at SS, no router marker, 2.02% on ``VDD``).
+figure, and the README lists it. In route6 one row is left, the cancellation over the whole
+service envelope, which is a miss of the reference model. The size is listed here as well,
+because it is more than twice the first estimate. Setup, hold, the clock tree, slew, load, port
+skew, routing and the static drop all pass in route6. Its worst signal slew is 266.7 ps at SS,
+against 0.32 ns, the port skew of ``clk`` is 22.6 ps at SS, against 46.3 ps, and the router
+left no marker.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Figure (release run)
+     - Figure
      - Target
+   * - Cancellation over the service envelope
+     - 24.5 dB at the worst dwell over 64 contexts revisited every 260,000 slots, and 13.5 dB
+       over revisits of 1.0 to 1.3 million slots, in the reference model (:doc:`model`, Where
+       25 dB is missed). The testbench's cancellation runs give 25.7 dB in route6.
+     - 25 dB within the first 2,048 samples of every dwell
    * - Registers against the RTL
-     - 20 of 16,049 registers not matched, the bits of ``u_echo.turns``. Synthesis made the
-       arctangent table of ``u_echo`` a ROM and merged the count register into its read port,
-       so 18 flops of the netlist have no RTL name. The gate-level runs and the testbench
-       passed. Synthesis now keeps registers out of read ports, but that netlist has not been
-       laid out.
-     - every register matched
-   * - Clock insertion
-     - 365.8 ps at the latest register file (``ring[9]``), 355.9 ps at the latest ``clk`` flop,
-       at SS
-     - 350 ps
-   * - Clock skew
-     - 85.1 ps over all ``clk`` sinks at SS (75.1 ps among the ``clk`` flops, 60.1 ps among the
-       register files)
-     - 80 ps
-   * - Clock pin slew at TT
-     - 94.1 ps, 27 of 15,737 pins over, worst at ``u_refbuf.ring_data[3][61]``
-     - 60 ps
-   * - Signal slew
-     - 3 pins over 0.32 ns at SS and none at TT or FF, worst 0.3456 ns at ``place19298/A``
-       behind hold delay cell ``hold26666`` (``HB4xp67``), which drives 18.0 fF over a net
-       routed with 82.7 um of wire between pins 26 um apart. No pin is over the load limit.
-     - 0.32 ns and 23.04 fF
+     - 15,919 of 16,049 registers proved equal to the RTL in route6. The next states of the
+       other 130 rest on 64 random runs of 20,000 cycles with no difference, which the
+       sign-off accepts and notes as not a full proof.
+     - every register proved
    * - Size
-     - 113,497 cells placed (100,234 at synthesis)
+     - 114,262 cells placed in route6 (100,512 at synthesis)
      - about 50,000 planned, corrected to about 100,000 (:doc:`spec`)
    * - Arithmetic
      - the limits that the reference model shows (:doc:`spec`, Limitations)
