@@ -64,9 +64,7 @@ under the machine's 47 GB. It left no marker::
     eco_1_after SS: setup WNS -0.6 ps, hold WNS 7.8 ps
     eco_1_after FF: setup WNS 230.4 ps, hold WNS -3.4 ps
 
-The clock arrivals of this first pass, read with its extraction, put the latest ``clk`` flop at
-311.6 ps (``clknet_leaf_212_clk_regs``), against 379.1 ps in route5. The second pass split two
-more branches and left three whose loads were all slow::
+The second pass split two more branches and left three whose loads were all slow::
 
     Branch clknet_4_15_0_clk_regs: 80.0 ps at its loads; 2 of its 4 loads moved to eco_2_branch_1
     Branch clknet_4_4_0_clk_regs: 62.3 ps at its loads; 1 of its 5 loads moved to eco_2_branch_2
@@ -78,15 +76,20 @@ Its hold repair added 151 delay cells on 163 endpoints, and its route took 25.5 
     eco_2_after SS: setup WNS 0.5 ps, hold WNS 21.0 ps
     eco_2_after FF: setup WNS 226.2 ps, hold WNS 3.1 ps
 
-The latest flop read 311.6 ps after the first pass and 333.8 ps in the final layout, on the
-same path (below). Of the 22.2 ps, 6.9 ps lie on ``clknet_2_3_0_clk_regs``, the level-2 net that
-feeds the first pass's copy ``eco_1_branch_4`` at the east edge: the second pass's copy
-``eco_2_branch_1`` hung a second far load on it, and its delay to ``eco_1_branch_4`` went from
-51.3 ps (101.9 ps of slew) to 58.2 ps (125.6 ps). Another 13.9 ps lie on the trunk, ahead of the
-tree root (111.7 ps after the first pass, 125.6 ps in the final layout), although the trunk nets'
-wires are the same in both databases by layer and length; the cause was not found. The second
-pass's splits were not judged on their own before its route; a pass that keeps only the splits
-that bring the latest sinks earlier was not tried.
+Read from the first pass's layout with its extraction, the latest flop arrived at 311.6 ps on the
+same path as in the final layout (below), 22.2 ps earlier than there. Of the difference, 13.9 ps
+lie on the trunk ahead of the tree root, whose wires and extracted resistance are the same in
+both. That part is an error of the reading: in every database before the final stage, 26 clock
+nets share their names with the buffers that drive them (the two ``clk`` trunk nets, the two
+``axi_clk`` trunk nets, its four balance nets and the 18 memory clock nets), and OpenSTA takes
+their internal SPEF nodes, such as ``clk_trunk_1:15``, for pins of those cells, so it drops them
+(4,004 ``STA-1652`` warnings in the ECO's log). The final stage renames those nets before it
+extracts, and its timing and the sign-off's have none of the warnings. The other 6.9 ps lie on
+``clknet_2_3_0_clk_regs``, the level-2 net that feeds the first pass's copy ``eco_1_branch_4``
+at the east edge: the second pass's copy ``eco_2_branch_1`` hung a second far load on it, and
+its delay to ``eco_1_branch_4`` went from 51.3 ps (101.9 ps of slew) to 58.2 ps (125.6 ps). The
+second pass's splits were not judged on their own before its route; a pass that keeps only the
+splits that bring the latest sinks earlier was not tried.
 
 .. list-table:: Time of each part
    :header-rows: 1
@@ -225,6 +228,10 @@ Not run or not judged
 
 - The stages from synthesis to the detailed route were not run again for this record; their
   databases are route5's, found up to date by their content keys.
+- The ECO reads back the detailed route's extraction and its own, and so times the 26 clock nets
+  named like their buffers without their internal wire (above). Its own figures for the trunks
+  and the memory clocks are therefore early. Renaming those nets where the tree stage makes them would mend it; that changes the
+  tree stage's key and needs a run from the tree onward, which was not made.
 - The setup margin at SS is 0.5 ps. The second ECO pass read -0.6 ps on its extraction before
   its repairs, yet its setup repair reported no violation. The repair times the layout after
   the branch splits, whose new nets carry placement estimates; the difference was not examined
