@@ -223,11 +223,28 @@ record check compared the run's figures with the file::
     PASS  record       18 of 18 items passed
     SIGNOFF PASS pcc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
+Rebuild from an empty build folder
+----------------------------------
+
+To check that the reused databases are what the committed files make, ``make signoff`` was
+started on a clean clone of ``45e8e12`` with an empty build folder, on the same 12 threads. Its
+synthesis, floorplan, grid, scan, placement and tree databases equal route5's byte for byte.
+Its global and detailed route databases have the same size and differ only in the order of some
+internal lists: their cells, placements and global-route guides are the same, every wire length
+and violation count in the detailed route's log is the same, and the detailed route's extracted
+parasitics differ only in the date line. Both of the rebuild's ECO passes printed the same splits,
+repairs and figures as route6's, down to ``eco_2_after SS: setup WNS 0.5 ps, hold WNS 21.0 ps``
+and ``eco_2_after FF: setup WNS 226.2 ps, hold WNS 3.1 ps``, and its ECO database has the same
+size. The rebuild took 3 h 44 min to the end of its ECO, on a machine shared with the sign-off
+and test runs above for its first hour. Its final stage and sign-off had not ended when this
+record was written, so the rebuild has no verdict of its own.
+
 Not run or not judged
 ---------------------
 
 - The stages from synthesis to the detailed route were not run again for this record; their
-  databases are route5's, found up to date by their content keys.
+  databases are route5's, found up to date by their content keys. The rebuild above remade
+  them from an empty folder.
 - The ECO reads back the detailed route's extraction and its own, and so times the 26 clock nets
   named like their buffers without their internal wire (above). Its own figures for the trunks
   and the memory clocks are therefore early. Renaming those nets where the tree stage makes them would mend it; that changes the
