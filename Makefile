@@ -99,7 +99,7 @@ include flow/post.mk
 # failure fails. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 OWN_CHECKS := scan-sim scan-sim-selftest reset-sim reset-sim-selftest clock-report clock-report-selftest \
-  cell-mix cell-mix-selftest check-floorplan-final
+  clock-slew clock-slew-selftest cell-mix cell-mix-selftest check-floorplan-final
 signoff: $(BUILD)/final.odb
 	status=0; \
 	$(MAKE) -k -j 4 $(OWN_CHECKS) > $(BUILD)/logs/own_checks.log 2>&1 & own=$$!; \

@@ -14,6 +14,10 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
+# Limit the slew on the clock paths to the 60 ps clock pin target at TT, scaled by the smallest ratio of SS
+# to TT output slew of the clock buffers, 1.24 (doc/floorplan.rst, Clock tree)
+set_max_transition 74 -clock_path [get_clocks {clk axi_clk}]
+
 # Hold the scan enable low, so that every flop captures its functional input
 set_case_analysis 0 [get_ports scan_en]
 

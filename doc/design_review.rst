@@ -222,3 +222,73 @@ and its motion is the change of the echo delay from the context's previous freez
      - The start state paragraph states that bits 31 to 24 of word 9 are Doppler bits 7 to 0
        and must be zero for a 24-bit word. Limitations list it.
      - ``workload``: negative 32-bit start Doppler words through word 9
+
+Clock plan of release 1.1
+-------------------------
+
+The clock section of :doc:`floorplan` for release 1.1 (channel roots, trunk, clock-path slew
+limit and tree-stage splits) was reviewed in the same way by a reviewer who had no part in it
+and had the requirements, that section, the constraints and the tree stage's script. The
+reviewer's figures are estimates from the kit's Liberty tables and wire values. Trials are
+those of ``runs/tree_trials.rst``, at the tree stage with placement estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 1
+     - The latency budget does not close. A trunk of 185 um with a buffer every 60 um and one
+       at its end has five ``BUFx16f`` stages of about 29 ps each, 130 to 139 ps against a
+       budget of 100, which leaves 0 to 22 ps under the 350 ps target, not 40.
+     - high
+     - The trunk stages are now 100 um apart. The end buffer stays, since without it the
+       trunk's last net read 79.7 ps at its loads (trial 5). The budget is taken again from
+       the first routed run of release 1.1.
+     - trials 3 to 6; the clock report of the next full run (not yet run)
+   * - 2
+     - A channel root's registers sit two stages below its input, about 90 ps, so each root
+       must be moved up two or three levels, and each move hangs an unbuffered wire from a
+       central net to the channel's mouth.
+     - high
+     - Not a fault as built. The tree builder gives each channel root a tree of its own and
+       balances it, and in trial 6 the channel trees came 13.6 to 20.7 ps before the free
+       registers, with no move. Moving roots after the tree was trial 1, rejected. The long
+       wire to one root (82.9 ps at ``channel_root_0/A``) is now split at the tree stage.
+     - trials 1, 2 and 6; trial 7
+   * - 3
+     - The wire's part of a slew does not shrink at the faster corners, and pin capacitance
+       grows, so a net built to 74 ps at SS reads about 79 ps at FF (``BUFx16f`` driving 88 um
+       of M5 to nine ``BUFx12``).
+     - medium
+     - The tree stage splits clock nets at 60 ps (branches) and 48 ps (leaves) on its
+       estimates, and ``make clock-slew`` judges SS, TT and FF.
+     - trial 6 (one pin over at SS and FF); ``make clock-slew`` on the next full run
+   * - 4
+     - Nothing built the tree to the limit at the tree stage. ``repair_design`` skips clock
+       nets, and the ECO's splits judged only nets whose loads are all buffers.
+     - medium
+     - The tree stage runs the ECO's branch and leaf splits on its estimates, and a branch
+       with all loads slow but a fast input is halved. Nets whose loads include clock gates
+       are split too. ``make signoff`` runs ``make clock-slew``.
+     - trials 5 to 7
+   * - 5
+     - Registers on a clock gate or on ``axi_clk`` inside a channel stay on their own tree, so
+       a gate's net with loads inside and outside a channel keeps the route round the
+       columns.
+     - low
+     - None. The placed design has 23 such registers in the channels, all on
+       ``u_filter.live_clk`` and all in one ring channel, and no ``axi_clk`` register. Whether
+       their leaf stays inside the channel has not been read.
+     - ``make clock-slew`` on the next full run
+   * - 6
+     - The plan's figures were not traceable: the requirements hold neither the 60 ps clock
+       pin slew at TT nor a bound of a tenth of the core period.
+     - low
+     - The plan now names the sign-off's clock pin slew limit as the source of 60 ps and
+       gives the tenth of the period as the project's own bound.
+     - none (text only)

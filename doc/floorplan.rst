@@ -281,11 +281,29 @@ Clock tree
   and ``BUFx16f`` cells. A first tree of LVT buffers had ten levels and 397 ps of insertion
   at SS. Clusters of up to 60 um left a leaf net that spread over 51 by 32 um, whose sinks
   saw 211 ps of slew at TT in run route2.
-* The tree builder puts the four clock gates on a tree of their own. Where a gate's registers
-  are clocked more than 15 ps after the free registers, the gate's clock input is moved up
-  its tree one buffer at a time, and a move is kept only where it brings them closer.
-* A trunk of SLVT ``BUFx16f`` cells, one at least every 60 um, leads each clock from its pin
-  at the southwest corner north and then east to the centroid of its sinks. The trunk nets
+* The memory columns leave channels that are closed on three sides: two between the history
+  memories, 12.96 um wide and 84 um deep, and three between the facing register files, 10.80
+  um wide and 67.2 um deep, all open to the south. A clock net with loads in two channels
+  must cross the columns above M4 or run round their south end, and in route5 and route6 the
+  routes ran round, with 120 to 207 um of wire for loads within 33 to 59 um. Each channel
+  therefore gets a root buffer (``channel_root_N``, SLVT ``BUFx16f``) 2 um inside its open
+  end, which takes every register clock pin in the channel before the tree is built. The
+  tree builder then builds a tree of its own below each root, whose nets stay inside the
+  channel, and clocks the root as one sink of the core tree. The stage finds the channels
+  from the memories' placement, as gaps of at least 4 um between memories of one kind.
+* The tree builder puts the four clock gates and the five channel roots on trees of their
+  own. Where the registers below a gate or a channel root are clocked more than 15 ps after
+  the free registers, its clock input is moved up its tree one buffer at a time, and a move
+  is kept only where it brings them closer.
+* A trunk of SLVT ``BUFx16f`` cells, one at least every 100 um and one at each end, leads
+  each clock from its pin at the southwest corner to the tree roots that the tree builder
+  placed. It runs north first and then east, or east first where less of its path lies over
+  the memories. A stage takes about 29 ps at SS, and a single load 100 um away on M5 is
+  estimated at 46 ps of slew, so fewer and longer stages than the 60 um of route6 give less
+  delay within the clock-path limit. The tree builder's own repair of long clock wires runs
+  after the trunks. Run ahead of them, as up
+  to route6, it buffered the wire to the tree roots with buffers up to 88 um apart, and the
+  trunk ended at the first of them, 96 um from the pin in route6. The trunk nets
   carry a rule of double spacing on M4 to M7, the layers that clock nets are routed on. A
   wider trunk is not legal in a useful form. The kit's width table allows only 1, 5, 9 and
   more times the minimum width on M4 to M7, and the rect-only rule on these layers forbids the
@@ -295,6 +313,11 @@ Clock tree
   spread over 50 um around the register files and took 81.5 ps.
 * ``axi_clk`` is delayed at its root by ``BUFx4`` stages until its registers that exchange
   data with ``clk`` registers are clocked within 15 ps of them.
+* The finished tree is then judged on the placement estimates with the ECO's slew limits, 60
+  ps at the loads of a branch and 48 ps at the sinks of a leaf, in two passes. A slow branch
+  or leaf gets a copy of its buffer, fed from the same net, for its slow loads, or for the
+  farther half of its loads where all of them are slow but the buffer's input is not. The
+  ECO makes the same splits on its own extraction, as a fallback for what routing adds.
 
 The insertion target is 350 ps at SS to every ``clk`` sink, memory clock pins included, with
 80 ps of skew. The budget below takes each stage's delay from the route3 layout with its
@@ -363,6 +386,52 @@ see over 60 ps at SS on the ECO's extraction. Its tree reaches its latest sink a
 um, fed across the columns by the level-2 net with 58 ps of delay and 125.6 ps of slew, the
 slowest stage left; the branches below it see 36 to 40 ps at their loads. The trunk reads 121.8
 ps against its budget of 100.
+
+The channel roots, the trunk of 100 um stages, the tree-stage splits and the clock-path limit
+described above have been run only as far as the tree stage, in the trials of
+``runs/tree_trials.rst``, so the route6 column is still the last routed figure. Trial 6 reached
+its latest ``clk`` sink at 353.7 ps with 66.0 ps of skew on placement estimates, against 337.8
+and 43.6 ps for the route6 tree at the same stage.
+
+Clock-path slew limit
+~~~~~~~~~~~~~~~~~~~~~
+
+Both modes limit the slew on every clock path to 74 ps (``set_max_transition -clock_path`` on
+``clk`` and ``axi_clk``). The limit carries the 60 ps clock pin limit, which the sign-off
+applies to the clock pins at TT, over to every pin of the trees at SS, where the tree is built
+and timed. The extraction is the same at every
+corner, so only the drivers' part of a slew changes between corners, and the limit takes the
+smallest ratio of SS to TT output slew of the clock buffers over the range that the tree works
+in (input slew 20 to 80 ps, load 23 to 184 fF), read from the kit's Liberty tables:
+
+.. list-table:: Output slew at SS over output slew at TT
+   :header-rows: 1
+
+   * - Cell
+     - Rising output
+     - Falling output
+   * - ``BUFx8_ASAP7_75t_SL``
+     - 1.41 to 1.45
+     - 1.32 to 1.37
+   * - ``BUFx12_ASAP7_75t_SL``
+     - 1.37 to 1.41
+     - 1.28 to 1.35
+   * - ``BUFx16f_ASAP7_75t_SL``
+     - 1.34 to 1.37
+     - 1.24 to 1.30
+
+The smallest ratio, 1.24, takes 60 ps at TT to 74.4 ps at SS, which the constraints round down
+to 74 ps, under a tenth of the core period (92.6 ps).
+
+``scripts/clock_slew.tcl`` (``make clock-slew``) reads the slew at every pin of both clock
+trees on the final layout, from the clock pins through every buffer and clock gate to the
+register and memory clock pins, at SS, TT and FF in both modes, one corner to a session, and
+fails where a pin is over the limit that the mode's constraints set, or where a clock has no
+limit. ``make clock-slew-selftest`` shows that it fails on a limit of 10 ps and on constraints
+without one. ``make signoff`` runs both beside the sign-off and fails when either fails. The
+wire's part of a slew does not shrink at the faster corners, and at FF the pins' capacitance is
+higher, so a net whose slew is set by its wire reads somewhat more at FF than at SS. The tree
+stage therefore splits clock nets at 60 and 48 ps on its estimates, well under the limit.
 
 ``scripts/clock_report.tcl`` (``make clock-report``) gives the clock arrival at every sink,
 midway between its early and late arrival, in groups: the flops of each clock, each kind of

@@ -40,18 +40,134 @@ foreach iterm [memory_clock_pins] {
 }
 puts "[llength [concat {*}[dict values $memory_pins]]] clock pins of [dict size $memory_pins] memories taken off the clock net"
 
+# Find the channels between memory columns. Each is closed by memories on both sides, and at the north end by
+# the core edge, so a clock net with loads in two channels either crosses the columns above M4 or runs round
+# their south end, as the routed branches at the east edge did in run route6.
+set channels {}
+foreach master [lsort -unique [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? [[$inst getMaster] getName] : [continue]}}]] {
+  set spans {}
+  set y_min 1e9
+  set y_max -1e9
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $master} {
+      continue
+    }
+    set box [$inst getBBox]
+    lappend spans [list [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]]
+    set y_min [expr {min($y_min, [$box yMin] / double($dbu))}]
+    set y_max [expr {max($y_max, [$box yMax] / double($dbu))}]
+  }
+  set spans [lsort -real -index 0 $spans]
+  set reach [lindex $spans 0 1]
+  foreach span [lrange $spans 1 end] {
+    lassign $span left right
+    if {$left - $reach >= $channel_min_width} {
+      lappend channels [list $reach $left $y_min $y_max]
+    }
+    set reach [expr {max($reach, $right)}]
+  }
+}
+
+# Give each channel a root buffer at its open south end that takes the channel's register clock pins. The tree
+# builder then builds a tree of its own below each root, inside the channel, and treats the root's input as one
+# sink of the core tree.
+set clock_net [[$block findBTerm clk] getNet]
+set channel_pins {}
+foreach iterm [$clock_net getITerms] {
+  set inst [$iterm getInst]
+  set master [$inst getMaster]
+  if {![$iterm isInputSignal] || ![$master isSequential] || [$master isBlock] || [is_clock_gate $master]} {
+    continue
+  }
+  lassign [shape_centre $iterm] x y
+  foreach channel $channels {
+    lassign $channel left right bottom top
+    if {$x > $left && $x < $right && $y > $bottom && $y < $top} {
+      dict lappend channel_pins $channel $iterm
+      break
+    }
+  }
+}
+set channel_roots {}
+set index 0
+dict for {channel pins} $channel_pins {
+  lassign $channel left right bottom top
+  set x [expr {($left + $right) / 2.0}]
+  set root [add_cell $channel_root_buffer channel_root_$index $x [expr {$bottom + $channel_root_inset}]]
+  set net [odb::dbNet_create $block channel_root_${index}_net]
+  $net setSigType CLOCK
+  [$root findITerm A] connect $clock_net
+  [$root findITerm Y] connect $net
+  foreach iterm $pins {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  puts [format "Channel from x %.2f to %.2f um: %d register clock pins on %s" $left $right [llength $pins] [$root getName]]
+  lappend channel_roots $root
+  incr index
+}
+
 # Build the trees from the clock pins
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -sink_clustering_enable -sink_clustering_size $cluster_size -sink_clustering_max_diameter $cluster_diameter \
-  -distance_between_buffers $clock_buffer_distance -obstruction_aware -repair_clock_nets -dont_use_dummy_load
+  -distance_between_buffers $clock_buffer_distance -obstruction_aware -dont_use_dummy_load
 set_propagated_clock [all_clocks]
 
 # Double spacing for the trunk. A double width is an even multiple of the minimum, which M4 to M7 forbid, and
 # left jogs on M5, which may not bend.
 create_ndr -name $trunk_rule -spacing [list [join $trunk_layers :] *2]
 
-# Buffer a trunk from a clock pin to the tree roots, north first and then east. The tree builder leaves one long
-# wire from the pin at the southwest corner to the roots near the middle of the sinks.
+# Points every so far along an L-shaped path, vertical first or horizontal first, both ends included
+proc trunk_points {start_x start_y end_x end_y vertical_first spacing} {
+  set rise [expr {$end_y - $start_y}]
+  set run [expr {$end_x - $start_x}]
+  set length [expr {abs($rise) + abs($run)}]
+  set stages [expr {max(1, int(ceil($length / $spacing)))}]
+  set first [expr {$vertical_first ? abs($rise) : abs($run)}]
+  set points {}
+  for {set stage 0} {$stage <= $stages} {incr stage} {
+    set distance [expr {$length * $stage / $stages}]
+    set along_first [expr {min($distance, $first)}]
+    set along_second [expr {max(0.0, $distance - $first)}]
+    if {$vertical_first} {
+      set x [expr {$start_x + ($run < 0 ? -$along_second : $along_second)}]
+      set y [expr {$start_y + ($rise < 0 ? -$along_first : $along_first)}]
+    } else {
+      set x [expr {$start_x + ($run < 0 ? -$along_first : $along_first)}]
+      set y [expr {$start_y + ($rise < 0 ? -$along_second : $along_second)}]
+    }
+    lappend points [list $x $y]
+  }
+  return $points
+}
+
+# Count the points that fall on a memory
+proc points_on_memories {points} {
+  global block dbu
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend boxes [lmap side [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {$side / double($dbu)}}]
+    }
+  }
+  set count 0
+  foreach point $points {
+    lassign $point x y
+    foreach box $boxes {
+      lassign $box x_min y_min x_max y_max
+      if {$x >= $x_min && $x <= $x_max && $y >= $y_min && $y <= $y_max} {
+        incr count
+        break
+      }
+    }
+  }
+  return $count
+}
+
+# Buffer a trunk from a clock pin to the tree roots, with a buffer at each end. The tree builder leaves one long
+# wire from the pin at the southwest corner to the roots near the middle of the sinks. The trunk runs vertically
+# first, or horizontally first where less of its path, sampled every micron, lies over the memories.
 proc build_trunk {port} {
   global block core dbu trunk_buffer trunk_spacing trunk_rule
   set net [[$block findBTerm $port] getNet]
@@ -60,27 +176,31 @@ proc build_trunk {port} {
   set end_y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
   lassign [shape_centre [$block findBTerm $port]] start_x start_y
   set start_y [expr {max($start_y, [$core yMin] / double($dbu) + 1.0)}]
-  set rise [expr {$end_y - $start_y}]
-  set run [expr {$end_x - $start_x}]
-  set length [expr {abs($rise) + abs($run)}]
-  set stages [expr {max(1, int(ceil($length / $trunk_spacing)))}]
-  for {set stage 0} {$stage < $stages} {incr stage} {
-    set distance [expr {$length * $stage / $stages}]
-    if {$distance <= abs($rise)} {
-      set x $start_x
-      set y [expr {$start_y + ($rise < 0 ? -$distance : $distance)}]
-    } else {
-      set x [expr {$start_x + ($run < 0 ? -1 : 1) * ($distance - abs($rise))}]
-      set y $end_y
-    }
-    set net [insert_stage $trunk_buffer ${port}_trunk_$stage $net $x $y]
-    assign_ndr -ndr $trunk_rule -net [$net getName]
+  set path [trunk_points $start_x $start_y $end_x $end_y 1 $trunk_spacing]
+  set order "vertical first"
+  set over [points_on_memories [trunk_points $start_x $start_y $end_x $end_y 1 1.0]]
+  set other_over [points_on_memories [trunk_points $start_x $start_y $end_x $end_y 0 1.0]]
+  if {$other_over < $over} {
+    set path [trunk_points $start_x $start_y $end_x $end_y 0 $trunk_spacing]
+    set order "horizontal first"
+    set over $other_over
   }
-  puts [format "Trunk of %s: %d buffers over %.1f um to the tree roots at (%.1f, %.1f)" $port $stages $length $end_x $end_y]
+  set stage 0
+  foreach point $path {
+    set net [insert_stage $trunk_buffer ${port}_trunk_$stage $net {*}$point]
+    assign_ndr -ndr $trunk_rule -net [$net getName]
+    incr stage
+  }
+  puts [format "Trunk of %s: %d buffers, %s with %d um over the memories, to the tree roots at (%.1f, %.1f)" \
+    $port $stage $order $over $end_x $end_y]
   return $net
 }
 set clock_tap [build_trunk clk]
 set axi_tap [build_trunk axi_clk]
+
+# Buffer the long clock wires that are left. This comes after the trunks, since a repair ahead of them buffers
+# the wire from the clock pin to the tree roots, and the trunk then ends beside the pin.
+repair_clock_nets
 
 # Find the tree buffers that drive register clock pins
 proc leaf_buffers {root} {
@@ -137,10 +257,10 @@ proc mean_arrival {pins} {
   return [expr {$sum / $count}]
 }
 
-# Clock pins of the registers below a clock gate, through the buffers of its tree
-proc gated_pins {gate} {
+# Clock pins of the registers below a net, through the buffers of its tree
+proc pins_below {net} {
   set found {}
-  set frontier [list [[$gate findITerm GCLK] getNet]]
+  set frontier [list $net]
   while {[llength $frontier]} {
     set next {}
     foreach net $frontier {
@@ -162,16 +282,20 @@ proc gated_pins {gate} {
   return $found
 }
 
-# The tree builder puts the clock gates on a tree of their own, balanced with delay buffers, and the registers
-# below a gate came out about 55 ps after the others. Move each gate's clock input up its tree, one buffer at a
-# time, while its registers are clocked more than a limit after the free registers, and keep a move only where
-# it brings them closer.
+# The tree builder puts the clock gates and the channel roots on trees of their own, balanced with delay
+# buffers, and the registers below a gate came out about 55 ps after the others. Move the clock input of each
+# gate and channel root up its tree, one buffer at a time, while its registers are clocked more than a limit
+# after the free registers, and keep a move only where it brings them closer.
 estimate_parasitics -placement
 sta::worst_slack_cmd max
-set gates [lmap inst [$block getInsts] {expr {[is_clock_gate [$inst getMaster]] ? $inst : [continue]}}]
 set gated {}
-foreach gate $gates {
-  dict set gated $gate [gated_pins $gate]
+foreach inst [$block getInsts] {
+  if {[is_clock_gate [$inst getMaster]]} {
+    dict set gated [$inst findITerm CLK] [pins_below [[$inst findITerm GCLK] getNet]]
+  }
+}
+foreach root $channel_roots {
+  dict set gated [$root findITerm A] [pins_below [[$root findITerm Y] getNet]]
 }
 set free_pins {}
 set all_gated {}
@@ -211,10 +335,10 @@ proc move_up {input pins reference limit} {
   }
   return [list $moves $late]
 }
-dict for {gate pins} $gated {
-  lassign [move_up [$gate findITerm CLK] $pins $free_mean $gated_late_limit] moves late
-  puts [format "Clock gate %s: %d registers, %.1f ps after the free registers, moved up %d buffers" \
-    [$gate getName] [llength $pins] $late $moves]
+dict for {input pins} $gated {
+  lassign [move_up $input $pins $free_mean $gated_late_limit] moves late
+  puts [format "%s: %d registers, %.1f ps after the free registers, moved up %d buffers" \
+    [[$input getInst] getName] [llength $pins] $late $moves]
 }
 
 # Hang each memory on the register tree: a buffer beside its clock pins, fed from the net that feeds the nearest
@@ -241,7 +365,7 @@ dict for {memory pins} $memory_pins {
   set edge [expr {($outside < 0 ? [$box xMin] : [$box xMax]) / double($dbu)}]
   set name memory_clock_$index
   set buffer [add_cell $memory_clock_buffer $name [expr {$edge + $outside}] $pin_y]
-  set output [odb::dbNet_create $block $name]
+  set output [odb::dbNet_create $block ${name}_net]
   $output setSigType CLOCK
   [$buffer findITerm A] connect $parent
   [$buffer findITerm Y] connect $output
@@ -343,6 +467,23 @@ while 1 {
 }
 if {$axi_mean - $core_mean > $balance_tolerance} {
   puts [format "Warning: the axi_clk crossing registers are clocked %.1f ps after the clk ones" [expr {$axi_mean - $core_mean}]]
+}
+
+# Split the clock branches and leaves whose loads see more than the ECO's slew limits on the placement estimates,
+# so that the tree meets the clock-path limit before routing. The ECO's splits on its extraction stay as a fallback.
+source flow/eco_slew.tcl
+for {set pass 1} {$pass <= $tree_split_passes} {incr pass} {
+  estimate_parasitics -placement
+  set slow_branches [find_slow_branches $block $branch_slew_limit]
+  set slow_leaves [find_slow_leaves $block $leaf_slew_limit]
+  puts "Tree pass $pass: [llength $slow_branches] clock branches over $branch_slew_limit ps and\
+    [llength $slow_leaves] clock leaves over $leaf_slew_limit ps"
+  if {![llength $slow_branches] && ![llength $slow_leaves]} {
+    break
+  }
+  split_branches $block $slow_branches tree_$pass
+  split_leaves $block $slow_leaves tree_$pass
+  global_connect
 }
 
 # Legalize the tree

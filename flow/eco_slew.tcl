@@ -108,6 +108,21 @@ proc move_to_copy {block net moved name net_name} {
   return [dict create [$net getName] $net [$output getName] $output [[$input getNet] getName] [$input getNet]]
 }
 
+# Halve the loads of a buffer across the longer side of their box, and return the half whose centre is farther
+# from the buffer
+proc far_half {buffer loads} {
+  set xs [lmap iterm $loads {lindex [$iterm getAvgXY] 1}]
+  set ys [lmap iterm $loads {lindex [$iterm getAvgXY] 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set sorted [lsort -real -index 1 [lmap iterm $loads {list $iterm [lindex [$iterm getAvgXY] [expr {$axis + 1}]]}]]
+  set half [expr {[llength $sorted] / 2}]
+  set parts [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]]
+  set origin [lindex [$buffer getLocation] $axis]
+  set centres [lmap part $parts {expr {([lindex $part 0 1] + [lindex $part end 1]) / 2.0}}]
+  set far [expr {abs([lindex $centres 1] - $origin) > abs([lindex $centres 0] - $origin) ? 1 : 0}]
+  return [lmap item [lindex $parts $far] {lindex $item 0}]
+}
+
 # Split each slow clock leaf: a copy of the leaf buffer, fed from the same branch and placed at the centre of the
 # half of the sinks farther from the buffer, drives that half on a net of its own. New cells and nets are named
 # after the prefix. Returns the nets whose wires must go.
@@ -123,16 +138,7 @@ proc split_leaves {block slow prefix} {
     if {$input eq "NULL" || [$input getNet] eq "NULL" || [llength $sinks] < 2} {
       continue
     }
-    # Halve the sinks across the longer side of their box, and move the half whose centre is farther from the buffer
-    set box [$net getTermBBox]
-    set axis [expr {[$box dx] >= [$box dy] ? 0 : 1}]
-    set sorted [lsort -real -index 1 [lmap iterm $sinks {list $iterm [lindex [$iterm getAvgXY] [expr {$axis + 1}]]}]]
-    set half [expr {[llength $sorted] / 2}]
-    set parts [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]]
-    set origin [lindex [$buffer getLocation] $axis]
-    set centres [lmap part $parts {expr {([lindex $part 0 1] + [lindex $part end 1]) / 2.0}}]
-    set far [expr {abs([lindex $centres 1] - $origin) > abs([lindex $centres 0] - $origin) ? 1 : 0}]
-    set moved [lmap item [lindex $parts $far] {lindex $item 0}]
+    set moved [far_half $buffer $sinks]
     incr count
     set changed [dict merge $changed [move_to_copy $block $net $moved ${prefix}_leaf_$count ${prefix}_leaf_net_$count]]
     puts [format "Leaf %s: %.1f ps at its sinks; %d of its %d sinks moved to %s" [$net getName] $worst \
@@ -143,7 +149,7 @@ proc split_leaves {block slow prefix} {
 }
 
 # Clock branches whose loads see more than the limit: nets driven by a clock buffer whose loads are all buffers
-# (leaf, branch and memory clock buffers), each with its slow loads and its worst slew
+# or clock gates (leaf, branch, channel root and memory clock buffers), each with its slow loads and its worst slew
 proc find_slow_branches {block limit} {
   set slow {}
   foreach net [$block getNets] {
@@ -157,7 +163,8 @@ proc find_slow_branches {block limit} {
     set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
     set branch 1
     foreach iterm $loads {
-      if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set master [[$iterm getInst] getMaster]
+      if {![string match BUF* [$master getName]] && ![is_clock_gate $master]} {
         set branch 0
       }
     }
@@ -181,21 +188,28 @@ proc find_slow_branches {block limit} {
 }
 
 # Split each slow clock branch: a copy of the branch buffer, fed from the same input net and placed at the centre
-# of the slow loads, drives those loads on a net of its own, so that the branch's long wire to them goes. A branch
-# whose loads are all slow has its slow edge ahead of them, and is left. Returns the nets whose wires must go.
+# of the slow loads, drives those loads on a net of its own, so that the branch's long wire to them goes. Where all
+# the loads are slow but the branch buffer's input is not, the wire itself is too long, and the copy takes the
+# half of the loads farther from the buffer. A branch whose input is slow too is left, since the split of the
+# net above it moves it. Returns the nets whose wires must go.
 proc split_branches {block slow prefix} {
   set changed {}
   set count 0
   foreach entry $slow {
     lassign $entry net over worst loads
-    if {[llength $over] == $loads} {
-      puts [format "Branch %s: %.1f ps at all its %d loads; left, since the slow edge comes from its input" \
-        [$net getName] $worst $loads]
-      continue
-    }
-    set input [buffer_input [[net_driver $net] getInst]]
+    set buffer [[net_driver $net] getInst]
+    set input [buffer_input $buffer]
     if {$input eq "NULL" || [$input getNet] eq "NULL"} {
       continue
+    }
+    if {[llength $over] == $loads} {
+      set input_slew [pin_slew [iterm_pin $input]]
+      if {$input_slew > $::branch_slew_limit} {
+        puts [format "Branch %s: %.1f ps at all its %d loads and %.1f ps at its input; left" \
+          [$net getName] $worst $loads $input_slew]
+        continue
+      }
+      set over [far_half $buffer $over]
     }
     incr count
     set changed [dict merge $changed [move_to_copy $block $net $over ${prefix}_branch_$count ${prefix}_branch_net_$count]]

@@ -17,8 +17,9 @@ global_connect
 check_placement -verbose
 check_supplies
 
-# Rename the nets that share a name with a cell. The tree stage names each buffer that it adds and its output net
-# alike, and Verilog keeps nets and instances in one scope.
+# Rename any net that shares a name with a cell, since Verilog keeps nets and instances in one scope. The tree
+# stage already names its own nets apart from their buffers, so that extractions read back before this stage
+# keep the nets' internal nodes.
 set block [ord::get_db_block]
 set renamed 0
 foreach net [$block getNets] {

@@ -1,14 +1,14 @@
 # Stages after placement, included by the Makefile after its placement rules
 
 POST_COMMON := flow/config.tcl flow/common.tcl flow/post_config.tcl flow/post_common.tcl constraints/func.sdc
-CTS_KEY := $(PLACE_KEY)-$(call hash,flow/cts.tcl $(POST_COMMON))
+CTS_KEY := $(PLACE_KEY)-$(call hash,flow/cts.tcl flow/eco_slew.tcl $(POST_COMMON))
 GRT_KEY := $(CTS_KEY)-$(call hash,flow/grt.tcl $(POST_COMMON))
 ROUTE_KEY := $(GRT_KEY)-$(call hash,flow/route.tcl $(POST_COMMON))
 ECO_KEY := $(ROUTE_KEY)-$(call hash,flow/eco.tcl flow/eco_slew.tcl flow/eco_route.tcl $(POST_COMMON))
 FINAL_KEY := $(ECO_KEY)-$(call hash,flow/final.tcl flow/liberty.tcl flow/gds.py constraints/shift.sdc $(POST_COMMON))
 
-.PHONY: cts grt route eco final views views-selftest clock-report clock-report-selftest cell-mix cell-mix-selftest \
-  scan-sim scan-sim-selftest reset-sim reset-sim-selftest
+.PHONY: cts grt route eco final views views-selftest clock-report clock-report-selftest clock-slew clock-slew-selftest \
+  cell-mix cell-mix-selftest scan-sim scan-sim-selftest reset-sim reset-sim-selftest
 
 cts: $(BUILD)/cts.odb
 grt: $(BUILD)/grt.odb
@@ -37,7 +37,7 @@ $(BUILD)/final.odb: $(BUILD)/eco.odb FORCE
 
 # Hand-off views in $(BUILD)/views under the design's name: the final stage's GDS, abstract, netlist, parasitics
 # and timing models, the scan chain order, and each mode's constraints with the port delays tied to the routed
-# tree, each read back in plain OpenSTA at both corners
+# tree, each read back in plain OpenSTA at both corners, and the delay of the scan enable to its pins
 VIEW_MODES := func shift
 VIEW_CORNERS := SS FF
 views: $(BUILD)/final.odb
@@ -58,6 +58,9 @@ views: $(BUILD)/final.odb
 	    VIEW_MODE=$$mode VIEW_CORNER=$$corner sta -no_splash -exit flow/views_check.tcl || exit 1; \
 	  done; \
 	done
+	for corner in $(VIEW_CORNERS); do \
+	  SCAN_ENABLE_CORNER=$$corner $(OPENROAD) scripts/scan_enable.tcl 2>&1 | tee $(BUILD)/logs/scan_enable_$$corner.log || exit 1; \
+	done
 	ls -l $(BUILD)/views
 
 # Show that the plain read fails on the project's own constraints, which source the sign-off helper, and on a
@@ -76,6 +79,33 @@ clock-report: $(BUILD)/final.odb
 clock-report-selftest: $(BUILD)/final.odb
 	! CLOCK_SKEW_LIMIT=1 CLOCK_REPORT=$(BUILD)/reports/clock_report_selftest.txt $(OPENROAD) scripts/clock_report.tcl
 	@echo "clock-report-selftest: the report failed on a 1 ps skew limit, as it should"
+
+# Slew at every pin of the clock trees, one session for each corner and mode
+CLOCK_SLEW_CORNERS := SS TT FF
+CLOCK_SLEW_MODES := func shift
+clock-slew: $(BUILD)/final.odb
+	@mkdir -p $(BUILD)/logs
+	status=0; \
+	for mode in $(CLOCK_SLEW_MODES); do \
+	  for corner in $(CLOCK_SLEW_CORNERS); do \
+	    CLOCK_MODE=$$mode CLOCK_CORNER=$$corner $(OPENROAD) scripts/clock_slew.tcl 2>&1 | \
+	      tee $(BUILD)/logs/clock_slew_$${mode}_$$corner.log || status=1; \
+	  done; \
+	done; \
+	exit $$status
+
+# Show that the slew check fails on a clock-path limit of 10 ps, and on constraints that set none
+clock-slew-selftest: $(BUILD)/final.odb
+	sed -E 's/^set_max_transition [0-9.]+ -clock_path/set_max_transition 10 -clock_path/' constraints/func.sdc > $(BUILD)/clock_slew_tight.sdc
+	grep -q '^set_max_transition 10 -clock_path' $(BUILD)/clock_slew_tight.sdc
+	! CLOCK_MODE=func CLOCK_CORNER=SS CLOCK_SDC=$(BUILD)/clock_slew_tight.sdc \
+	  CLOCK_SLEW_REPORT=$(BUILD)/reports/clock_slew_selftest_tight.txt $(OPENROAD) scripts/clock_slew.tcl
+	grep -q 'Clock slew: FAIL, [1-9][0-9]* pins over the limit' $(BUILD)/reports/clock_slew_selftest_tight.txt
+	grep -v '^set_max_transition.*-clock_path' constraints/func.sdc > $(BUILD)/clock_slew_unlimited.sdc
+	! CLOCK_MODE=func CLOCK_CORNER=SS CLOCK_SDC=$(BUILD)/clock_slew_unlimited.sdc \
+	  CLOCK_SLEW_REPORT=$(BUILD)/reports/clock_slew_selftest_unlimited.txt $(OPENROAD) scripts/clock_slew.tcl
+	grep -q 'Clock slew: FAIL, .*no clock-path limit for clk' $(BUILD)/reports/clock_slew_selftest_unlimited.txt
+	@echo "clock-slew-selftest: the check failed on a 10 ps limit and on no limit, as it should"
 
 # Hold buffer area and SLVT share
 cell-mix: $(BUILD)/final.odb

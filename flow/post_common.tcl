@@ -16,6 +16,20 @@ proc read_corner_views {} {
   }
 }
 
+# Read the timing views of one corner alone, as a corner of that name
+proc read_single_corner {corner} {
+  global macro_libs
+  define_corners $corner
+  foreach vt {LVT SLVT} {
+    foreach lib [corner_libs $corner $vt] {
+      read_liberty -corner $corner $lib
+    }
+  }
+  foreach lib $macro_libs {
+    read_liberty -corner $corner $lib
+  }
+}
+
 # Estimate wires, clock wires on the layer that the tree is routed on
 proc set_wire_estimates {} {
   global platform clock_wire_layer
@@ -119,7 +133,7 @@ proc insert_stage {master_name name net x y} {
     }
   }
   set inst [add_cell $master_name $name $x $y]
-  set output [odb::dbNet_create $block $name]
+  set output [odb::dbNet_create $block ${name}_net]
   $output setSigType CLOCK
   [$inst findITerm A] connect $net
   [$inst findITerm Y] connect $output

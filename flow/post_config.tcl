@@ -17,8 +17,9 @@ set clock_wire_layer M5
 
 # Clock trunk
 set trunk_buffer BUFx16f_ASAP7_75t_SL
-# Trunk stages 100 um apart took 116 ps from the pin to the tree root in run route3, mostly in the wire
-set trunk_spacing 60.0
+# Trunk stages 100 um apart took 116 ps from the pin to the tree root in run route3. A BUFx16f stage takes about
+# 29 ps at SS, and the kit's wire and cell values give a single load 100 um away on M5 about 46 ps of slew.
+set trunk_spacing 100.0
 set trunk_layers {M4 M7}
 set trunk_rule clock_trunk
 
@@ -31,6 +32,12 @@ set cluster_diameter 40
 # Buffers at least every 50 um along the tree's branches, whose longest wires were on the latest sinks' path
 set clock_buffer_distance 50.0
 set memory_clock_buffer BUFx16f_ASAP7_75t_SL
+# Channels between memory columns narrower than this hold no rows
+set channel_min_width 4.0
+set channel_root_buffer BUFx16f_ASAP7_75t_SL
+set channel_leaf_buffer BUFx12_ASAP7_75t_SL
+set channel_root_inset 2.0
+set tree_split_passes 2
 set memory_pin_clearance 3.0
 set gated_late_limit 15.0
 set memory_late_limit 20.0

@@ -110,58 +110,6 @@ foreach entry [lsort -index 0 [lsort -index 1 -dictionary $memory_pins]] {
   puts $report $line
 }
 
-# Measure the slew at every pin of the clock trees if the constraints limit it
-set limit ""
-set channel [open constraints/func.sdc]
-foreach line [split [read $channel] \n] {
-  if {[regexp {^\s*set_max_transition\s+(\S+).*-clock_path} $line -> value]} {
-    set limit $value
-  }
-}
-close $channel
-set worst 0.0
-set worst_pin ""
-set over 0
-set pins_seen 0
-set seen {}
-set frontier [lmap port {clk axi_clk} {[[ord::get_db_block] findBTerm $port] getNet}]
-while {[llength $frontier]} {
-  set next {}
-  foreach net $frontier {
-    foreach iterm [$net getITerms] {
-      set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-      set vertex [lindex [$pin vertices] 0]
-      set slew [sta::time_sta_ui [expr {max([$vertex slew rise max], [$vertex slew fall max])}]]
-      if {$slew > $worst} {
-        set worst $slew
-        set worst_pin [get_full_name $pin]
-      }
-      if {$limit ne "" && $slew > $limit} {
-        incr over
-      }
-      incr pins_seen
-      set inst [$iterm getInst]
-      if {[$iterm isInputSignal] && ![[$inst getMaster] isBlock] && ![dict exists $seen [$inst getName]]} {
-        dict set seen [$inst getName] 1
-        foreach output [$inst getITerms] {
-          set output_pin [sta::find_pin [$inst getName]/[[$output getMTerm] getName]]
-          if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [llength [get_property $output_pin clocks]]} {
-            lappend next [$output getNet]
-          }
-        }
-      }
-    }
-  }
-  set frontier $next
-}
-if {$limit eq ""} {
-  set line [format "Worst slew over %d clock pins %.1f ps at %s; the constraints set no clock-path limit, so it is not judged" $pins_seen $worst $worst_pin]
-} else {
-  set line [format "Worst slew over %d clock pins %.1f ps at %s against %s ps: %d pins over" $pins_seen $worst $worst_pin $limit $over]
-  incr failures $over
-}
-puts $line
-puts $report $line
 close $report
 
 # Fail on any group over its limits
