@@ -267,7 +267,8 @@ those of ``runs/tree_trials.rst``, at the tree stage with placement estimates.
      - medium
      - The tree stage splits clock nets at 60 ps (branches) and 48 ps (leaves) on its
        estimates, and ``make clock-slew`` judges SS, TT and FF.
-     - trial 6 (one pin over at SS and FF); ``make clock-slew`` on the next full run
+     - trials 6 and 7 (one pin over at SS and at FF each); ``make clock-slew`` on the next
+       full run
    * - 4
      - Nothing built the tree to the limit at the tree stage. ``repair_design`` skips clock
        nets, and the ECO's splits judged only nets whose loads are all buffers.
@@ -275,7 +276,8 @@ those of ``runs/tree_trials.rst``, at the tree stage with placement estimates.
      - The tree stage runs the ECO's branch and leaf splits on its estimates, and a branch
        with all loads slow but a fast input is halved. Nets whose loads include clock gates
        are split too. ``make signoff`` runs ``make clock-slew``.
-     - trials 5 to 7
+     - trials 5 to 7; trial 7 still left one pin at 88.6 ps, the input of a copy made in the
+       last pass
    * - 5
      - Registers on a clock gate or on ``axi_clk`` inside a channel stay on their own tree, so
        a gate's net with loads inside and outside a channel keeps the route round the

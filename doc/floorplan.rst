@@ -389,9 +389,10 @@ ps against its budget of 100.
 
 The channel roots, the trunk of 100 um stages, the tree-stage splits and the clock-path limit
 described above have been run only as far as the tree stage, in the trials of
-``runs/tree_trials.rst``, so the route6 column is still the last routed figure. Trial 6 reached
-its latest ``clk`` sink at 353.7 ps with 66.0 ps of skew on placement estimates, against 337.8
-and 43.6 ps for the route6 tree at the same stage.
+``runs/tree_trials.rst``, so the route6 column is still the last routed figure. Trial 7, which
+is the committed tree stage, reached its latest ``clk`` sink at 359.8 ps with 66.0 ps of skew on
+placement estimates, against 337.8 and 43.6 ps for the route6 tree at the same stage, and left
+one pin of the tree over the clock-path limit.
 
 Clock-path slew limit
 ~~~~~~~~~~~~~~~~~~~~~

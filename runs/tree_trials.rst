@@ -93,6 +93,15 @@ Trials
      - kept. One pin over 74 ps, ``channel_root_0/A`` at 82.9 ps (78.8 at FF), on the tree
        that the tree builder gives the clock gates and channel roots, whose nets the splits
        left because clock gates are among their loads. The next pin reads 72.1 ps
+   * - 7
+     - the splits also take nets whose loads include clock gates
+     - 359.8
+     - 66.0
+     - -7.8
+     - kept. The tree of the clock gates and channel roots was split at 5 nets. One pin
+       over 74 ps, ``tree_2_branch_3/A`` at 88.6 ps (86.9 at FF): the input of a copy made
+       in the second pass, whose wire from the net above runs to the centre of the loads it
+       took, and which no later pass judged
 
 Trial 6's tree stage split 12 branches in its first pass and 2 in its second, each a level-5
 net of 13 to 21 leaf buffers that read 60.4 to 84.4 ps at its loads::
@@ -105,8 +114,19 @@ Against the release 1.0 tree at the same stage, trial 6 is 15.9 ps later at its 
 and its skew over all ``clk`` sinks is 22.4 ps wider, most of it from the history memories,
 which now come at 287.8 to 329.8 ps. The trunk takes four buffers, east first with 27 um of its
 path over the context memories, and the channel trees come 13.6 to 20.7 ps before the free
-registers. The split now also takes nets whose loads include clock gates (trial 7, running when
-this record was written).
+registers.
+
+Trial 7 split 14 branches in its first pass, among them two nets of the clock gates' and channel
+roots' tree, and 4 in its second::
+
+    Tree pass 2: 4 clock branches over 60.0 ps and 0 clock leaves over 48.0 ps
+    Branch delaynet_2_clk: 62.3 ps at its loads; 1 of its 2 loads moved to tree_2_branch_3
+    Branch clknet_0_clk: 99.1 ps at its loads; 2 of its 3 loads moved to tree_2_branch_4
+
+A copy is placed at the centre of the loads that it takes, so the net above it gains the wire
+to the copy, and a split in the last pass is not judged again. The next step is to place each
+copy between its input net's driver and its loads, and to judge the tree once more after the
+last pass, failing the stage on a pin over the limit.
 
 Not run
 -------
