@@ -8,7 +8,9 @@ in straps on M9, on which bumps are assumed to land directly. Its signals use M1
 see at the ports and registers is specified in :doc:`interface`, and the block's floorplan and
 tree are described in :doc:`floorplan`.
 
-The figures on this page come from run route6 (``runs/route6.rst``), the last whole run. It
+Release 1.0 (commit ``ff3c19d``) is the layout of run route6, remade from an empty build folder
+with the same figures (``runs/release1_0.rst``). The figures on this page come from run route6
+(``runs/route6.rst``). It
 took commit ``b0e6b7b``, which keeps the RTL of the release run and changes only the ECO from
 route5, and ran the whole sign-off and the project's own checks from a clean checkout. The
 stages from synthesis to the detailed route were not run again, because their inputs matched
@@ -26,7 +28,9 @@ Views
 -----
 
 ``make views`` builds the final layout if it is not up to date and collects the hand-off views
-in ``build/pcc/views``. None of them is kept in the repository.
+in ``build/pcc/views``. None of them is kept in the repository. The sizes are those of release
+1.0, from ``make views`` on a clean checkout of ``ff3c19d`` after its ``make signoff``
+(``runs/release1_0.rst``); ``make views-selftest`` passed on the same layout.
 
 .. list-table::
    :header-rows: 1
@@ -34,27 +38,40 @@ in ``build/pcc/views``. None of them is kept in the repository.
    * - File
      - Contents
      - Made by
+     - Size (bytes)
    * - ``pcc.gds``
      - layout, with the kit's cell layouts as instances
      - final stage, streamed by KLayout from the DEF
+     - 208,720,856
    * - ``pcc.lef``
      - abstract, pins and an obstruction over the whole outline on M1 to M9
      - final stage (``write_abstract_lef -bloat_occupied_layers``)
+     - 13,300,598
    * - ``pcc.v``
      - flat netlist, fill and tap cells included
      - final stage
+     - 40,618,113
    * - ``pcc_SS.spef``, ``pcc_FF.spef``
      - extracted parasitics, identical because the kit has one set of extraction rules
      - final stage (OpenRCX)
+     - 219,648,006 each
    * - ``pcc_SS.lib``, ``pcc_FF.lib``
      - timing models of the functional mode, one corner each
      - final stage (``flow/liberty.tcl``, one session a corner)
+     - 176,849 and 176,653
    * - ``pcc_func.sdc``, ``pcc_shift.sdc``
      - constraints of each mode, with the port delays resolved for the routed tree
      - ``flow/views.tcl``
+     - 106,738 and 108,518
    * - ``pcc_scan_chains.txt``
      - order of the flops in each scan chain, from scan input to scan output
      - placement stage
+     - 644,105
+
+In release 1.0 the Liberty views give the cell an area of 28,091.6 um2, the area of the
+instances that the timing model counts. Budget the block by its outline, 285.12 by 178.20 um
+(50,808.4 um2). From the commit after ``ff3c19d`` the final stage writes the outline's area into
+both views.
 
 The project's constraints (``constraints/func.sdc`` and ``shift.sdc``) place each port
 delay against the mean clock arrival at the block's registers through a helper of the sign-off
@@ -374,6 +391,29 @@ the other seven chains have an even length and return it as shifted in.
 
 ``make scan-sim`` flushes a pattern through each chain of the routed netlist. It passed in
 route6 (8 chains, 15,719 flops, no mismatch).
+
+``scan_en`` is held constant in both modes (low in the functional mode, high in the shift mode),
+so no mode times it. It must settle before the first shift edge after it rises and before the
+first capture edge after it falls. Its delay from the pin to the scan-enable pins of the flops
+and clock gates, through its buffers and delay cells, on the release 1.0 layout with its
+extracted parasitics, is given below. The figures come from ``scripts/scan_enable.tcl``, which
+was added after release 1.0 and which ``make views`` now runs, run on the release 1.0 layout.
+
+.. list-table:: Delay of ``scan_en`` to its 15,723 pins, release 1.0
+   :header-rows: 1
+
+   * - Corner
+     - Farthest pin, late
+     - Nearest pin, early
+   * - SS
+     - 2,619.5 ps (``u_refbuf.ring_data[9][2]``)
+     - 96.7 ps (``u_sequencer.queue_length[7][6]``)
+   * - FF
+     - 1,776.1 ps (``u_refbuf.ring_data[9][2]``)
+     - 57.1 ps (``u_sequencer.queue_length[7][6]``)
+
+Allow at least 2.7 ns at SS between a change of ``scan_en`` and the next active clock edge,
+which a shift period of 10 ns covers with margin.
 
 Supply
 ------

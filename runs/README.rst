@@ -256,3 +256,19 @@ uncertainty, in ps. A record of each run that decided something follows the tabl
      - 0
      - 0 router markers
      - 28,351 (sign-off's cell and memory area)
+   * - Release 1.0: a clean checkout of ``ff3c19d`` from an empty build folder through the whole sign-off, views (:doc:`release1_0`)
+     - final layout, GDS, whole sign-off run, views
+     - 0.5
+     - 0
+     - 3.1 (FF)
+     - 0
+     - 0 router markers
+     - 28,351 (sign-off's cell and memory area)
+   * - Release 1.1 tree stage, trials 1 to 7 on the release 1.0 placement (:doc:`tree_trials`)
+     - clock tree, placement estimates
+     - -7.8 (trial 7)
+     - -16
+     - 9.1 (FF, trial 7)
+     - not run
+     - not run
+     - not read

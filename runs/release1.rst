@@ -1,7 +1,10 @@
-Release run
-===========
+First release run
+=================
 
-This is the run made for release 1.0. It took commit ``dd15be1`` (RTL prefix
+This was the first attempt at release 1.0. It failed, and decided that release 1.0 would not
+be made from ``dd15be1``. Release 1.0 was later made from commit ``ff3c19d``, the layout of run
+route6 (:doc:`release1_0`), and a checkout of ``ff3c19d`` remakes it with ``make signoff``.
+This run was the one made for release 1.0 at the time. It took commit ``dd15be1`` (RTL prefix
 ``ef5d52641cb0f887``) from a clean checkout with an empty build folder through every stage of
 the flow and the whole sign-off, as one command a stage and then
 ``make signoff SIGNOFF_FLAGS=--record``, with OpenROAD on 12 threads. The continuous

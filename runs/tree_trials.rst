@@ -22,9 +22,12 @@ took loads in two channels, and the router took them round the south end of the 
 
 The constraints now limit the slew on every clock path to 74 ps (doc/floorplan.rst, Clock-path
 slew limit), and ``make clock-slew`` measures it at every pin of the trees. On the release 1.0
-tree before routing it found 6 to 9 pins over 75 ps at the three corners, all of them buffer
-inputs at the end of long branch wires, and the trunk's last net, which the tree builder's
-repair had buffered with buffers up to 88 um apart.
+layout with its extracted parasitics, 14 pins are over 74 ps at SS and at TT and 15 at FF, the
+worst the inputs of the ECO's two copies at the east edge (``eco_2_branch_1/A`` at 125.3 ps at
+SS, 126.9 at FF) and then leaf buffer inputs at 105 to 109 ps (:doc:`release1_0`). On the same
+tree at the tree stage, with placement estimates, 6 to 9 pins were over 75 ps at the three
+corners, all of them buffer inputs at the end of long branch wires or on the trunk's last net,
+which the tree builder's repair had buffered with buffers up to 88 um apart.
 
 Trials
 ------

@@ -18,8 +18,9 @@ if {![file exists $spef]} {
   error "No extracted parasitics at $spef"
 }
 read_spef -corner $corner $spef
+sta::worst_slack_cmd max
 
-# Find the pins that the scan enable reaches through its buffers
+# Find the pins that the scan enable reaches through its buffers and delay cells
 set block [ord::get_db_block]
 set endpoints {}
 set frontier [list [[$block findBTerm scan_en] getNet]]
@@ -31,7 +32,7 @@ while {[llength $frontier]} {
         continue
       }
       set inst [$iterm getInst]
-      if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+      if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
         lappend next [[$inst findITerm Y] getNet]
       } else {
         lappend endpoints [$inst getName]/[[$iterm getMTerm] getName]

@@ -17,31 +17,34 @@ light blue, lock detector yellow, register port pink and purple, the rest grey.
 
 ## Sign-off state
 
-| Run | Commit of the figures | Verdict |
+| Release or run | Commit | Verdict |
 |---|---|---|
-| route6 (runs/route6.rst), the last whole sign-off run | `45e8e12` (flow change `b0e6b7b`), RTL prefix `ef5d52641cb0f887` | SIGNOFF PASS: 28 passed with `make signoff` from a clean checkout, every own check passing; `signoff run --release` SIGNOFF PASS, 29 passed |
+| **Release 1.0**: the layout of run route6, remade from an empty build folder (runs/release1_0.rst) | `ff3c19d` (flow change `b0e6b7b`), RTL prefix `ef5d52641cb0f887` | SIGNOFF PASS: 28 passed with `make signoff` from a clean checkout, every own check passing; `signoff run --release` SIGNOFF PASS, 29 passed, on route6's layout at `45e8e12` |
+| Release 1.1, in progress | `4822f42` and later | not signed off: the new clock tree has been run only to the tree stage (runs/tree_trials.rst) |
+| route6 (runs/route6.rst) | `45e8e12` (flow change `b0e6b7b`), same RTL | SIGNOFF PASS: 28 passed; `--release` 29 passed |
 | route5 (runs/route5.rst) | `44d1dd0`, same RTL | SIGNOFF PASS: 28 passed; the own clock report missed |
-| Release 1.0, release run (runs/release1.rst) | `dd15be1`, same RTL | SIGNOFF FAIL: 22 passed; failed rtl, routing, ir, slack; open clocks, electrical |
+| First release run (runs/release1.rst) | `dd15be1`, same RTL | SIGNOFF FAIL: 22 passed; failed rtl, routing, ir, slack; open clocks, electrical. No release was made from it |
+| Open: `cancellation_envelope` (signoff/pending) | all of the above | a miss of the specification that the sign-off does not judge: the reference model gives 24.5 dB over 64 contexts and 13.5 dB over revisits of 1.0 to 1.3 million slots, against 25 dB |
 
-**The sign-off passes on run route6, with the release bars, and every own check passes.**
-`make signoff` was run from a clean checkout of `b0e6b7b` and gave SIGNOFF PASS, with the scan
-flush, the reset simulation, the clock report, the cell mix and the floorplan check passing
-beside it. With the figures recorded, `signoff run --release` on a clean checkout of `45e8e12`
-gave SIGNOFF PASS. The stages from synthesis to the detailed route of that build are route5's,
-which `make` found up to date by the content keys of their inputs; only the ECO and later
-stages were run for route6.
+**Release 1.0 is commit `ff3c19d`.** Check it out and run `make signoff` to remake its layout
+and its sign-off. A clean checkout of that commit, built from an empty build folder on 12
+threads, gave SIGNOFF PASS with every own check passing (runs/release1_0.rst); every stage
+printed route6's figures and the sign-off recorded route6's, whose layout `signoff run
+--release` passed at `45e8e12`. The
+commits after `ff3c19d` carry the work toward release 1.1, which changes the clock tree and the
+constraints and has not been run through the sign-off.
 
-**One requirement is still missed, outside what the sign-off judges**, and stands in
-`signoff/pending`. The reference model misses 25 dB of cancellation over part of the service
-envelope: 24.5 dB over 64 contexts and 13.5 dB over revisits of 1.0 to 1.3 million slots, after
-three recorded attempts (doc/model.rst). The bench's cancellation runs give 25.70 dB. Until
-that is closed, the block meets its specification only for revisits that the bench covers.
-
-Release 1.0 stays as it was and is not signed off: check out `dd15be1` to remake its layout.
+**One requirement is missed, outside what the sign-off judges**, and stands in
+`signoff/pending` as `cancellation_envelope`. The reference model misses 25 dB of cancellation
+over part of the service envelope: 24.5 dB over 64 contexts and 13.5 dB over revisits of 1.0 to
+1.3 million slots, after three recorded attempts (doc/model.rst). The bench's cancellation runs
+give 25.70 dB. Until that is closed, the block meets its specification only for revisits that
+the bench covers.
 
 ## Targets and results
 
-Figures from run route6 at commit `45e8e12` (runs/route6.rst), unless a row names another
+Figures of release 1.0, from run route6 at commit `45e8e12` (runs/route6.rst), which the
+release 1.0 rebuild of `ff3c19d` reproduced (runs/release1_0.rst), unless a row names another
 source.
 
 | Target | Specification | Measured | Source |
@@ -80,7 +83,8 @@ source.
 | RTL comparison | closed | release run: 20 bits of `u_echo.turns` unmatched. Route5: none, with synthesis keeping registers out of ROM read ports |
 | ECO memory | closed | route5's first ECO pass, routing in the repair session, was ended out of memory at 46.7 GB; each ECO pass now routes in a session of its own, which peaked at 44.2 GB. Route6's ECO routes peaked at 45.3 and 42.8 GB |
 | Clock tree | closed | route3: 413.0 ps insertion and 140.8 ps skew at SS. Release run: 365.8 ps and 85.1 ps. Route5: 379.1 ps and 101.7 ps, from east-edge branches whose wires went round the register-file columns. Route6: 333.8 ps and 57.7 ps, after the ECO split the branches whose loads saw over 60 ps (runs/route6.rst) |
-| Detailed route memory | open | 43.4 GB in route5's detailed route, and 44.2 GB in its ECO route and 45.3 GB in route6's first ECO route, on a machine of 47 GB; it follows neither the thread count nor the allocator, and what the router holds is not found (runs/closure_trials.rst) |
+| Clock-path slew (release 1.1) | open | release 1.0's constraints set no limit on clock paths, and its worst tree pin, the input of an ECO copy at the east edge, has 125.3 ps at SS and 126.9 ps at FF, with 14 pins over 74 ps at SS (runs/release1_0.rst). The constraints now set 74 ps; the new tree stage leaves one pin over on its estimates (88.6 ps in trial 7, runs/tree_trials.rst), and has not been routed |
+| Detailed route memory | open | 43.4 GB in route5's detailed route, and 44.2 GB in its ECO route and 45.3 GB in route6's first ECO route, on a machine of 47 GB; it follows neither the thread count nor the allocator (runs/closure_trials.rst). In the release 1.0 rebuild the detailed route peaked at 42.7 GB, its memory growing with the share of the area routed in the first iteration, from 3.9 to 38.2 GB; what the router holds is not found (runs/release1_0.rst) |
 | Cancellation over the hop schedule | partly closed | the bench gives 25.70 dB over the mixed dwells and a rotation of 64 contexts; the model misses over part of the envelope (24.5 dB over 64 contexts on 12 seeds, 13.5 dB over revisits of 1.0 to 1.3 million slots) |
 
 ## Building and testing
@@ -99,10 +103,11 @@ design to its floorplan and scan targets. The stages of the flow are make target
 database under `build/pcc` with a key made from the content of its inputs, so a stage is rebuilt
 only when one of them changes. `make views` collects the hand-off views in `build/pcc/views`:
 the GDS, the abstract LEF, a Liberty view and a SPEF file for each corner, the netlist and the
-constraints of each mode with the port delays resolved, read back in plain OpenSTA
-(doc/integration.rst). `make signoff` runs the whole sign-off with the project's own checks
-beside it (scan flush, four-state reset simulation, clock report, hold buffer and Vt shares,
-floorplan rules, each with its self-test). `make unit` runs the unit testbenches, `make
+constraints of each mode with the port delays resolved, read back in plain OpenSTA, and
+reports the scan enable's delay to its pins (doc/integration.rst). `make signoff` runs the whole sign-off with the project's own checks
+beside it (scan flush, four-state reset simulation, clock report, clock-path slew at every
+tree pin, hold buffer and Vt shares, floorplan rules, each with its self-test). The clock-path
+slew check comes after release 1.0, whose constraints set no such limit. `make unit` runs the unit testbenches, `make
 picture` draws the floorplan picture above from the final layout, and `python3
 model/pcc_model.py` runs the reference model. The whole flow runs on 12 threads
 (THREADS in the Makefile; results repeat exactly only at one thread count). The release run took
