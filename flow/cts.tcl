@@ -471,14 +471,15 @@ if {$axi_mean - $core_mean > $balance_tolerance} {
 
 # Split the clock branches and leaves whose loads see more than the ECO's slew limits on the placement estimates,
 # so that the tree meets the clock-path limit before routing. The ECO's splits on its extraction stay as a fallback.
+# Each pass judges the tree that the last one left, and the pass after the last split only judges.
 source flow/eco_slew.tcl
-for {set pass 1} {$pass <= $tree_split_passes} {incr pass} {
+for {set pass 1} {1} {incr pass} {
   estimate_parasitics -placement
   set slow_branches [find_slow_branches $block $branch_slew_limit]
   set slow_leaves [find_slow_leaves $block $leaf_slew_limit]
   puts "Tree pass $pass: [llength $slow_branches] clock branches over $branch_slew_limit ps and\
     [llength $slow_leaves] clock leaves over $leaf_slew_limit ps"
-  if {![llength $slow_branches] && ![llength $slow_leaves]} {
+  if {(![llength $slow_branches] && ![llength $slow_leaves]) || $pass > $tree_split_passes} {
     break
   }
   split_branches $block $slow_branches tree_$pass
@@ -491,6 +492,11 @@ detailed_placement
 estimate_parasitics -placement
 report_clock_skew
 report_clock_latency
+
+# Stop on a clock pin over the clock-path limit on the estimates, since the extracted slews come out higher
+if {[report_clock_slews tree]} {
+  error "the clock tree leaves pins over the clock-path slew limit on the placement estimates"
+}
 
 # Read the constraints again, now that port budgets can count from the built tree
 read_tree_constraints

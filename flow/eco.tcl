@@ -123,16 +123,11 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# Repair setup, then hold with the delay cells. Setup repair only resizes and swaps: rebuffering reads the global
-# routes, which a routed database read back lacks (RSZ-0074), and buffer removal crashed in its slew estimate.
+# Repair setup, then hold with the delay cells, on the extracted wires. Setup repair only resizes and swaps:
+# rebuffering reads the global routes, which a routed database read back lacks (RSZ-0074), and buffer removal
+# crashed in its slew estimate. The changes come after the incremental route starts, so that it routes their
+# nets again.
 global_route -start_incremental
-
-# Split the slow clock branches, then the slow leaves, whose copies are then fed from the branches' copies, and
-# buffer the slow signal nets before the timing repairs, which then see the new cells. The changes come after the
-# incremental route starts, so that it routes their nets again.
-set cleared [dict merge $cleared [split_branches $block $slow_branches eco_$pass]]
-set cleared [dict merge $cleared [split_leaves $block $slow_leaves eco_$pass]]
-set cleared [dict merge $cleared [buffer_nets $block $slow_nets $slew_buffer eco_$pass]]
 repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_max_utilization -skip_buffering \
   -skip_buffer_removal
 unset_dont_use $hold_cells
@@ -140,6 +135,15 @@ unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -max_utilization $repair_max_utilization
 set_dont_use $hold_cells
 set_case_analysis 0 [get_ports scan_en]
+
+# Split the slow clock branches, then the slow leaves, whose copies are then fed from the branches' copies, and
+# buffer the slow signal nets. This comes after the repairs, because a net that loses or gains pins keeps only
+# part of its extracted wire and a new net has none: in run release1_0 the second pass's splits clocked a launch
+# register 2.6 ps early, so the setup repair saw no miss at -0.6 ps, and the hold repair started from -45.3 ps at
+# FF against -3.4 ps on the extraction. The next extraction times the splits.
+set cleared [dict merge $cleared [split_branches $block $slow_branches eco_$pass]]
+set cleared [dict merge $cleared [split_leaves $block $slow_leaves eco_$pass]]
+set cleared [dict merge $cleared [buffer_nets $block $slow_nets $slew_buffer eco_$pass]]
 
 # Lock the cells that the repairs left as they were, so that only new and resized cells move
 set locked {}

@@ -77,8 +77,21 @@ proc buffer_input {buffer} {
   return NULL
 }
 
-# Move some loads of a clock net to a copy of its driving buffer, fed from the same input net and placed at the
-# centre of the moved loads. The copy and its net take the names given. Returns the nets whose wires must go.
+# Whether a point in database units lies on a memory
+proc on_memory {block x y} {
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+# Move some loads of a clock net to a copy of its driving buffer, fed from the same input net. The copy and its
+# net take the names given. Returns the nets whose wires must go.
 proc move_to_copy {block net moved name net_name} {
   set buffer [[net_driver $net] getInst]
   set input [buffer_input $buffer]
@@ -89,8 +102,23 @@ proc move_to_copy {block net moved name net_name} {
     incr sum_x $x
     incr sum_y $y
   }
+  set centre_x [expr {$sum_x / [llength $moved]}]
+  set centre_y [expr {$sum_y / [llength $moved]}]
+
+  # Place the copy halfway from the buffer to the centre of the moved loads, so that the input net and the copy
+  # each drive half the distance. A copy at the centre of its loads left the whole distance on the input net, and
+  # in a tree-stage trial that net then read 88.6 ps at the copy. Where halfway lies on a memory, the copy goes
+  # further toward the loads.
+  lassign [$buffer getLocation] buffer_x buffer_y
+  foreach share {0.5 0.75 1.0} {
+    set x [expr {round($buffer_x + $share * ($centre_x - $buffer_x))}]
+    set y [expr {round($buffer_y + $share * ($centre_y - $buffer_y))}]
+    if {![on_memory $block $x $y]} {
+      break
+    }
+  }
   set copy [odb::dbInst_create $block [$buffer getMaster] $name]
-  $copy setLocation [expr {$sum_x / [llength $moved]}] [expr {$sum_y / [llength $moved]}]
+  $copy setLocation $x $y
   $copy setPlacementStatus PLACED
   set output [odb::dbNet_create $block $net_name]
   $output setSigType CLOCK
@@ -123,8 +151,8 @@ proc far_half {buffer loads} {
   return [lmap item [lindex $parts $far] {lindex $item 0}]
 }
 
-# Split each slow clock leaf: a copy of the leaf buffer, fed from the same branch and placed at the centre of the
-# half of the sinks farther from the buffer, drives that half on a net of its own. New cells and nets are named
+# Split each slow clock leaf: a copy of the leaf buffer, fed from the same branch and placed toward the half of the
+# sinks farther from the buffer, drives that half on a net of its own. New cells and nets are named
 # after the prefix. Returns the nets whose wires must go.
 proc split_leaves {block slow prefix} {
   set changed {}
@@ -187,8 +215,8 @@ proc find_slow_branches {block limit} {
   return $slow
 }
 
-# Split each slow clock branch: a copy of the branch buffer, fed from the same input net and placed at the centre
-# of the slow loads, drives those loads on a net of its own, so that the branch's long wire to them goes. Where all
+# Split each slow clock branch: a copy of the branch buffer, fed from the same input net and placed toward the
+# slow loads, drives those loads on a net of its own, so that the branch's long wire to them goes. Where all
 # the loads are slow but the branch buffer's input is not, the wire itself is too long, and the copy takes the
 # half of the loads farther from the buffer. A branch whose input is slow too is left, since the split of the
 # net above it moves it. Returns the nets whose wires must go.

@@ -81,5 +81,6 @@ foreach net [$block getNets] {
 # Report and write
 estimate_parasitics -global_routing
 report_stage grt
+report_clock_slews grt
 report_units "global route" $reports/cells.txt
 write_db $grt_db

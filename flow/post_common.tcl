@@ -142,3 +142,67 @@ proc insert_stage {master_name name net x y} {
   }
   return $output
 }
+
+# Clock-path slew limit of the functional constraints, in ps
+proc clock_path_limit {} {
+  set channel [open constraints/func.sdc]
+  set text [read $channel]
+  close $channel
+  if {![regexp -line {^set_max_transition\s+([0-9.]+)\s+-clock_path\s} $text -> limit]} {
+    error "constraints/func.sdc sets no clock-path slew limit"
+  }
+  return $limit
+}
+
+# Slew at every pin of the clock trees, worst over corners and edges, walking from the clock ports through each
+# cell whose output carries a clock. Returns {pin cell slew} lists, slowest first.
+proc clock_tree_slews {} {
+  set block [ord::get_db_block]
+  set readings {}
+  set expanded {}
+  set frontier {}
+  foreach port {clk axi_clk} {
+    set vertex [lindex [[sta::find_pin $port] vertices] 0]
+    lappend readings [list $port port [sta::time_sta_ui [expr {max([$vertex slew rise max], [$vertex slew fall max])}]]]
+    lappend frontier [[$block findBTerm $port] getNet]
+  }
+  while {[llength $frontier]} {
+    set next {}
+    foreach net $frontier {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        set pin [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
+        set vertex [lindex [$pin vertices] 0]
+        lappend readings [list [get_full_name $pin] [$master getName] \
+          [sta::time_sta_ui [expr {max([$vertex slew rise max], [$vertex slew fall max])}]]]
+        if {![$iterm isInputSignal] || [$master isBlock] || [dict exists $expanded [$inst getName]]} {
+          continue
+        }
+        dict set expanded [$inst getName] 1
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"
+              && [llength [get_property [sta::find_pin [$inst getName]/[[$output getMTerm] getName]] clocks]]} {
+            lappend next [$output getNet]
+          }
+        }
+      }
+    }
+    set frontier $next
+  }
+  return [lsort -real -decreasing -index 2 $readings]
+}
+
+# Print the slowest clock pins and those over the clock-path limit, and return the count over it
+proc report_clock_slews {stage} {
+  set limit [clock_path_limit]
+  set readings [clock_tree_slews]
+  set over [lmap reading $readings {expr {[lindex $reading 2] > $limit ? $reading : [continue]}}]
+  puts [format "%s: %d clock pins, worst %.1f ps, %d over the %s ps clock-path limit" $stage [llength $readings] \
+    [lindex $readings 0 2] [llength $over] $limit]
+  foreach reading [lrange $readings 0 9] {
+    lassign $reading name cell slew
+    puts [format "  %-60s %-24s %6.1f" [string map {\\ {}} $name] $cell $slew]
+  }
+  return [llength $over]
+}

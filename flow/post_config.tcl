@@ -37,7 +37,7 @@ set channel_min_width 4.0
 set channel_root_buffer BUFx16f_ASAP7_75t_SL
 set channel_leaf_buffer BUFx12_ASAP7_75t_SL
 set channel_root_inset 2.0
-set tree_split_passes 2
+set tree_split_passes 4
 set memory_pin_clearance 3.0
 set gated_late_limit 15.0
 set memory_late_limit 20.0
