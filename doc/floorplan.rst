@@ -314,10 +314,14 @@ Clock tree
 * ``axi_clk`` is delayed at its root by ``BUFx4`` stages until its registers that exchange
   data with ``clk`` registers are clocked within 15 ps of them.
 * The finished tree is then judged on the placement estimates with the ECO's slew limits, 60
-  ps at the loads of a branch and 48 ps at the sinks of a leaf, in two passes. A slow branch
-  or leaf gets a copy of its buffer, fed from the same net, for its slow loads, or for the
-  farther half of its loads where all of them are slow but the buffer's input is not. The
-  ECO makes the same splits on its own extraction, as a fallback for what routing adds.
+  ps at the loads of a branch and 48 ps at the sinks of a leaf, in up to four passes. A slow
+  branch or leaf gets a copy of its buffer, fed from the same net, for its slow loads, or for
+  the farther half of its loads where all of them are slow but the buffer's input is not. The
+  copy is placed halfway from its buffer toward those loads, so that the net above it and the
+  copy each drive half the distance. Each pass judges the tree that the last one left, and the
+  stage stops with an error when any pin of either tree reads over the clock-path limit after
+  legalization. The ECO makes the same splits on its own extraction, as a fallback for what
+  routing adds.
 
 The insertion target is 350 ps at SS to every ``clk`` sink, memory clock pins included, with
 80 ps of skew. The budget below takes each stage's delay from the route3 layout with its

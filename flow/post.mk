@@ -22,17 +22,14 @@ $(BUILD)/cts.odb: $(BUILD)/place.odb FORCE
 $(BUILD)/grt.odb: $(BUILD)/cts.odb FORCE
 	$(call stage,grt,$(GRT_KEY),$(OPENROAD) flow/grt.tcl)
 
-# Cap the allocator at one arena a thread, to bound the memory that the router frees but the allocator keeps. In
-# run release1_0 the router held about 38 GB from its first pass on and peaked at 42.7 GB.
-ROUTER := MALLOC_ARENA_MAX=$(THREADS) $(OPENROAD)
 $(BUILD)/route.odb: $(BUILD)/grt.odb FORCE
-	$(call stage,route,$(ROUTE_KEY),$(ROUTER) flow/route.tcl)
+	$(call stage,route,$(ROUTE_KEY),$(OPENROAD) flow/route.tcl)
 
 # Two ECO passes, the second on the extracted layout of the first. Each repairs in one session and routes in
 # another, so that the router does not share the machine's memory with the timing data.
 $(BUILD)/eco.odb: $(BUILD)/route.odb FORCE
-	$(call stage,eco,$(ECO_KEY),{ ECO_PASS=1 $(OPENROAD) flow/eco.tcl && ECO_PASS=1 $(ROUTER) flow/eco_route.tcl && \
-	  ECO_PASS=2 $(OPENROAD) flow/eco.tcl && ECO_PASS=2 $(ROUTER) flow/eco_route.tcl; })
+	$(call stage,eco,$(ECO_KEY),{ ECO_PASS=1 $(OPENROAD) flow/eco.tcl && ECO_PASS=1 $(OPENROAD) flow/eco_route.tcl && \
+	  ECO_PASS=2 $(OPENROAD) flow/eco.tcl && ECO_PASS=2 $(OPENROAD) flow/eco_route.tcl; })
 
 # Final layout, netlist, SPEF, SDC, LEF, GDS, and one Liberty view a corner, each from a session of its own
 $(BUILD)/final.odb: $(BUILD)/eco.odb FORCE
