@@ -277,16 +277,20 @@ those of ``runs/tree_trials.rst``, at the tree stage with placement estimates.
        with all loads slow but a fast input is halved. Nets whose loads include clock gates
        are split too. ``make signoff`` runs ``make clock-slew``.
      - trials 5 to 7; trial 7 still left one pin at 88.6 ps, the input of a copy made in the
-       last pass
+       last pass. Copies now go halfway toward their loads, a pass judges the last split, and
+       the stage stops on a pin over 74 ps: trial 8, the tree stage of run route7, left none
+       (worst 62.8 ps), and route7's global route read 66.0 ps at worst
    * - 5
      - Registers on a clock gate or on ``axi_clk`` inside a channel stay on their own tree, so
        a gate's net with loads inside and outside a channel keeps the route round the
        columns.
      - low
      - None. The placed design has 23 such registers in the channels, all on
-       ``u_filter.live_clk`` and all in one ring channel, and no ``axi_clk`` register. Whether
-       their leaf stays inside the channel has not been read.
-     - ``make clock-slew`` on the next full run
+       ``u_filter.live_clk`` and all in one ring channel, and no ``axi_clk`` register. In run
+       route7 they hang on one leaf, ``clknet_leaf_6_u_filter.live_clk``, whose buffer stands
+       in the channel and whose global-route guides stay within x = 210.3 to 214.9 um, inside
+       the channel. The branch above it enters the channel from its open south end.
+     - run route7's global route, guides read from its database
    * - 6
      - The plan's figures were not traceable: the requirements hold neither the 60 ps clock
        pin slew at TT nor a bound of a tenth of the core period.

@@ -105,6 +105,14 @@ Trials
        over 74 ps, ``tree_2_branch_3/A`` at 88.6 ps (86.9 at FF): the input of a copy made
        in the second pass, whose wire from the net above runs to the centre of the loads it
        took, and which no later pass judged
+   * - 8 (tree stage of run route7)
+     - each copy placed halfway from its buffer toward the loads it takes, up to four split
+       passes with a judging pass after the last, and the stage stops on a tree pin over
+       74 ps; run on the placement of the release 1.1 constraints
+     - 346.2
+     - 54.8
+     - -3.6
+     - kept. No pin over 74 ps, worst ``clkbuf_leaf_310_clk_regs/A`` at 62.8 ps
 
 Trial 6's tree stage split 12 branches in its first pass and 2 in its second, each a level-5
 net of 13 to 21 leaf buffers that read 60.4 to 84.4 ps at its loads::
@@ -126,13 +134,44 @@ roots' tree, and 4 in its second::
     Branch delaynet_2_clk: 62.3 ps at its loads; 1 of its 2 loads moved to tree_2_branch_3
     Branch clknet_0_clk: 99.1 ps at its loads; 2 of its 3 loads moved to tree_2_branch_4
 
-A copy is placed at the centre of the loads that it takes, so the net above it gains the wire
-to the copy, and a split in the last pass is not judged again. The next step is to place each
-copy between its input net's driver and its loads, and to judge the tree once more after the
-last pass, failing the stage on a pin over the limit.
+A copy was placed at the centre of the loads that it takes, so the net above it gained the wire
+to the copy, and a split in the last pass was not judged again.
 
-Not run
--------
+Trial 8 is the tree stage of run route7, the first release 1.1 run past the tree stage. It ran
+in the project's build folder with OpenROAD on 12 threads, from a placement redone with the
+clock-path limit in the constraints (the placement key follows the constraints). Its figures
+come from ``make clock-report`` on the stage's database (placement estimates, after the stage's
+setup and hold repairs). It split 14 branches in its first pass and 2 in its second, and its
+third pass found nothing to split::
 
-No trial was globally routed, so the routed detour at the east edge is not yet shown to be
-gone, and the release 1.1 flow has not been run past the tree stage.
+    Tree pass 2: 2 clock branches over 60.0 ps and 0 clock leaves over 48.0 ps
+    Branch tree_1_branch_net_11: 67.4 ps at its loads; 8 of its 17 loads moved to tree_2_branch_2
+    Tree pass 3: 0 clock branches over 60.0 ps and 0 clock leaves over 48.0 ps
+    tree: 17145 clock pins, worst 62.8 ps, 0 over the 74 ps clock-path limit
+
+.. list-table:: Trial 8, clock arrival by group at SS, ps
+   :header-rows: 1
+
+   * - Group
+     - Earliest
+     - Latest
+     - Skew
+   * - ``clk`` flops
+     - 301.9
+     - 346.2
+     - 44.3
+   * - history memories
+     - 291.4
+     - 329.8
+     - 38.5
+   * - register files
+     - 325.2
+     - 335.4
+     - 10.2
+   * - all ``clk`` sinks
+     - 291.4
+     - 346.2
+     - 54.8
+
+At FF the latest ``clk`` sink comes at 251.5 ps with 44.7 ps of skew. The history memories
+still set the earliest sink and most of the skew.
