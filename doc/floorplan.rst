@@ -392,11 +392,13 @@ slowest stage left; the branches below it see 36 to 40 ps at their loads. The tr
 ps against its budget of 100.
 
 The channel roots, the trunk of 100 um stages, the tree-stage splits and the clock-path limit
-described above have been run only as far as the tree stage, in the trials of
-``runs/tree_trials.rst``, so the route6 column is still the last routed figure. Trial 7, which
-is the committed tree stage, reached its latest ``clk`` sink at 359.8 ps with 66.0 ps of skew on
-placement estimates, against 337.8 and 43.6 ps for the route6 tree at the same stage, and left
-one pin of the tree over the clock-path limit.
+described above were first run through detailed route and the ECO in run route7
+(``runs/route7.rst``), which did not reach a final layout, so the route6 column is still the
+last routed figure and the budget has no route7 column yet. At the tree stage route7 reached its
+latest ``clk`` sink at 346.2 ps with 54.8 ps of skew on placement estimates, against 337.8 and
+43.6 ps for the route6 tree at the same stage, with no pin of the tree over the clock-path
+limit (62.8 ps at worst). Its global route read 66.0 ps at worst, and the clock nets' guides no
+longer run round the register-file columns.
 
 Clock-path slew limit
 ~~~~~~~~~~~~~~~~~~~~~

@@ -1,0 +1,169 @@
+Seventh route of the full design: the release 1.1 clock tree
+=============================================================
+
+This run took the release 1.1 flow (commit ``c5bc003``, flow as in ``6d595aa``) from the
+placement to the final layout, with OpenROAD on 12 threads, and 14 for the detailed route. It
+ran in the project's build folder from a copy of the checkout, so that no stage script changed
+under a running session. The placement was run again, since its key follows the constraints,
+which now carry the clock-path slew limit. It is a development run: it was not made from a
+clean checkout with an empty build folder, and the sign-off was not run on it. Slack is in ps,
+at SS with 5% OCV unless a corner is named.
+
+Changes
+-------
+
+Against route6 (:doc:`route6`, the layout of release 1.0), the run carries these changes:
+
+* a root buffer in each of the five channels between memory columns, a trunk of 100 um stages
+  to the tree roots, and the tree builder's long-wire repair after the trunk
+  (:doc:`tree_trials`, trials 2 to 6);
+* the ECO's branch and leaf splits at the tree stage on placement estimates, with each copy
+  placed halfway from its buffer toward the loads it takes, up to four passes and a judging
+  pass after the last, and a stop on any tree pin over the 74 ps clock-path limit (trial 8);
+* clock nets named apart from their buffers where the tree stage makes them;
+* the ECO's setup and hold repairs ahead of its splits, whose nets keep only part of their
+  extracted wire (see below).
+
+Tree stage and global route
+---------------------------
+
+The tree stage split 14 branches and then 2, and left no pin over the limit (worst 62.8 ps on
+estimates). On the placement estimates the latest ``clk`` sink came at 346.2 ps with 54.8 ps of
+skew at SS (trial 8). The global route, with no overflow, read 66.0 ps at the worst tree pin on
+its own estimates, and no pin over the limit::
+
+    grt SS: setup WNS 15.5 ps, hold WNS 15.4 ps
+    grt FF: setup WNS 239.3 ps, hold WNS 1.8 ps
+    grt: 17145 clock pins, worst 66.0 ps, 0 over the 74 ps clock-path limit
+
+The detour round the register-file columns is gone at global route. Read from the guides of
+clock nets with at most eight pins, the longest against its pins' box is 48.5 um of guide for a
+31.8 um box (``clknet_5_18__leaf_clk_regs``). In route6's detailed route the same reading gave
+208.6 um for 92.7 um (``clknet_4_15_0_clk_regs``, the level-2 net that fed the east edge) and
+116.8 um for 60.6 um.
+
+Detailed route
+--------------
+
+The route took 1 h 38 min on 14 threads and left no marker. Its memory rose to 30 GB in the
+first minutes of the first iteration, to 38 GB by its end, and peaked at 43.5 GB (the router's
+own figure) in the second iteration, against 42.7 GB on 12 threads in the release 1.0 rebuild.
+What the router holds was not found in this run either.
+
+ECO
+---
+
+The first pass read the extracted detailed route, repaired before it split, and found one
+branch over 60 ps::
+
+    eco_1_before SS: setup WNS 6.3 ps, hold WNS 9.9 ps
+    eco_1_before FF: setup WNS 246.8 ps, hold WNS -0.9 ps
+    1 clock branches over 60.0 ps, 0 clock leaves over 48.0 ps and 0 signal nets over 280.0 ps
+    [INFO RSZ-0098] No setup violations found
+    [INFO RSZ-0046] Found 324 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 229 hold buffers.
+    Branch clknet_5_27__leaf_clk_regs: 62.7 ps at its loads; 3 of its 11 loads moved to eco_1_branch_1
+
+So the ECO still made one clock split, against none aimed for. Its route stopped on a pin
+without an access point (DRT-1231 at ``u_refbuf.ring_data[4][21]`` SE, whose net was then
+unrouted and routed again, as the stage provides). Both tries ended with 535 markers that the
+router did not clear from its fifth iteration to its 64th: 243 shorts (91 of them against VDD or
+VSS), 156 end-of-line keep-outs and 94 spacing markers, most of them on M2 and M3 in the
+southwest of the core. Route6's first ECO route left none. The cause was not found in this run.
+The pass's extraction read::
+
+    eco_1_after SS: setup WNS 6.0 ps, hold WNS 17.5 ps
+    eco_1_after FF: setup WNS 247.1 ps, hold WNS 5.8 ps
+
+The second pass took the wires off the 473 nets with markers, found no clock net over its
+limits, added 11 hold delay cells for 15 endpoints, and routed 499 nets again.
+
+The second pass's route was still running when the run was stopped for the session's end, with
+1,626 markers after its first iteration, so the run has no final layout, and no clock report,
+clock-slew check or sign-off was run on it. The ECO's figures and the final stage's could not be
+compared.
+
+ECO repair order
+----------------
+
+In run release1_0 the second ECO pass reported -0.6 ps at SS before its repairs, and its setup
+repair then reported RSZ-0098 (no setup violation). The pass was run again on release1_0's first
+ECO layout and extraction, in a session of its own with the same steps, to find why. The split
+of ``clknet_4_4_0_clk_regs`` moved one load to a new copy. The old branch nets kept their whole
+extracted wire but lost the moved pin's capacitance, the new nets had no wire at all, and the
+parent net did not see the copy's input, so the failing path's launch clock came 2.64 ps early
+(324.06 to 321.42 ps) and its slack read +2.09 ps against -0.55 ps. The same reading put FF hold
+at -45.3 ps (a launch clock 50.6 ps early behind the copy with no wire), against -3.4 ps on the
+extraction, and the hold repair added its 151 delay cells from there. Without the splits the
+same repair found the -0.55 ps endpoint, and with the repair ahead of the splits it fixed it
+with one threshold-voltage swap. The ECO now repairs before it splits (``flow/eco.tcl``), and
+the next pass's extraction times the splits. Estimating only the changed nets was tried in the
+same session and left them with no wire, so it was not taken.
+
+Stage times
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Threads
+   * - placement, run again for the constraints
+     - 11 min
+     - 12
+   * - tree stage
+     - 12 min
+     - 12
+   * - global route with its repairs
+     - 40 min
+     - 12
+   * - detailed route with its extraction
+     - 1 h 44 min
+     - 14
+   * - first ECO pass, with a second route try after DRT-1231
+     - 1 h 13 min
+     - 12
+
+The detailed route's router peaked at 43.5 GB, and the first ECO route at 42.5 GB (43.4 GB
+resident, read every 30 s).
+
+Before and after
+----------------
+
+.. list-table:: Route6 (release 1.0) against route7, SS unless named
+   :header-rows: 1
+
+   * - Figure
+     - Route6
+     - Route7
+   * - worst tree pin slew, tree stage estimate
+     - not measured (no limit then)
+     - 62.8 ps
+   * - worst tree pin slew, global route estimate
+     - not measured
+     - 66.0 ps
+   * - worst tree pin slew, final layout
+     - 125.3 ps SS, 124.0 TT, 126.9 FF (release 1.0 rebuild)
+     - not reached
+   * - latest ``clk`` sink and skew, tree stage estimate
+     - 337.8 and 43.6 ps
+     - 346.2 and 54.8 ps
+   * - latest ``clk`` sink and skew, final layout
+     - 333.8 and 57.7 ps (FF 247.8 and 56.0)
+     - not reached
+   * - ECO clock splits
+     - 6 branches and 6 leaves
+     - 1 branch in the first pass, none in the second
+   * - setup and hold WNS after the first ECO pass
+     - -0.6 and 7.8 ps; FF hold 3.1 after the second
+     - 6.0 and 17.5 ps; FF hold 5.8
+   * - router markers after the first ECO route
+     - 0
+     - 535
+   * - detailed route peak memory
+     - 42.7 GB (12 threads)
+     - 43.5 GB (14 threads)
+   * - cells after global route
+     - 113,814
+     - 113,842
