@@ -66,10 +66,11 @@ branch over 60 ps::
 
 So the ECO still made one clock split, against none aimed for. Its route stopped on a pin
 without an access point (DRT-1231 at ``u_refbuf.ring_data[4][21]`` SE, whose net was then
-unrouted and routed again, as the stage provides). Both tries ended with 535 markers that the
-router did not clear from its fifth iteration to its 64th: 243 shorts (91 of them against VDD or
-VSS), 156 end-of-line keep-outs and 94 spacing markers, most of them on M2 and M3 in the
-southwest of the core. Route6's first ECO route left none. The cause was not found in this run.
+unrouted and routed again, as the stage provides). The first try had 535 markers when it
+stopped, and the second went from 1,209 markers after its first iteration to the same 535 by
+its fifth, which it did not clear up to its 64th: 243 shorts (91 of them against VDD or
+VSS), 156 end-of-line keep-outs and 94 spacing markers, 419 of the 535 on M2 and M3, spread over the
+core. Route6's first ECO route left none. The cause was not found in this run.
 The pass's extraction read::
 
     eco_1_after SS: setup WNS 6.0 ps, hold WNS 17.5 ps

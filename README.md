@@ -85,7 +85,7 @@ source.
 | Clock tree | closed | route3: 413.0 ps insertion and 140.8 ps skew at SS. Release run: 365.8 ps and 85.1 ps. Route5: 379.1 ps and 101.7 ps, from east-edge branches whose wires went round the register-file columns. Route6: 333.8 ps and 57.7 ps, after the ECO split the branches whose loads saw over 60 ps (runs/route6.rst) |
 | Clock-path slew (release 1.1) | open | release 1.0's constraints set no limit on clock paths, and its worst tree pin, the input of an ECO copy at the east edge, has 125.3 ps at SS and 126.9 ps at FF, with 14 pins over 74 ps at SS (runs/release1_0.rst). The constraints now set 74 ps, and the tree stage stops on a pin over it. Route7: no pin over at the tree stage (62.8 ps) or at global route (66.0 ps), on estimates; its final layout was not reached, so `make clock-slew` has not passed on a routed release 1.1 layout (runs/route7.rst) |
 | Detailed route memory | open | 43.4 GB in route5's detailed route, and 44.2 GB in its ECO route and 45.3 GB in route6's first ECO route, on a machine of 47 GB; it follows neither the thread count nor the allocator (runs/closure_trials.rst). In the release 1.0 rebuild the detailed route peaked at 42.7 GB, its memory growing with the share of the area routed in the first iteration, from 3.9 to 38.2 GB; what the router holds is not found (runs/release1_0.rst). Route7: 43.5 GB in the detailed route on 14 threads, 42.5 GB in its first ECO route on 12 (runs/route7.rst) |
-| ECO route markers (release 1.1) | open | route7's first ECO route left 535 markers (243 shorts, 91 of them against VDD or VSS) that the router did not clear from its fifth iteration to its 64th, most on M2 and M3 in the southwest of the core; route6's left none. The cause is not found, and the second pass was still routing those nets when the run was stopped (runs/route7.rst) |
+| ECO route markers (release 1.1) | open | route7's first ECO route left 535 markers (243 shorts, 91 of them against VDD or VSS) that the router did not clear from its fifth iteration to its 64th, 419 of them on M2 and M3, spread over the core; route6's left none. The cause is not found, and the second pass was still routing those nets when the run was stopped (runs/route7.rst) |
 | Cancellation over the hop schedule | partly closed | the bench gives 25.70 dB over the mixed dwells and a rotation of 64 contexts; the model misses over part of the envelope (24.5 dB over 64 contexts on 12 seeds, 13.5 dB over revisits of 1.0 to 1.3 million slots) |
 
 ## Building and testing
