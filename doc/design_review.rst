@@ -249,7 +249,8 @@ those of ``runs/tree_trials.rst``, at the tree stage with placement estimates.
      - The trunk stages are now 100 um apart. The end buffer stays, since without it the
        trunk's last net read 79.7 ps at its loads (trial 5). The budget is taken again from
        the first routed run of release 1.1.
-     - trials 3 to 6; the clock report of the next full run (not yet run)
+     - trials 3 to 6; run route7's clock report on its final layout, 317.1 ps latest sink at
+       SS, 32.9 ps under the target (the budget by stage not taken apart)
    * - 2
      - A channel root's registers sit two stages below its input, about 90 ps, so each root
        must be moved up two or three levels, and each move hangs an unbuffered wire from a
@@ -267,8 +268,8 @@ those of ``runs/tree_trials.rst``, at the tree stage with placement estimates.
      - medium
      - The tree stage splits clock nets at 60 ps (branches) and 48 ps (leaves) on its
        estimates, and ``make clock-slew`` judges SS, TT and FF.
-     - trials 6 and 7 (one pin over at SS and at FF each); ``make clock-slew`` on the next
-       full run
+     - trials 6 and 7 (one pin over at SS and at FF each); the clock-slew check on run
+       route7's final layout, both modes: worst 59.1 ps at SS, 55.2 ps at FF
    * - 4
      - Nothing built the tree to the limit at the tree stage. ``repair_design`` skips clock
        nets, and the ECO's splits judged only nets whose loads are all buffers.

@@ -392,13 +392,14 @@ slowest stage left; the branches below it see 36 to 40 ps at their loads. The tr
 ps against its budget of 100.
 
 The channel roots, the trunk of 100 um stages, the tree-stage splits and the clock-path limit
-described above were first run through detailed route and the ECO in run route7
-(``runs/route7.rst``), which did not reach a final layout, so the route6 column is still the
-last routed figure and the budget has no route7 column yet. At the tree stage route7 reached its
-latest ``clk`` sink at 346.2 ps with 54.8 ps of skew on placement estimates, against 337.8 and
-43.6 ps for the route6 tree at the same stage, with no pin of the tree over the clock-path
-limit (62.8 ps at worst). Its global route read 66.0 ps at worst, and the clock nets' guides no
-longer run round the register-file columns.
+described above were first run to a final layout in run route7 (``runs/route7.rst``), a
+development run that was not signed off. At the tree stage it reached its latest ``clk`` sink at
+346.2 ps with 54.8 ps of skew on placement estimates, against 337.8 and 43.6 ps for the route6
+tree at the same stage, with no pin of the tree over the clock-path limit (62.8 ps at worst), and
+the clock nets' guides at global route no longer run round the register-file columns. On the
+final layout with its extracted parasitics the latest ``clk`` sink comes at 317.1 ps with 59.0 ps
+of skew at SS (232.1 and 50.4 ps at FF), and the worst tree pin reads 59.1 ps at SS. The route7
+column of the budget is not filled in, since its latest path was not taken apart by stage.
 
 Clock-path slew limit
 ~~~~~~~~~~~~~~~~~~~~~

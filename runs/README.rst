@@ -273,10 +273,10 @@ uncertainty, in ps. A record of each run that decided something follows the tabl
      - not run
      - not read
    * - Route7: release 1.1 flow from the placement, tree built to the clock-path limit, ECO repairing before it splits (:doc:`route7`)
-     - second ECO pass, stopped
-     - 6.0 (first ECO pass)
+     - final layout, GDS, clock report and clock-slew check; no sign-off
+     - 7.9
      - 0
-     - 5.8 (FF, first ECO pass)
+     - 7.6 (FF)
      - 0
-     - 535 markers after the first ECO route
+     - 0 router markers (535 after the first ECO route)
      - not read

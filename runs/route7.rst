@@ -79,10 +79,53 @@ The pass's extraction read::
 The second pass took the wires off the 473 nets with markers, found no clock net over its
 limits, added 11 hold delay cells for 15 endpoints, and routed 499 nets again.
 
-The second pass's route was still running when the run was stopped for the session's end, with
-1,626 markers after its first iteration, so the run has no final layout, and no clock report,
-clock-slew check or sign-off was run on it. The ECO's figures and the final stage's could not be
-compared.
+The second pass's route cleared every marker, and the final stage read the same figures as the
+ECO's last extraction, to the tenth of a picosecond, with no SPEF node dropped (no STA-1652
+warning, against 4,004 in release1_0's ECO)::
+
+    0 router markers left after ECO pass 2, listed in build/pcc/reports/eco_2_drc.rpt
+    eco_2_after SS: setup WNS 7.9 ps, hold WNS 17.3 ps
+    eco_2_after FF: setup WNS 247.2 ps, hold WNS 7.6 ps
+    final SS: setup WNS 7.9 ps, hold WNS 17.3 ps
+    final FF: setup WNS 247.2 ps, hold WNS 7.6 ps
+
+Final layout
+------------
+
+``scripts/clock_report.tcl`` and ``scripts/clock_slew.tcl`` were run on the final layout with
+its extracted parasitics, called directly, since the run was not a ``make signoff``. The clock
+report at SS::
+
+    group                   sinks earliest     mean   latest     skew
+    clk flops               15631    270.5    298.0    317.1     46.6  ok
+    axi_clk flops              88    310.9    312.4    314.3      3.5  ok
+    history memories            4    258.0    281.6    302.2     44.2  ok
+    register files             24    294.7    301.6    311.6     16.9  ok
+    context memories            2    309.0    310.5    311.9      2.9  ok
+    clk, all sinks          15661    258.0    298.0    317.1     59.0  ok
+
+At FF the latest ``clk`` sink comes at 232.1 ps with 50.4 ps of skew. The clock-slew check read
+17,147 pins and passed at every corner in both modes, with no pin over 74 ps and the same
+worst pins in shift mode:
+
+.. list-table:: Worst clock tree pin on the final layout, both modes
+   :header-rows: 1
+
+   * - Corner
+     - Pin
+     - Slew (ps)
+   * - SS
+     - ``clkbuf_leaf_1_clk_regs/A``
+     - 59.1
+   * - TT
+     - ``clkbuf_leaf_172_clk_regs/A``
+     - 54.1
+   * - FF
+     - ``clkbuf_leaf_172_clk_regs/A``
+     - 55.2
+
+The sign-off and the project's other checks were not run on this layout, and the latency budget
+was not taken apart by stage.
 
 ECO repair order
 ----------------
@@ -125,6 +168,12 @@ Stage times
    * - first ECO pass, with a second route try after DRT-1231
      - 1 h 13 min
      - 12
+   * - second ECO pass
+     - 49 min
+     - 12
+   * - final layout, GDS and the two timing views
+     - 4 min
+     - 12
 
 The detailed route's router peaked at 43.5 GB, and the first ECO route at 42.5 GB (43.4 GB
 resident, read every 30 s).
@@ -146,13 +195,22 @@ Before and after
      - 66.0 ps
    * - worst tree pin slew, final layout
      - 125.3 ps SS, 124.0 TT, 126.9 FF (release 1.0 rebuild)
-     - not reached
+     - 59.1 ps SS, 54.1 TT, 55.2 FF
    * - latest ``clk`` sink and skew, tree stage estimate
      - 337.8 and 43.6 ps
      - 346.2 and 54.8 ps
    * - latest ``clk`` sink and skew, final layout
      - 333.8 and 57.7 ps (FF 247.8 and 56.0)
-     - not reached
+     - 317.1 and 59.0 ps (FF 232.1 and 50.4)
+   * - history memories, register files, context memories, latest at SS
+     - 312.1, 330.1 and 301.7 ps
+     - 302.2, 311.6 and 311.9 ps
+   * - setup and hold WNS, final layout
+     - 0.5 and 21.0 ps; FF 226.2 and 3.1
+     - 7.9 and 17.3 ps; FF 247.2 and 7.6
+   * - ECO figure against final figure
+     - 14 ps apart on the trunk and memory clocks (4,004 STA-1652)
+     - equal (no STA-1652)
    * - ECO clock splits
      - 6 branches and 6 leaves
      - 1 branch in the first pass, none in the second
@@ -168,3 +226,9 @@ Before and after
    * - cells after global route
      - 113,814
      - 113,842
+   * - cells after the ECO, before fill
+     - 114,262 (sign-off's count)
+     - 114,154 (the ECO's count)
+   * - power
+     - 196.9 mW (sign-off)
+     - not run

@@ -20,7 +20,7 @@ light blue, lock detector yellow, register port pink and purple, the rest grey.
 | Release or run | Commit | Verdict |
 |---|---|---|
 | **Release 1.0**: the layout of run route6, remade from an empty build folder (runs/release1_0.rst) | `ff3c19d` (flow change `b0e6b7b`), RTL prefix `ef5d52641cb0f887` | SIGNOFF PASS: 28 passed with `make signoff` from a clean checkout, every own check passing; `signoff run --release` SIGNOFF PASS, 29 passed, on route6's layout at `45e8e12` |
-| Release 1.1, in progress | `4822f42` and later | not signed off. Development run route7 (runs/route7.rst, flow of `6d595aa`) took the new tree through detailed route and the ECO: no tree pin over the clock-path limit at the tree stage or at global route, one ECO clock split, and 535 router markers that its first ECO route could not clear; the sign-off was not run on it |
+| Release 1.1, in progress | `4822f42` and later | not signed off. Development run route7 (runs/route7.rst, flow of `6d595aa`) took the new tree to a final layout: 317.1 ps latest clk sink and 59.0 ps skew at SS, worst clock tree pin 59.1 ps, setup +7.9 ps and FF hold +7.6 ps, ECO and final figures equal, one ECO clock split. The sign-off was not run on it, and it was not built from a clean checkout |
 | route6 (runs/route6.rst) | `45e8e12` (flow change `b0e6b7b`), same RTL | SIGNOFF PASS: 28 passed; `--release` 29 passed |
 | route5 (runs/route5.rst) | `44d1dd0`, same RTL | SIGNOFF PASS: 28 passed; the own clock report missed |
 | First release run (runs/release1.rst) | `dd15be1`, same RTL | SIGNOFF FAIL: 22 passed; failed rtl, routing, ir, slack; open clocks, electrical. No release was made from it |
@@ -83,9 +83,9 @@ source.
 | RTL comparison | closed | release run: 20 bits of `u_echo.turns` unmatched. Route5: none, with synthesis keeping registers out of ROM read ports |
 | ECO memory | closed | route5's first ECO pass, routing in the repair session, was ended out of memory at 46.7 GB; each ECO pass now routes in a session of its own, which peaked at 44.2 GB. Route6's ECO routes peaked at 45.3 and 42.8 GB |
 | Clock tree | closed | route3: 413.0 ps insertion and 140.8 ps skew at SS. Release run: 365.8 ps and 85.1 ps. Route5: 379.1 ps and 101.7 ps, from east-edge branches whose wires went round the register-file columns. Route6: 333.8 ps and 57.7 ps, after the ECO split the branches whose loads saw over 60 ps (runs/route6.rst) |
-| Clock-path slew (release 1.1) | open | release 1.0's constraints set no limit on clock paths, and its worst tree pin, the input of an ECO copy at the east edge, has 125.3 ps at SS and 126.9 ps at FF, with 14 pins over 74 ps at SS (runs/release1_0.rst). The constraints now set 74 ps, and the tree stage stops on a pin over it. Route7: no pin over at the tree stage (62.8 ps) or at global route (66.0 ps), on estimates; its final layout was not reached, so `make clock-slew` has not passed on a routed release 1.1 layout (runs/route7.rst) |
+| Clock-path slew (release 1.1) | open | release 1.0's constraints set no limit on clock paths, and its worst tree pin, the input of an ECO copy at the east edge, has 125.3 ps at SS and 126.9 ps at FF, with 14 pins over 74 ps at SS (runs/release1_0.rst). The constraints now set 74 ps, and the tree stage stops on a pin over it. Route7's final layout: no pin over in either mode, worst 59.1 ps SS, 54.1 TT, 55.2 FF (runs/route7.rst). Open until a release 1.1 build passes `make signoff` |
 | Detailed route memory | open | 43.4 GB in route5's detailed route, and 44.2 GB in its ECO route and 45.3 GB in route6's first ECO route, on a machine of 47 GB; it follows neither the thread count nor the allocator (runs/closure_trials.rst). In the release 1.0 rebuild the detailed route peaked at 42.7 GB, its memory growing with the share of the area routed in the first iteration, from 3.9 to 38.2 GB; what the router holds is not found (runs/release1_0.rst). Route7: 43.5 GB in the detailed route on 14 threads, 42.5 GB in its first ECO route on 12 (runs/route7.rst) |
-| ECO route markers (release 1.1) | open | route7's first ECO route left 535 markers (243 shorts, 91 of them against VDD or VSS) that the router did not clear from its fifth iteration to its 64th, 419 of them on M2 and M3, spread over the core; route6's left none. The cause is not found, and the second pass was still routing those nets when the run was stopped (runs/route7.rst) |
+| ECO route markers (release 1.1) | open | route7's first ECO route left 535 markers (243 shorts, 91 of them against VDD or VSS) that the router did not clear from its fifth iteration to its 64th, 419 of them on M2 and M3, spread over the core; route6's left none. The second pass routed those nets again and left none, so the final layout is clean, but the cause is not found (runs/route7.rst) |
 | Cancellation over the hop schedule | partly closed | the bench gives 25.70 dB over the mixed dwells and a rotation of 64 contexts; the model misses over part of the envelope (24.5 dB over 64 contexts on 12 seeds, 13.5 dB over revisits of 1.0 to 1.3 million slots) |
 
 ## Building and testing
