@@ -124,8 +124,10 @@ worst pins in shift mode:
      - ``clkbuf_leaf_172_clk_regs/A``
      - 55.2
 
-The sign-off and the project's other checks were not run on this layout, and the latency budget
-was not taken apart by stage.
+``make cell-mix`` (hold delay cells 1.9% of the cell area, SLVT 4.2% of 114,136 cells) and
+``make check-floorplan-final`` passed on it as well. The sign-off, the scan and reset
+simulations and the views were not run on this layout, and the latency budget was not taken
+apart by stage.
 
 ECO repair order
 ----------------
