@@ -6,6 +6,9 @@ export TMPDIR := /tmp
 
 BUILD ?= build/pcc
 THREADS := 12
+# The detailed route alone runs on 14 threads, as run route7's did; the thread count is in no stage key, and a
+# router's result may follow it
+ROUTE_THREADS := 14
 RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
 export BUILD_DIR := $(BUILD)

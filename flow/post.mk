@@ -23,7 +23,7 @@ $(BUILD)/grt.odb: $(BUILD)/cts.odb FORCE
 	$(call stage,grt,$(GRT_KEY),$(OPENROAD) flow/grt.tcl)
 
 $(BUILD)/route.odb: $(BUILD)/grt.odb FORCE
-	$(call stage,route,$(ROUTE_KEY),$(OPENROAD) flow/route.tcl)
+	$(call stage,route,$(ROUTE_KEY),$(subst -threads $(THREADS),-threads $(ROUTE_THREADS),$(OPENROAD)) flow/route.tcl)
 
 # Two ECO passes, the second on the extracted layout of the first. Each repairs in one session and routes in
 # another, so that the router does not share the machine's memory with the timing data.
