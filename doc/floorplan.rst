@@ -334,30 +334,37 @@ extracted parasitics, on the path to the latest sink. Every stage is a SLVT ``BU
      - Budget
      - Route3, latest sink
      - Route6, latest sink
+     - Route7, latest sink
    * - clock pin and its wire
      - 5
      - 4.5
      - 3.8
+     - 3.9
    * - trunk from the southwest corner to the tree root, about 185 um
      - 100
      - 112.0 (two stages 100 um apart and the root)
      - 121.8 (five buffers up to the root's input)
+     - 125.5 (five buffers up to the root's input)
    * - tree levels
      - 125
      - 129.9 (five)
      - 144.7 (four, one of them the ECO's copy of a level-4 buffer at the east edge)
+     - 116.1 (four, levels 0, 1, 2 and 4, from the root at (148.8, 90.2) um to (35.3, 53.2) um)
    * - branch to the leaf buffer
      - 40
      - 81.5
      - 33.3
+     - 39.1
    * - leaf buffer to the sink
      - 40
      - 98.1
      - 30.2
+     - 32.5
    * - total
      - 310
      - 426.0 (428.3 at the clock pin)
      - 333.8
+     - 317.1
 
 The trunk and the tree levels are near their budget, and the last two stages took 180 ps
 against 80. Their wires ran around the register files at the east edge, so the tree now
@@ -398,8 +405,16 @@ development run that was not signed off. At the tree stage it reached its latest
 tree at the same stage, with no pin of the tree over the clock-path limit (62.8 ps at worst), and
 the clock nets' guides at global route no longer run round the register-file columns. On the
 final layout with its extracted parasitics the latest ``clk`` sink comes at 317.1 ps with 59.0 ps
-of skew at SS (232.1 and 50.4 ps at FF), and the worst tree pin reads 59.1 ps at SS. The route7
-column of the budget is not filled in, since its latest path was not taken apart by stage.
+of skew at SS (232.1 and 50.4 ps at FF), and the worst tree pin reads 59.1 ps at SS. Its latest
+``clk`` sink is a flop of the receive input register, ``rx_q_pin[4]``, near the west edge, on
+leaf ``clknet_leaf_58_clk_regs`` at (7.3, 71.0) um; the route7 column of the budget takes that
+path apart at each buffer's input, on route7's final layout with its extracted parasitics at SS.
+The tree levels and the branch now fit their budgets, and the trunk is still 25.5 ps over its
+100 ps. Its four buffers stand 80, 79 and 84 um apart by Manhattan distance, and the last, at
+(148.8, 108.5) um, feeds two root buffers, ``clkbuf_regs_0_clk`` 19 um south of it and
+``clkbuf_0_clk`` 20 um north. The path from the pin to the register tree's root thus runs about
+262 um, where the pin and that root are 227 um apart, and the fourth buffer's input sees 36.6
+ps of slew.
 
 Clock-path slew limit
 ~~~~~~~~~~~~~~~~~~~~~

@@ -6,7 +6,8 @@ placement to the final layout, with OpenROAD on 12 threads, and 14 for the detai
 ran in the project's build folder from a copy of the checkout, so that no stage script changed
 under a running session. The placement was run again, since its key follows the constraints,
 which now carry the clock-path slew limit. It is a development run: it was not made from a
-clean checkout with an empty build folder, and the sign-off was not run on it. Slack is in ps,
+clean checkout with an empty build folder. The sign-off was run on its layout afterwards (Sign-off
+and views). Slack is in ps,
 at SS with 5% OCV unless a corner is named.
 
 Changes
@@ -89,6 +90,11 @@ warning, against 4,004 in release1_0's ECO)::
     final SS: setup WNS 7.9 ps, hold WNS 17.3 ps
     final FF: setup WNS 247.2 ps, hold WNS 7.6 ps
 
+``scripts/clock_report.tcl`` was also run on the ECO's own layout and extraction
+(``CLOCK_DB=build/pcc/eco.odb``, which reads ``eco_SS.spef`` and ``eco_FF.spef``). It gave the
+final layout's table below to the tenth of a picosecond at both corners: latest ``clk`` sink
+317.1 ps with 59.0 ps of skew at SS, and 232.1 and 50.4 ps at FF.
+
 Final layout
 ------------
 
@@ -125,9 +131,60 @@ worst pins in shift mode:
      - 55.2
 
 ``make cell-mix`` (hold delay cells 1.9% of the cell area, SLVT 4.2% of 114,136 cells) and
-``make check-floorplan-final`` passed on it as well. The sign-off, the scan and reset
-simulations and the views were not run on this layout, and the latency budget was not taken
-apart by stage.
+``make check-floorplan-final`` passed on it as well.
+
+Sign-off and views
+------------------
+
+``make signoff`` was then run on this layout from a copy of the checkout at ``5baec1f``, whose
+stage keys equal route7's, so that no stage was built again. It gave::
+
+    SIGNOFF PASS pcc: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+The lock check did not apply because the copy had no reference lock beside it; every other class
+passed, the record check included, and every own check passed beside it, each self-test failing
+on its bad input: ``scan-sim`` (8 chains, 15,719 flops), ``reset-sim``, ``clock-report``,
+``clock-slew`` (six sessions, 0 pins over), ``cell-mix`` and ``check-floorplan-final``. The
+sign-off's figures:
+
+.. list-table:: Sign-off figures of route7's layout
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - setup WNS, func
+     - 7.9 ps SS, 200.0 ps TT, 249.0 ps FF
+   * - hold WNS, func
+     - 17.3 ps SS, 13.8 ps TT, 7.6 ps FF
+   * - port skew of ``clk``
+     - 22.5 ps SS, 16.3 ps TT, 15.2 ps FF (limit 46.3 ps)
+   * - clock pin slew at TT
+     - 43.4 ps (limit 60 ps)
+   * - worst signal slew and load
+     - 276.1 ps and 18.1 fF (limits 320 ps and 23.04 fF)
+   * - power at SS, sustained workload
+     - 197.0 mW: clock tree 12.4, flops 20.1, combinational logic 15.0, memories 149.5;
+       leakage 4.2
+   * - static drop at SS
+     - 2.02% on VDD (register file ``ring[4]``), 2.71% on VSS (``ring[5]``), limit 3%
+   * - cells placed
+     - 114,136 (99,645 logic cells at synthesis, buffers and ties aside)
+   * - RTL against the netlist
+     - 15,925 of 16,049 registers proved; 124 compare points rest on 64 random runs of
+       20,000 cycles with no difference
+
+``make views`` and ``make views-selftest`` passed on the same layout. Each mode's constraints
+read cleanly in plain OpenSTA at SS and FF::
+
+    Views check: PASS, func mode at SS reads cleanly; setup WNS 7.9 ps, hold WNS 17.3 ps
+    Views check: PASS, func mode at FF reads cleanly; setup WNS 248.9 ps, hold WNS 7.6 ps
+    Views check: PASS, shift mode at SS reads cleanly; setup WNS 5601.7 ps, hold WNS 22.8 ps
+    Views check: PASS, shift mode at FF reads cleanly; setup WNS 5739.9 ps, hold WNS 7.6 ps
+
+Both Liberty views give the outline's area, 50,808.38 um2. ``scan_en`` reaches its farthest pin
+after 2,626.9 ps at SS and its nearest after 51.0 ps at FF (doc/integration.rst, Scan). The
+latency budget's route7 column takes the latest path apart by stage (doc/floorplan.rst, Clock
+tree).
 
 ECO repair order
 ----------------
@@ -180,6 +237,17 @@ Stage times
 The detailed route's router peaked at 43.5 GB, and the first ECO route at 42.5 GB (43.4 GB
 resident, read every 30 s).
 
+The first ECO route's log (``build/pcc/logs/eco.log``) shows where that memory comes. Each try
+read the guides of all 115,000 nets (1,131,562 guides) and assigned tracks to 886,291
+wires, at 3.4 GB, and in its first iteration visited every part of the core, although only the
+nets of 229 new cells and the unrouted ones had to be routed. The memory then rose as in a full
+route, to 16.9 GB at 10% of that iteration, 33.4 GB at 20% and 40.2 GB at 40%, with 260 markers
+at most. The first try stopped on DRT-1231 at about half the iteration with the router reporting
+25.9 GB still held, and the second try began there and peaked at 42.5 GB. So the memory follows
+the share of the core that the router's first iteration has visited, not the number of nets that
+it routes or the markers it finds. What the router keeps for each visited region is not shown in
+its log, and was not found.
+
 Before and after
 ----------------
 
@@ -228,9 +296,9 @@ Before and after
    * - cells after global route
      - 113,814
      - 113,842
-   * - cells after the ECO, before fill
-     - 114,262 (sign-off's count)
-     - 114,154 (the ECO's count)
+   * - cells placed, sign-off's count
+     - 114,262
+     - 114,136
    * - power
      - 196.9 mW (sign-off)
-     - not run
+     - 197.0 mW (sign-off)
