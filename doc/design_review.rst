@@ -250,7 +250,9 @@ those of ``runs/tree_trials.rst``, at the tree stage with placement estimates.
        trunk's last net read 79.7 ps at its loads (trial 5). The budget is taken again from
        the first routed run of release 1.1.
      - trials 3 to 6; run route7's clock report on its final layout, 317.1 ps latest sink at
-       SS, 32.9 ps under the target (the budget by stage not taken apart)
+       SS, 32.9 ps under the target. Taken apart by stage (:doc:`floorplan`, route7 column),
+       the trunk still takes 125.5 ps against its 100, and the tree levels (116.1 ps) and the
+       branch and leaf (39.1 and 32.5 ps) make up for it
    * - 2
      - A channel root's registers sit two stages below its input, about 90 ps, so each root
        must be moved up two or three levels, and each move hangs an unbuffered wire from a

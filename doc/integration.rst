@@ -8,17 +8,17 @@ in straps on M9, on which bumps are assumed to land directly. Its signals use M1
 see at the ports and registers is specified in :doc:`interface`, and the block's floorplan and
 tree are described in :doc:`floorplan`.
 
-Release 1.0 (commit ``ff3c19d``) is the layout of run route6, remade from an empty build folder
-with the same figures (``runs/release1_0.rst``). The figures on this page come from run route6
-(``runs/route6.rst``). It
-took commit ``b0e6b7b``, which keeps the RTL of the release run and changes only the ECO from
-route5, and ran the whole sign-off and the project's own checks from a clean checkout. The
-stages from synthesis to the detailed route were not run again, because their inputs matched
-those of route5's databases in the build folder. The sign-off gives SIGNOFF PASS with 28 classes
-passed, and every one of the project's own checks passes beside it. ``signoff run --release``
-was then run on the same layout, with route6's figures recorded (commit ``45e8e12``), and gave
-SIGNOFF PASS, so the release bars pass on this layout. Each table names the run and the report
-or command that it comes from.
+This page describes release 1.1, whose clock tree is built to a slew limit on every clock
+path. The figures on it come from run route7 (``runs/route7.rst``), the development run of the
+release 1.1 flow, whose layout the release 1.1 build made again from an empty build folder
+(``runs/release1_1.rst``), where ``make signoff`` with the release bars gave SIGNOFF PASS with 29
+classes passed and every own check passing. On route7's layout, ``make signoff`` from the build
+folder gave
+SIGNOFF PASS with 28 classes passed and every one of the project's own checks passing, and
+``make views`` and ``make views-selftest`` passed. Each table names the run and the report or
+command that it comes from. Release 1.0 (commit ``ff3c19d``, the layout of run route6,
+``runs/release1_0.rst``) has the same RTL, outline, pins and grid; its tree and figures differ as
+:doc:`floorplan` (Clock tree) and the runs record.
 
 One requirement is still open. The reference model misses the specification's 25 dB of
 cancellation over part of the service envelope, as ``signoff/pending`` (row
@@ -28,9 +28,9 @@ Views
 -----
 
 ``make views`` builds the final layout if it is not up to date and collects the hand-off views
-in ``build/pcc/views``. None of them is kept in the repository. The sizes are those of release
-1.0, from ``make views`` on a clean checkout of ``ff3c19d`` after its ``make signoff``
-(``runs/release1_0.rst``); ``make views-selftest`` passed on the same layout.
+in ``build/pcc/views``. None of them is kept in the repository. The sizes are those of
+route7's layout, from ``make views`` after its ``make signoff``; ``make views-selftest`` passed
+on the same layout.
 
 .. list-table::
    :header-rows: 1
@@ -42,7 +42,7 @@ in ``build/pcc/views``. None of them is kept in the repository. The sizes are th
    * - ``pcc.gds``
      - layout, with the kit's cell layouts as instances
      - final stage, streamed by KLayout from the DEF
-     - 208,720,856
+     - 208,639,696
    * - ``pcc.lef``
      - abstract, pins and an obstruction over the whole outline on M1 to M9
      - final stage (``write_abstract_lef -bloat_occupied_layers``)
@@ -50,28 +50,28 @@ in ``build/pcc/views``. None of them is kept in the repository. The sizes are th
    * - ``pcc.v``
      - flat netlist, fill and tap cells included
      - final stage
-     - 40,618,113
+     - 40,663,663
    * - ``pcc_SS.spef``, ``pcc_FF.spef``
      - extracted parasitics, identical because the kit has one set of extraction rules
      - final stage (OpenRCX)
-     - 219,648,006 each
+     - 219,520,811 each
    * - ``pcc_SS.lib``, ``pcc_FF.lib``
      - timing models of the functional mode, one corner each
      - final stage (``flow/liberty.tcl``, one session a corner)
-     - 176,849 and 176,653
+     - 177,005 and 176,808
    * - ``pcc_func.sdc``, ``pcc_shift.sdc``
      - constraints of each mode, with the port delays resolved for the routed tree
      - ``flow/views.tcl``
-     - 106,738 and 108,518
+     - 107,644 and 108,114
    * - ``pcc_scan_chains.txt``
      - order of the flops in each scan chain, from scan input to scan output
      - placement stage
      - 644,105
 
-In release 1.0 the Liberty views give the cell an area of 28,091.6 um2, the area of the
-instances that the timing model counts. Budget the block by its outline, 285.12 by 178.20 um
-(50,808.4 um2). From the commit after ``ff3c19d`` the final stage writes the outline's area into
-both views.
+Both Liberty views give the cell the area of its outline, 285.12 by 178.20 um (50,808.38 um2),
+which the final stage writes into them (``flow/liberty.tcl``). Release 1.0's views gave 28,091.6
+um2, the area of the instances that the timing model counts; budget that release by its outline
+as well.
 
 The project's constraints (``constraints/func.sdc`` and ``shift.sdc``) place each port
 delay against the mean clock arrival at the block's registers through a helper of the sign-off
@@ -81,7 +81,7 @@ back with ``write_sdc``. Each port delay then names the register nearest the mea
 at both corners (``-reference_pin``), so the written files need nothing but the netlist and the
 kit's Liberty. The script fails if any port delay is left without a reference register. Because
 the register is chosen over both corners together, it can differ from the one that the sign-off
-tool picks one corner at a time. In route6 it was within 0.1 ps of the mean at both corners.
+tool picks one corner at a time. In route7 it was within 0.1 ps of the mean at both corners.
 
 ``make views`` then reads each written file in a plain ``sta`` session, with ``pcc.v``, the
 kit's Liberty of the corner and ``pcc_CORNER.spef`` (``flow/views_check.tcl``). The check
@@ -89,9 +89,9 @@ refuses any ``source`` command, fails on any warning or error while the file is 
 where ``check_setup`` finds a clock or a port delay missing or a combinational loop. The target
 ``views-selftest`` shows that it fails on ``constraints/func.sdc`` and on a written file with one
 constraint on a port that does not exist. Both ``make views`` and ``views-selftest`` passed on
-the layout of route6.
+the layout of route7.
 
-.. list-table:: Plain ``sta`` read of the written constraints (``make views``, route6)
+.. list-table:: Plain ``sta`` read of the written constraints (``make views``, route7)
    :header-rows: 1
 
    * - Mode
@@ -103,29 +103,29 @@ the layout of route6.
    * - ``func``
      - SS
      - no warning
-     - 0.5
-     - 21.0
+     - 7.9
+     - 17.3
      - 0
    * - ``func``
      - FF
      - no warning
-     - 230.2
-     - 3.1
+     - 248.9
+     - 7.6
      - 0
    * - ``shift``
      - SS
      - no warning
-     - 5,617.5
-     - 26.1
+     - 5,601.7
+     - 22.8
      - 1,184
    * - ``shift``
      - FF
      - no warning
-     - 5,738.1
-     - 3.1
+     - 5,739.9
+     - 7.6
      - 1,184
 
-The setup slack at SS and the hold slacks in ``func`` equal those of route6's sign-off. In shift
+The setup slack at SS and the hold slacks in ``func`` equal those of route7's sign-off. In shift
 mode ``scan_en`` is held high, and OpenSTA then passes no clock through the kit's clock gate, so the
 1,184 registers behind the four clock gates launch and capture nothing there. The 1,184
 endpoints that only they feed are left untimed in plain OpenSTA. The check accepts an
@@ -140,7 +140,8 @@ Pins
 
 Each port is registered next to its pin, and each output comes straight from a flop. Pins on
 the north and south edges are on M5, pins on the west and east edges on M4. Positions are from
-the lower left corner of the outline, as ``pcc.lef`` of route6 gives them.
+the lower left corner of the outline, as ``pcc.lef`` of route7 gives them (the same as
+route6's).
 
 .. list-table::
    :header-rows: 1
@@ -183,22 +184,23 @@ Clocks
 
 ``clk`` enters at the southwest corner of the south edge. A trunk of SLVT ``BUFx16f`` buffers
 carries it north and east to the roots of its tree, because the memories and most of the datapath
-lie to the north and east. In route6 the trunk has 2 buffers over 95.8 um and ends at
-(69.6, 40.0) um. ``axi_clk`` enters beside it and has a separate trunk and tree, delayed at its
+lie to the north and east. In route7 the trunk has 4 buffers, 80, 79 and 84 um apart, and ends
+at (148.8, 108.5) um between two root buffers 19 um south and 20 um north of it. ``axi_clk`` enters beside it and has a separate trunk and tree, delayed at its
 root so that the registers that cross between the clocks are clocked within 15 ps of each other.
 Inside the block the crossings are timed as ordinary paths with both pins' rising edges aligned, so
 you must deliver ``axi_clk`` with its rising edge at the pin on every second rising edge of
 ``clk``. Skew between the two pins comes out of the crossing paths' hold slack at FF, which
-``make views`` gives as 21.5 ps from ``axi_clk`` to ``clk`` and 51.7 ps from ``clk`` to ``axi_clk``
-in route6. ``clk`` can therefore arrive at most 21.5 ps after ``axi_clk``, and ``axi_clk``
-at most 51.7 ps after ``clk``. The crossings have 290.3 ps or more of setup slack at SS.
+``make views`` gives as 10.6 ps from ``axi_clk`` to ``clk`` and 33.4 ps from ``clk`` to ``axi_clk``
+in route7 (route6: 21.5 and 51.7 ps). ``clk`` can therefore arrive at most 10.6 ps after
+``axi_clk``, and ``axi_clk`` at most 33.4 ps after ``clk``. The crossings have 345.1 ps or more of
+setup slack at SS.
 
 The port budgets count from the mean clock arrival at the block's registers. You must clock the
 chip's registers that exchange data with ``pcc`` at that time, that is at your latency to
 the ``clk`` pin plus the figures below, or take the difference out of the budgets. The Liberty
 views carry the block's tree in their arcs, so a chip timed with them sees this directly.
 
-.. list-table:: Insertion delay that the chip must match (``make views``, route6)
+.. list-table:: Insertion delay that the chip must match (``make views``, route7)
    :header-rows: 1
 
    * - Clock
@@ -208,51 +210,57 @@ views carry the block's tree in their arcs, so a chip timed with them sees this 
      - FF (ps)
    * - ``clk``
      - ``func``
-     - ``u_predictor.product[37]$_DFF_P_``
-     - 298.7
-     - 213.5
+     - ``u_filter.half_k1_low[4][5]$_DFF_P_``
+     - 297.9
+     - 213.2
    * - ``clk``
      - ``shift``
-     - ``u_predictor.acc_high[13]$_SDFFE_PP0P_``
-     - 299.4
-     - 214.6
+     - ``u_filter.half_k1_high[4][4]$_DFF_P_``
+     - 298.4
+     - 213.7
    * - ``axi_clk``
      - both
      - ``u_axil.request_data[7]$_DFFE_PP_``
-     - 285.7
-     - 190.8
+     - 312.4
+     - 209.2
 
 The clock report gives the arrival at each sink of the routed tree with its extracted
 parasitics, midway between early and late, grouped into the flops of each clock and the three
 kinds of memory. Each group is judged against the specification's 350 ps of insertion and 80 ps
 of skew. You renew it with ``make clock-report``, which writes
 ``build/pcc/reports/clock_report.txt``. The excerpt below is from the final layout of
-route6::
+route7::
 
     SS
       group                   sinks earliest     mean   latest     skew
-      clk flops               15631    276.1    298.6    333.8     57.7  ok
-      axi_clk flops              88    284.4    285.7    287.7      3.2  ok
-      history memories            4    279.9    294.7    312.1     32.2  ok
-      register files             24    302.1    318.0    330.1     28.0  ok
-      context memories            2    301.4    301.6    301.7      0.4  ok
-      clk, all sinks          15661    276.1    298.7    333.8     57.7  ok
+      clk flops               15631    270.5    298.0    317.1     46.6  ok
+      axi_clk flops              88    310.9    312.4    314.3      3.5  ok
+      history memories            4    258.0    281.6    302.2     44.2  ok
+      register files             24    294.7    301.6    311.6     16.9  ok
+      context memories            2    309.0    310.5    311.9      2.9  ok
+      clk, all sinks          15661    258.0    298.0    317.1     59.0  ok
     FF
       group                   sinks earliest     mean   latest     skew
-      clk flops               15631    191.8    213.5    247.8     56.0  ok
-      axi_clk flops              88    189.4    190.8    192.4      3.1  ok
-      history memories            4    196.7    208.8    223.3     26.7  ok
-      register files             24    220.1    229.1    241.1     21.1  ok
-      context memories            2    213.7    214.1    214.4      0.7  ok
-      clk, all sinks          15661    191.8    213.5    247.8     56.0  ok
+      clk flops               15631    192.3    213.1    232.1     39.8  ok
+      axi_clk flops              88    207.6    209.1    210.8      3.2  ok
+      history memories            4    181.7    202.1    214.3     32.6  ok
+      register files             24    208.2    213.7    219.6     11.4  ok
+      context memories            2    222.4    222.4    222.4      0.0  ok
+      clk, all sinks          15661    181.7    213.1    232.1     50.4  ok
 
 Each register file has a read and a write clock pin, both on ``clk``, so the 12 files give 24
 sinks. The latest column is the insertion delay. Every group is within the limits at both
-corners. The latest sink is a ``clk`` flop, and the latest register file is ``ring[4]``
-(330.1 ps at SS). The report also lists each memory clock pin, and it gives the worst slew over
-all 17,153 clock pins, 126.9 ps at the input of the ECO's branch buffer ``eco_2_branch_1``.
-That figure is not judged, because the constraints set no limit on clock paths. The sign-off
-judges the slew at the register clock pins instead (43.5 ps at TT in route6, against 60 ps).
+corners. The latest sink is a ``clk`` flop of the receive input register, and the latest
+register file is ``ring[2]`` (311.6 ps at SS). The report also lists each memory clock pin.
+
+Both modes' constraints limit the slew on every clock path of ``clk`` and ``axi_clk`` to 74 ps
+(``set_max_transition -clock_path``, :doc:`floorplan`, Clock-path slew limit). ``make
+clock-slew`` reads the slew at every pin of both trees, buffers, gates and clock pins, at SS, TT
+and FF in both modes, and fails where one is over. On route7's layout it read 17,147 pins with
+none over: 59.1 ps at worst at SS (``clkbuf_leaf_1_clk_regs/A``), 54.1 ps at TT and 55.2 ps at FF
+(``clkbuf_leaf_172_clk_regs/A``). Release 1.0 set no such limit, and its worst tree pin reads
+126.9 ps at FF. The sign-off judges the slew at the register clock pins against 60 ps at TT
+(43.4 ps in route7).
 
 Port timing
 -----------
@@ -309,10 +317,10 @@ zero clock source latency. They give setup and hold arcs on 160 inputs against `
 and the block's tree as the minimum and maximum clock tree path of each clock pin. ``scan_en``
 is held low, so it has no arc, and neither do the four address bits that are not read or
 ``s_axi_bresp[0]`` and ``s_axi_rresp[0]``, which are always zero. The views carry no power data,
-and their area is the area of the instances that the timing model counts (28,091.6 um2 in
-route6), not the outline. Shift timing is in ``pcc_shift.sdc`` only.
+and their area is the outline's (Views, above). Shift timing is in ``pcc_shift.sdc`` only. The
+counts of arcs are those of route7's views.
 
-.. list-table:: Tree in the Liberty views (rising edge, route6)
+.. list-table:: Tree in the Liberty views (rising edge, route7)
    :header-rows: 1
 
    * - Clock pin
@@ -321,15 +329,15 @@ route6), not the outline. Shift timing is in ``pcc_shift.sdc`` only.
      - FF minimum (ps)
      - FF maximum (ps)
    * - ``clk``
-     - 262.2
-     - 335.1
-     - 183.1
-     - 250.2
+     - 246.1
+     - 318.1
+     - 174.6
+     - 233.9
    * - ``axi_clk``
-     - 272.6
-     - 284.6
-     - 182.7
-     - 191.4
+     - 298.1
+     - 312.2
+     - 200.2
+     - 210.4
 
 Resets
 ------
@@ -366,11 +374,11 @@ Scan
 All flops are ``SDFH`` scan flops, stitched into 8 chains so that no chain changes clock and
 no lockup latch is needed. In the shift mode both clocks run at 100 MHz and ``scan_en`` is high,
 which also opens the clock gates. ``SDFH`` has only an inverted output, so a chain inverts once
-per flop. In route6 chain 4 has an odd length and returns the shifted pattern inverted, and
+per flop. In route7 chain 4 has an odd length and returns the shifted pattern inverted, and
 the other seven chains have an even length and return it as shifted in.
 ``pcc_scan_chains.txt`` lists the order.
 
-.. list-table:: Scan chains (``pcc_scan_chains.txt``, route6)
+.. list-table:: Scan chains (``pcc_scan_chains.txt``, route7)
    :header-rows: 1
 
    * - Chains
@@ -390,27 +398,28 @@ the other seven chains have an even length and return it as shifted in.
      - ``scan_out[7]``, east
 
 ``make scan-sim`` flushes a pattern through each chain of the routed netlist. It passed in
-route6 (8 chains, 15,719 flops, no mismatch).
+route7 (8 chains, 15,719 flops, no mismatch).
 
 ``scan_en`` is held constant in both modes (low in the functional mode, high in the shift mode),
 so no mode times it. It must settle before the first shift edge after it rises and before the
 first capture edge after it falls. Its delay from the pin to the scan-enable pins of the flops
-and clock gates, through its buffers and delay cells, on the release 1.0 layout with its
-extracted parasitics, is given below. The figures come from ``scripts/scan_enable.tcl``, which
-was added after release 1.0 and which ``make views`` now runs, run on the release 1.0 layout.
+and clock gates, through its buffers and delay cells, on route7's layout with its extracted
+parasitics, is given below. The figures come from ``scripts/scan_enable.tcl``, which ``make
+views`` runs. On release 1.0's layout the same script gave 2,619.5 ps to the farthest pin at SS
+and 57.1 ps to the nearest at FF.
 
-.. list-table:: Delay of ``scan_en`` to its 15,723 pins, release 1.0
+.. list-table:: Delay of ``scan_en`` to its 15,723 pins (``make views``, route7)
    :header-rows: 1
 
    * - Corner
      - Farthest pin, late
      - Nearest pin, early
    * - SS
-     - 2,619.5 ps (``u_refbuf.ring_data[9][2]``)
-     - 96.7 ps (``u_sequencer.queue_length[7][6]``)
+     - 2,626.9 ps (``u_refbuf.ring_data[4][0]``)
+     - 83.7 ps (``rx_line[1][15]``)
    * - FF
-     - 1,776.1 ps (``u_refbuf.ring_data[9][2]``)
-     - 57.1 ps (``u_sequencer.queue_length[7][6]``)
+     - 1,783.3 ps (``u_refbuf.ring_data[8][0]``)
+     - 51.0 ps (``rx_line[1][15]``)
 
 Allow at least 2.7 ns at SS between a change of ``scan_en`` and the next active clock edge,
 which a shift period of 10 ns covers with margin.
@@ -429,10 +438,10 @@ The block assumes that bumps land directly on its M9 straps. ``VDD`` bumps are c
 has one more column at x = 273 um by the east edge. This gives 40 ``VDD`` and 28 ``VSS`` bumps over
 the outline. Each bump has a 16 um pad on a strap of its own net. The drop analysis feeds each bump
 at points 2 um apart along that strap under the pad, 296 points for ``VDD`` and 224 for ``VSS`` in
-route6, as ideal sources. The drop from the package to the bump is not included and comes
+route7, as ideal sources. The drop from the package to the bump is not included and comes
 on top, since the drops of the levels add.
 
-.. list-table:: Static drop at SS, 0.63 V, 196.9 mW, an estimate (``signoff`` ir, route6)
+.. list-table:: Static drop at SS, 0.63 V, 197.0 mW, an estimate (``signoff`` ir, route7)
    :header-rows: 1
 
    * - Net
@@ -440,8 +449,8 @@ on top, since the drops of the levels add.
      - Where
      - Limit
    * - ``VDD``
-     - 12.8 mV (2.03%)
-     - clock buffer ``clkbuf_leaf_245_clk_regs``, at (230.0, 107.7) um
+     - 12.7 mV (2.02%)
+     - register file ``ring[4]``, at (232.1, 160.2) um
      - 3%
    * - ``VSS``
      - 17.1 mV (2.72%)
@@ -451,7 +460,7 @@ on top, since the drops of the levels add.
 Power
 -----
 
-The power behind the drop analysis is that of route6's power check, at the slow corner
+The power behind the drop analysis is that of route7's power check, at the slow corner
 (SS, 0.63 V, 100 C), in the functional mode. The logic's power comes from the activity of the
 testbench's sustained workload (seed 1, 93.4 us of simulated time at 926 ps), run on the final
 netlist with the extracted parasitics. The memories have only a typical view, so their power,
@@ -465,7 +474,7 @@ register file's view counts internal power on both its read and write clock pins
 therefore carry 149.5 mW in the analysis, not the 60 mW that the grid was sized for
 (:doc:`floorplan`, Power grid).
 
-.. list-table:: Power per memory in the drop analysis, estimates (``signoff`` power, route6)
+.. list-table:: Power per memory in the drop analysis, estimates (``signoff`` power, route7)
    :header-rows: 1
 
    * - Memory
@@ -499,7 +508,7 @@ therefore carry 149.5 mW in the analysis, not the 60 mW that the grid was sized 
      -
      - 149.5
 
-.. list-table:: Power at SS, sustained workload (``signoff`` power, route6)
+.. list-table:: Power at SS, sustained workload (``signoff`` power, route7)
    :header-rows: 1
 
    * - Part
@@ -507,13 +516,13 @@ therefore carry 149.5 mW in the analysis, not the 60 mW that the grid was sized 
    * - clock tree
      - 12.4
    * - flops
-     - 20.2
+     - 20.1
    * - combinational logic
-     - 14.7
+     - 15.0
    * - memories, as above
      - 149.5
    * - total
-     - 196.9
+     - 197.0
 
 Leakage is 4.2 mW of the total.
 
@@ -528,12 +537,12 @@ Open items
 ----------
 
 Each miss of the sign-off or of the project's own checks stands in ``signoff/pending`` with its
-figure, and the README lists it. In route6 one row is left, the cancellation over the whole
+figure, and the README lists it. In route7 one row is left, the cancellation over the whole
 service envelope, which is a miss of the reference model. The size is listed here as well,
-because it is more than twice the first estimate. Setup, hold, the clock tree, slew, load, port
-skew, routing and the static drop all pass in route6. Its worst signal slew is 266.7 ps at SS,
-against 0.32 ns, the port skew of ``clk`` is 22.6 ps at SS, against 46.3 ps, and the router
-left no marker.
+because it is more than twice the first estimate. Setup, hold, the clock tree, the clock-path
+slew, slew, load, port skew, routing and the static drop all pass in route7. Its worst signal
+slew is 276.1 ps at SS, against 0.32 ns, the port skew of ``clk`` is 22.5 ps at SS, against 46.3
+ps, and the router left no marker.
 
 .. list-table::
    :header-rows: 1
@@ -544,15 +553,15 @@ left no marker.
    * - Cancellation over the service envelope
      - 24.5 dB at the worst dwell over 64 contexts revisited every 260,000 slots, and 13.5 dB
        over revisits of 1.0 to 1.3 million slots, in the reference model (:doc:`model`, Where
-       25 dB is missed). The testbench's cancellation runs give 25.7 dB in route6.
+       25 dB is missed). The testbench's cancellation runs give 25.7 dB in route7.
      - 25 dB within the first 2,048 samples of every dwell
    * - Registers against the RTL
-     - 15,919 of 16,049 registers proved equal to the RTL in route6. The next states of the
-       other 130 rest on 64 random runs of 20,000 cycles with no difference, which the
+     - 15,925 of 16,049 registers proved equal to the RTL in route7. The next states of the
+       other 124 rest on 64 random runs of 20,000 cycles with no difference, which the
        sign-off accepts and notes as not a full proof.
      - every register proved
    * - Size
-     - 114,262 cells placed in route6 (100,512 at synthesis)
+     - 114,136 cells placed in route7 (100,512 at synthesis)
      - about 50,000 planned, corrected to about 100,000 (:doc:`spec`)
    * - Arithmetic
      - the limits that the reference model shows (:doc:`spec`, Limitations)

@@ -272,11 +272,19 @@ uncertainty, in ps. A record of each run that decided something follows the tabl
      - not run
      - not run
      - not read
-   * - Route7: release 1.1 flow from the placement, tree built to the clock-path limit, ECO repairing before it splits (:doc:`route7`)
-     - final layout, GDS, clock report and clock-slew check; no sign-off
+   * - Release 1.1: a clean checkout of ``5baec1f`` from an empty build folder through the whole sign-off with the release bars (:doc:`release1_1`)
+     - final layout, GDS, whole sign-off run; layout equal to route7's
      - 7.9
      - 0
      - 7.6 (FF)
      - 0
      - 0 router markers (535 after the first ECO route)
-     - not read
+     - 28,330 (sign-off's cell and memory area)
+   * - Route7: release 1.1 flow from the placement, tree built to the clock-path limit, ECO repairing before it splits (:doc:`route7`)
+     - final layout, GDS, whole sign-off run from its build folder, views
+     - 7.9
+     - 0
+     - 7.6 (FF)
+     - 0
+     - 0 router markers (535 after the first ECO route)
+     - 28,330 (sign-off's cell and memory area)

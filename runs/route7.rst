@@ -71,7 +71,10 @@ unrouted and routed again, as the stage provides). The first try had 535 markers
 stopped, and the second went from 1,209 markers after its first iteration to the same 535 by
 its fifth, which it did not clear up to its 64th: 243 shorts (91 of them against VDD or
 VSS), 156 end-of-line keep-outs and 94 spacing markers, 419 of the 535 on M2 and M3, spread over the
-core. Route6's first ECO route left none. The cause was not found in this run.
+core. The fifth iteration took 4 s and each later one under a second, so the router ran
+almost no work on them after the fourth. The markers name 473 nets; 57 of them involve VSS and 34
+VDD, and among the nets are the split branch's (12 markers) and the roots of two gated trees.
+Route6's first ECO route left none. The cause was not found in this run.
 The pass's extraction read::
 
     eco_1_after SS: setup WNS 6.0 ps, hold WNS 17.5 ps

@@ -8,7 +8,7 @@ transmitted reference, and subtracts a replica made by a sign-error LMS filter o
 with delay, Doppler and phase extrapolated by a least-squares fit over recent dwells. The
 block is one flat level on ASAP7 at 1.08 GHz, with 18 SRAM macros.
 
-![Final layout of run route6: memories dark grey, cells coloured by unit, the clk trunk in black from its pin at the southwest corner](runs/pcc_floorplan.png)
+![Final layout of release 1.1 (run route7's layout): memories dark grey, cells coloured by unit, the clk trunk in black from its pin at the southwest corner](runs/pcc_floorplan.png)
 
 In the picture the history memories lie in the northwest, the two context memories in the
 north centre and the twelve ring register files in the northeast. The cells are coloured by
@@ -20,19 +20,24 @@ light blue, lock detector yellow, register port pink and purple, the rest grey.
 | Release or run | Commit | Verdict |
 |---|---|---|
 | **Release 1.0**: the layout of run route6, remade from an empty build folder (runs/release1_0.rst) | `ff3c19d` (flow change `b0e6b7b`), RTL prefix `ef5d52641cb0f887` | SIGNOFF PASS: 28 passed with `make signoff` from a clean checkout, every own check passing; `signoff run --release` SIGNOFF PASS, 29 passed, on route6's layout at `45e8e12` |
-| Release 1.1, in progress | `4822f42` and later | not signed off. Development run route7 (runs/route7.rst, flow of `6d595aa`) took the new tree to a final layout: 317.1 ps latest clk sink and 59.0 ps skew at SS, worst clock tree pin 59.1 ps, setup +7.9 ps and FF hold +7.6 ps, ECO and final figures equal, one ECO clock split. The sign-off was not run on it, and it was not built from a clean checkout |
+| **Release 1.1**: the clock tree built to a 74 ps clock-path slew limit, made from an empty build folder (runs/release1_1.rst) | the commit adding runs/release1_1.rst (flow of `5baec1f`), same RTL | SIGNOFF PASS with the release bars: 29 passed with `make signoff SIGNOFF_FLAGS=--release` on a clean checkout of `5baec1f` whose build folder the same run filled from empty, every own check passing, the clock-path slew check included |
+| route7 (runs/route7.rst) | `f8969d8` (flow of `6d595aa`), same RTL | SIGNOFF PASS: 28 passed with `make signoff` on its build folder, every own check passing, the clock-path slew check included |
 | route6 (runs/route6.rst) | `45e8e12` (flow change `b0e6b7b`), same RTL | SIGNOFF PASS: 28 passed; `--release` 29 passed |
 | route5 (runs/route5.rst) | `44d1dd0`, same RTL | SIGNOFF PASS: 28 passed; the own clock report missed |
 | First release run (runs/release1.rst) | `dd15be1`, same RTL | SIGNOFF FAIL: 22 passed; failed rtl, routing, ir, slack; open clocks, electrical. No release was made from it |
 | Open: `cancellation_envelope` (signoff/pending) | all of the above | a miss of the specification that the sign-off does not judge: the reference model gives 24.5 dB over 64 contexts and 13.5 dB over revisits of 1.0 to 1.3 million slots, against 25 dB |
 
+**Release 1.1 is the commit that adds runs/release1_1.rst.** Check it out and run `make signoff` to remake its
+layout and its sign-off: a clean checkout of `5baec1f`, whose flow it carries, built from an
+empty build folder, gave SIGNOFF PASS with the release bars (29 passed) and every own check passing (runs/release1_1.rst). Its clock tree is built to a slew
+limit of 74 ps on every clock path at the tree stage, and the ECO times the tree on its
+final names.
+
 **Release 1.0 is commit `ff3c19d`.** Check it out and run `make signoff` to remake its layout
 and its sign-off. A clean checkout of that commit, built from an empty build folder on 12
 threads, gave SIGNOFF PASS with every own check passing (runs/release1_0.rst); every stage
 printed route6's figures and the sign-off recorded route6's, whose layout `signoff run
---release` passed at `45e8e12`. The
-commits after `ff3c19d` carry the work toward release 1.1, which changes the clock tree and the
-constraints and has not been run through the sign-off.
+--release` passed at `45e8e12`.
 
 **One requirement is missed, outside what the sign-off judges**, and stands in
 `signoff/pending` as `cancellation_envelope`. The reference model misses 25 dB of cancellation
@@ -43,29 +48,30 @@ the bench covers.
 
 ## Targets and results
 
-Figures of release 1.0, from run route6 at commit `45e8e12` (runs/route6.rst), which the
-release 1.0 rebuild of `ff3c19d` reproduced (runs/release1_0.rst), unless a row names another
-source.
+Figures of release 1.1, from its build from an empty build folder (runs/release1_1.rst), whose
+layout is run route7's (runs/route7.rst), unless a row names another source. Release 1.0's
+figures are in runs/release1_0.rst and runs/route6.rst.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock | 1.08 GHz (925.9 ps) at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | WNS +0.5 ps at SS, TNS 0 | signoff slack |
+| Core clock | 1.08 GHz (925.9 ps) at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | WNS +7.9 ps at SS, TNS 0 | signoff slack |
 | AXI4-Lite clock | 540 MHz, synchronous 2:1 | no failing path | signoff slack |
-| Hold | 8 ps uncertainty at SS, TT and FF | +3.1 ps at FF, +11.9 ps at TT, +21.0 ps at SS | signoff slack |
+| Hold | 8 ps uncertainty at SS, TT and FF | +7.6 ps at FF, +13.8 ps at TT, +17.3 ps at SS | signoff slack |
 | Throughput | 1 sample per clock | 1.0000 | bench `workload` |
 | Cancellation | 25 dB within the first 2,048 samples of every dwell | 25.70 dB, worst dwell over the mixed dwells and a rotation of 64 contexts; the model misses over part of the service envelope (24.5 dB over 64 contexts, 13.5 dB over revisits of 1.0 to 1.3 million slots) | bench `workload`; doc/model.rst |
-| Size | about 50,000 cells (an estimate), `NUM_TAPS` 6 to 10 | 100,512 cells at synthesis (99,645 without buffers and ties) and 114,262 placed at `NUM_TAPS` 6; corrected estimate about 100,000 placed (doc/spec.rst) | signoff size; runs/size.rst |
+| Size | about 50,000 cells (an estimate), `NUM_TAPS` 6 to 10 | 100,512 cells at synthesis (99,645 without buffers and ties) and 114,136 placed at `NUM_TAPS` 6; corrected estimate about 100,000 placed (doc/spec.rst) | signoff size; runs/size.rst |
 | Outline | rectangle about 1.6:1 at 53% starting utilization, die at most 50,809 um2 | die 285.12 x 178.20 um (50,808 um2), core 282.96 x 176.04 um, 57.3% at the end | signoff goals |
-| Clock skew and insertion | 80 ps and 350 ps, SRAM clock pins included | 57.7 ps and 333.8 ps at SS over all clk sinks, routed (56.0 ps skew at FF) | `make clock-report` |
-| Port skew | 46.3 ps at SS | 22.6 ps at SS, 21.7 ps at FF | signoff clocks |
-| Clock pin slew | 60 ps at TT | 43.5 ps, none over | signoff clocks |
-| Slew and capacitance | 320 ps and 23.04 fF | 266.7 ps and 16.3 fF at most, none over at any corner | signoff electrical |
+| Clock skew and insertion | 80 ps and 350 ps, SRAM clock pins included | 59.0 ps and 317.1 ps at SS over all clk sinks, routed (50.4 ps skew at FF) | `make clock-report` |
+| Port skew | 46.3 ps at SS | 22.5 ps at SS, 15.2 ps at FF | signoff clocks |
+| Clock pin slew | 60 ps at TT | 43.4 ps, none over | signoff clocks |
+| Clock-path slew | 74 ps at every pin of both trees, both modes, SS, TT and FF (the 60 ps sink target carried to SS by the cells' slew ratio; doc/floorplan.rst) | 59.1 ps at SS, 54.1 at TT, 55.2 at FF over 17,147 pins, none over | `make clock-slew` |
+| Slew and capacitance | 320 ps and 23.04 fF | 276.1 ps and 18.1 fF at most, none over at any corner | signoff electrical |
 | Hold buffers | under 10% of cell area | 1.9% | `make cell-mix` |
-| SLVT share | at most 28% of cells | 2.8% | `make cell-mix` |
-| Static IR drop | 3% per rail, 3 mW per 128x64 memory and 4 mW per other memory | 2.03% on VDD, 2.72% on VSS, at 196.9 mW (the analysis adds these estimates to the memories' Liberty power) | signoff ir and power |
-| DRC | no marker | no router marker; no judged deck marker on the 105 of 522 windows checked (99,984 markers in 17 rules that stock blocks break too are not judged by the sign-off) | signoff drc and routing |
+| SLVT share | at most 28% of cells | 4.2% | `make cell-mix` |
+| Static IR drop | 3% per rail, 3 mW per 128x64 memory and 4 mW per other memory | 2.02% on VDD, 2.71% on VSS, at 197.0 mW (the analysis adds these estimates to the memories' Liberty power) | signoff ir and power |
+| DRC | no marker | no router marker; no judged deck marker on the 105 of 522 windows checked (100,034 markers in 17 rules that stock blocks break too are not judged by the sign-off) | signoff drc and routing |
 | LVS | layout matches netlist | passes (wiring traced to the cells' pins; the kit has no device-level deck) | signoff lvs |
-| RTL against netlist | every register proved | 15,919 of 16,049 registers proved; 130 compare points of the rotator rest on 64 random runs of 20,000 cycles with no difference, which the sign-off notes as not a full proof | signoff rtl |
+| RTL against netlist | every register proved | 15,925 of 16,049 registers proved; 124 compare points (63 in the predictor, 44 in the rotator, 17 in the sequencer) rest on 64 random runs of 20,000 cycles with no difference, which the sign-off notes as not a full proof | signoff rtl |
 | Coverage | 90% of lines and branches | 99.15% and 96.66% | signoff coverage |
 | Mutants | 26 of 30, 14 of 20 in control logic | 27 of 30, 17 of 20 | signoff mutants |
 
@@ -73,19 +79,19 @@ source.
 
 | Class | State | Figures |
 |---|---|---|
-| Setup and hold | closed | route3: -24.7 ps at SS. Release run: +13.7 ps. Route5: +6.6 ps at SS, hold +2.9 ps at FF. Route6: +0.5 ps at SS, hold +3.1 ps at FF |
-| Port skew | closed | route3: 101.2 ps at a scan chain end in the register files. Release run: 28.9 ps. Route5: 18.2 ps. Route6: 22.6 ps |
+| Setup and hold | closed | route3: -24.7 ps at SS. Release run: +13.7 ps. Route5: +6.6 ps at SS, hold +2.9 ps at FF. Route6: +0.5 ps at SS, hold +3.1 ps at FF. Route7 and release 1.1: +7.9 ps at SS, hold +7.6 ps at FF |
+| Port skew | closed | route3: 101.2 ps at a scan chain end in the register files. Release run: 28.9 ps. Route5: 18.2 ps. Route6: 22.6 ps. Route7 and release 1.1: 22.5 ps |
 | Routing | closed | route3: one M4 spacing marker at the abutted context memories. Release run, route5 and route6: none, with 1.08 um between them |
-| Static drop | closed | route3: 4.17% on VDD. Route5 and route6: 2.03% on VDD and 2.72% on VSS, with a VDD bump column at the east edge |
+| Static drop | closed | route3: 4.17% on VDD. Route5 and route6: 2.03% on VDD and 2.72% on VSS, with a VDD bump column at the east edge. Route7 and release 1.1: 2.02% and 2.71% |
 | Power grid stage | closed | `flow/pdn.tcl`, its own key and database; feed points generated into `signoff/pcc_bumps.toml` with no hand edits |
-| Clock pin slew | closed | release run: 94.1 ps at TT on 27 pins, at leaves whose routed wire ran on M2 and M3. Route5: 43.5 ps, after the ECO split the 6 leaves over 48 ps on its own extraction (runs/closure_trials.rst). Route6: 43.5 ps |
-| Electrical | closed | release run: 3 pins over the slew limit behind a hold delay cell. Route5: none over, worst 267.5 ps; the second slew repair at global route and the ECO's buffering of slow nets on its extraction. Route6: none over, worst 266.7 ps |
+| Clock pin slew | closed | release run: 94.1 ps at TT on 27 pins, at leaves whose routed wire ran on M2 and M3. Route5: 43.5 ps, after the ECO split the 6 leaves over 48 ps on its own extraction (runs/closure_trials.rst). Route6: 43.5 ps. Route7 and release 1.1: 43.4 ps |
+| Electrical | closed | release run: 3 pins over the slew limit behind a hold delay cell. Route5: none over, worst 267.5 ps; the second slew repair at global route and the ECO's buffering of slow nets on its extraction. Route6: none over, worst 266.7 ps. Route7 and release 1.1: none over, worst 276.1 ps |
 | RTL comparison | closed | release run: 20 bits of `u_echo.turns` unmatched. Route5: none, with synthesis keeping registers out of ROM read ports |
 | ECO memory | closed | route5's first ECO pass, routing in the repair session, was ended out of memory at 46.7 GB; each ECO pass now routes in a session of its own, which peaked at 44.2 GB. Route6's ECO routes peaked at 45.3 and 42.8 GB |
-| Clock tree | closed | route3: 413.0 ps insertion and 140.8 ps skew at SS. Release run: 365.8 ps and 85.1 ps. Route5: 379.1 ps and 101.7 ps, from east-edge branches whose wires went round the register-file columns. Route6: 333.8 ps and 57.7 ps, after the ECO split the branches whose loads saw over 60 ps (runs/route6.rst) |
-| Clock-path slew (release 1.1) | open | release 1.0's constraints set no limit on clock paths, and its worst tree pin, the input of an ECO copy at the east edge, has 125.3 ps at SS and 126.9 ps at FF, with 14 pins over 74 ps at SS (runs/release1_0.rst). The constraints now set 74 ps, and the tree stage stops on a pin over it. Route7's final layout: no pin over in either mode, worst 59.1 ps SS, 54.1 TT, 55.2 FF (runs/route7.rst). Open until a release 1.1 build passes `make signoff` |
-| Detailed route memory | open | 43.4 GB in route5's detailed route, and 44.2 GB in its ECO route and 45.3 GB in route6's first ECO route, on a machine of 47 GB; it follows neither the thread count nor the allocator (runs/closure_trials.rst). In the release 1.0 rebuild the detailed route peaked at 42.7 GB, its memory growing with the share of the area routed in the first iteration, from 3.9 to 38.2 GB; what the router holds is not found (runs/release1_0.rst). Route7: 43.5 GB in the detailed route on 14 threads, 42.5 GB in its first ECO route on 12 (runs/route7.rst) |
-| ECO route markers (release 1.1) | open | route7's first ECO route left 535 markers (243 shorts, 91 of them against VDD or VSS) that the router did not clear from its fifth iteration to its 64th, 419 of them on M2 and M3, spread over the core; route6's left none. The second pass routed those nets again and left none, so the final layout is clean, but the cause is not found (runs/route7.rst) |
+| Clock tree | closed | route3: 413.0 ps insertion and 140.8 ps skew at SS. Release run: 365.8 ps and 85.1 ps. Route5: 379.1 ps and 101.7 ps, from east-edge branches whose wires went round the register-file columns. Route6: 333.8 ps and 57.7 ps, after the ECO split the branches whose loads saw over 60 ps (runs/route6.rst). Route7 and release 1.1: 317.1 ps and 59.0 ps, with the tree built to the clock-path limit at the tree stage, its guides no longer round the register-file columns at global route, and one branch split by the ECO (runs/route7.rst) |
+| Clock-path slew | closed | release 1.0's constraints set no limit on clock paths, and its worst tree pin, the input of an ECO copy at the east edge, has 125.3 ps at SS and 126.9 ps at FF, with 14 pins over 74 ps at SS (runs/release1_0.rst). The constraints now set 74 ps, and the tree stage stops on a pin over it. Route7's final layout: no pin over in either mode, worst 59.1 ps SS, 54.1 TT, 55.2 FF (runs/route7.rst). Release 1.1: the same, inside `make signoff` (runs/release1_1.rst) |
+| Detailed route memory | open | 43.4 GB in route5's detailed route, and 44.2 GB in its ECO route and 45.3 GB in route6's first ECO route, on a machine of 47 GB; it follows neither the thread count nor the allocator (runs/closure_trials.rst). In the release 1.0 rebuild the detailed route peaked at 42.7 GB, its memory growing with the share of the area routed in the first iteration, from 3.9 to 38.2 GB; what the router holds is not found (runs/release1_0.rst). Route7: 43.5 GB in the detailed route on 14 threads, 42.5 GB in its first ECO route on 12; that ECO route, which had only the nets of 229 new cells and one split to route, read every net's guides and rose in its first iteration as a full route does, to 33.4 GB at 20% of it, so the memory follows the share of the core that the router has visited, not the nets that it routes (runs/route7.rst). The release 1.1 build: 43.5 GB in the detailed route and 42.3 GB in the ECO's routes (runs/release1_1.rst) |
+| ECO route markers (release 1.1) | open | route7's first ECO route left 535 markers (243 shorts, 91 of them against VDD or VSS) that the router did not clear from its fifth iteration to its 64th, 419 of them on M2 and M3, spread over the core; route6's left none. The second pass routed those nets again and left none, so the final layout is clean, but the cause is not found (runs/route7.rst). The release 1.1 build left the same 535 markers in its first ECO route and none after the second (runs/release1_1.rst) |
 | Cancellation over the hop schedule | partly closed | the bench gives 25.70 dB over the mixed dwells and a rotation of 64 contexts; the model misses over part of the envelope (24.5 dB over 64 contexts on 12 seeds, 13.5 dB over revisits of 1.0 to 1.3 million slots) |
 
 ## Building and testing
@@ -110,16 +116,21 @@ beside it (scan flush, four-state reset simulation, clock report, clock-path sle
 tree pin, hold buffer and Vt shares, floorplan rules, each with its self-test). The clock-path
 slew check comes after release 1.0, whose constraints set no such limit. `make unit` runs the unit testbenches, `make
 picture` draws the floorplan picture above from the final layout, and `python3
-model/pcc_model.py` runs the reference model. The whole flow runs on 12 threads
-(THREADS in the Makefile; results repeat exactly only at one thread count). The release run took
-3 hours from an empty build folder to the sign-off's verdict, two thirds of it in detailed
-routing and the ECO, whose routes need up to 45 GB of memory, so nothing else of size should run
-beside them (runs/release1.rst). Each ECO pass repairs in one OpenROAD session and routes in
+model/pcc_model.py` runs the reference model. The whole flow runs on 12 threads, and the
+detailed route on 14 (THREADS and ROUTE_THREADS in the Makefile; results repeat exactly only at
+one thread count). The release 1.1 build took 5 h 2 min from an empty build folder to the
+final layout, 1 h 36 min of it in the detailed route and 2 h 3 min in the two ECO passes, whose
+routes need up to 44 GB of memory, so nothing else of size should run beside them
+(runs/release1_1.rst). Each ECO pass repairs in one OpenROAD session and routes in
 another, since together they outgrew the machine's 47 GB (runs/route5.rst). In route6 the two
 ECO passes took 1 h 4 min and the sign-off 31 min (runs/route6.rst).
 
 `make signoff` exits with an error while a check misses. `make signoff SIGNOFF_FLAGS=--record`
-also renews `runs/signoff.csv`, the figures that the sign-off's record check compares.
+also renews `runs/signoff.csv`, the figures that the sign-off's record check compares, and
+`make signoff SIGNOFF_FLAGS=--release` applies the release bars. The sign-off refuses the two
+together, so the record is written in a run of its own. `runs/signoff.csv` still holds route6's
+figures: release 1.1's sign-off passed its record check against them, and no `--record` run has
+been made on release 1.1's layout.
 
 ## Documents
 
