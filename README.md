@@ -20,14 +20,14 @@ light blue, lock detector yellow, register port pink and purple, the rest grey.
 | Release or run | Commit | Verdict |
 |---|---|---|
 | **Release 1.0**: the layout of run route6, remade from an empty build folder (runs/release1_0.rst) | `ff3c19d` (flow change `b0e6b7b`), RTL prefix `ef5d52641cb0f887` | SIGNOFF PASS: 28 passed with `make signoff` from a clean checkout, every own check passing; `signoff run --release` SIGNOFF PASS, 29 passed, on route6's layout at `45e8e12` |
-| **Release 1.1**: the clock tree built to a 74 ps clock-path slew limit, made from an empty build folder (runs/release1_1.rst) | the commit adding runs/release1_1.rst (flow of `5baec1f`), same RTL | SIGNOFF PASS with the release bars: 29 passed with `make signoff SIGNOFF_FLAGS=--release` on a clean checkout of `5baec1f` whose build folder the same run filled from empty, every own check passing, the clock-path slew check included |
+| **Release 1.1**: the clock tree built to a 74 ps clock-path slew limit, made from an empty build folder (runs/release1_1.rst) | `db7fe54` (flow of `5baec1f`), same RTL | SIGNOFF PASS with the release bars: 29 passed with `make signoff SIGNOFF_FLAGS=--release` on a clean checkout of `5baec1f` whose build folder the same run filled from empty, every own check passing, the clock-path slew check included |
 | route7 (runs/route7.rst) | `f8969d8` (flow of `6d595aa`), same RTL | SIGNOFF PASS: 28 passed with `make signoff` on its build folder, every own check passing, the clock-path slew check included |
 | route6 (runs/route6.rst) | `45e8e12` (flow change `b0e6b7b`), same RTL | SIGNOFF PASS: 28 passed; `--release` 29 passed |
 | route5 (runs/route5.rst) | `44d1dd0`, same RTL | SIGNOFF PASS: 28 passed; the own clock report missed |
 | First release run (runs/release1.rst) | `dd15be1`, same RTL | SIGNOFF FAIL: 22 passed; failed rtl, routing, ir, slack; open clocks, electrical. No release was made from it |
 | Open: `cancellation_envelope` (signoff/pending) | all of the above | a miss of the specification that the sign-off does not judge: the reference model gives 24.5 dB over 64 contexts and 13.5 dB over revisits of 1.0 to 1.3 million slots, against 25 dB |
 
-**Release 1.1 is the commit that adds runs/release1_1.rst.** Check it out and run `make signoff` to remake its
+**Release 1.1 is commit `db7fe54`.** Check it out and run `make signoff` to remake its
 layout and its sign-off: a clean checkout of `5baec1f`, whose flow it carries, built from an
 empty build folder, gave SIGNOFF PASS with the release bars (29 passed) and every own check passing (runs/release1_1.rst). Its clock tree is built to a slew
 limit of 74 ps on every clock path at the tree stage, and the ECO times the tree on its
