@@ -102,7 +102,7 @@ include flow/post.mk
 # failure fails. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 OWN_CHECKS := scan-sim scan-sim-selftest reset-sim reset-sim-selftest clock-report clock-report-selftest \
-  clock-slew clock-slew-selftest cell-mix cell-mix-selftest check-floorplan-final
+  clock-slew clock-slew-selftest clock-gates clock-gates-selftest cell-mix cell-mix-selftest check-floorplan-final
 signoff: $(BUILD)/final.odb
 	status=0; \
 	$(MAKE) -k -j 4 $(OWN_CHECKS) > $(BUILD)/logs/own_checks.log 2>&1 & own=$$!; \
@@ -116,7 +116,17 @@ check-floorplan-final: $(BUILD)/final.odb
 	PLACED=$(BUILD)/final.odb $(OPENROAD) scripts/check_floorplan.tcl
 
 # Unit testbenches
-UNITS := refbuf rotator filter lockdet sequencer predictor echo regport
+UNITS := refbuf rotator filter lockdet sequencer predictor echo regport memclock
 unit:
 	tests/unit/run.sh $(UNITS)
+
+# Show that the memory clock test fails on ring file 5's read clock, and on nothing else, with that
+# file's read gate held open
+memclock-selftest:
+	out=$${UNIT_BUILD:-build/unit}/memclock_open; \
+	! UNIT_BUILD=$$out UNIT_FLAGS=+define+MEMCLOCK_FORCE_OPEN=5 tests/unit/run.sh memclock && \
+	for log in $$out/memclock/run_*.log; do \
+	  grep -q "^FAIL u_refbuf.ring\[5\].regfile rclk:" $$log && grep -qx "30 passed, 1 failed" $$log || exit 1; \
+	done && \
+	echo "memclock-selftest: the test failed on ring file 5's read clock alone, as it should"
 

@@ -650,3 +650,64 @@ Give ``NETLIST`` to ``tests/reset/run.sh`` to simulate a netlist in place of the
 flush on the global-route netlist of ``runs/route2.rst`` first failed with every
 ``scan_out`` unknown, because synthesis had left a second driver on each scan output. The ECO
 stage now removes those buffers, and the flush then passed on all 8 chains.
+
+Memory clock test
+-----------------
+
+Every memory clock pin has a clock gate of its own. ``rclk`` and ``wclk`` of the twelve register
+files are gated by the file's read and write enables, and ``clk`` of the two context memories
+and the four history memories by the memory's chip enable. The unit test
+``tests/unit/pcc_memclock_tb.sv`` checks that each of the 30 pins sees exactly the edges that
+its macro uses. It instantiates ``pcc_tb`` unchanged as ``bench``, so the design runs the
+bench's own stimulus and is judged by it, and it watches every macro through hierarchical
+references. At each rising edge of ``clk`` it takes the macro's own enable (``ren_in``,
+``wen_in`` or ``ce_in``) as it stood before the edge, and it counts the pin's rising edges up to
+the next falling edge of ``clk``. A pin fails when it rises with its enable low, rises twice in
+one cycle, or stays low with its enable high. The test also fails when the bench reports a
+failed check or does not reach its end.
+
+You run it with ``tests/unit/run.sh memclock``. The runner builds it once with the RTL files of
+``design.json``, the three memory models and the bench, and runs it with ``+test=workload`` and
+``+test=regs``, both at ``+period_ns=0.926``. ``UNIT_BUILD`` sets the output folder
+(``build/unit`` when absent) and ``UNIT_FLAGS`` adds build options. Each run prints, per pin,
+the rising edges, the enabled cycles, the cycles with an extra or a missing edge and the share
+of cycles in which the pin was clocked, and it ends with ``N passed, M failed`` over the 30 pins
+and the bench. The runner passes ``+verilator+error+limit+1000`` because the bench's ``$error``
+would otherwise stop the simulation before the summary in the final block prints.
+
+The table gives the shares on the RTL with the gates. Every pin had as many edges as enabled
+cycles, and both runs ended with 31 passed. One register file is read in a cycle and one is
+written in every third, which gives 1/12 and 1/36 of the cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Clocked share, ``workload`` (691,541 cycles)
+     - Clocked share, ``regs`` (69,457 cycles)
+   * - ``rclk`` of the 12 register files
+     - 8.11 to 8.53%
+     - 6.95 to 8.36%
+   * - ``wclk`` of the 12 register files
+     - 2.78%
+     - 2.76 to 2.82%
+   * - ``clk`` of the 2 context memories
+     - 0.07 and 0.09%
+     - 0.06 and 0.07%
+   * - ``clk`` of the 4 history memories
+     - 0.25 to 0.28%
+     - 0.02 to 0.04%
+
+On the RTL of release 1.1, which has no memory gates, every pin is clocked in every cycle and
+both runs end with 1 passed, 30 failed. ``make memclock-selftest`` builds the test with
+``+define+MEMCLOCK_FORCE_OPEN=5``, which forces the latch of ring file 5's read gate open, and
+passes only when both runs end with ``30 passed, 1 failed`` and name ``u_refbuf.ring[5].regfile
+rclk``. The latch is forced rather than the gate's enable, because the enable shares its net with
+the macro's ``ren_in``. A changed copy of the test built outside the repository, with ring file
+5's write gate forced shut, failed ``regs`` on that ``wclk`` with 1,920 enabled cycles without an
+edge, and on the bench's own datapath check. The workload run with ``+cases`` pointing at missing
+files failed on the bench alone.
+
+The test watches the RTL at zero delay and only with ``scan_en`` low, since the bench never
+raises it. The expected edges come from the macro's own enables, so an enable that is wrong at
+both the gate and the macro is left to the bench's functional checks.

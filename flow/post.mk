@@ -8,6 +8,7 @@ ECO_KEY := $(ROUTE_KEY)-$(call hash,flow/eco.tcl flow/eco_slew.tcl flow/eco_rout
 FINAL_KEY := $(ECO_KEY)-$(call hash,flow/final.tcl flow/liberty.tcl flow/gds.py constraints/shift.sdc $(POST_COMMON))
 
 .PHONY: cts grt route eco final views views-selftest clock-report clock-report-selftest clock-slew clock-slew-selftest \
+  clock-gates clock-gates-selftest \
   cell-mix cell-mix-selftest scan-sim scan-sim-selftest reset-sim reset-sim-selftest
 
 cts: $(BUILD)/cts.odb
@@ -106,6 +107,15 @@ clock-slew-selftest: $(BUILD)/final.odb
 	  CLOCK_SLEW_REPORT=$(BUILD)/reports/clock_slew_selftest_unlimited.txt $(OPENROAD) scripts/clock_slew.tcl
 	grep -q 'Clock slew: FAIL, .*no clock-path limit for clk' $(BUILD)/reports/clock_slew_selftest_unlimited.txt
 	@echo "clock-slew-selftest: the check failed on a 10 ps limit and on no limit, as it should"
+
+# Clock gates, the flops each covers, and a gate of its own at every memory clock pin
+clock-gates: $(BUILD)/final.odb
+	$(OPENROAD) scripts/clock_gates.tcl
+
+# Show that the gate check fails when one register file's read clock goes round its gate
+clock-gates-selftest: $(BUILD)/final.odb
+	! GATES_BYPASS=rclk GATES_REPORT=$(BUILD)/reports/clock_gates_selftest.txt $(OPENROAD) scripts/clock_gates.tcl
+	@echo "clock-gates-selftest: the check failed on a memory pin without its gate, as it should"
 
 # Hold buffer area and SLVT share
 cell-mix: $(BUILD)/final.odb

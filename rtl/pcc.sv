@@ -200,6 +200,7 @@ module pcc #(
   pcc_refbuf u_refbuf (
     .clk          (clk),
     .rst          (rst),
+    .scan_en      (scan_en),
     .in_valid     (ref_valid_pin),
     .in_i         (ref_i_pin),
     .in_q         (ref_q_pin),
@@ -421,6 +422,7 @@ module pcc #(
   ) u_predictor (
     .clk            (clk),
     .rst            (rst),
+    .scan_en        (scan_en),
     .predict_enable (predict_enable),
     .eval_request   (eval_request),
     .eval_context   (eval_context),
@@ -453,6 +455,7 @@ module pcc #(
   ) u_sequencer (
     .clk               (clk),
     .rst               (rst),
+    .scan_en           (scan_en),
     .now               (now),
     .hop_valid         (hop_valid_pin),
     .hop_context       (hop_context_pin),

@@ -1,5 +1,8 @@
 // Clock gate
-module pcc_clock_gate (
+module pcc_clock_gate #(
+  // Drive of the kit cell that synthesis puts in place of this model
+  parameter int DRIVE = 1
+) (
   input  logic clk,
   input  logic enable,
   input  logic test_enable,

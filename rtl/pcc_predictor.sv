@@ -6,6 +6,7 @@ module pcc_predictor
 ) (
   input  logic                     clk,
   input  logic                     rst,
+  input  logic                     scan_en,
   input  logic                     predict_enable,
 
   // evaluation at prefetch
@@ -246,6 +247,7 @@ module pcc_predictor
   for (genvar bank = 0; bank < 4; bank++) begin : g_bank
     pcc_ram_256x128 u_history (
       .clk        (clk),
+      .scan_en    (scan_en),
       .enable     (memory_enable[bank]),
       .write      (memory_write[bank]),
       .address    (memory_address[bank]),

@@ -4,6 +4,7 @@ module pcc_refbuf
 (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
 
   input  logic        in_valid,
   input  logic [9:0]  in_i,
@@ -79,7 +80,7 @@ module pcc_refbuf
   logic [63:0]      read_data [FILES];
 
   // Macro outputs registered, stage 2
-  logic [62:0]      ring_data [FILES];
+  logic [62:0]      ring_word [FILES];
   logic [20:0]      forward_sample_2;
   logic [FILES-1:0] file_2;
   logic [1:0]       lane_2;
@@ -206,8 +207,12 @@ module pcc_refbuf
 
   // Ring of register files
   for (genvar f = 0; f < FILES; f++) begin : ring
+    logic        capture_clk;
+    logic [62:0] ring_data;
+
     pcc_regfile_128x64 regfile (
       .clk           (clk),
+      .scan_en       (scan_en),
       .read_enable   (read_enable[f]),
       .read_address  (read_row),
       .read_data     (read_data[f]),
@@ -215,6 +220,21 @@ module pcc_refbuf
       .write_address (write_row),
       .write_data    (write_data)
     );
+
+    // Register the macro output in the cycle after its read
+    // The output holds from one read to the next, and the word is selected only in that cycle.
+    pcc_clock_gate u_capture_gate (
+      .clk         (clk),
+      .enable      (file_1[f]),
+      .test_enable (scan_en),
+      .gated_clk   (capture_clk)
+    );
+
+    always_ff @(posedge capture_clk) begin
+      ring_data <= read_data[f][62:0];
+    end
+
+    assign ring_word[f] = ring_data;
   end
 
   // Take the forwarded lane while the macros read
@@ -235,11 +255,8 @@ module pcc_refbuf
     end
   end
 
-  // Register the macro outputs
+  // Carry the selection to stage 2
   always_ff @(posedge clk) begin
-    for (int f = 0; f < FILES; f++) begin
-      ring_data[f] <= read_data[f][62:0];
-    end
     forward_sample_2 <= forward_sample_1;
     file_2 <= file_1;
     lane_2 <= lane_1;
@@ -261,7 +278,7 @@ module pcc_refbuf
   always_comb begin
     selected_word = '0;
     for (int f = 0; f < FILES; f++) begin
-      selected_word = selected_word | (ring_data[f] & {63{file_2[f]}});
+      selected_word = selected_word | (ring_word[f] & {63{file_2[f]}});
     end
     case (lane_2)
       2'd0: selected_sample = {selected_word[60], selected_word[19:0]};

@@ -1,6 +1,7 @@
 // Reference ring register file
 module pcc_regfile_128x64 (
   input  logic        clk,
+  input  logic        scan_en,
 
   input  logic        read_enable,
   input  logic [6:0]  read_address,
@@ -11,10 +12,32 @@ module pcc_regfile_128x64 (
   input  logic [63:0] write_data
 );
 
+  logic read_clk;
+  logic write_clk;
+
+  // Gate each macro clock by its port enable
+  pcc_clock_gate #(
+    .DRIVE (8)
+  ) u_read_gate (
+    .clk         (clk),
+    .enable      (read_enable),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  pcc_clock_gate #(
+    .DRIVE (8)
+  ) u_write_gate (
+    .clk         (clk),
+    .enable      (write_enable),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
+
   // Write whole words
   fakeregfile_128x64 macro (
-    .rclk      (clk),
-    .wclk      (clk),
+    .rclk      (read_clk),
+    .wclk      (write_clk),
     .ren_in    (read_enable),
     .wen_in    (write_enable),
     .raddr_in  (read_address),

@@ -6,6 +6,7 @@ module pcc_sequencer
 ) (
   input  logic                     clk,
   input  logic                     rst,
+  input  logic                     scan_en,
   input  logic [63:0]              now,
 
   // hop notices, registered at the pins
@@ -666,6 +667,7 @@ module pcc_sequencer
 
   pcc_ram_64x256 u_memory_a (
     .clk        (clk),
+    .scan_en    (scan_en),
     .enable     (memory_a_enable),
     .write      (memory_a_write),
     .address    (memory_address),
@@ -675,6 +677,7 @@ module pcc_sequencer
 
   pcc_ram_64x256 u_memory_b (
     .clk        (clk),
+    .scan_en    (scan_en),
     .enable     (memory_b_enable),
     .write      (memory_b_write),
     .address    (memory_address),

@@ -84,6 +84,11 @@ History record
 Record ``j`` of context ``n`` lies in bank ``j mod 4`` at row ``4 n + j / 4`` of the four
 256 by 128 history memories. A record is written only when ``fit_lock`` is high.
 
+Each bank is a ``fakeram_256x128`` macro behind ``pcc_ram_256x128``. The wrapper gates the
+macro clock with the bank's chip enable and loads the output register only in the cycle after
+a read, in the same way as the context memories (:doc:`sequencer`, section Memories). The
+predictor passes its ``scan_en`` input to the eight gates as their test enable.
+
 .. list-table::
    :header-rows: 1
 

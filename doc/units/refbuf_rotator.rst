@@ -45,6 +45,9 @@ Reference buffer
    * - ``out_epoch``
      - out
      - epoch of the delay with which the sample was read
+   * - ``scan_en``
+     - in
+     - test enable of the 36 clock gates, high in scan shift
 
 Word packing
 ~~~~~~~~~~~~
@@ -70,8 +73,7 @@ whose valid bit is low is stored as zero with its valid bit low.
 The packer collects the three lanes of the open word in flops. When the third lane is
 captured, the whole word is written at the next edge, so each register file sees one write
 every third clock at most. Each ``fakeregfile_128x64`` macro stands behind the wrapper
-``pcc_regfile_128x64``, which drives both of its clocks from ``clk`` and ties its write mask
-high.
+``pcc_regfile_128x64``, which gates both of its clocks and ties its write mask high.
 
 Addressing
 ~~~~~~~~~~
@@ -94,7 +96,7 @@ switch.
    * - ``t + 1``
      - register file read, lane of the packer taken for forwarding
    * - ``t + 2``
-     - outputs of all twelve register files registered, with no logic in between
+     - output of the register file that was read registered, with no logic in between
    * - ``t + 3``
      - file and lane selected, or the forwarded lane, then zeroed if missing
    * - ``t + 4`` to ``t + 7``
@@ -123,6 +125,42 @@ lane of the packer instead of the register file. This covers two cases:
 No read of a register file ever meets a write to the same row, so the read-during-write
 result of the macro does not matter. The simulation model of the macro returns the inverse of
 the stored word on such a read, so a missing forward shows up as wrong data in any test.
+
+Clock gating
+~~~~~~~~~~~~
+
+Every register file clock pin has a clock gate of its own in the wrapper, and so does the
+output register of every file. A macro therefore sees a read clock edge only when it is read
+and a write clock edge only when it is written. In steady traffic one file of the twelve is
+read in each cycle and one is written in every third cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate in ``ring[f]``
+     - Enable
+     - Clocks
+     - ``DRIVE``
+   * - ``regfile.u_read_gate``
+     - ``read_enable[f]``
+     - ``rclk`` of the macro
+     - 8
+   * - ``regfile.u_write_gate``
+     - ``write_enable[f]``
+     - ``wclk`` of the macro
+     - 8
+   * - ``u_capture_gate``
+     - ``file_1[f]``, the read enable one edge later
+     - output register ``ring_data``
+     - 1
+
+The two macro gates drive a macro clock pin directly, so they use the strong kit cell
+(``ICGx8DC``). The macro's own ``ren_in`` and ``wen_in`` stay connected to the same enables.
+
+The output register of a file loads at edge ``t + 2`` only, after the read at ``t + 1``. The
+macro output holds from one read to the next, so the register holds the same value in every
+cycle as it would if it loaded on every edge. The selection at ``t + 3`` uses it only in that
+cycle in any case. ``scan_en`` opens all gates in scan shift.
 
 Delay switch and epoch
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -272,7 +310,8 @@ Unit tests
 ----------
 
 Each unit has a self-checking testbench under ``tests/unit``, built with Verilator
-(``--binary --timing``) together with ``models/fakeregfile_128x64.v`` for the buffer. Each test
+(``--binary --timing``) together with ``models/fakeregfile_128x64.v`` and
+``rtl/pcc_clock_gate.sv`` for the buffer, whose ``scan_en`` the testbench holds low. Each test
 prints its steps as it runs and ends with the counts of passed and failed checks.
 
 .. list-table::

@@ -55,6 +55,9 @@ Ports
        ``live_context``, ``queue_count``, ``error_full``, ``error_lead``,
        ``error_overlap``, ``error_cold``
      - error outputs are one-cycle pulses for the sticky bits of ``ERROR``
+   * - Test
+     - ``scan_en``
+     - test enable of the four clock gates of the memories, high in scan shift
 
 Notice queue
 ------------
@@ -281,6 +284,14 @@ output with no logic in between. Memory A holds record bits 0 to 255 and memory 
 until the next read, so a write between a prefetch read and ``load_next`` leaves
 ``eval_record`` and ``next_taps`` intact.
 
+The wrapper gates the macro clock with the chip enable (``u_clock_gate``, ``DRIVE`` 8, the
+strong kit cell ``ICGx8DC``), so a memory sees a clock edge only in a cycle in which the
+sequencer reads or writes it. The macro's ``ce_in`` stays connected to the same enable. The
+output register has a gate of its own (``u_capture_gate``) and loads only in the cycle after
+a read. Its enable is a flop that holds ``enable`` and not ``write`` from the edge before.
+Because the macro output changes only at a read, the register holds the same value in every
+cycle as it would if it loaded on every edge. ``scan_en`` opens both gates in scan shift.
+
 Unit test
 ---------
 
@@ -321,6 +332,6 @@ with the count of passed and failed checks.
 .. code-block:: sh
 
    verilator --binary --timing --assert --timescale 1ps/1ps --top-module pcc_sequencer_tb \
-     rtl/pcc_pkg.sv models/fakeram7_64x256.v rtl/pcc_ram_64x256.sv rtl/pcc_sequencer.sv \
-     tests/unit/pcc_sequencer_tb.sv -o pcc_sequencer_tb --Mdir build/sequencer/sim
+     rtl/pcc_pkg.sv models/fakeram7_64x256.v rtl/pcc_clock_gate.sv rtl/pcc_ram_64x256.sv \
+     rtl/pcc_sequencer.sv tests/unit/pcc_sequencer_tb.sv -o pcc_sequencer_tb --Mdir build/sequencer/sim
    build/sequencer/sim/pcc_sequencer_tb

@@ -36,7 +36,7 @@ module pcc_predictor_tb;
   logic [191:0] fit_state_new;
   logic         fit_busy;
 
-  pcc_predictor #(.NUM_TAPS(NUM_TAPS)) dut (.*);
+  pcc_predictor #(.NUM_TAPS(NUM_TAPS)) dut (.scan_en(1'b0), .*);
 
   always #0.5 clk = ~clk;
 

@@ -20,6 +20,7 @@ module pcc_refbuf_tb;
   pcc_refbuf dut (
     .clk          (clk),
     .rst          (rst),
+    .scan_en      (1'b0),
     .in_valid     (in_valid),
     .in_i         (in_i),
     .in_q         (in_q),

@@ -80,7 +80,7 @@ module pcc_sequencer_tb;
   logic                     error_overlap;
   logic                     error_cold;
 
-  pcc_sequencer dut (.*);
+  pcc_sequencer dut (.scan_en(1'b0), .*);
 
   // Results
   int passed = 0;
