@@ -461,7 +461,9 @@ Mutation check
 --------------
 
 Each mutant is run against the twelve runs that ``design.json`` lists, the shortest first, until
-one fails. No other bench is configured, so nothing else counts. The workload run is the
+one fails. ``signoff/pcc.toml`` also lists the history testbench (below) as an extra bench, and
+its one run is tried as well. An extra bench counts in working runs of the check, but not at a
+release (``--release``), where only the runs of ``design.json`` count. The workload run is the
 longest and comes last, so it runs for every survivor and for every mutant that only it catches.
 The figures below come from ``signoff run signoff/pcc.toml -j 4 --only
 lock,design,bench,coverage,mutants`` on the RTL of prefix ``ef5d52641cb0f887``, the set of
@@ -518,6 +520,128 @@ The table gives the survivors and why no run catches them.
      - Every fit that converts coefficients passes the scaling step, which sets the excess
        from the record ages before any conversion reads it, and an empty fit converts
        nothing.
+   * - context memory A loads its capture register in every cycle
+     - The macro model changes its output only at a read and holds it until the next one, so
+       from the first read on the register holds what its gated load would give. Before that
+       read nothing uses it, because taps are restored only after a prefetch read (zero for a
+       cold dwell) and the window loads only after a window read. The equivalence proof cuts
+       the macro out, so it cannot show this.
+   * - history bank 3 output holds phase bit 3 high
+     - Survives the main bench and is caught by the history testbench. A locked fit takes the
+       newest record from the predictor's registers, and the other records enter as phase
+       differences in units of 2\ :sup:`-12` turn, which the bit changes only where it carries.
+       Only the refit after an unlocked freeze reads the newest record back from memory, and
+       no run of the main bench makes one whose newest record lies in bank 3 with the bit
+       clear.
+
+Release 1.2 loads the memory capture registers only in the cycle after a read (Memory clock
+test). The two survivors in the memory wrappers above came with it, and the draw then caught
+25 of 30 over all modules, under the bar. With the history testbench added, ``signoff run
+signoff/pcc.toml -j 4 --only design,bench,mutants`` on the RTL of prefix ``e61f14f94693ad19``
+gives the figures below. The mutants check took 956 s on 4 cores of a loaded machine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Bar
+   * - mutants over all modules
+     - 26 of 30 caught (25 by the main bench alone), 2 more proved equivalent
+     - 26 of 30
+   * - mutants in control logic
+     - 17 of 20 caught (17 by the main bench alone), 3 more proved equivalent
+     - 14 of 20
+
+Note that the release bar counts the main bench alone, and the check reports 83.3% (25 of 30)
+over all modules for it. A release run would therefore fail the mutants check until the main
+bench catches one more mutant or the draw changes. No release run was made on this RTL.
+
+History testbench
+~~~~~~~~~~~~~~~~~
+
+The history testbench ``tests/extra/pcc_records_tb.sv`` (module ``pcc_records_tb``) checks the
+fit of equal history records at the ports. Like the main bench, it uses no DPI, writes no file,
+keeps the default parameters and does not look inside the design. Its one run (``+seed=1``)
+takes 55,000 cycles and about 1.2 s of CPU time, and it ends with ``BENCH PASS`` or ``BENCH
+FAIL``.
+
+Contexts 5 and 38 get a start state through the window with zero Doppler, a tap sum on the
+real axis and phases 4 and 19 (turns times 2\ :sup:`16`). Adaptation, tracking and prediction
+are off. The two contexts alternate for six visits each, of 4,096 slots with gaps of 300, and
+the composite is the replica of the start taps plus a forward signal of 8 LSB rms. The first
+four visits of a context lock, and since the frozen state equals the start state every record
+holds the same measured delay and total phase. The fifth visit has no echo, so its freeze is
+not locked and refits the four records, reading the newest (record 3, in bank 3) back from
+memory. Prediction is then turned on, and the sixth visit is restored from that fit. The fit
+that the specification defines is then a constant with zero slope and curvature, so every
+coefficient is zero and the restore gives the start state again. The bench needs no model of
+the fit arithmetic for that.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Check
+     - Rule
+   * - outputs
+     - every output slot of every dwell equals the residual of the Arithmetic section of
+       :doc:`spec`, from the start taps and the first entry of the rotator table, with
+       ``out_valid`` high
+   * - lock
+     - ``out_lock`` low for the first 1,024 slots of every dwell, high at the end of every
+       visit with an echo and low at the end of the unlocked one
+   * - record
+     - window words 0 to 9 equal the start state, read 1,064 slots after each freeze
+   * - fit state
+     - valid, head and count of the records added, the freeze time at one offset from the
+       bench's slot count that agrees with a ``TIME_LO`` read, and all six coefficients zero
+   * - end
+     - ``ERROR`` clear and both valid bits set
+
+The two phases lie in the first table entry and 15 LSB apart, so bit 3 of the total phase is
+clear in at least one context for any echo angle within the 4 LSB that the specification
+allows. On the RTL both contexts record it clear. Run alone against the 55 mutants that the
+check simulated, the bench catches 17, and the main bench catches all of them but the history
+bank mutant. Each check was seen to fail once, on a copy of the RTL with that mutant made by
+hand or on a changed copy of the bench, both built outside the repository.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Change
+     - Failing check
+   * - history bank 3 output with phase bit 3 held high
+     - ``b0`` of both contexts after the unlocked refit (-3 against 0)
+   * - the same with gaps of 60,000 slots
+     - ``b0``, ``b1`` and ``b2`` after the refit (-1, 2 and 7), and the sixth visit frozen with
+       Doppler 2 and a phase 3 LSB high
+   * - context memory A capture register loading in every cycle
+     - none, the run passes
+   * - residual rounded with 2\ :sup:`13` more
+     - outputs of dwell 0
+   * - one more record expected after the unlocked freeze
+     - head and count
+   * - start phase one LSB higher in the expected record
+     - record word 8
+   * - freeze time one slot later
+     - freeze time of the second fit
+   * - ``TIME_LO`` taken 3 lower
+     - freeze time against ``TIME_LO``
+   * - lock expected low at the end of the predicted visits
+     - lock at the end of dwells 10 and 11
+   * - lock expected low for 40 more slots
+     - lock 1,024 slots into dwell 0
+   * - ``b1`` expected 1 after the predicted visits
+     - ``b1``
+   * - ``ERROR.COLD`` expected
+     - ``ERROR``
+   * - valid bit of the next context expected
+     - valid bits
+
+The ``TIME_LO`` check only bounds the freeze time, because the read may be executed in any
+cycle from its handshake to its response, 6 slots here, and a reading 3 higher still passes.
 
 Requests that meet
 ------------------

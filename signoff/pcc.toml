@@ -34,6 +34,13 @@ model = ["models/fakeram7_64x256.v"]
 name = "fakeram_256x128"
 model = ["models/fakeram_256x128.v"]
 
+# Exact fit states of equal records, an unlocked refit and a predicted restore at the ports
+[[extra_bench]]
+top = "pcc_records_tb"
+files = ["models/fakeregfile_128x64.v", "models/fakeram7_64x256.v", "models/fakeram_256x128.v", "tests/extra/pcc_records_tb.sv"]
+timescale = "1ps/1ps"
+plusargs = ["+seed=1"]
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "axi_rst_n"]
