@@ -301,3 +301,98 @@ those of ``runs/tree_trials.rst``, at the tree stage with placement estimates.
      - The plan now names the sign-off's clock pin slew limit as the source of 60 ps and
        gives the tenth of the period as the project's own bound.
      - none (text only)
+
+Clock gating of release 1.2
+---------------------------
+
+The plan for release 1.2 (clock gates in front of the memory clock pins, gated capture registers
+and register banks) was reviewed by reading, by a reviewer who had the requirements, the plan and
+the signed-off design of release 1.1. Findings 11 to 14 are that review's. Findings 15 to 18 come
+from a second reviewer who had no part in the change and was given the requirements, the changed
+RTL units, the synthesis, scan and tree-stage scripts and the clock section of :doc:`floorplan`,
+and who worked delay switches across register files, back-to-back dwells, a register access
+meeting a prefetch, resets in mid-traffic and scan capture through them, by reading, by a
+lockstep simulation of the release 1.2 RTL against release 1.1's under the locked bench, by a
+gate simulation of the netlist after the gating step and by a run of the flow to the tree stage.
+The trials named are those of ``runs/gate_trials.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 11
+     - The design's clock gate maps to ``ICGx1``. Into a 25 fF memory clock pin at SS it takes
+       about 150 ps with about 300 ps of slew, so every gated memory pin is over the 74 ps
+       clock-path limit, the memories move to about 424 to 462 ps against 350, and the skew
+       to the earliest flop becomes 150 to 190 ps against 80.
+     - serious
+     - The 30 memory gates are ``pcc_clock_gate #(.DRIVE(8))``, which synthesis maps to
+       ``ICGx8DC``: 37.1 ps and 41.1 ps of slew into a 25 fF pin at SS with 50 ps at its
+       input, by OpenSTA on the kit's Liberty.
+     - Clock report per memory group and clock-path slew at the gates' pins and the gated
+       pins, SS, TT and FF, both modes, at the tree stage, global route and the final layout
+   * - 12
+     - The tree stage took every memory clock pin off its net and hung the memory on a buffer
+       of its own, which with gates would leave the gates driving nothing and the memories
+       ungated. Gates in the closed channels between memory columns, hung on the core tree,
+       would bring back the branches round the columns.
+     - serious
+     - The tree stage takes each memory gate off the clock net instead, places it beside its
+       memory pin, and hangs it on the leaf net nearest to it, a leaf of the channel's own
+       tree inside a channel. The net from the gate to its pin is left alone. Register gates
+       inside a channel are sinks of the channel's root.
+     - ``make clock-gates``: 30 of 30 memory clock pins driven by a gate of their own in the
+       final netlist (``make clock-gates-selftest`` fails with one pin wired round its gate);
+       sign-off rtl and power; the guide reading of route7 repeated
+   * - 13
+     - A bank gate taken from the synthesized enable loses a synchronous reset that wins over
+       the load. The AXI side holds READY low during reset, so the gate would never open and
+       the settings would keep their written or power-up values.
+     - serious
+     - Synthesis turns each such register into one whose load enable is the enable OR the
+       reset before the banks are gated, so the gate opens for the reset.
+     - The bench's ``core_reset``, ``axi_reset`` and ``resets`` runs on RTL and netlists, gate
+       simulation from random and all-ones starts, and the four-state reset simulation
+   * - 14
+     - The plan's estimate of the power was 112 mW where its own parts give 107 mW, and the
+       context and history chip enables are a few gates after their state flops, not registered.
+     - minor
+     - The estimate is taken again by part in :doc:`integration`.
+     - The release's power figure by part against the estimate
+   * - 15
+     - The tree stage stops on the clock-path limit: 68 pins over 74 ps, worst 157.6 ps, 29 of
+       them on nets that ten ``ICGx1`` gates drive (bank gates and capture gates), the rest on
+       leaves below bank gates.
+     - serious
+     - The register gates are ``ICGx3`` at the tree stage, and each gate is split into copies
+       that clock at most 16 registers within 40 um directly, as a leaf buffer does.
+     - trials 1 to 6; the tree stage's slew check, and ``make clock-slew`` on the final layout
+   * - 16
+     - The tree builder puts the gates on a tree of their own and balances it against the
+       register tree with delay buffers (131 of them, nine ``BUFx16f`` stages ahead of the
+       register tree's root), so ``clk`` sinks spread from 247.3 to 528.9 ps, 281.7 ps of skew.
+       57 gated groups are more than 15 ps early, which the tree stage cannot correct.
+     - serious
+     - The register gates are taken off the clock net before the tree is built, as the memory
+       gates are, and hung on the register tree in the place of a leaf buffer.
+     - trials 1 to 6; the clock report at the tree stage and on the final layout
+   * - 17
+     - 340 of the 1,581 gated flops in the channels hang below a gate outside their channel, so
+       their trees must cross the memory columns or go round them.
+     - serious
+     - A gate's copies are formed per channel, so that no copy clocks registers in two
+       channels or in a channel and the core, and a copy in a channel hangs on a leaf of that
+       channel's tree.
+     - trial 6; the guide reading of route7 repeated at global route
+   * - 18
+     - The ``axi_clk`` gates are compared with the free ``clk`` registers when the tree stage
+       moves gates up, and read 211 ps early.
+     - minor
+     - Each gate is hung on the tree of its own clock, found from its clock input before the
+       tree is built. The comparison for moves is still against the ``clk`` registers.
+     - trial 6; the ``axi_clk`` skew in the clock report

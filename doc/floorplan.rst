@@ -268,15 +268,20 @@ Clock tree
 
 ``flow/cts.tcl`` builds the tree on the placed design, with wires estimated on M5.
 
-* The memory clock pins are taken off the clock net before the tree is built, so that the
-  tree builder does not give the memories a tree of their own. Each memory is then hung on
-  the register tree by a buffer beside its clock pin, fed from the net that feeds the nearest
-  leaf buffer. Its heavier pin load clocks it somewhat after the flops around it, which the
-  read paths allow, since every memory output is registered with no logic in between, while
-  the context memories' inputs need the time. Where placement estimates clock a memory more
-  than 20 ps after the free registers, its buffer is moved up the tree one buffer at a time,
-  as long as each move brings it closer; in route5 this moved the register files ``ring[8]``
-  and ``ring[9]``, which set the release run's insertion, one buffer up.
+* Every memory clock pin has a clock gate of its own (``u_read_gate`` and ``u_write_gate`` of
+  each register file, ``u_clock_gate`` of each context and history memory), a strong kit cell
+  (``ICGx8DC``) that takes about 37 ps at SS into the pin's 25 fF. The memory gates are taken off
+  the clock net before the tree is built, so that the tree builder does not give the memories a
+  tree of their own. Each gate is then placed 3 um outside its memory's edge, level with its
+  clock pin, and hung on the register tree from the net that feeds the nearest leaf buffer, a
+  leaf of the channel's own tree where the gate stands in a channel. The gate takes the place
+  of the buffer that fed each memory up to release 1.1, and the net from the gate to its pin is
+  left alone. A memory's heavier pin load clocks it somewhat after the flops around it, which
+  the read paths allow, since every memory output is registered with no logic in between, while
+  the context memories' inputs need the time. Where placement estimates clock a memory pin more
+  than 20 ps after the free registers, its gate's clock input is moved up the tree one buffer at
+  a time, as long as each move brings it closer; in route5 this moved the register files
+  ``ring[8]`` and ``ring[9]``, which set the release run's insertion, one buffer up.
 * The tree builder clusters up to 30 sinks within 40 um and uses SLVT ``BUFx8``, ``BUFx12``
   and ``BUFx16f`` cells. A first tree of LVT buffers had ten levels and 397 ps of insertion
   at SS. Clusters of up to 60 um left a leaf net that spread over 51 by 32 um, whose sinks
@@ -291,8 +296,10 @@ Clock tree
   tree builder then builds a tree of its own below each root, whose nets stay inside the
   channel, and clocks the root as one sink of the core tree. The stage finds the channels
   from the memories' placement, as gaps of at least 4 um between memories of one kind.
-* The tree builder puts the four clock gates and the five channel roots on trees of their
-  own. Where the registers below a gate or a channel root are clocked more than 15 ps after
+* The tree builder puts the clock gates of the registers (the four of the RTL, the capture
+  gates of the memory outputs and the bank gates that synthesis adds) and the five channel
+  roots on trees of their own. A gate inside a channel is a sink of the channel's root, as the
+  channel's registers are. Where the registers below a gate or a channel root are clocked more than 15 ps after
   the free registers, its clock input is moved up its tree one buffer at a time, and a move
   is kept only where it brings them closer.
 * A trunk of SLVT ``BUFx16f`` cells, one at least every 100 um and one at each end, leads

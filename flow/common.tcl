@@ -156,3 +156,8 @@ proc reset_fed {inst depth} {
   }
   return 0
 }
+
+# A clock gate cell
+proc is_clock_gate {master} {
+  return [string match ICG* [$master getName]]
+}

@@ -38,6 +38,11 @@ set synth_buffer {BUFx2_ASAP7_75t_L A Y}
 # Map only to flops that have a scan twin. Scan flops and clock gates come later, and the fractional sizes crowd
 # the pin tracks.
 set synth_dont_use {DFFHQx4_ASAP7_75t_L DFFLQx4_ASAP7_75t_L DFFASRHQNx1_ASAP7_75t_L SDF* ICG* *x1p*_ASAP7* *xp*_ASAP7*}
+# Register banks of 16 flops or more behind one enable get a clock gate each, in the units that load on dwell
+# events, register accesses and valid samples. The filter, rotator and reference buffer move every cycle.
+set bank_units {pcc pcc_axil* pcc_echo* pcc_lockdet* pcc_predictor* pcc_regs* pcc_sequencer*}
+set bank_gate ICGx1_ASAP7_75t_L
+set bank_min_flops 16
 set units {u_refbuf u_rotator u_filter u_lockdet u_sequencer u_predictor u_axil u_regs}
 
 # Floorplan

@@ -31,14 +31,19 @@ foreach net [$block getNets] {
   odb::dbNet_destroy $net
 }
 
-# Take the memory clock pins off the clock net. The tree builder would otherwise give the memories a macro tree of
-# their own, clocked well before the registers that they talk to.
-set memory_pins {}
+# Take the memory gates off the clock net. The tree builder would otherwise give the memories a macro tree of
+# their own, clocked well before the registers that they talk to. Each gate stands in for its memory pin as a sink,
+# and the net from the gate to the pin is left alone.
+set memory_gates {}
 foreach iterm [memory_clock_pins] {
-  dict lappend memory_pins [$iterm getInst] $iterm
-  $iterm disconnect
+  set driver [[$iterm getNet] getFirstOutput]
+  if {$driver eq "NULL" || ![is_clock_gate [[$driver getInst] getMaster]]} {
+    error "memory clock pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName] has no clock gate of its own"
+  }
+  dict set memory_gates [$driver getInst] $iterm
+  [[$driver getInst] findITerm CLK] disconnect
 }
-puts "[llength [concat {*}[dict values $memory_pins]]] clock pins of [dict size $memory_pins] memories taken off the clock net"
+puts "[dict size $memory_gates] memory gates taken off the clock net"
 
 # Find the channels between memory columns. Each is closed by memories on both sides, and at the north end by
 # the core edge, so a clock net with loads in two channels either crosses the columns above M4 or runs round
@@ -68,6 +73,102 @@ foreach master [lsort -unique [lmap inst [$block getInsts] {expr {[[$inst getMas
   }
 }
 
+# Split a set of clock pins into groups of at most a given size and spread, halving the longer side at the
+# median until each group fits
+proc split_pins {pins size spread} {
+  set points [lmap iterm $pins {list $iterm {*}[shape_centre $iterm]}]
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $pins] <= $size && $width + $height <= $spread} {
+    return [list $pins]
+  }
+  set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $points]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_pins [lmap point [lrange $sorted 0 [expr {$half - 1}]] {lindex $point 0}] $size $spread] \
+    [split_pins [lmap point [lrange $sorted $half end] {lindex $point 0}] $size $spread]]
+}
+
+# The region of a point: the index of the channel that holds it, or -1 outside the channels
+proc channel_of {x y} {
+  global channels
+  set index 0
+  foreach channel $channels {
+    lassign $channel left right bottom top
+    if {$x > $left && $x < $right && $y > $bottom && $y < $top} {
+      return $index
+    }
+    incr index
+  }
+  return -1
+}
+
+# Give each register gate a copy for every group of its registers, on a stronger cell beside them, so that each
+# copy clocks its group directly as a leaf buffer would, and take the copies off the clock net. The tree builder
+# hangs gates on a tree of its own, which it balanced against the register tree with ten delay buffers, about
+# 230 ps; and gates with a tree below them came out up to 146 ps after the free registers. No group spans two
+# channels or a channel and the core.
+set register_gates {}
+set split_count 0
+foreach inst [$block getInsts] {
+  if {![is_clock_gate [$inst getMaster]] || [dict exists $memory_gates $inst]} {
+    continue
+  }
+  $inst swapMaster [[ord::get_db] findMaster $register_gate_cell]
+  set port [clock_root $inst]
+  set output [[$inst findITerm GCLK] getNet]
+  set regions {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      dict lappend regions [channel_of {*}[shape_centre $iterm]] $iterm
+    }
+  }
+  set groups {}
+  dict for {region pins} $regions {
+    lappend groups {*}[split_pins $pins $gate_group_size $gate_group_spread]
+  }
+  [$inst findITerm CLK] disconnect
+  set copy 0
+  foreach group $groups {
+    if {$copy == 0} {
+      set gate $inst
+    } else {
+      set gate [odb::dbInst_create $block [$inst getMaster] [$inst getName]_$copy]
+      foreach pin {ENA SE} {
+        [$gate findITerm $pin] connect [[$inst findITerm $pin] getNet]
+      }
+      set net [odb::dbNet_create $block [$output getName]_$copy]
+      $net setSigType CLOCK
+      [$gate findITerm GCLK] connect $net
+      foreach iterm $group {
+        $iterm disconnect
+        $iterm connect $net
+      }
+      incr split_count
+    }
+    set xs [lmap iterm $group {lindex [shape_centre $iterm] 0}]
+    set ys [lmap iterm $group {lindex [shape_centre $iterm] 1}]
+    $gate setLocation [expr {round([tcl::mathop::+ {*}$xs] / [llength $xs] * $dbu)}] [expr {round([tcl::mathop::+ {*}$ys] / [llength $ys] * $dbu)}]
+    $gate setPlacementStatus PLACED
+    dict set register_gates $gate $port
+    incr copy
+  }
+}
+puts "[dict size $register_gates] register gates, $split_count of them copies, taken off the clock net"
+
+# Stand a flop in for each gate at its place, on the gate's clock, so that the tree builder clusters the gates
+# with the registers around them and sizes the leaves for them
+set stand_ins {}
+set index 0
+dict for {inst port} $register_gates {
+  lassign [shape_centre $inst] x y
+  set stand_in [add_cell $stand_in_flop gate_sink_$index $x $y]
+  [$stand_in findITerm CLK] connect [[$block findBTerm $port] getNet]
+  dict set stand_ins $inst $stand_in
+  incr index
+}
+
 # Give each channel a root buffer at its open south end that takes the channel's register clock pins. The tree
 # builder then builds a tree of its own below each root, inside the channel, and treats the root's input as one
 # sink of the core tree.
@@ -76,7 +177,7 @@ set channel_pins {}
 foreach iterm [$clock_net getITerms] {
   set inst [$iterm getInst]
   set master [$inst getMaster]
-  if {![$iterm isInputSignal] || ![$master isSequential] || [$master isBlock] || [is_clock_gate $master]} {
+  if {![$iterm isInputSignal] || ![$master isSequential] || [$master isBlock]} {
     continue
   }
   lassign [shape_centre $iterm] x y
@@ -112,6 +213,107 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -sink_clustering_enable -sink_clustering_size $cluster_size -sink_clustering_max_diameter $cluster_diameter \
   -distance_between_buffers $clock_buffer_distance -obstruction_aware -dont_use_dummy_load
 set_propagated_clock [all_clocks]
+
+# Find the tree buffers that drive register clock pins
+proc leaf_buffers {root} {
+  set leaves {}
+  set frontier [list $root]
+  while {[llength $frontier]} {
+    set next {}
+    foreach net $frontier {
+      set driver [$net getFirstOutput]
+      foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        if {[$master isSequential] && ![is_clock_gate $master]} {
+          if {$driver ne "NULL" && [$driver getInst] ni $leaves} {
+            lappend leaves [$driver getInst]
+          }
+        } elseif {[string match BUF* [$master getName]]} {
+          set output [[$iterm getInst] findITerm Y]
+          if {[$output getNet] ne "NULL"} {
+            lappend next [$output getNet]
+          }
+        }
+      }
+    }
+    set frontier $next
+  }
+  return $leaves
+}
+
+# Find the leaf buffer nearest to a point, among the leaves of a channel's own tree where the point lies in that
+# channel, and return the net that feeds it, the leaf and its distance
+proc nearest_leaf {x y leaves} {
+  global channel_pins channel_roots channel_leaves
+  set candidates $leaves
+  foreach root $channel_roots channel [dict keys $channel_pins] {
+    lassign $channel left right bottom top
+    if {$x > $left && $x < $right && $y > $bottom && $y < $top} {
+      set candidates [dict get $channel_leaves $root]
+    }
+  }
+  set nearest ""
+  set best 1e9
+  foreach leaf $candidates {
+    lassign [shape_centre $leaf] leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$distance < $best} {
+      set best $distance
+      set nearest $leaf
+    }
+  }
+  return [list [[$nearest findITerm A] getNet] $nearest $best]
+}
+
+# Hang each register gate on the leaf net of its stand-in, and remove the stand-ins. The gate then comes one
+# gate delay after the free registers on the same leaf, about 22 ps on ``ICGx8DC`` in SLVT into 12 fF at SS. Hung
+# in the place of the leaf buffer instead, on the net above, the gates loaded those nets, which the tree builder
+# had sized for one buffer, and their registers came a median 59.9 ps after the free registers.
+dict for {inst stand_in} $stand_ins {
+  set leaf [[$stand_in findITerm CLK] getNet]
+  odb::dbInst_destroy $stand_in
+  [$inst findITerm CLK] connect $leaf
+}
+set pruned 0
+while 1 {
+  set dead {}
+  foreach buffer [$block getInsts] {
+    if {![string match clkbuf_* [$buffer getName]]} {
+      continue
+    }
+    set output [[$buffer findITerm Y] getNet]
+    if {$output eq "NULL" || ![llength [lmap iterm [$output getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]]} {
+      lappend dead $buffer
+    }
+  }
+  if {![llength $dead]} {
+    break
+  }
+  foreach buffer $dead {
+    set output [[$buffer findITerm Y] getNet]
+    odb::dbInst_destroy $buffer
+    if {$output ne "NULL"} {
+      odb::dbNet_destroy $output
+    }
+    incr pruned
+  }
+}
+puts "$pruned tree buffers left without loads removed"
+set channel_leaves {}
+set inner_leaves {}
+foreach root $channel_roots {
+  dict set channel_leaves $root [leaf_buffers [[$root findITerm Y] getNet]]
+  lappend inner_leaves {*}[dict get $channel_leaves $root]
+}
+set clock_leaves {}
+foreach port {clk axi_clk} {
+  dict set clock_leaves $port [lmap leaf [leaf_buffers [[$block findBTerm $port] getNet]] {expr {$leaf in $inner_leaves ? [continue] : $leaf}}]
+}
+set hung [dict size $stand_ins]
+puts "$hung register gates hung on the register trees"
 
 # Double spacing for the trunk. A double width is an even multiple of the minimum, which M4 to M7 forbid, and
 # left jogs on M5, which may not bend.
@@ -202,35 +404,6 @@ set axi_tap [build_trunk axi_clk]
 # the wire from the clock pin to the tree roots, and the trunk then ends beside the pin.
 repair_clock_nets
 
-# Find the tree buffers that drive register clock pins
-proc leaf_buffers {root} {
-  set leaves {}
-  set frontier [list $root]
-  while {[llength $frontier]} {
-    set next {}
-    foreach net $frontier {
-      set driver [$net getFirstOutput]
-      foreach iterm [$net getITerms] {
-        set master [[$iterm getInst] getMaster]
-        if {![$iterm isInputSignal]} {
-          continue
-        }
-        if {[$master isSequential] && ![is_clock_gate $master]} {
-          if {$driver ne "NULL" && [$driver getInst] ni $leaves} {
-            lappend leaves [$driver getInst]
-          }
-        } elseif {[string match BUF* [$master getName]]} {
-          set output [[$iterm getInst] findITerm Y]
-          if {[$output getNet] ne "NULL"} {
-            lappend next [$output getNet]
-          }
-        }
-      }
-    }
-    set frontier $next
-  }
-  return $leaves
-}
 
 # Mean clock arrival over a set of clock pins at the slow corner
 proc mean_arrival {pins} {
@@ -282,114 +455,121 @@ proc pins_below {net} {
   return $found
 }
 
-# The tree builder puts the clock gates and the channel roots on trees of their own, balanced with delay
-# buffers, and the registers below a gate came out about 55 ps after the others. Move the clock input of each
-# gate and channel root up its tree, one buffer at a time, while its registers are clocked more than a limit
-# after the free registers, and keep a move only where it brings them closer.
+# Find the registers below each register gate and channel root, and the free registers, by clock
 estimate_parasitics -placement
 sta::worst_slack_cmd max
-set gated {}
-foreach inst [$block getInsts] {
-  if {[is_clock_gate [$inst getMaster]]} {
-    dict set gated [$inst findITerm CLK] [pins_below [[$inst findITerm GCLK] getNet]]
-  }
+set gated {clk {} axi_clk {}}
+dict for {inst port} $register_gates {
+  dict set gated $port [$inst findITerm CLK] [pins_below [[$inst findITerm GCLK] getNet]]
 }
 foreach root $channel_roots {
-  dict set gated [$root findITerm A] [pins_below [[$root findITerm Y] getNet]]
+  dict set gated clk [$root findITerm A] [pins_below [[$root findITerm Y] getNet]]
 }
-set free_pins {}
-set all_gated {}
-foreach pin [concat {*}[dict values $gated]] {
-  dict set all_gated $pin 1
-}
-foreach pin [all_registers -clock clk -clock_pins] {
-  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-  if {![[$inst getMaster] isBlock] && ![is_clock_gate [$inst getMaster]] && ![dict exists $all_gated $pin]} {
-    lappend free_pins $pin
+set free {}
+foreach port {clk axi_clk} {
+  set all_gated {}
+  foreach pin [concat {*}[dict values [dict get $gated $port]]] {
+    dict set all_gated $pin 1
+  }
+  dict set free $port {}
+  foreach pin [all_registers -clock $port -clock_pins] {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {![[$inst getMaster] isBlock] && ![is_clock_gate [$inst getMaster]] && ![dict exists $all_gated $pin]} {
+      dict lappend free $port $pin
+    }
   }
 }
-set free_mean [mean_arrival $free_pins]
-# Move a clock input up its tree, one buffer at a time, while the pins that it clocks are clocked more than the
-# limit after the reference, and keep a move only where it brings them closer. Returns the moves and the lateness.
-proc move_up {input pins reference limit} {
-  set late [expr {[mean_arrival $pins] - $reference}]
-  set moves 0
-  while {$late > $limit} {
-    set driver [[$input getNet] getFirstOutput]
-    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-      break
+set free_pins [dict get $free clk]
+
+# The gates and the channel roots can still clock their registers later than the free registers of their clock,
+# the roots since the tree builder puts them on a tree of their own. Move clock inputs up their trees, one buffer at a time, while the
+# pins that each clocks are clocked more than the limit after those free registers, and keep a move only where it
+# brings them closer. The inputs move together in rounds, with one estimate of the parasitics after the moves of a
+# round, since an estimate a move took 140 gates over half an hour.
+proc move_up {sinks limit free_pins} {
+  global balance_rounds
+  set moves {}
+  set active [dict keys $sinks]
+  for {set round 0} {$round < $balance_rounds && [llength $active]} {incr round} {
+    set reference [mean_arrival $free_pins]
+    set lateness {}
+    foreach input $active {
+      dict set lateness $input [expr {[mean_arrival [dict get $sinks $input]] - $reference}]
     }
-    set below [$input getNet]
-    $input disconnect
-    $input connect [[[$driver getInst] findITerm A] getNet]
-    estimate_parasitics -placement
-    set moved [expr {[mean_arrival $pins] - $reference}]
-    if {abs($moved) >= abs($late)} {
+    set moved {}
+    dict for {input late} $lateness {
+      set driver [[$input getNet] getFirstOutput]
+      if {$late <= $limit || $driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        continue
+      }
+      dict set moved $input [list [$input getNet] $late]
       $input disconnect
-      $input connect $below
-      estimate_parasitics -placement
-      break
+      $input connect [[[$driver getInst] findITerm A] getNet]
     }
-    set late $moved
-    incr moves
+    estimate_parasitics -placement
+    set reference [mean_arrival $free_pins]
+    set now {}
+    dict for {input entry} $moved {
+      dict set now $input [expr {[mean_arrival [dict get $sinks $input]] - $reference}]
+    }
+    set active {}
+    dict for {input entry} $moved {
+      lassign $entry below late
+      if {abs([dict get $now $input]) >= abs($late)} {
+        $input disconnect
+        $input connect $below
+      } else {
+        dict incr moves $input
+        lappend active $input
+      }
+    }
+    estimate_parasitics -placement
   }
-  return [list $moves $late]
+  set reference [mean_arrival $free_pins]
+  dict for {input pins} $sinks {
+    set moved [expr {[dict exists $moves $input] ? [dict get $moves $input] : 0}]
+    puts [format "%s: %d sinks, %.1f ps after the free registers, moved up %d buffers" \
+      [[$input getInst] getName] [llength $pins] [expr {[mean_arrival $pins] - $reference}] $moved]
+  }
 }
-dict for {input pins} $gated {
-  lassign [move_up $input $pins $free_mean $gated_late_limit] moves late
-  puts [format "%s: %d registers, %.1f ps after the free registers, moved up %d buffers" \
-    [[$input getInst] getName] [llength $pins] $late $moves]
+set roots {}
+foreach root $channel_roots {
+  dict set roots [$root findITerm A] [dict get $gated clk [$root findITerm A]]
+  dict unset gated clk [$root findITerm A]
+}
+move_up $roots $gated_late_limit $free_pins
+dict for {port sinks} $gated {
+  move_up $sinks $gate_late_limit [dict get $free $port]
 }
 
-# Hang each memory on the register tree: a buffer beside its clock pins, fed from the net that feeds the nearest
-# leaf buffer, so that the memory sees as many buffer stages as the registers around it
-set leaves [leaf_buffers $clock_tap]
-puts "[llength $leaves] leaf buffers on the core tree"
-set index 0
-set memory_buffers {}
-dict for {memory pins} $memory_pins {
-  lassign [shape_centre [lindex $pins 0]] pin_x pin_y
-  set nearest ""
-  set best 1e9
-  foreach leaf $leaves {
-    set box [$leaf getBBox]
-    set distance [expr {abs(([$box xMin] + [$box xMax]) / 2.0 / $dbu - $pin_x) + abs(([$box yMin] + [$box yMax]) / 2.0 / $dbu - $pin_y)}]
-    if {$distance < $best} {
-      set best $distance
-      set nearest $leaf
-    }
-  }
-  set parent [[$nearest findITerm A] getNet]
+# Hang each memory gate on the register tree, beside its memory pin and fed from the net that feeds the nearest
+# leaf buffer, so that the memory sees as many stages as the registers around it. A gate inside a channel takes a
+# leaf of that channel's tree, since a branch from outside would run round the memory columns.
+dict for {gate pin} $memory_gates {
+  set memory [$pin getInst]
+  lassign [shape_centre $pin] pin_x pin_y
   set box [$memory getBBox]
   set outside [expr {abs($pin_x - [$box xMin] / double($dbu)) < abs($pin_x - [$box xMax] / double($dbu)) ? -$memory_pin_clearance : $memory_pin_clearance}]
-  set edge [expr {($outside < 0 ? [$box xMin] : [$box xMax]) / double($dbu)}]
-  set name memory_clock_$index
-  set buffer [add_cell $memory_clock_buffer $name [expr {$edge + $outside}] $pin_y]
-  set output [odb::dbNet_create $block ${name}_net]
-  $output setSigType CLOCK
-  [$buffer findITerm A] connect $parent
-  [$buffer findITerm Y] connect $output
-  foreach iterm $pins {
-    $iterm connect $output
-  }
-  puts [format "  %s on %s (leaf %s, %.1f um away)" [$memory getName] [$parent getName] [$nearest getName] $best]
-  dict set memory_buffers $memory $buffer
-  incr index
+  set gate_x [expr {($outside < 0 ? [$box xMin] : [$box xMax]) / double($dbu) + $outside}]
+  lassign [nearest_leaf $gate_x $pin_y [dict get $clock_leaves clk]] parent nearest best
+  $gate setLocation [expr {round($gate_x * $dbu)}] [expr {round($pin_y * $dbu)}]
+  $gate setPlacementStatus PLACED
+  [$gate findITerm CLK] connect $parent
+  puts [format "  %s for %s/%s on %s (leaf %s, %.1f um away)" [$gate getName] [$memory getName] \
+    [[$pin getMTerm] getName] [$parent getName] [$nearest getName] $best]
 }
 global_connect
 estimate_parasitics -placement
 
 # A memory's heavier pin load clocks it somewhat after the flops around it. In run release1 the register files
 # ring[8] and ring[9] were clocked 64 ps after the mean of the flops, and set the tree's insertion at 365.8 ps:
-# move the buffer of a memory that is clocked more than the limit after the free registers up the tree, as the
-# clock gates are. Early memories stay, since the context memories' inputs need the time.
-set free_mean [mean_arrival $free_pins]
-foreach {memory buffer} $memory_buffers {
-  set pins [lmap iterm [dict get $memory_pins $memory] {sta::find_pin [$memory getName]/[[$iterm getMTerm] getName]}]
-  lassign [move_up [$buffer findITerm A] $pins $free_mean $memory_late_limit] moves late
-  puts [format "Memory %s: %.1f ps after the free registers, its clock buffer moved up %d buffers" \
-    [$memory getName] $late $moves]
+# move the gate of a memory pin that is clocked more than the limit after the free registers up the tree, as the
+# bank gates are. Early memories stay, since the context memories' inputs need the time.
+set memory_sinks {}
+dict for {gate pin} $memory_gates {
+  dict set memory_sinks [$gate findITerm CLK] [list [sta::find_pin [[$pin getInst] getName]/[[$pin getMTerm] getName]]]
 }
+move_up $memory_sinks $memory_late_limit $free_pins
 
 # Find the registers that a register reaches through logic, forward or back
 proc partners {register forward} {

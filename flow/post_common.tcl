@@ -59,11 +59,6 @@ proc memory_clock_pins {} {
   return $found
 }
 
-# A clock gate cell
-proc is_clock_gate {master} {
-  return [string match ICG* [$master getName]]
-}
-
 # Read extracted parasitics into every corner
 proc read_corner_parasitics {stem} {
   global corners

@@ -31,15 +31,22 @@ set cluster_size 30
 set cluster_diameter 40
 # Buffers at least every 50 um along the tree's branches, whose longest wires were on the latest sinks' path
 set clock_buffer_distance 50.0
-set memory_clock_buffer BUFx16f_ASAP7_75t_SL
 # Channels between memory columns narrower than this hold no rows
 set channel_min_width 4.0
+# Register gates clock groups of registers directly, as leaf buffers do
+set register_gate_cell ICGx8DC_ASAP7_75t_SL
+set gate_group_size 16
+set gate_group_spread 40.0
+set stand_in_flop DFFHQNx1_ASAP7_75t_L
 set channel_root_buffer BUFx16f_ASAP7_75t_SL
 set channel_leaf_buffer BUFx12_ASAP7_75t_SL
 set channel_root_inset 2.0
 set tree_split_passes 4
 set memory_pin_clearance 3.0
 set gated_late_limit 15.0
+# Register gates move up only when far late, since each move loads a net that the tree builder sized without them
+set gate_late_limit 40.0
+set balance_rounds 4
 set memory_late_limit 20.0
 set insertion_target 350.0
 set skew_target 80.0

@@ -31,8 +31,27 @@ foreach inst [$block getInsts] {
   [$scan_inst findITerm SE] connect $scan_enable
   incr swapped
 }
+
+# Open the bank gates in shift, as the gates of the RTL are. Synthesis tied their test enables low, each with a
+# tie cell of its own, which goes with the move.
+set opened 0
+foreach inst [$block getInsts] {
+  set test_enable [$inst findITerm SE]
+  if {![is_clock_gate [$inst getMaster]] || [$test_enable getNet] eq $scan_enable} {
+    continue
+  }
+  set tie_net [$test_enable getNet]
+  $test_enable disconnect
+  $test_enable connect $scan_enable
+  if {$tie_net ne "NULL" && [llength [$tie_net getITerms]] == 1} {
+    odb::dbInst_destroy [[lindex [$tie_net getITerms] 0] getInst]
+    odb::dbNet_destroy $tie_net
+  }
+  incr opened
+}
 global_connect
 puts "$swapped flops swapped to scan flops, enable on scan_en"
+puts "$opened bank gates opened by scan_en"
 
 # Count cells by unit
 report_units "scan insertion" $reports/cells.txt

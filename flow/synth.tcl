@@ -38,6 +38,20 @@ yosys memory -nowiden -nordff
 # tree halved the sum of negative slack after placement.
 synth -top $design -booth -noabc -extra-map +/choices/kogge-stone.v
 
+# Gate the register banks that load on events, one gate for each enable of the bank units. The pass gates whole
+# modules, so registers already behind a gate of the RTL lose their enables to a multiplexer first. A register
+# whose synchronous reset wins over its load enable is made to load on either, so that its gate opens for the
+# reset too; gated by the load enable alone, it would keep its value through a reset.
+yosys select -set bank_units {*}$bank_units
+yosys select -set gated_flops @bank_units w:clk w:axi_clk %u %co1 %n %i t:\$_*DFF* %i
+dffunmap -ce-only @gated_flops
+yosys select -set reset_first @bank_units t:\$_SDFFE_* %i
+dfflegalize -cell {$_SDFFCE_???P_} 01 -cell {$_SDFFCE_???N_} 01 @reset_first
+opt_merge @bank_units
+opt_clean
+clockgate -pos {*}$bank_gate ENA:CLK:GCLK -tie_lo SE -min_net_size $bank_min_flops @bank_units
+yosys rename -enumerate -pattern bank_gate_% @bank_units t:[lindex $bank_gate 0] %i
+
 # Name each flop after its register bit
 splitnets
 yosys rename -wire {t:$_*DFF*}

@@ -1,0 +1,78 @@
+Clock tree trials for release 1.2
+=================================
+
+Release 1.2 gates the clocks of the memories, of the memory capture registers and of the
+register banks that load on events. Synthesis of the release 1.2 RTL gives 30 memory gates
+(``ICGx8DC``), 22 gates of the RTL on ``ICGx1`` (the four of release 1.1 and 18 capture gates)
+and 113 bank gates on ``ICGx1``, 165 in all, and 89,934 cells. The placed database of the first
+run of the release 1.2 flow (run route8, 96,680 cells, worst setup slack -24.7 ps on placement
+estimates) feeds every trial below. Each trial ran the tree stage (``flow/cts.tcl``) up to its
+slew check with OpenROAD on 8 threads, so every figure is a placement estimate at SS. Release
+1.1's tree stage, on its own placement, had 9 sinks on the gates' tree, 12,655 on the register
+tree, its crossing registers at 333.0 ps and no pin over the 74 ps clock-path limit.
+
+Trials
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 54
+
+   * - Trial
+     - Change
+     - Result
+   * - 1
+     - The release 1.1 tree stage, with the memory gates taken off the clock net in the place
+       of the memory pins (the stage of run route8)
+     - The tree builder put the 135 register gates and the five channel roots on a tree of
+       their own (124 sinks, 373 um of wire a sink on average) and balanced it against the
+       register tree (5,987 sinks) with 131 delay buffers, ten ``BUFx16f`` stages of about
+       230 ps ahead of the register tree's root. ``clk`` sinks 247.3 to 528.9 ps, 281.7 ps of
+       skew; ``axi_clk`` 228.6 ps of skew; crossing registers at 454.8 ps; 68 pins over the
+       limit, worst 157.6 ps at the output of the ``ICGx1`` capture gate of history bank 3.
+       The stage stopped on its slew check
+   * - 2
+     - Each register gate placed at the centre of its registers, ``-delay_buffer_derate 0``
+     - 121 delay buffers, so the option did not stop the balancing. 257.9 to 551.1 ps, 293.1
+       ps of skew, 67 pins over, worst 150.6 ps
+   * - 3
+     - Register gates on ``ICGx3``, the tree builder's delay buffers removed, and each gate's
+       clock input moved up its tree one buffer at a time, with an estimate of the parasitics
+       for each move
+     - Stopped after 30 minutes in the moves, a tenth of the gates done
+   * - 4
+     - As trial 3, with the moves made in rounds, one estimate a round
+     - Gated groups from 43.7 ps early to 146.0 ps late against the free registers, median
+       19.2 ps late. 16 gates moved. Groups with a tree of their own (192 to 512 registers)
+       stayed 84 to 146 ps late, since a move to the next net up did not bring them closer
+   * - 5
+     - As trial 4, with each register gate taken off the gates' tree after the tree was built
+       and hung on the net that feeds its nearest leaf buffer, the gates' tree removed
+     - Gated groups 70.6 ps early to 108.9 ps late, median 12.1 ps late, 92 gates moved.
+       The moves loaded the branch nets (up to 14 loads and 49.6 fF), and the crossing
+       registers came at 414.6 ps. ``clk`` sinks 173.5 to 437.8 ps, 42 pins over, worst
+       121.9 ps on leaves below the bank gates
+   * - 6, 7
+     - Each register gate split into copies that clock at most 16 registers within 40 um, no
+       copy across a channel edge, placed at the centre of their registers and taken off the
+       clock net before the tree is built; each copy hung on the net that feeds its nearest
+       leaf buffer. Trial 7 measures all groups of a round before it moves any, since trial 6
+       retimed the design after every move
+     - 782 register gates, 647 of them copies. Trial 6 was stopped in its moves. In trial 7
+       the gated groups read 154.7 ps early to 176.5 ps late, median 70.5 ps late, after the
+       moves: the copies loaded the nets above the leaves, which the tree builder had sized
+       without them. Stopped before its slew check
+   * - 8
+     - As trial 7, with a flop standing in for each gate at its place while the tree is built,
+       so that the tree builder clusters the gates with the registers around them. Each gate
+       then takes its stand-in's leaf net
+     - The tree builder took 6,644 register sinks and left only the five channel roots on a
+       tree of their own. The gated groups read 73.9 ps early to 93.8 ps late, median 32.7 ps
+       late: 242 gates that did not move averaged 57.9 ps late, 253 moved one buffer up
+       31.7 ps, 283 moved two 11.7 ps. The moves loaded the nets above, and the crossing
+       registers came at 384.6 ps
+   * - 9
+     - As trial 8 on ``ICGx5p33DC``, each gate hung on the net above its stand-in's leaf, in
+       the place of the leaf buffer
+     - Worse: median 59.9 ps late, up to 165.7 ps, crossing registers at 426.4 ps. A leaf
+       net of stand-ins put its gates on the net above, sized for one buffer
