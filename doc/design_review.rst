@@ -362,7 +362,7 @@ The trials named are those of ``runs/gate_trials.rst``.
      - The plan's estimate of the power was 112 mW where its own parts give 107 mW, and the
        context and history chip enables are a few gates after their state flops, not registered.
      - minor
-     - The estimate is taken again by part in :doc:`integration`.
+     - The estimate is taken by part in :doc:`integration` (Memory clock gating), 107 mW.
      - The release's power figure by part against the estimate
    * - 15
      - The tree stage stops on the clock-path limit: 68 pins over 74 ps, worst 157.6 ps, 29 of

@@ -296,12 +296,21 @@ Clock tree
   tree builder then builds a tree of its own below each root, whose nets stay inside the
   channel, and clocks the root as one sink of the core tree. The stage finds the channels
   from the memories' placement, as gaps of at least 4 um between memories of one kind.
-* The tree builder puts the clock gates of the registers (the four of the RTL, the capture
-  gates of the memory outputs and the bank gates that synthesis adds) and the five channel
-  roots on trees of their own. A gate inside a channel is a sink of the channel's root, as the
-  channel's registers are. Where the registers below a gate or a channel root are clocked more than 15 ps after
-  the free registers, its clock input is moved up its tree one buffer at a time, and a move
-  is kept only where it brings them closer.
+* The register gates (the four of the RTL, the 18 capture gates of the memory outputs and the
+  113 bank gates that synthesis adds) are split before the tree is built. Each gate gets a
+  copy for every group of at most 16 of its registers within 40 um, and no group spans two
+  channels or a channel and the core. The copies are SLVT ``ICGx8DC`` cells at the centre of
+  their groups, so that each clocks its registers directly, as a leaf buffer does, and they
+  are taken off the clock net. Thirteen flops stand in for each copy at its place while the
+  tree is built, since a gate's clock pin loads a leaf as much as 13 flops do, and the copy then
+  takes the leaf net of its stand-ins. Left to itself, the tree builder put the gates on a tree
+  of its own and balanced it against the register tree with ten delay buffers, about 230 ps
+  (``runs/gate_trials.rst``).
+* The five channel roots are on a tree of their own. Where the registers below a channel root
+  are clocked more than 15 ps after the free registers, its clock input is moved up its tree
+  one buffer at a time, and a move is kept only where it brings them closer. A gate copy moves
+  the same way only when its registers are more than 40 ps late, since each move loads a net
+  that the tree builder sized without it.
 * A trunk of SLVT ``BUFx16f`` cells, one at least every 100 um and one at each end, leads
   each clock from its pin at the southwest corner to the tree roots that the tree builder
   placed. It runs north first and then east, or east first where less of its path lies over

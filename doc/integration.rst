@@ -526,6 +526,50 @@ therefore carry 149.5 mW in the analysis, not the 60 mW that the grid was sized 
 
 Leakage is 4.2 mW of the total.
 
+Memory clock gating (release 1.2)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 gates every memory clock pin by its enable, and its layout is not finished, so the
+figures below are estimates and not the sign-off's. The saving at the memories rests on the kit
+views, which charge 1.345 pJ on every rise and every fall of a memory clock pin whatever its
+enables, plus 0.129 mW of leakage. A pin that is clocked in every cycle thus takes 2.91 mW at
+1.08 GHz. The share of cycles in which each pin is clocked comes from the memory clock test
+(:doc:`verification`, Memory clock test) over the whole workload run on the release 1.2 RTL,
+691,541 cycles, and the 3 and 4 mW that the sign-off adds to each memory stay as they are.
+
+.. list-table:: Memory power by group at SS, sustained workload, estimates
+   :header-rows: 1
+
+   * - Group
+     - Clocked share of cycles
+     - Kit views ungated, release 1.1 (mW)
+     - Kit views gated, estimate (mW)
+     - Added by the sign-off (mW)
+   * - 12 register files
+     - ``rclk`` 8.1 to 8.5%, ``wclk`` 2.8%
+     - 71.3
+     - 5.4
+     - 36.0
+   * - 2 context memories
+     - 0.07 and 0.09%
+     - 6.1
+     - 0.26
+     - 8.0
+   * - 4 history memories
+     - 0.25 to 0.28%
+     - 12.1
+     - 0.55
+     - 16.0
+   * - all memories
+     -
+     - 89.5
+     - 6.2
+     - 60.0
+
+The memories would then carry about 66 mW against 149.5 mW. If the gated banks bring the logic
+from 47.5 mW to about 40 mW, the block takes about 107 mW against the release target of 120 mW.
+The logic's figure waits for the gated layout.
+
 Registers
 ---------
 

@@ -52,8 +52,19 @@ foreach inst [$floorplan_block getInsts] {
   set start_area [expr {$start_area + [area_of $master]}]
 }
 set start_utilization [expr {$start_area / ($core_width * $core_height)}]
-verdict "floorplan utilization" [expr {abs($start_utilization - $utilization) <= 0.01}] \
-  [format "%.1f%% with scan flops, target %.0f%%" [expr {100 * $start_utilization}] [expr {100 * $utilization}]]
+
+# A frozen core keeps the outline of the RTL freeze, which was drawn at the target. A later netlist may then fill
+# it less, as release 1.2's gated banks do, but never more than the target allows.
+set frozen [expr {[llength $frozen_core] && abs($core_width - [lindex $frozen_core 0] * $outline_grid) < 0.001 &&
+  abs($core_height - [lindex $frozen_core 1] * $outline_grid) < 0.001}]
+if {$frozen} {
+  verdict "floorplan utilization" [expr {$start_utilization <= $utilization + 0.01}] \
+    [format "%.1f%% with scan flops in the frozen core of the RTL freeze, drawn at %.0f%%" \
+      [expr {100 * $start_utilization}] [expr {100 * $utilization}]]
+} else {
+  verdict "floorplan utilization" [expr {abs($start_utilization - $utilization) <= 0.01}] \
+    [format "%.1f%% with scan flops, target %.0f%%" [expr {100 * $start_utilization}] [expr {100 * $utilization}]]
+}
 
 # Utilization now
 set placed_area 0.0
