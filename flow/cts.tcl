@@ -157,16 +157,20 @@ foreach inst [$block getInsts] {
 }
 puts "[dict size $register_gates] register gates, $split_count of them copies, taken off the clock net"
 
-# Stand a flop in for each gate at its place, on the gate's clock, so that the tree builder clusters the gates
-# with the registers around them and sizes the leaves for them
+# Stand flops in for each gate at its place, on the gate's clock, so that the tree builder clusters the gates
+# with the registers around them and sizes the leaves for them. A gate's clock pin loads its leaf as much as 13
+# flops do (5.94 fF against 0.46 fF), and with one stand-in a gate, in trial 10, leaves that took several gates
+# clocked them up to 102 ps after the free registers.
 set stand_ins {}
 set index 0
 dict for {inst port} $register_gates {
   lassign [shape_centre $inst] x y
-  set stand_in [add_cell $stand_in_flop gate_sink_$index $x $y]
-  [$stand_in findITerm CLK] connect [[$block findBTerm $port] getNet]
-  dict set stand_ins $inst $stand_in
-  incr index
+  for {set copy 0} {$copy < $stand_ins_per_gate} {incr copy} {
+    set stand_in [add_cell $stand_in_flop gate_sink_$index $x $y]
+    [$stand_in findITerm CLK] connect [[$block findBTerm $port] getNet]
+    dict lappend stand_ins $inst $stand_in
+    incr index
+  }
 }
 
 # Give each channel a root buffer at its open south end that takes the channel's register clock pins. The tree
@@ -268,14 +272,23 @@ proc nearest_leaf {x y leaves} {
   return [list [[$nearest findITerm A] getNet] $nearest $best]
 }
 
-# Hang each register gate on the leaf net of its stand-in, and remove the stand-ins. The gate then comes one
+# Hang each register gate on the leaf net of most of its stand-ins, and remove the stand-ins. The gate then comes one
 # gate delay after the free registers on the same leaf, about 22 ps on ``ICGx8DC`` in SLVT into 12 fF at SS. Hung
 # in the place of the leaf buffer instead, on the net above, the gates loaded those nets, which the tree builder
 # had sized for one buffer, and their registers came a median 59.9 ps after the free registers.
-dict for {inst stand_in} $stand_ins {
-  set leaf [[$stand_in findITerm CLK] getNet]
-  odb::dbInst_destroy $stand_in
-  [$inst findITerm CLK] connect $leaf
+dict for {inst group} $stand_ins {
+  set counts {}
+  foreach stand_in $group {
+    set leaf [[$stand_in findITerm CLK] getNet]
+    if {$leaf ne "NULL"} {
+      dict incr counts [$leaf getName]
+    }
+    odb::dbInst_destroy $stand_in
+  }
+  if {![dict size $counts]} {
+    error "the stand-ins of [$inst getName] were left off the clock tree"
+  }
+  [$inst findITerm CLK] connect [$block findNet [lindex [lsort -stride 2 -index 1 -integer -decreasing $counts] 0]]
 }
 set pruned 0
 while 1 {

@@ -38,6 +38,7 @@ set register_gate_cell ICGx8DC_ASAP7_75t_SL
 set gate_group_size 16
 set gate_group_spread 40.0
 set stand_in_flop DFFHQNx1_ASAP7_75t_L
+set stand_ins_per_gate 13
 set channel_root_buffer BUFx16f_ASAP7_75t_SL
 set channel_leaf_buffer BUFx12_ASAP7_75t_SL
 set channel_root_inset 2.0

@@ -288,3 +288,19 @@ uncertainty, in ps. A record of each run that decided something follows the tabl
      - 0
      - 0 router markers (535 after the first ECO route)
      - 28,330 (sign-off's cell and memory area)
+   * - Route8: release 1.2 RTL and flow, memory and bank gates (:doc:`gate_trials`)
+     - placement; the tree stage stopped on its clock-path slew check
+     - -24.7 (placement)
+     - -423
+     - not run
+     - not run
+     - not run
+     - 26,492 (placement's design area)
+   * - Release 1.2 tree stage, trials 1 to 10 on route8's placement (:doc:`gate_trials`)
+     - clock tree, placement estimates, stopped at the slew check
+     - not read
+     - not read
+     - not run
+     - not run
+     - not run
+     - not read

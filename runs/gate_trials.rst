@@ -76,3 +76,25 @@ Trials
        the place of the leaf buffer
      - Worse: median 59.9 ps late, up to 165.7 ps, crossing registers at 426.4 ps. A leaf
        net of stand-ins put its gates on the net above, sized for one buffer
+   * - 10
+     - As trial 8, on SLVT ``ICGx8DC`` (22 ps into 12 fF at SS), with gate copies moved up only
+       when more than 40 ps late and the channel roots still at 15 ps
+     - The channel roots moved up 0 to 3 buffers and ended 9.6 to 24.2 ps late. The gated
+       groups read 9.2 ps early to 102.1 ps late, median 32.8 ps late (686 copies unmoved at
+       41.0 ps late on average, 80 moved one buffer, 16 two). The run ended after its moves,
+       when its script file was replaced under it, so its slew and skew were not read
+   * - 11
+     - As trial 10, with 13 flops standing in for each gate copy, since a copy's clock pin
+       loads its leaf as 13 flops do (5.94 fF against 0.46 fF)
+     - The crossing registers came back to 336.3 ps. The gated groups read 26.2 ps early to
+       68.1 ps late, median 14.7 ps late, none moved. The memory gates ended 17.8 ps early to
+       20.0 ps late. The project's clock report on the trial's database with placement
+       estimates: ``clk`` flops 274.0 to 381.8 ps at SS, 107.8 ps of skew, against 80 and
+       350; 70.9 ps of skew at FF; the memory groups within 38.2 ps. 5 tree pins over the
+       limit, worst 91.0 ps at a branch copy and 74.3 to 75.8 ps at four register-file gates
+
+Trial 11 is the tree stage in the flow now. It still misses the skew target at SS by 27.8 ps
+and the insertion target by 31.8 ps at its latest flops, and leaves 5 pins over the clock-path
+limit, so the stage stops at its slew check and the run was not carried to global route. Still
+to be tried: moving the late tail of gate copies up with a lower limit, the first channel root,
+which ended 44.6 ps late after four moves, and the 35.4 ps early fourth channel root.
