@@ -35,19 +35,26 @@ foreach inst [$block getInsts] {
 # Open the bank gates in shift, as the gates of the RTL are. Synthesis tied their test enables low, each with a
 # tie cell of its own, which goes with the move.
 set opened 0
+set tie_nets {}
 foreach inst [$block getInsts] {
   set test_enable [$inst findITerm SE]
   if {![is_clock_gate [$inst getMaster]] || [$test_enable getNet] eq $scan_enable} {
     continue
   }
-  set tie_net [$test_enable getNet]
+  if {[$test_enable getNet] ne "NULL"} {
+    lappend tie_nets [$test_enable getNet]
+  }
   $test_enable disconnect
   $test_enable connect $scan_enable
-  if {$tie_net ne "NULL" && [llength [$tie_net getITerms]] == 1} {
+  incr opened
+}
+
+# Remove the tie cells left without loads, after the walk over the instances
+foreach tie_net [lsort -unique $tie_nets] {
+  if {[llength [$tie_net getITerms]] == 1} {
     odb::dbInst_destroy [[lindex [$tie_net getITerms] 0] getInst]
     odb::dbNet_destroy $tie_net
   }
-  incr opened
 }
 global_connect
 puts "$swapped flops swapped to scan flops, enable on scan_en"

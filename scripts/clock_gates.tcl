@@ -55,27 +55,47 @@ proc sinks_below {net} {
   return [list $flops $memory_pins]
 }
 
-# List each gate
-set report_file [expr {[info exists ::env(GATES_REPORT)] ? $::env(GATES_REPORT) : "$reports/clock_gates.txt"}]
-set report [open $report_file w]
-puts $report [format "%-56s %-24s %6s  %s" gate cell flops "memory pin"]
+# Count the sinks of each gate, and fold the tree stage's copies of a gate (NAME_1, NAME_2 and so on) into it
 set gated_flops 0
 set gated_pins {}
 set shared {}
 set gates 0
-foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
-  set master [$inst getMaster]
-  if {![is_clock_gate $master]} {
-    continue
+set names {}
+foreach inst [$block getInsts] {
+  if {[is_clock_gate [$inst getMaster]]} {
+    dict set names [$inst getName] $inst
   }
+}
+set rows {}
+dict for {name inst} $names {
   lassign [sinks_below [[$inst findITerm GCLK] getNet]] flops memory_pins
-  puts $report [format "%-56s %-24s %6d  %s" [string map {\\ {}} [$inst getName]] [$master getName] $flops [join $memory_pins]]
+  set base $name
+  if {[regexp {^(.*)_[0-9]+$} $name -> stem] && [dict exists $names $stem]} {
+    set base $stem
+  }
+  dict update rows $base row {
+    dict incr row copies
+    dict incr row flops $flops
+    dict lappend row pins {*}$memory_pins
+    dict set row cell [[$inst getMaster] getName]
+  }
   incr gates
   incr gated_flops $flops
   lappend gated_pins {*}$memory_pins
   if {[llength $memory_pins] > 1} {
-    lappend shared [$inst getName]
+    lappend shared $name
   }
+}
+
+# List each gate of the netlist with its copies
+set report_file [expr {[info exists ::env(GATES_REPORT)] ? $::env(GATES_REPORT) : "$reports/clock_gates.txt"}]
+set report [open $report_file w]
+puts $report [format "%-52s %-24s %6s %6s  %s" gate cell cells flops "memory pin"]
+foreach base [lsort -dictionary [dict keys $rows]] {
+  set row [dict get $rows $base]
+  set pins [expr {[dict exists $row pins] ? [join [dict get $row pins]] : ""}]
+  puts $report [format "%-52s %-24s %6d %6d  %s" [string map {\\ {}} $base] [dict get $row cell] \
+    [dict get $row copies] [dict get $row flops] [string map {\\ {}} $pins]]
 }
 
 # Count every flop and memory clock pin
@@ -95,8 +115,8 @@ foreach inst [$block getInsts] {
 }
 set ungated [lmap pin $memory_pins {expr {$pin in $gated_pins ? [continue] : $pin}}]
 set share [expr {100.0 * $gated_flops / $all_flops}]
-set summary [format "%d clock gates cover %d of %d flops (%.1f%%) and %d of %d memory clock pins" \
-  $gates $gated_flops $all_flops $share [expr {[llength $memory_pins] - [llength $ungated]}] [llength $memory_pins]]
+set summary [format "%d clock gates (%d of the netlist with their copies) cover %d of %d flops (%.1f%%) and %d of %d memory clock pins" \
+  $gates [dict size $rows] $gated_flops $all_flops $share [expr {[llength $memory_pins] - [llength $ungated]}] [llength $memory_pins]]
 puts $report $summary
 close $report
 puts $summary
