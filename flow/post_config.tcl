@@ -46,8 +46,8 @@ set tree_split_passes 4
 set memory_pin_clearance 3.0
 set gated_late_limit 15.0
 # Register gates move up only when far late, since each move loads a net that the tree builder sized without them
-set gate_late_limit 40.0
-set balance_rounds 4
+set gate_late_limit 25.0
+set balance_rounds 6
 set memory_late_limit 20.0
 set insertion_target 350.0
 set skew_target 80.0

@@ -92,9 +92,20 @@ Trials
        estimates: ``clk`` flops 274.0 to 381.8 ps at SS, 107.8 ps of skew, against 80 and
        350; 70.9 ps of skew at FF; the memory groups within 38.2 ps. 5 tree pins over the
        limit, worst 91.0 ps at a branch copy and 74.3 to 75.8 ps at four register-file gates
+   * - 12
+     - As trial 11, with gate copies moved up when more than 25 ps late, and up to six rounds
+       of moves
+     - The first channel root moved up six buffers, to 12.9 ps late. 58 gate copies moved;
+       the groups read 26.8 ps early to 49.6 ps late, median 13.7 ps late. The clock report:
+       ``clk`` flops 270.8 to 364.1 ps at SS, 93.3 ps of skew; ``axi_clk`` flops 340.4 to
+       358.4 ps, over the insertion target since that tree is delayed to meet the crossing
+       registers; 62.2 ps of skew at FF; the memory groups within 33.0 ps. 11 tree pins over
+       the limit, worst 92.1 ps at the clock pins of two history memory gates that moved up
+       onto nets above their leaves
 
-Trial 11 is the tree stage in the flow now. It still misses the skew target at SS by 27.8 ps
-and the insertion target by 31.8 ps at its latest flops, and leaves 5 pins over the clock-path
+Trial 12 is the tree stage in the flow now. It still misses the skew target at SS by 13.3 ps
+and the insertion target by 14.1 ps at its latest flops, and leaves 11 pins over the clock-path
 limit, so the stage stops at its slew check and the run was not carried to global route. Still
-to be tried: moving the late tail of gate copies up with a lower limit, the first channel root,
-which ended 44.6 ps late after four moves, and the 35.4 ps early fourth channel root.
+to be tried: splitting the nets that feed the memory gates that moved up, the early fourth
+channel root (35.4 ps early), the early end of the free registers (270.8 ps), and an
+``axi_clk`` tree balanced to the crossing registers without passing the insertion target.
