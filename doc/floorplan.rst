@@ -309,7 +309,7 @@ Clock tree
 * The five channel roots are on a tree of their own. Where the registers below a channel root
   are clocked more than 15 ps after the free registers, its clock input is moved up its tree
   one buffer at a time, and a move is kept only where it brings them closer. A gate copy moves
-  the same way only when its registers are more than 25 ps late, since each move loads a net
+  the same way only when its registers are more than 20 ps late, since each move loads a net
   that the tree builder sized without it.
 * A trunk of SLVT ``BUFx16f`` cells, one at least every 100 um and one at each end, leads
   each clock from its pin at the southwest corner to the tree roots that the tree builder

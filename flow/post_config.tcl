@@ -42,11 +42,11 @@ set stand_ins_per_gate 13
 set channel_root_buffer BUFx16f_ASAP7_75t_SL
 set channel_leaf_buffer BUFx12_ASAP7_75t_SL
 set channel_root_inset 2.0
-set tree_split_passes 4
+set tree_split_passes 8
 set memory_pin_clearance 3.0
 set gated_late_limit 15.0
 # Register gates move up only when far late, since each move loads a net that the tree builder sized without them
-set gate_late_limit 25.0
+set gate_late_limit 20.0
 set balance_rounds 6
 set memory_late_limit 20.0
 set insertion_target 350.0

@@ -102,10 +102,18 @@ Trials
        registers; 62.2 ps of skew at FF; the memory groups within 33.0 ps. 11 tree pins over
        the limit, worst 92.1 ps at the clock pins of two history memory gates that moved up
        onto nets above their leaves
+   * - 13
+     - As trial 12, with gate copies moved up when more than 20 ps late, and up to eight
+       passes of the tree-stage splits
+     - The splits converged in nine passes, and no tree pin is over the limit (worst 58.9 ps).
+       The gated groups read 27.7 ps early to 51.5 ps late, median 11.8 ps late. The clock
+       report: ``clk`` flops 278.9 to 368.7 ps at SS, 89.7 ps of skew, and 97.3 ps over all
+       ``clk`` sinks with a history memory at 271.4 ps; ``axi_clk`` flops 315.4 to 333.4 ps;
+       62.2 ps of skew over the flops at FF; register files within 19.1 ps
 
-Trial 12 is the tree stage in the flow now. It still misses the skew target at SS by 13.3 ps
-and the insertion target by 14.1 ps at its latest flops, and leaves 11 pins over the clock-path
-limit, so the stage stops at its slew check and the run was not carried to global route. Still
-to be tried: splitting the nets that feed the memory gates that moved up, the early fourth
-channel root (35.4 ps early), the early end of the free registers (270.8 ps), and an
-``axi_clk`` tree balanced to the crossing registers without passing the insertion target.
+Trial 13 is the tree stage in the flow now. Its tree meets the clock-path limit, so the stage
+no longer stops, but it misses the skew target at SS by 17.3 ps over all ``clk`` sinks and the
+insertion target by 18.7 ps at its latest flops. The run was not carried to global route in
+this session. Still to be tried: the late tail of gate copies (up to 51.5 ps after the free
+registers), the early history memory gate, the early fourth channel root (35.4 ps early in
+trials 11 and 12), and the early end of the free registers.

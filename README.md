@@ -25,14 +25,14 @@ light blue, lock detector yellow, register port pink and purple, the rest grey.
 | route6 (runs/route6.rst) | `45e8e12` (flow change `b0e6b7b`), same RTL | SIGNOFF PASS: 28 passed; `--release` 29 passed |
 | route5 (runs/route5.rst) | `44d1dd0`, same RTL | SIGNOFF PASS: 28 passed; the own clock report missed |
 | First release run (runs/release1.rst) | `dd15be1`, same RTL | SIGNOFF FAIL: 22 passed; failed rtl, routing, ir, slack; open clocks, electrical. No release was made from it |
-| Release 1.2, main line (runs/gate_trials.rst) | from `a6803e3`, RTL of the gated memories and capture registers | not signed off: the tree stage stops on its clock-path slew check and misses the skew target, and the main bench alone catches 25 of 30 mutants |
+| Release 1.2, main line (runs/gate_trials.rst) | from `a6803e3`, RTL of the gated memories and capture registers | not signed off: at the tree stage the tree misses the skew target by 17.3 ps and the insertion target by 18.7 ps, no gated layout has been routed, and the main bench alone catches 25 of 30 mutants |
 | Open: `cancellation_envelope` (signoff/pending) | all of the above | a miss of the specification that the sign-off does not judge: the reference model gives 24.5 dB over 64 contexts and 13.5 dB over revisits of 1.0 to 1.3 million slots, against 25 dB |
 
 **Release 1.2 (power recovery by clock gating) is in progress and is not signed off.** The main
 line gates every memory clock pin by its enable (30 gates), the memory capture registers and
 113 register banks, and the function passes the locked testbench of release 1.1. Its tree
-stage does not meet the clock targets yet (runs/gate_trials.rst), so `make signoff` on the main
-line stops at the tree stage. The mutation check counts 26 of 30 in working runs, with the
+stage meets the clock-path slew limit but not the skew and insertion targets yet
+(runs/gate_trials.rst), and no gated layout has been routed. The mutation check counts 26 of 30 in working runs, with the
 history testbench that caught the new survivor, but 25 of 30 with the main bench alone, which
 is what a release counts (doc/verification.rst). Releases 1.0 and 1.1 stay buildable from
 their commits below.
@@ -102,7 +102,7 @@ figures are in runs/release1_0.rst and runs/route6.rst.
 | Clock-path slew | closed | release 1.0's constraints set no limit on clock paths, and its worst tree pin, the input of an ECO copy at the east edge, has 125.3 ps at SS and 126.9 ps at FF, with 14 pins over 74 ps at SS (runs/release1_0.rst). The constraints now set 74 ps, and the tree stage stops on a pin over it. Route7's final layout: no pin over in either mode, worst 59.1 ps SS, 54.1 TT, 55.2 FF (runs/route7.rst). Release 1.1: the same, inside `make signoff` (runs/release1_1.rst) |
 | Detailed route memory | open | 43.4 GB in route5's detailed route, and 44.2 GB in its ECO route and 45.3 GB in route6's first ECO route, on a machine of 47 GB; it follows neither the thread count nor the allocator (runs/closure_trials.rst). In the release 1.0 rebuild the detailed route peaked at 42.7 GB, its memory growing with the share of the area routed in the first iteration, from 3.9 to 38.2 GB; what the router holds is not found (runs/release1_0.rst). Route7: 43.5 GB in the detailed route on 14 threads, 42.5 GB in its first ECO route on 12; that ECO route, which had only the nets of 229 new cells and one split to route, read every net's guides and rose in its first iteration as a full route does, to 33.4 GB at 20% of it, so the memory follows the share of the core that the router has visited, not the nets that it routes (runs/route7.rst). The release 1.1 build: 43.5 GB in the detailed route and 42.3 GB in the ECO's routes (runs/release1_1.rst) |
 | ECO route markers (release 1.1) | open | route7's first ECO route left 535 markers (243 shorts, 91 of them against VDD or VSS) that the router did not clear from its fifth iteration to its 64th, 419 of them on M2 and M3, spread over the core; route6's left none. The second pass routed those nets again and left none, so the final layout is clean, but the cause is not found (runs/route7.rst). The release 1.1 build left the same 535 markers in its first ECO route and none after the second (runs/release1_1.rst) |
-| Clock tree with the gates (release 1.2) | open | the tree builder put the 135 register gates on a tree of their own and balanced it with 131 delay buffers: 281.7 ps of skew and 68 pins over the clock-path limit at the tree stage. Register gates split into copies of at most 16 registers, with flops standing in for them while the tree is built, bring the crossing registers back to 336.3 ps and the gated groups to a median of 13.7 ps after the free registers; `clk` flops then span 270.8 to 364.1 ps at SS, 93.3 ps of skew against 80, with 11 pins over the clock-path limit (trial 12, runs/gate_trials.rst) |
+| Clock tree with the gates (release 1.2) | open | the tree builder put the 135 register gates on a tree of their own and balanced it with 131 delay buffers: 281.7 ps of skew and 68 pins over the clock-path limit at the tree stage. Register gates split into copies of at most 16 registers, with flops standing in for them while the tree is built, bring the crossing registers back to 336.3 ps and the gated groups to a median of 13.7 ps after the free registers; `clk` flops then span 278.9 to 368.7 ps at SS, 97.3 ps of skew over all `clk` sinks against 80, with no pin over the clock-path limit (trial 13, runs/gate_trials.rst) |
 | Power (release 1.2) | open | estimate only: the memories' kit views from 89.5 mW to about 6.2 mW with the gates, from the memory clock test's clocked shares (doc/integration.rst, Memory clock gating); no gated layout yet |
 | Mutants at a release (release 1.2) | open | gating the capture registers moved the draw; the main bench catches 25 of 30 over all modules, under the bar of 26, and the history testbench, which catches the 26th, does not count at a release. Survivor 7 changes no output (doc/verification.rst) |
 | Floorplan utilization (release 1.2) | noted | the outline stays that of the RTL freeze, drawn at 53%, and the gated netlist fills 51.7% of it with scan flops; the floorplan check now allows a frozen core to be filled less than its target, never more |
