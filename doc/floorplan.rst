@@ -330,7 +330,7 @@ Clock tree
 * ``axi_clk`` is delayed at its root by ``BUFx4`` stages until its registers that exchange
   data with ``clk`` registers are clocked within 15 ps of them.
 * The finished tree is then judged on the placement estimates with the ECO's slew limits, 60
-  ps at the loads of a branch and 48 ps at the sinks of a leaf, in up to four passes. A slow
+  ps at the loads of a branch and 48 ps at the sinks of a leaf, in up to eight passes. A slow
   branch or leaf gets a copy of its buffer, fed from the same net, for its slow loads, or for
   the farther half of its loads where all of them are slow but the buffer's input is not. The
   copy is placed halfway from its buffer toward those loads, so that the net above it and the
