@@ -306,14 +306,17 @@ Clock tree
   takes the leaf net of its stand-ins. Left to itself, the tree builder put the gates on a tree
   of its own and balanced it against the register tree with ten delay buffers, about 230 ps
   (``runs/gate_trials.rst``).
-* The five channel roots are on a tree of their own. Where the registers below a channel root
-  are clocked more than 15 ps after the free registers, its clock input is moved up its tree
-  one buffer at a time, and a move is kept only where it brings them closer. A gate copy moves
+* The five channel roots are on a tree of their own. Where the registers below a channel root,
+  those behind its gate copies included, are clocked more than 15 ps after the free registers,
+  its clock input is moved up its tree one buffer at a time, and a move is kept only where it
+  brings them closer. Judged by its gates' clock pins alone, the fifth root read 11.8 ps late
+  while the registers behind its gates came 51 ps late (trials 13 and 15). A gate copy moves
   the same way only when its registers are more than 20 ps late, since each move loads a net
   that the tree builder sized without it.
-* A trunk of SLVT ``BUFx16f`` cells, one at least every 100 um and one at each end, leads
-  each clock from its pin at the southwest corner to the tree roots that the tree builder
-  placed. It runs north first and then east, or east first where less of its path lies over
+* A trunk of SLVT ``BUFx16f`` cells, one at the pin and one at least every 100 um, the last
+  of them driving the roots, leads each clock from its pin at the southwest corner to the tree
+  roots that the tree builder placed. Up to trial 15 a buffer stood at the roots' end as well,
+  a fourth stage for the 227 um from the pin to the roots. It runs north first and then east, or east first where less of its path lies over
   the memories. A stage takes about 29 ps at SS, and a single load 100 um away on M5 is
   estimated at 46 ps of slew, so fewer and longer stages than the 60 um of route6 give less
   delay within the clock-path limit. The tree builder's own repair of long clock wires runs
@@ -327,8 +330,8 @@ Clock tree
 * The tree builder places a buffer at least every 50 um along its branches, keeps its buffers
   off the memories and repairs its long nets. In route3 the branch above the latest leaves
   spread over 50 um around the register files and took 81.5 ps.
-* ``axi_clk`` is delayed at its root by ``BUFx4`` stages until its registers that exchange
-  data with ``clk`` registers are clocked within 15 ps of them.
+* ``axi_clk`` is delayed at its root by ``BUFx4`` stages, placed beside the root, until its
+  registers that exchange data with ``clk`` registers are clocked within 15 ps of them.
 * The finished tree is then judged on the placement estimates with the ECO's slew limits, 60
   ps at the loads of a branch and 48 ps at the sinks of a leaf, in up to eight passes. A slow
   branch or leaf gets a copy of its buffer, fed from the same net, for its slow loads, or for
@@ -338,6 +341,14 @@ Clock tree
   stage stops with an error when any pin of either tree reads over the clock-path limit after
   legalization. The ECO makes the same splits on its own extraction, as a fallback for what
   routing adds.
+* After the splits, each leaf buffer, gate copy or memory gate whose ``clk`` sinks are clocked
+  more than 35 ps before the mean of all ``clk`` registers gets a ``BUFx4`` delay in front of
+  its clock input, kept only where it brings the group closer to the mean and its latest sink
+  no later than the latest sink before the delays; the splits then run again. A split's copy
+  clocks its loads earlier, so the early groups show only after the splits, and a delay, unlike
+  a move up the tree, takes no load onto the nets above. One round only: in trial 18 a second
+  round made other groups 7.7 ps later. The history memories, early by up to 67 ps, are
+  delayed with the rest, since the skew target counts the memory pins.
 
 The insertion target is 350 ps at SS to every ``clk`` sink, memory clock pins included, with
 80 ps of skew. The budget below takes each stage's delay from the route3 layout with its
@@ -356,8 +367,8 @@ extracted parasitics, on the path to the latest sink. Every stage is a SLVT ``BU
      - 4.5
      - 3.8
      - 3.9
-   * - trunk from the southwest corner to the tree root, about 185 um
-     - 100
+   * - trunk from the southwest corner to the tree root, about 227 um
+     - 110 (100 up to release 1.1)
      - 112.0 (two stages 100 um apart and the root)
      - 121.8 (five buffers up to the root's input)
      - 125.5 (five buffers up to the root's input)
@@ -376,11 +387,28 @@ extracted parasitics, on the path to the latest sink. Every stage is a SLVT ``BU
      - 98.1
      - 30.2
      - 32.5
+   * - gate copy to its registers (gated registers only, release 1.2)
+     - 20
+     - none
+     - none
+     - none
    * - total
-     - 310
+     - 320, and 340 to a gated register (310 up to release 1.1)
      - 426.0 (428.3 at the clock pin)
      - 333.8
      - 317.1
+
+The trunk's budget is derived again for release 1.2 from what the trunk must span. The clock
+pin sits at (11.6, 1.9) um and the tree builder puts the register tree's roots near (147, 96)
+um, 227 um away by Manhattan distance, so with a buffer at least every 100 um the trunk needs a
+buffer at the pin and two more, three stages of 76 um. At about 36 ps a stage at SS, that is
+110 ps; the 100 ps of release 1.1 did not count the third stage. The trunk of release 1.1 also
+had a buffer at the roots' end, a fourth stage, which took it to 125.5 ps in route7; the tree
+stage now leaves that buffer out. In trial 19 (``runs/gate_trials.rst``) the register tree's
+root is reached 112.3 ps after the clock edge on placement estimates, 108.2 ps of them from the
+pin's buffer through the trunk, against 133.3 and 129.2 ps with the fourth buffer in trial 15.
+A gate copy adds its own stage, 12 to 26 ps from its clock pin to its registers in trial 13,
+so a gated register's path has 20 ps more in its budget, and the target stays 350 ps.
 
 The trunk and the tree levels are near their budget, and the last two stages took 180 ps
 against 80. Their wires ran around the register files at the east edge, so the tree now

@@ -380,7 +380,9 @@ proc points_on_memories {points} {
   return $count
 }
 
-# Buffer a trunk from a clock pin to the tree roots, with a buffer at each end. The tree builder leaves one long
+# Buffer a trunk from a clock pin to the tree roots, with a buffer at the pin and one at least every so far, the
+# last of them driving the roots. A buffer at the roots' end as well gave the trunk a fourth stage, and 125.5 ps
+# against its budget of 100 in run route7 (trial 16). The tree builder leaves one long
 # wire from the pin at the southwest corner to the roots near the middle of the sinks. The trunk runs vertically
 # first, or horizontally first where less of its path, sampled every micron, lies over the memories.
 proc build_trunk {port} {
@@ -400,6 +402,7 @@ proc build_trunk {port} {
     set order "horizontal first"
     set over $other_over
   }
+  set path [lrange $path 0 end-1]
   set stage 0
   foreach point $path {
     set net [insert_stage $trunk_buffer ${port}_trunk_$stage $net {*}$point]
@@ -443,8 +446,8 @@ proc mean_arrival {pins} {
   return [expr {$sum / $count}]
 }
 
-# Clock pins of the registers below a net, through the buffers of its tree
-proc pins_below {net} {
+# Clock pins of the registers below a net, through the buffers of its tree, and through its clock gates if asked
+proc pins_below {net {through_gates 0}} {
   set found {}
   set frontier [list $net]
   while {[llength $frontier]} {
@@ -456,7 +459,9 @@ proc pins_below {net} {
         }
         set inst [$iterm getInst]
         set master [$inst getMaster]
-        if {[$master isSequential]} {
+        if {$through_gates && [is_clock_gate $master]} {
+          lappend next [[$inst findITerm GCLK] getNet]
+        } elseif {[$master isSequential]} {
           lappend found [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
         } elseif {[string match BUF* [$master getName]]} {
           lappend next [[$inst findITerm Y] getNet]
@@ -475,8 +480,10 @@ set gated {clk {} axi_clk {}}
 dict for {inst port} $register_gates {
   dict set gated $port [$inst findITerm CLK] [pins_below [[$inst findITerm GCLK] getNet]]
 }
+# A channel root is judged by the registers that it clocks through its gates as well, since most of a channel's
+# registers sit behind gate copies and come one gate later than the gates' clock pins (trial 15)
 foreach root $channel_roots {
-  dict set gated clk [$root findITerm A] [pins_below [[$root findITerm Y] getNet]]
+  dict set gated clk [$root findITerm A] [pins_below [[$root findITerm Y] getNet] 1]
 }
 set free {}
 foreach port {clk axi_clk} {
@@ -577,7 +584,7 @@ estimate_parasitics -placement
 # A memory's heavier pin load clocks it somewhat after the flops around it. In run release1 the register files
 # ring[8] and ring[9] were clocked 64 ps after the mean of the flops, and set the tree's insertion at 365.8 ps:
 # move the gate of a memory pin that is clocked more than the limit after the free registers up the tree, as the
-# bank gates are. Early memories stay, since the context memories' inputs need the time.
+# bank gates are. Early memories are not moved here; the delays after the splits take those far before the mean.
 set memory_sinks {}
 dict for {gate pin} $memory_gates {
   dict set memory_sinks [$gate findITerm CLK] [list [sta::find_pin [[$pin getInst] getName]/[[$pin getMTerm] getName]]]
@@ -651,8 +658,10 @@ while 1 {
   if {$core_mean - $axi_mean <= $balance_tolerance} {
     break
   }
-  set driver [[$axi_tap getFirstOutput] getInst]
-  lassign [$driver getLocation] x y
+  # Each stage stands beside the tree root that it feeds, so that the trunk's last buffer, not a small balance
+  # buffer, drives the wire from the trunk to the root (73.6 ps at the root's input in trial 19)
+  set root [lindex [lmap iterm [$axi_tap getITerms] {expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}}] 0]
+  lassign [$root getLocation] x y
   set axi_tap [insert_stage $balance_buffer axi_clk_balance_$step $axi_tap [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
   global_connect
   estimate_parasitics -placement
@@ -666,19 +675,119 @@ if {$axi_mean - $core_mean > $balance_tolerance} {
 # so that the tree meets the clock-path limit before routing. The ECO's splits on its extraction stay as a fallback.
 # Each pass judges the tree that the last one left, and the pass after the last split only judges.
 source flow/eco_slew.tcl
-for {set pass 1} {1} {incr pass} {
-  estimate_parasitics -placement
-  set slow_branches [find_slow_branches $block $branch_slew_limit]
-  set slow_leaves [find_slow_leaves $block $leaf_slew_limit]
-  puts "Tree pass $pass: [llength $slow_branches] clock branches over $branch_slew_limit ps and\
-    [llength $slow_leaves] clock leaves over $leaf_slew_limit ps"
-  if {(![llength $slow_branches] && ![llength $slow_leaves]) || $pass > $tree_split_passes} {
-    break
+proc split_tree {prefix} {
+  global block branch_slew_limit leaf_slew_limit tree_split_passes
+  for {set pass 1} {1} {incr pass} {
+    estimate_parasitics -placement
+    set slow_branches [find_slow_branches $block $branch_slew_limit]
+    set slow_leaves [find_slow_leaves $block $leaf_slew_limit]
+    puts "Tree pass $pass: [llength $slow_branches] clock branches over $branch_slew_limit ps and\
+      [llength $slow_leaves] clock leaves over $leaf_slew_limit ps"
+    if {(![llength $slow_branches] && ![llength $slow_leaves]) || $pass > $tree_split_passes} {
+      break
+    }
+    split_branches $block $slow_branches ${prefix}_$pass
+    split_leaves $block $slow_leaves ${prefix}_$pass
+    global_connect
   }
-  split_branches $block $slow_branches tree_$pass
-  split_leaves $block $slow_leaves tree_$pass
-  global_connect
 }
+split_tree tree
+
+# Delay the groups that the finished tree clocks early: each leaf buffer, gate copy or memory gate whose clk sinks
+# are clocked more than the limit before the mean of all clk registers gets a buffer in front of its clock input.
+# This comes after the splits, since a split's copy clocks its loads earlier, and a delay, unlike a move up the
+# tree, takes no load onto the nets above. A delay is kept only where it brings its group closer to the mean and
+# the group's latest sink no later than the latest sink before the delays. One round only: a second round of
+# delays, in trial 18, made other groups later by 7.7 ps.
+proc clock_groups {clk_pins} {
+  global block
+  set found {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[is_clock_gate $master]} {
+      set input [$inst findITerm CLK]
+      set output [$inst findITerm GCLK]
+    } elseif {[string match BUF* [$master getName]]} {
+      set input [$inst findITerm A]
+      set output [$inst findITerm Y]
+    } else {
+      continue
+    }
+    if {[$input getNet] eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} {
+      continue
+    }
+    set pins {}
+    foreach iterm [[$output getNet] getITerms] {
+      set load [[$iterm getInst] getMaster]
+      if {[$iterm isInputSignal] && ([$load isBlock] || [$load isSequential] && ![is_clock_gate $load])} {
+        set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        if {[dict exists $clk_pins [get_full_name $pin]]} {
+          lappend pins $pin
+        }
+      }
+    }
+    if {[llength $pins]} {
+      dict set found $input $pins
+    }
+  }
+  return $found
+}
+proc latest_arrival {pins} {
+  global corners
+  set latest 0.0
+  foreach pin $pins {
+    set arrivals [clock_arrivals $pin]
+    if {[dict exists $arrivals [lindex $corners 0]]} {
+      set latest [expr {max($latest, [dict get $arrivals [lindex $corners 0]])}]
+    }
+  }
+  return $latest
+}
+set clk_pins {}
+foreach pin [all_registers -clock clk -clock_pins] {
+  dict set clk_pins [get_full_name $pin] $pin
+}
+estimate_parasitics -placement
+set reference [mean_arrival [dict values $clk_pins]]
+set latest [latest_arrival [dict values $clk_pins]]
+set delays {}
+set index 0
+dict for {input pins} [clock_groups $clk_pins] {
+  set early [expr {[mean_arrival $pins] - $reference}]
+  if {$early >= -$early_limit} {
+    continue
+  }
+  set net [$input getNet]
+  lassign [[$input getInst] getLocation] x y
+  set buffer [add_cell $early_delay_buffer early_delay_$index [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  set output [odb::dbNet_create $block early_delay_net_$index]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  $input disconnect
+  $input connect $output
+  dict set delays $input [list $net $buffer $output $early $pins]
+  incr index
+}
+estimate_parasitics -placement
+set kept 0
+dict for {input entry} $delays {
+  lassign $entry net buffer output early pins
+  set now [expr {[mean_arrival $pins] - $reference}]
+  if {abs($now) >= abs($early) || [latest_arrival $pins] > $latest} {
+    $input disconnect
+    $input connect $net
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+  } else {
+    incr kept
+    puts [format "%s: %d sinks, %.1f ps before the mean, %.1f after a delay buffer" [[$input getInst] getName] \
+      [llength $pins] [expr {-$early}] [expr {-$now}]]
+  }
+}
+puts [format "%d of %d early groups delayed, against a mean of %.1f ps and a latest sink at %.1f ps" $kept \
+  [dict size $delays] $reference $latest]
+split_tree tree_delayed
 
 # Legalize the tree
 detailed_placement

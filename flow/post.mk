@@ -8,7 +8,7 @@ ECO_KEY := $(ROUTE_KEY)-$(call hash,flow/eco.tcl flow/eco_slew.tcl flow/eco_rout
 FINAL_KEY := $(ECO_KEY)-$(call hash,flow/final.tcl flow/liberty.tcl flow/gds.py constraints/shift.sdc $(POST_COMMON))
 
 .PHONY: cts grt route eco final views views-selftest clock-report clock-report-selftest clock-slew clock-slew-selftest \
-  clock-gates clock-gates-selftest \
+  clock-gates clock-gates-selftest clock-guides \
   cell-mix cell-mix-selftest scan-sim scan-sim-selftest reset-sim reset-sim-selftest
 
 cts: $(BUILD)/cts.odb
@@ -71,6 +71,10 @@ views-selftest: views
 	{ cat $(BUILD)/views/pcc_func.sdc; echo 'set_load 5 [get_ports out_missing]'; } > $(BUILD)/views_bad_func.sdc
 	! VIEW_MODE=func VIEW_CORNER=SS VIEW_SDC=$(BUILD)/views_bad_func.sdc sta -no_splash -exit flow/views_check.tcl
 	@echo "views-selftest: the plain read failed on both bad constraint files, as it should"
+
+# Clock guides of the global route against their pins' boxes, a reading with no limit
+clock-guides: $(BUILD)/grt.odb
+	$(OPENROAD) scripts/clock_guides.tcl
 
 # Skew and insertion delay per sink group at each corner
 clock-report: $(BUILD)/final.odb

@@ -49,6 +49,9 @@ set gated_late_limit 15.0
 set gate_late_limit 20.0
 set balance_rounds 6
 set memory_late_limit 20.0
+# Groups of clk sinks clocked this far before the mean of the clk registers on the built tree get a delay buffer
+set early_limit 35.0
+set early_delay_buffer BUFx4_ASAP7_75t_L
 set insertion_target 350.0
 set skew_target 80.0
 set memory_groups {fakeregfile_128x64 "register files" fakeram7_64x256 "context memories" fakeram_256x128 "history memories"}

@@ -296,11 +296,35 @@ uncertainty, in ps. A record of each run that decided something follows the tabl
      - not run
      - not run
      - 26,492 (placement's design area)
-   * - Release 1.2 tree stage, trials 1 to 10 on route8's placement (:doc:`gate_trials`)
-     - clock tree, placement estimates, stopped at the slew check
+   * - Release 1.2 tree stage, trials 1 to 20 on route8's placement (:doc:`gate_trials`)
+     - clock tree, placement estimates; trials 1 to 10 stopped at the slew check
      - not read
      - not read
      - not run
      - not run
      - not run
      - not read
+   * - Route9: trial 13's tree stage on a new placement, first gated layout (:doc:`route9`)
+     - clock tree
+     - -86.5
+     - -433
+     - 8.7 (FF)
+     - not run
+     - not run
+     - not read
+   * - Same, global route (:doc:`route9`)
+     - global route
+     - 9.9
+     - 0
+     - 3.5 (FF)
+     - 0
+     - not run
+     - not read
+   * - Same, detailed route (:doc:`route9`)
+     - detailed route
+     - not read
+     - not read
+     - not read
+     - 0
+     - 0 router markers
+     - 28,039 (design area)
