@@ -321,10 +321,26 @@ uncertainty, in ps. A record of each run that decided something follows the tabl
      - not run
      - not read
    * - Same, detailed route (:doc:`route9`)
-     - detailed route
+     - detailed route; stopped in the first ECO route, when its machine was replaced
      - not read
      - not read
      - not read
      - 0
      - 0 router markers
      - 28,039 (design area)
+   * - Route10: trial 20's tree stage, from an empty build folder (:doc:`route10`)
+     - clock tree
+     - -7.2
+     - -11
+     - 8.9 (FF)
+     - not run
+     - not run
+     - not read
+   * - Same, global route (:doc:`route10`)
+     - global route
+     - 21.0
+     - 0
+     - 1.7 (FF)
+     - 0
+     - not run
+     - not read

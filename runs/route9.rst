@@ -96,3 +96,8 @@ It found no setup violation, added 137 hold buffers for 235 endpoints, split the
 (60.5 to 69.3 ps at their loads; 1 to 6 loads each to a copy) and buffered one signal net. It
 also removed the eight buffers that drive only the scan outputs, which the tree stage's removal
 matches by no net.
+
+The run stopped here: the machine that held its build folder was replaced while the first ECO
+route ran, and the folder was lost with it. The ECO route's markers, its memory peak, the final
+layout and the sign-off of this run were never read. Run route10 (:doc:`route10`) took the
+committed flow, with trial 20's tree stage, from an empty build folder instead.
