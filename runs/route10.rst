@@ -88,3 +88,16 @@ net and figure as in route9::
     clknet_6_43__leaf_clk_regs                       7       90.1       40.9       49.1
 
 (net, pins, guide um, box um, excess um).
+
+Detailed route
+--------------
+
+The route took 2 h 4 min 45 s in the router on 14 threads (its own figure) and left no marker,
+in 31 iterations: 43,543 violations after the first, 8,620 after the second, 7,036 after the
+third, 496 after the fourth, then 74 and 40, and none after the last. Route9 on trial 13's tree
+went from 43,143 to 8,721 and took 1 h 14 min; this route's third iteration cleared only 1,584
+of its 8,620 and took 23 minutes, and the iterations after the seventh ran for about
+15 minutes on under 40 markers. Which part of the core held the third iteration's markers
+was not read. The router's memory peaked at 41.8 GB by its own figure, in the second iteration,
+against 41.9 GB in route9 and 43.5 GB in route7. The placed design area after the route is
+28,061 um2 (56% of the core), and the database was written at 02:26, 4 h 41 min after the start.
