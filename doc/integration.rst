@@ -568,7 +568,84 @@ enables, plus 0.129 mW of leakage. A pin that is clocked in every cycle thus tak
 
 The memories would then carry about 66 mW against 149.5 mW. If the gated banks bring the logic
 from 47.5 mW to about 40 mW, the block takes about 107 mW against the release target of 120 mW.
-The logic's figure waits for the gated layout.
+
+Power of the gated layout, before its ECO (route10)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run route10 took the release 1.2 flow to the detailed route, and its ECO and final stage were not
+reached (``runs/route10.rst``). The sign-off's power check was run on that routed database
+alone, as ``signoff run --only power,ir`` with a copy of ``signoff/pcc.toml`` whose ``odb``
+names the routed database: the same workload, corner, mode and extraction as a sign-off, on a
+layout that lacks only the ECO's 73 hold buffers, 3 clock splits and one slew buffer of its
+first pass and whatever a second pass would add. It is therefore a development reading, not
+release 1.2's sign-off figure. Its table of instances gives, at SS on the sustained workload
+(activity over the mixed dwells, 0 to 93,363 ns of the run):
+
+.. list-table:: Memory power by group at SS, sustained workload (``signoff`` power, route7 and route10)
+   :header-rows: 1
+
+   * - Group
+     - Kit views, release 1.1, ungated (mW)
+     - Kit views, route10, gated (mW)
+     - Added by the sign-off (mW)
+   * - 12 register files
+     - 71.3
+     - 5.29 (0.42 to 0.46 each; 1.55 of leakage)
+     - 36.0
+   * - 2 context memories
+     - 6.1
+     - 0.26 (0.131 each; 0.26 of leakage)
+     - 8.0
+   * - 4 history memories
+     - 12.1
+     - 0.54 (0.135 each; 0.52 of leakage)
+     - 16.0
+   * - all memories
+     - 89.5
+     - 6.10
+     - 60.0
+
+So the memories carry 66.1 mW in the analysis against 149.5 mW in release 1.1, within 0.1 mW of
+the estimate above. The saving rests on the kit views, which charge every edge of an idle
+memory's clock pin: a gated pin that sees no edge costs only leakage in them, and the 60 mW that
+the sign-off adds for the memories' own power is unchanged by the gates.
+
+.. list-table:: Power at SS by part, sustained workload (``signoff`` power, route7 and route10)
+   :header-rows: 1
+
+   * - Part
+     - Route7, release 1.1 (mW)
+     - Route10, before its ECO (mW)
+   * - clock tree (clock buffers and the 813 clock gates in route10)
+     - 12.4
+     - 15.1
+   * - flops
+     - 20.1
+     - 11.9
+   * - combinational logic
+     - 15.0
+     - 14.2
+   * - memories, as above
+     - 149.5
+     - 66.1
+   * - total
+     - 197.0
+     - 107.2
+   * - leakage, included above
+     - 4.2
+     - 4.5
+
+The route10 column is the check's own split (``clock_power_mw``, ``sequential_power_mw``,
+``combinational_power_mw``, ``macro_power_mw``, ``leakage_power_mw``; ``power_mw`` 107.24). The
+flops fall by 8.2 mW with the gated capture registers and banks, the clock tree rises by 2.7 mW
+with the gates and their copies, and the block takes 107.2 mW against the target of 120 mW.
+Summed by cell kind from its table of instances, the 813 clock gates take 1.92 mW and the 4,652
+hold delay cells 0.17 mW.
+
+The drop analysis of the same run, at that power, reads 5.87 mV (0.93%) on ``VDD`` and 9.35 mV
+(1.48%) on ``VSS``, against 2.02% and 2.72% in route7 and the 3% limit per rail, with ideal
+sources at the same 296 and 224 points (``signoff`` ir, route10's routed database). Where on the
+core the worst points lie was not read.
 
 Registers
 ---------

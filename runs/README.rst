@@ -352,3 +352,11 @@ uncertainty, in ps. A record of each run that decided something follows the tabl
      - 0
      - 0 router markers
      - 28,061 (design area)
+   * - Same, first ECO pass on the extracted route; its route stopped by hand (:doc:`route10`)
+     - first ECO pass, repairs only
+     - 19.1
+     - 0
+     - 1.9 (FF)
+     - 0
+     - not run
+     - not read

@@ -101,3 +101,127 @@ of its 8,620 and took 23 minutes, and the iterations after the seventh ran for a
 was not read. The router's memory peaked at 41.8 GB by its own figure, in the second iteration,
 against 41.9 GB in route9 and 43.5 GB in route7. The placed design area after the route is
 28,061 um2 (56% of the core), and the database was written at 02:26, 4 h 41 min after the start.
+
+ECO
+---
+
+The first pass read the extracted detailed route::
+
+    eco_1_before SS: setup WNS 19.1 ps, hold WNS 16.9 ps
+    eco_1_before FF: setup WNS 223.0 ps, hold WNS 1.9 ps
+    eco_1_before: setup TNS 0.0 ps
+    3 clock branches over 60.0 ps, 0 clock leaves over 48.0 ps and 1 signal nets over 280.0 ps
+
+It found no setup violation, added 73 hold buffers for 251 endpoints, split the 3 branches
+(``tree_1_branch_net_9`` at 70.4 ps, 7 of its 13 loads to a copy; two leaf nets at 60.0 and
+60.6 ps, 1 and 2 loads) and buffered one signal net (286.2 ps). It placed the 243 new or resized
+cells with none moved more than 10.6 um, and cleared 497 nets for the ECO route. So the ECO made
+3 clock splits in its first pass, against 7 in route9 and 1 in route7.
+
+The run ended here. Its first ECO route started at 02:33 and was stopped by hand at 02:54, at
+38 GB, to leave the machine's memory to the power reading below, since the time left for this
+run could not hold the two ECO routes, the final stage and the sign-off (about 2 h 45 min by
+route7's and release 1.1's stage times). The first ECO route's markers, the second pass, the
+final layout, its clock report and slew check, and the sign-off of this layout were therefore
+not read. The build folder keeps the routed database under its stage key, so ``make`` resumes
+at the ECO where that folder survives.
+
+Power on the routed database
+----------------------------
+
+With the ECO stopped, the sign-off's power check was run on the routed database alone, from the
+run's checkout, as ``signoff run CONFIG --only power,ir -j 3`` with ``--out`` a folder of its
+own, where CONFIG is a copy of ``signoff/pcc.toml``, kept outside the repository, whose ``odb``
+names ``build/pcc/route.odb``. The verdict of such a run is PARTIAL, never a sign-off. The
+power check passed in 2,343 s::
+
+    PASS  power        4 of 4 items passed, 2343 s
+        note: activity comes from a run without cell delays, so glitch power is left out
+        note: activity is counted from 0 to 93363 ns of the run's 640367
+
+Its table of instances sums to 47.24 mW, of which the memories' kit views are 6.10 mW (5.29 for
+the 12 register files, 0.26 for the 2 context memories, 0.54 for the 4 history memories), the
+813 clock gates 1.92 mW, the 15,725 flops 11.94 mW and the other cells 27.29 mW; leakage is
+4.45 mW. With the 60 mW that the sign-off adds for the memories the block takes 107.2 mW,
+against 197.0 mW in route7 and the 120 mW target (doc/integration.rst, Power). The layout lacks
+the ECO's cells, 73 hold buffers, 3 clock-split copies and a slew buffer in its first pass, so
+the final figure will differ by their power, which was not read.
+
+The check's own split gives 15.1 mW in the clock tree, 11.9 mW in the flops, 14.2 mW in
+combinational logic and 66.1 mW in the memories (``power_mw`` 107.24), against 12.4, 20.1, 15.0
+and 149.5 mW in route7. The drop check passed at that power in 2,747 s::
+
+    PASS  ir           2 of 2 items passed, 2747 s
+        note: static, with ideal supplies: VDD at the 296 points of power.sources; VSS at the 224 points of power.sources
+    figures: power_mw=107.24
+    SIGNOFF PARTIAL pcc (not signed off): 2 passed; not run: lock, design, bench, ...
+
+with 5.87 mV (0.93%) on ``VDD`` and 9.35 mV (1.48%) on ``VSS``, against 2.02% and 2.72% in
+route7.
+
+Against route7
+--------------
+
+Route10 did not reach a final layout, so the figures below are those of the stages it reached;
+a figure that only the final layout gives is marked as not read.
+
+.. list-table:: Route7 (release 1.1) against route10, SS unless named
+   :header-rows: 1
+
+   * - Figure
+     - Route7
+     - Route10
+   * - power, sustained workload
+     - 197.0 mW (final layout)
+     - 107.2 mW (routed database before the ECO)
+   * - memories, kit views, register files / context / history
+     - 71.3 / 6.1 / 12.1 mW
+     - 5.29 / 0.26 / 0.54 mW
+   * - clock tree, flops, combinational, leakage
+     - 12.4, 20.1, 15.0, 4.2 mW
+     - 15.1, 11.9, 14.2, 4.5 mW
+   * - clock gates (memory and register gates, copies included)
+     - 4 in the design
+     - 30 memory gates and 783 register gates (648 copies), 813 ``ICG`` cells
+   * - cells
+     - 113,814 after global route; 114,136 placed at the end
+     - 103,955 after global route
+   * - latest ``clk`` sink and skew, tree stage estimate
+     - 346.2 and 54.8 ps
+     - 356.0 and 88.8 ps (FF 255.9 and 68.8)
+   * - latest ``clk`` sink and skew, final layout
+     - 317.1 and 59.0 ps (FF 232.1 and 50.4)
+     - not read
+   * - worst tree pin slew, tree stage and global route estimates
+     - 62.8 and 66.0 ps
+     - 59.7 and 72.9 ps
+   * - worst tree pin slew, final layout, SS / TT / FF
+     - 59.1 / 54.1 / 55.2 ps
+     - not read
+   * - worst clock gating slack
+     - not read
+     - not read
+   * - setup and hold WNS on the extracted detailed route
+     - 6.3 and 9.9 ps; FF hold -0.9
+     - 19.1 and 16.9 ps; FF hold 1.9
+   * - setup and hold WNS, final layout
+     - 7.9 and 17.3 ps; FF hold 7.6
+     - not read
+   * - hold buffer share of cell area, SLVT share of cells
+     - 1.9% and 4.2% (final layout)
+     - not read
+   * - static drop, VDD and VSS
+     - 2.02% and 2.72%
+     - 0.93% and 1.48% (routed database before the ECO)
+   * - ECO clock splits
+     - 1 branch in the first pass, none in the second
+     - 3 in the first pass; second pass not run
+   * - ECO figure against final figure
+     - equal
+     - not read
+   * - detailed route peak memory (router's figure)
+     - 43.5 GB on 14 threads
+     - 41.8 GB on 14 threads
+   * - router markers after the first ECO route
+     - 535
+     - not read (route stopped)

@@ -25,17 +25,19 @@ light blue, lock detector yellow, register port pink and purple, the rest grey.
 | route6 (runs/route6.rst) | `45e8e12` (flow change `b0e6b7b`), same RTL | SIGNOFF PASS: 28 passed; `--release` 29 passed |
 | route5 (runs/route5.rst) | `44d1dd0`, same RTL | SIGNOFF PASS: 28 passed; the own clock report missed |
 | First release run (runs/release1.rst) | `dd15be1`, same RTL | SIGNOFF FAIL: 22 passed; failed rtl, routing, ir, slack; open clocks, electrical. No release was made from it |
-| Release 1.2, main line (runs/gate_trials.rst) | from `a6803e3`, RTL of the gated memories and capture registers | not signed off: at the tree stage the tree misses the skew target by 17.3 ps and the insertion target by 18.7 ps, no gated layout has been routed, and the main bench alone catches 25 of 30 mutants |
+| Release 1.2, main line (runs/gate_trials.rst, runs/route10.rst) | from `a6803e3`, RTL of the gated memories and capture registers; tree stage of `8cc3906` | not signed off: route10, built from an empty build folder, reached the detailed route with no marker and 19.1 ps of setup slack on its extraction; the sign-off's power check on its routed database, before the ECO, gives 107.2 mW at SS on the sustained workload (memories 66.1 mW), against 197.0 mW in release 1.1 and the target of 120 mW, a development reading and not a sign-off figure; the ECO, the final layout and the sign-off were not reached in that run; the main bench alone catches 25 of 30 mutants |
 | Open: `cancellation_envelope` (signoff/pending) | all of the above | a miss of the specification that the sign-off does not judge: the reference model gives 24.5 dB over 64 contexts and 13.5 dB over revisits of 1.0 to 1.3 million slots, against 25 dB |
 
 **Release 1.2 (power recovery by clock gating) is in progress and is not signed off.** The main
 line gates every memory clock pin by its enable (30 gates), the memory capture registers and
-113 register banks, and the function passes the locked testbench of release 1.1. Its tree
-stage meets the clock-path slew limit but not the skew and insertion targets yet
-(runs/gate_trials.rst), and no gated layout has been routed. The mutation check counts 26 of 30 in working runs, with the
-history testbench that caught the new survivor, but 25 of 30 with the main bench alone, which
-is what a release counts (doc/verification.rst). Releases 1.0 and 1.1 stay buildable from
-their commits below.
+113 register banks, and the function passes the locked testbench of release 1.1. Run route10
+took the committed flow from an empty build folder through the tree stage, the global route and
+the detailed route (runs/route10.rst); its ECO, final layout and sign-off were not reached in
+that run, so no gated layout has a sign-off yet. The sign-off's power check, run alone on route10's routed database before its ECO, gives 107.2 mW at SS on the sustained workload against 197.0 mW in release 1.1 and the 120 mW target, the memories' kit views falling from 89.5 to 6.1 mW (doc/integration.rst, Power); that is a development reading, not the release's figure. The mutation check counts 26 of 30 in
+working runs, with the history testbench that caught the new survivor, but 25 of 30 with the
+main bench alone, which is what a release counts (doc/verification.rst), so a release run would
+fail that check with the locked bench. Releases 1.0 and 1.1 stay buildable from their commits
+below.
 
 **Release 1.1 is commit `db7fe54`.** Check it out and run `make signoff` to remake its
 layout and its sign-off: a clean checkout of `5baec1f`, whose flow it carries, built from an
@@ -100,10 +102,10 @@ figures are in runs/release1_0.rst and runs/route6.rst.
 | ECO memory | closed | route5's first ECO pass, routing in the repair session, was ended out of memory at 46.7 GB; each ECO pass now routes in a session of its own, which peaked at 44.2 GB. Route6's ECO routes peaked at 45.3 and 42.8 GB |
 | Clock tree | closed | route3: 413.0 ps insertion and 140.8 ps skew at SS. Release run: 365.8 ps and 85.1 ps. Route5: 379.1 ps and 101.7 ps, from east-edge branches whose wires went round the register-file columns. Route6: 333.8 ps and 57.7 ps, after the ECO split the branches whose loads saw over 60 ps (runs/route6.rst). Route7 and release 1.1: 317.1 ps and 59.0 ps, with the tree built to the clock-path limit at the tree stage, its guides no longer round the register-file columns at global route, and one branch split by the ECO (runs/route7.rst) |
 | Clock-path slew | closed | release 1.0's constraints set no limit on clock paths, and its worst tree pin, the input of an ECO copy at the east edge, has 125.3 ps at SS and 126.9 ps at FF, with 14 pins over 74 ps at SS (runs/release1_0.rst). The constraints now set 74 ps, and the tree stage stops on a pin over it. Route7's final layout: no pin over in either mode, worst 59.1 ps SS, 54.1 TT, 55.2 FF (runs/route7.rst). Release 1.1: the same, inside `make signoff` (runs/release1_1.rst) |
-| Detailed route memory | open | 43.4 GB in route5's detailed route, and 44.2 GB in its ECO route and 45.3 GB in route6's first ECO route, on a machine of 47 GB; it follows neither the thread count nor the allocator (runs/closure_trials.rst). In the release 1.0 rebuild the detailed route peaked at 42.7 GB, its memory growing with the share of the area routed in the first iteration, from 3.9 to 38.2 GB; what the router holds is not found (runs/release1_0.rst). Route7: 43.5 GB in the detailed route on 14 threads, 42.5 GB in its first ECO route on 12; that ECO route, which had only the nets of 229 new cells and one split to route, read every net's guides and rose in its first iteration as a full route does, to 33.4 GB at 20% of it, so the memory follows the share of the core that the router has visited, not the nets that it routes (runs/route7.rst). The release 1.1 build: 43.5 GB in the detailed route and 42.3 GB in the ECO's routes (runs/release1_1.rst) |
+| Detailed route memory | open | 43.4 GB in route5's detailed route, and 44.2 GB in its ECO route and 45.3 GB in route6's first ECO route, on a machine of 47 GB; it follows neither the thread count nor the allocator (runs/closure_trials.rst). In the release 1.0 rebuild the detailed route peaked at 42.7 GB, its memory growing with the share of the area routed in the first iteration, from 3.9 to 38.2 GB; what the router holds is not found (runs/release1_0.rst). Route7: 43.5 GB in the detailed route on 14 threads, 42.5 GB in its first ECO route on 12; that ECO route, which had only the nets of 229 new cells and one split to route, read every net's guides and rose in its first iteration as a full route does, to 33.4 GB at 20% of it, so the memory follows the share of the core that the router has visited, not the nets that it routes (runs/route7.rst). The release 1.1 build: 43.5 GB in the detailed route and 42.3 GB in the ECO's routes (runs/release1_1.rst). Route10, the gated layout: 41.8 GB in the detailed route on 14 threads (runs/route10.rst) |
 | ECO route markers (release 1.1) | open | route7's first ECO route left 535 markers (243 shorts, 91 of them against VDD or VSS) that the router did not clear from its fifth iteration to its 64th, 419 of them on M2 and M3, spread over the core; route6's left none. The second pass routed those nets again and left none, so the final layout is clean, but the cause is not found (runs/route7.rst). The release 1.1 build left the same 535 markers in its first ECO route and none after the second (runs/release1_1.rst) |
-| Clock tree with the gates (release 1.2) | open | the tree builder put the 135 register gates on a tree of their own and balanced it with 131 delay buffers: 281.7 ps of skew and 68 pins over the clock-path limit at the tree stage. Register gates split into copies of at most 16 registers, with flops standing in for them while the tree is built, bring the crossing registers back to 336.3 ps and the gated groups to a median of 13.7 ps after the free registers; `clk` flops then span 278.9 to 368.7 ps at SS, 97.3 ps of skew over all `clk` sinks against 80, with no pin over the clock-path limit (trial 13, runs/gate_trials.rst) |
-| Power (release 1.2) | open | estimate only: the memories' kit views from 89.5 mW to about 6.2 mW with the gates, from the memory clock test's clocked shares (doc/integration.rst, Memory clock gating); no gated layout yet |
+| Clock tree with the gates (release 1.2) | open | the tree builder put the 135 register gates on a tree of their own and balanced it with 131 delay buffers: 281.7 ps of skew and 68 pins over the clock-path limit at the tree stage. Register gates split into copies of at most 16 registers, channel roots judged through their gates, a trunk without the buffer at the roots' end and one round of delays ahead of early groups met both targets at the tree stage on 1 thread: 68.2 ps of skew and 343.1 ps at the latest `clk` sink at SS on placement estimates (trial 20, runs/gate_trials.rst). The same stage on 12 threads in route10 gave 88.8 ps and 356.0 ps on those estimates, with no pin over the clock-path limit (worst 59.7 ps, 72.9 ps at global route); the routed figures were not read, since the run did not reach its final layout (runs/route10.rst) |
+| Power (release 1.2) | open | route10's routed database before its ECO, by the sign-off's power check run alone: 107.2 mW at SS on the sustained workload, the memories 66.1 mW (kit views 6.1 mW against 89.5 mW ungated, plus the 60 mW that the sign-off adds) and the rest 41.1 mW; the drop at that power is 0.93% on VDD and 1.48% on VSS against 3%. No final gated layout has been signed off, so the release's figure is not yet read (doc/integration.rst, Power) |
 | Mutants at a release (release 1.2) | open | gating the capture registers moved the draw; the main bench catches 25 of 30 over all modules, under the bar of 26, and the history testbench, which catches the 26th, does not count at a release. Survivor 7 changes no output (doc/verification.rst) |
 | Floorplan utilization (release 1.2) | noted | the outline stays that of the RTL freeze, drawn at 53%, and the gated netlist fills 51.7% of it with scan flops; the floorplan check now allows a frozen core to be filled less than its target, never more |
 | Cancellation over the hop schedule | partly closed | the bench gives 25.70 dB over the mixed dwells and a rotation of 64 contexts; the model misses over part of the envelope (24.5 dB over 64 contexts on 12 seeds, 13.5 dB over revisits of 1.0 to 1.3 million slots) |
