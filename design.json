@@ -4,6 +4,7 @@
     "rtl/pcc_pkg.sv",
     "rtl/pcc_clock_gate.sv",
     "rtl/pcc_reset_sync.sv",
+    "rtl/pcc_core_reset.sv",
     "rtl/pcc_regfile_128x64.sv",
     "rtl/pcc_ram_64x256.sv",
     "rtl/pcc_ram_256x128.sv",

@@ -62,13 +62,17 @@ module pcc #(
   localparam int OUTPUT_DELAY = LOCKDET_LATENCY + 1;
   localparam int READY_DELAY = 12;
 
+  logic port_reset;
   logic rst;
+  logic register_reset;
 
   // Synchronize the core reset
-  pcc_reset_sync u_reset_sync (
-    .clk       (clk),
-    .reset_n   (rst_n),
-    .reset     (rst)
+  pcc_core_reset u_core_reset (
+    .clk            (clk),
+    .reset_n        (rst_n),
+    .port_reset     (port_reset),
+    .reset          (rst),
+    .register_reset (register_reset)
   );
 
   // Register the inputs at the pins
@@ -553,6 +557,7 @@ module pcc #(
     .request_address (request_address),
     .request_data    (request_data),
     .request_strobe  (request_strobe),
+    .core_reset      (port_reset),
     .core_ready      (core_ready),
     .slot_busy       (slot_busy),
     .response        (response),
@@ -563,7 +568,7 @@ module pcc #(
   // Registers
   pcc_regs u_regs (
     .clk             (clk),
-    .rst             (rst),
+    .rst             (register_reset),
     .scan_en         (scan_en),
     .request         (request),
     .request_write   (request_write),

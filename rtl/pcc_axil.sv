@@ -27,6 +27,7 @@ module pcc_axil (
   output logic [9:0]  request_address,
   output logic [31:0] request_data,
   output logic [3:0]  request_strobe,
+  input  logic        core_reset,
   input  logic        core_ready,
   input  logic        slot_busy,
   input  logic        response,
@@ -54,7 +55,9 @@ module pcc_axil (
   logic write_waiting;
 
   assign idle          = !(write_ready || read_ready || request || s_axi_bvalid || s_axi_rvalid);
-  assign port_open     = idle && core_ready && !slot_busy;
+  // Close on the synchronized core reset, which reaches the port one clk cycle before the core
+  // takes it and two before the register logic does
+  assign port_open     = idle && core_ready && !core_reset && !slot_busy;
   assign write_waiting = s_axi_awvalid && s_axi_wvalid;
 
   always_ff @(posedge axi_clk) begin
@@ -88,14 +91,18 @@ module pcc_axil (
   logic finish_write;
   logic [1:0] finish_resp;
 
+  logic core_down;
+
+  assign core_down    = core_reset || !core_ready;
   assign accepted     = write_ready || read_ready;
-  assign finish       = (accepted && !core_ready) || (request && (!core_ready || response));
+  assign finish       = ((accepted || request) && core_down) || (request && response);
   assign finish_write = accepted ? write_ready : request_write;
-  assign finish_resp  = (!core_ready || response_error) ? SLVERR : OKAY;
+  assign finish_resp  = (core_down || response_error) ? SLVERR : OKAY;
 
   // Hand the transfer to the core and return its answer
-  // A transfer that meets the core in reset ends here with SLVERR, and a request dropped
-  // by the AXI reset is never answered, because the port reopens only on an empty slot.
+  // A transfer that meets the core reset ends here with SLVERR at the first edge that sees it,
+  // and a request dropped by the AXI reset is never answered, because the port reopens only on
+  // an empty slot.
   always_ff @(posedge axi_clk) begin
     if (reset) begin
       request       <= 1'b0;
@@ -126,7 +133,7 @@ module pcc_axil (
       if (finish && !finish_write) begin
         s_axi_rvalid <= 1'b1;
         s_axi_rresp  <= finish_resp;
-        s_axi_rdata  <= core_ready ? response_data : '0;
+        s_axi_rdata  <= core_down ? '0 : response_data;
       end else if (s_axi_rready) begin
         s_axi_rvalid <= 1'b0;
       end

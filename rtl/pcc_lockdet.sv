@@ -143,8 +143,7 @@ module pcc_lockdet
     fraction_off <= off_fraction;
   end
 
-  // Hold a restart through reset, because the averages keep their old values and would
-  // otherwise raise lock on the state from before the reset.
+  // Hold a restart through reset, so that the averages start from zero after it.
   always_ff @(posedge clk) begin
     if (rst) begin
       pipe_valid   <= '0;
@@ -266,11 +265,26 @@ module pcc_lockdet
     endcase
   end
 
-  // Count slots since the restart until 2^avg_shift
+  // Count slots since the restart until 2^avg_shift. A reset leaves the tap banks as they were,
+  // so the count, and with it lock, stays at zero from a reset until the first restart after
+  // it reaches the count.
+  logic [1:0] restart_seen;
+  logic       restarted;
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      settle_count <= '0;
-    end else if (pipe_restart[2]) begin
+      restart_seen <= '0;
+      restarted    <= 1'b0;
+    end else begin
+      restart_seen <= {restart_seen[0], restart};
+      if (restart_seen[1]) begin
+        restarted <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || !restarted || pipe_restart[2]) begin
       settle_count <= '0;
     end else if (!settle_count[15]) begin
       settle_count <= settle_count + 16'd1;
