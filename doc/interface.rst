@@ -35,25 +35,36 @@ Each reset pin passes through a synchronizer of two flops on its own clock, so y
 assert and release it at any time. Inside the block every flop has a synchronous reset or
 none.
 
-``rst_n`` clears the datapath, the sequencer and the register file. The registers return to
-their reset values, every context valid bit is cleared and the cycle counter restarts from
-zero. While the core is in reset, the streams are not processed (``out_valid`` is low), hop
-notices are not accepted and the AXI port holds every READY low. A live dwell ends at once
-with no freeze or write-back, the notice queue is emptied and a running fit is lost. Because
-every valid bit is clear, every context is cold after the reset whatever its record holds. The
-record window and the context records have no reset, so their contents are undefined after
-``rst_n``.
+``rst_n`` clears the control state of the datapath, the sequencer and the register file. The
+registers return to their reset values, every context valid bit is cleared and the cycle
+counter restarts from zero. While the core is in reset, the streams are not processed
+(``out_valid`` is low), hop notices are not accepted and the AXI port holds every READY low. A
+live dwell ends at once with no freeze or write-back, the notice queue is emptied and a running
+fit is lost. Because every valid bit is clear, every context is cold after the reset whatever
+its record holds. The record window and the context records have no reset, so their contents
+are undefined after ``rst_n``.
+
+``rst_n`` does not clear the tap banks, so ``out_i`` and ``out_q`` are undefined from ``rst_n``
+until the first dwell starts. ``out_lock`` and ``STATUS.lock`` stay low from ``rst_n`` until
+that dwell start, and then follow the lock detector, which can raise lock only
+2\ :sup:`LOCK.AVG_SHIFT` slots after it.
 
 The AXI front end is not reset by ``rst_n``, so a response that it already presents stays
-until you take it. The port sees the core reset through the clock crossing, up to 3 ``clk``
-cycles after the synchronizer passes it. A transfer accepted in that time completes with
-``SLVERR`` (a read returns zero), and so does a transfer that the core has not yet answered.
-Such a transfer changes no register. A ``WINDOW_CMD`` write among them may or may not have
-reached the record, which is undefined in either case.
+until you take it. The port sees the core reset at the first ``axi_clk`` edge after the
+synchronizer output rises, and keeps every READY low from that edge until the core has left
+reset. The core takes the reset one ``clk`` cycle after the synchronizer output rises and the
+register file one cycle later, so READY is low after the edge at which ``out_valid`` falls,
+and no transfer is accepted while the register file is in reset. A transfer that meets a core
+reset completes with ``SLVERR`` (a read returns zero). That is a transfer whose handshake is
+at the edge at which the port sees the reset, or one that the core has not yet answered by
+then. It is answered with ``SLVERR`` at the first ``axi_clk`` edge at which the port sees the
+reset, which can be the edge of its handshake or come before the second edge after it. Such
+a transfer changes no register. A ``WINDOW_CMD`` write among them may or may not have reached
+the record, which is undefined in either case.
 
 The first slot that the core processes after ``rst_n`` rises is the slot of the third rising
-``clk`` edge after the rise. Its composite sample gives a valid output and a notice in it is
-accepted. A notice in the slot before is ignored and sets no ``ERROR`` bit.
+``clk`` edge after the rise. Its output has ``out_valid`` high and a notice in it is accepted.
+A notice in the slot before is ignored and sets no ``ERROR`` bit.
 
 ``axi_rst_n`` clears the AXI front end. READY, BVALID and RVALID go low and the transfer in
 progress is forgotten, so you must treat it as lost. The reset also empties the core's request
@@ -77,9 +88,9 @@ for at least its own minimum.
      - Derivation
    * - ``rst_n``
      - 4 ``clk`` cycles (3.7 ns)
-     - The port must see the core reset before it ends. That takes up to 3 ``clk`` cycles
-       after the synchronizer output rises, 1 for the core's ready flag and 2 to reach an
-       ``axi_clk`` edge. One more cycle covers a pin edge that meets a sampling edge.
+     - The register file must take the reset at least once. It takes it from the third
+       ``clk`` edge after the synchronizer output rises, after the port has seen the reset at
+       an ``axi_clk`` edge. One more cycle covers a pin edge that meets a sampling edge.
    * - ``axi_rst_n``
      - 102 ``axi_clk`` cycles (188.9 ns)
      - A ``WINDOW_CMD`` write handed to the core just before the front end clears can wait
@@ -132,8 +143,8 @@ Sample streams
      - out
      - lock detector state, aligned with the output slot
 
-Output slot ``t`` leaves the output registers ``OUTPUT_LATENCY`` = 29 clock edges after the
-edge that sampled composite slot ``t``. A hop notice sampled at the edge of slot ``T`` with
+Output slot ``t`` leaves the output registers ``OUTPUT_LATENCY`` = 26 + ``NUM_TAPS`` / 2 clock
+edges (29 with the 6 taps of the block) after the edge that sampled composite slot ``t``. A hop notice sampled at the edge of slot ``T`` with
 lead ``L`` makes slot ``T + L`` the first slot of the dwell.
 
 Hop schedule
@@ -191,7 +202,8 @@ the response has been taken.
 
 Each transfer is executed in the core on ``clk``, and its response comes after its effect.
 BVALID or RVALID rises at the second ``axi_clk`` edge after the handshake, when the written
-value is in force or the read value has been captured. A write to ``WINDOW_CMD`` is answered
+value is in force or the read value has been captured. A transfer that meets a core reset is
+answered earlier, as Resets gives. A write to ``WINDOW_CMD`` is answered
 only after the sequencer has finished the memory access, which can add up to 200 ``clk``
 cycles. The next transfer can be accepted at the second ``axi_clk`` edge after the response
 handshake, so with VALID and BREADY or RREADY held high the port takes one transfer every 5
@@ -318,7 +330,8 @@ bytes that ``s_axi_wstrb`` enables. ``WINDOW`` has no reset value.
      - ``TIME_LO``
      - RO
      - 
-     - cycle counter bits 31 to 0; a read latches bits 63 to 32 into ``TIME_HI``
+     - cycle counter bits 31 to 0; a read accepted at the edge of slot ``t`` returns ``t + 1``
+       and latches bits 63 to 32 into ``TIME_HI``
    * - 0x02C
      - ``TIME_HI``
      - RO
@@ -361,7 +374,8 @@ Context record
    * - Window word
      - Contents
    * - 0 to 7
-     - tap ``k`` in word ``k``: [15:0] I, [31:16] Q (taps above ``NUM_TAPS - 1`` read zero)
+     - tap ``k`` in word ``k``: [15:0] I, [31:16] Q (a freeze writes taps above ``NUM_TAPS - 1`` as
+       zero, a window write stores them as given, and they are never restored)
    * - 8
      - [12:0] delay ``D``, [31:16] phase
    * - 9
@@ -426,7 +440,9 @@ The state memories serve the sequencer first, and a window command waits for the
 of context ``n`` whose notice comes at least 72 slots before ``S``, with the memories otherwise
 free, a window command for record ``n`` and a clearing write of its valid bit meet the dwell as
 the table gives. The prefetch reads the record 64 slots before ``S``, and the freeze write-back
-rewrites the whole record and sets the valid bit about 40 slots after ``F``. A write-back,
+rewrites the whole record and sets the valid bit about ``W`` + 5 slots after ``F``, where
+``W`` = 29 + ``NUM_TAPS`` / 2 + ⌈log\ :sub:`2` ``NUM_TAPS``⌉ (35 with the 6 taps of the block,
+38 with 10). A write-back,
 prefetch or fit store of another dwell delays a window command by the length of its access, so
 its outcome can only move down the table. With a shorter lead the prefetch follows the notice
 within a few slots, and the outcome of a command accepted after the notice is then free.
@@ -442,12 +458,12 @@ within a few slots, and the outcome of a command accepted after the notice is th
      - Executed before the prefetch. The dwell restores a record that the command writes, and
        a context that the write makes valid is not cold.
      - ``regs``, window write at S - 68
-   * - ``WINDOW_CMD`` accepted from ``S - 67`` to ``F + 35``
+   * - ``WINDOW_CMD`` accepted from ``S - 67`` to ``F + W``
      - Executed after the prefetch and before the write-back. The dwell runs on the record that
        it read. A written record stays in the memory, and a read returns it rather than the
        live state, until the write-back overwrites it.
      - ``regs``, window writes at S - 67 and F + 35, record read in a dwell
-   * - ``WINDOW_CMD`` accepted from ``F + 36``
+   * - ``WINDOW_CMD`` accepted from ``F + W + 1``
      - Executed after the write-back. A written record stays whole, and the fit result of the
        dwell is not stored. A read returns the frozen state with the previous fit state until
        the fit is stored, within 1,024 cycles of ``F``, and the new fit state after.
@@ -462,14 +478,15 @@ within a few slots, and the outcome of a command accepted after the notice is th
        of the 200 cycles that a window command can take.
      - ``regs``, window write of another context at S - 67, and ``axi_reset``
    * - clear of the valid bit accepted at or before the edge of slot ``S - 67``
-     - The dwell is cold (``ERROR.COLD``, default state and zero taps). Its write-back sets
-       the bit again.
+     - The dwell is cold (``ERROR.COLD``, default state and zero taps), unless it takes the
+       same-context path (:doc:`spec`, Same context), which carries on with the live bank
+       whatever the bit. Its write-back sets the bit again.
      - ``regs``, valid clear at S - 67
-   * - clear of the valid bit accepted from ``S - 66`` to ``F + 37``
-     - The dwell is warm, and the write-back sets the bit again. A clear accepted at ``F + 37``
-       acts in the cycle of that set, and the set wins.
+   * - clear of the valid bit accepted from ``S - 66`` to ``F + W + 2``
+     - The dwell is warm, and the write-back sets the bit again. A clear accepted at
+       ``F + W + 2`` acts in the cycle of that set, and the set wins.
      - ``regs``, valid clears at S - 66 and F + 37
-   * - clear of the valid bit accepted from ``F + 38``
+   * - clear of the valid bit accepted from ``F + W + 3``
      - The bit stays clear.
      - ``regs``, valid clear at F + 38
 
@@ -513,7 +530,11 @@ Settings
 ~~~~~~~~
 
 The datapath reads ``CTRL.ADAPT``, ``STEP``, ``TRACK`` and ``LOCK`` in every slot, so a write
-during a dwell takes effect within that dwell at a slot that this page does not fix. The
+during a dwell takes effect within that dwell at a slot that this page does not fix. The two
+step shifts of a ``STEP`` write take effect at one slot, and ``ACQ_LENGTH`` at a slot of its
+own. A ``LOCK`` write reaches the lock detector, also between dwells, at a slot that this page
+does not fix, and after a change of ``AVG_SHIFT`` the averages follow the equations again from
+the next dwell start. The
 sequencer reads ``DEFAULT_DELAY``, ``DEFAULT_DOPPLER`` and ``DEFAULT_PHASE`` for a cold dwell,
 and the predictor reads ``CTRL.PREDICT``, at the prefetch, so a write accepted at or before the
 edge of slot ``S - 68`` is used by that dwell. The testbench writes every setting outside the
@@ -539,8 +560,8 @@ Resets
      - ``core_reset``, mid-dwell reset and reset in a fit
    * - ``rst_n`` and the first slots after it
      - The first slot processed is that of the third rising ``clk`` edge after ``rst_n``
-       rises. Its output is valid and a notice in it is accepted, and a notice in the slot
-       before is ignored.
+       rises. Its output has ``out_valid`` high and a notice in it is accepted, and a notice in
+       the slot before is ignored.
      - ``core_reset``, notices in the two slots after a core reset, and every reset of the bench
        for ``out_valid``
    * - ``axi_rst_n`` and a window command waiting for the memories

@@ -23,7 +23,7 @@ Sample timing
 Every rising edge of ``clk`` is one sample slot on both streams. The slot is numbered by the
 64-bit cycle counter (register ``TIME``), which counts every ``clk`` cycle from the end of
 the core reset. A sample, a hop notice or any other input sampled at the edge at which the
-counter reads ``t`` belongs to slot ``t``.
+counter reads ``t`` belongs to slot ``t``. The first slot processed after ``rst_n`` is slot 1.
 
 A slot whose ``ref_valid`` is low stores a zero reference sample marked invalid. A slot whose
 ``rx_valid`` is low is processed as a zero composite sample and gives an output slot with
@@ -250,9 +250,10 @@ paragraph of Arithmetic defines, and ``done`` rises within 64 cycles and stays h
 next start.
 
 ``pcc_lockdet``. It averages residual power and composite power, both in residual units,
-with ``avg = avg + ((p - avg) >>> LOCK.AVG_SHIFT)``. Lock rises when ``256 P_res <
-LOCK.ON * P_comp`` and falls when ``256 P_res > LOCK.OFF * P_comp``. At a dwell start the
-averages restart and lock falls, and lock can rise only ``2^LOCK.AVG_SHIFT`` slots later.
+with ``avg = avg + ((p - avg) >>> LOCK.AVG_SHIFT)``. While lock is low it rises when ``256 P_res <
+LOCK.ON * P_comp``, and while it is high it falls when ``256 P_res > LOCK.OFF * P_comp``. At a
+dwell start the averages restart and lock falls, and lock can rise only ``2^LOCK.AVG_SHIFT``
+slots later. Lock stays low from a core reset until the first dwell start after it.
 
 Dwell sequencing
 ----------------
@@ -337,7 +338,8 @@ first restore keeps the record's phase, and later restores take no fit until a l
 a new record.
 
 Same context. A queue head whose context is the one that froze last, while that context's fit
-is not yet written back or the gap is under 64 slots, is not read from memory. The live bank
+is not yet written back or the gap is under 64 slots, is not read from memory, whatever its
+valid bit. The live bank
 carries on into the dwell, ``D`` is kept, the phase runs on through the gap at the live
 Doppler, no switch is made, and the write-back and history record go ahead as usual. Updates
 of the outgoing dwell that are still in flight at ``S`` land in the live bank at their usual

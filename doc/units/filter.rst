@@ -229,9 +229,10 @@ Lock detector
 The detector squares the residual and four times the composite, so both powers are in
 residual units, and keeps a leaky average of each, ``avg = avg + ((p - avg) >>> s)``. A slot
 with ``e_valid`` low leaves the averages unchanged. At ``restart`` the averages start from
-zero with that slot's sample and lock falls. Lock rises when ``256 P_res < ON P_comp`` and at
-least ``2^s`` slots have passed since the restart, and it falls when ``256 P_res > OFF
-P_comp``.
+zero with that slot's sample and lock falls. While lock is low it rises when ``256 P_res < ON
+P_comp`` and at least ``2^s`` slots have passed since the restart, and while it is high it
+falls when ``256 P_res > OFF P_comp``. The slot count stays at zero from ``rst`` until the first
+restart after it, so lock stays low until then whatever the tap banks hold.
 
 .. list-table::
    :header-rows: 1

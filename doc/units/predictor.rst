@@ -282,7 +282,8 @@ at most 2\ :sup:`30` and the newest record is at most 2\ :sup:`30` slots older t
      - ``D_new - D_frozen``, clamped to plus or minus ``NUM_TAPS - 1``
      - 0
    * - ``eval_doppler``
-     - ``b1 + (b2 delta >> 23)``, the fitted phase rate, rounded
+     - ``b1 + (((b2 delta >>> 16) + 2^6) >>> 7)``, with ``b2 delta >>> 16`` saturated to 32
+       bits and the sum modulo 2\ :sup:`32`
      - frozen Doppler
    * - ``eval_phase``
      - frozen phase plus ``floor(delta (b1 + (b2 delta >> 16) / 2^8) / 2^16)``, the fitted advance

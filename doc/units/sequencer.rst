@@ -265,7 +265,8 @@ Valid bits
 ``context_valid`` is cleared by reset, since the memories power up random. A window write and a
 freeze write-back set the context's bit, and a bit of ``valid_clear`` clears it. A set wins
 over a clear in the same cycle. A bit cleared before a dwell's prefetch decision makes that
-dwell cold. A bit cleared while the dwell is live is set again by its freeze write-back.
+dwell cold, unless the dwell takes the same-context path, which carries on with the live bank
+whatever the bit, and the bit then stays clear until that dwell's write-back. A bit cleared while the dwell is live is set again by its freeze write-back.
 
 Cold contexts
 -------------
