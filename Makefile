@@ -34,7 +34,7 @@ fi
 endef
 
 .PHONY: synth floorplan pdn scan place ci-flow check-floorplan check-floorplan-selftest check-floorplan-final early picture layout-picture lint ci \
-  signoff unit FORCE
+  signoff unit reset-port FORCE
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
@@ -119,6 +119,10 @@ check-floorplan-final: $(BUILD)/final.odb
 UNITS := refbuf rotator filter lockdet sequencer predictor echo regport memclock
 unit:
 	tests/unit/run.sh $(UNITS)
+
+# Register port across core resets of the minimum length, against reads and writes offered in every cycle
+reset-port:
+	tests/extra/reset_port.sh
 
 # Show that the memory clock test fails on ring file 5's read clock, and on nothing else, with that
 # file's read gate held open

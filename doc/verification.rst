@@ -739,6 +739,39 @@ The bench takes these readings where the documents are silent.
   ``a0`` at 262,143 where the fit gives -5,446,392 and ``a1`` at -49,489 where it gives 91,915,
   because the difference wrapped.
 
+Register port across a core reset
+---------------------------------
+
+``tests/extra/pcc_reset_port_tb.sv`` (module ``pcc_reset_port_tb``, ``make reset-port``, run by
+``make ci``) checks the rule that no port accepts a transfer while the logic behind it is in
+reset. It builds ``pcc`` with the memory models under Verilator and needs about 30 s. Both
+streams carry valid samples, so ``out_valid`` shows the edge at which the core takes the
+reset. A core reset of the minimum 4 cycles starts after an even and after an odd ``clk``
+edge, against reads of ``CTRL`` or writes of ``TRACK`` offered back to back from 16 cycles
+before it to 11 cycles after it, 112 trials in all. At every ``clk`` edge it checks:
+
+* ``out_valid`` falls at the fourth edge after ``rst_n`` falls, as Resets in :doc:`interface`
+  gives;
+* no READY is high after that edge and no handshake comes after it until the core leaves
+  reset;
+* every transfer gets exactly one response, ``SLVERR`` when it met the reset and its normal
+  answer otherwise;
+* the first transfer after the release is accepted at the edge that Resets gives.
+
+One more trial locks a dwell of context 5 on an echo at delay 0, keeps the echo on the
+composite, resets the core 300 slots after the dwell and then runs 2,500 slots with no notice,
+reading ``STATUS`` every 250 slots. ``out_lock`` and ``STATUS.lock`` must stay low. The bench
+ends with ``RESET PORT PASS`` or ``RESET PORT FAIL``.
+
+On the RTL before the port took the core reset from the synchronizer, the bench failed every
+trial: READY high after the edge at which ``out_valid`` fell in 24 cycles, 16 handshakes in
+reset, ``out_valid`` one edge earlier than Resets now gives, and ``out_lock`` high from 1,031
+edges after the release, with lock set in 5 of 10 ``STATUS`` reads. The lock detector unit test
+also has a case of its own: after a reset, with a residual at one eighth of the composite and
+no restart, lock must stay low for 2,000 slots at ``avg_shift`` 4 and 3,000 slots at the reset
+value 10, and then rise no earlier than 2\ :sup:`avg_shift` slots after a restart. That case
+failed on the same RTL with lock high in 1,985 and 1,977 slots.
+
 Scan flush and reset simulation
 -------------------------------
 
@@ -761,14 +794,22 @@ Two simulations of the project's own check what the sign-off does not trace.
      - the same flush with chain 0 taken one flop longer than stitched
      - the flush fails
    * - ``make reset-sim``
-     - ``tests/reset/reset_tb.v`` in Icarus on the RTL elaborated by Yosys, four-state, with
-       every valid and ready input low and the data inputs left unknown. Each reset is held
-       for its minimum and released between edges.
-     - no control output (``out_valid``, ``out_lock`` and the AXI handshakes) is unknown in
-       the 400 ``clk`` cycles after both resets (``RESET PASS``)
+     - ``tests/reset/reset_tb.v`` in Icarus on the RTL elaborated by Yosys, four-state, from
+       unknown power-up state. Each reset is held for its minimum and released between edges.
+       For 400 ``clk`` cycles every valid and ready input is low and the data inputs are left
+       unknown. Then for 3,000 cycles both streams carry valid known samples with no hop
+       notice, about three times the 1,024 slots of the lock average at the reset value of
+       ``LOCK``.
+     - no control output (``out_valid``, ``out_lock``, the READYs, BVALID and RVALID) is
+       unknown and ``out_lock`` stays low in the 3,400 cycles (``RESET PASS``)
    * - ``make reset-sim-selftest``
      - the same simulation with ``rst_n`` never asserted
      - the simulation fails
+
+Before the lock detector held its settle count from a core reset to the first restart, the
+reset simulation failed with ``out_lock`` unknown from 1,031 cycles after the release of
+``rst_n`` in the RTL, and from 2,062 cycles in a synthesized netlist; the run is 3,000 cycles
+long so that the netlist case fails too.
 
 Give ``NETLIST`` to ``tests/reset/run.sh`` to simulate a netlist in place of the RTL. The
 flush on the global-route netlist of ``runs/route2.rst`` first failed with every

@@ -33,6 +33,9 @@ signoff_step() {
 mkdir -p build/ci
 step lock signoff lock
 step function signoff_step build/ci/function.log --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
+step reset-port make reset-port
+step reset-sim make reset-sim
+step reset-sim-selftest make reset-sim-selftest
 step flow make ci-flow
 step floorplan make check-floorplan
 step floorplan-selftest make check-floorplan-selftest

@@ -265,5 +265,6 @@ the main tap, and that every frozen tap lies within 48 LSB (sum over I and Q) of
 coefficient. The sequence covers a restored dwell from zero taps, a freeze and a restored
 dwell on the same slot with a fill transient, a same-context dwell after a gap of 3, a
 negative ``next_shift``, and dropouts of ``x_valid``, ``r_valid`` and ``adapt_enable``. The
-lock detector test runs phases of low and high residual, restarts, three settings of ``LOCK``
-and full-scale inputs. Each test ends with a line ``N passed, M failed``.
+lock detector test runs phases of low and high residual, restarts, three settings of ``LOCK``,
+full-scale inputs, and a reset followed by a locking residual with no restart, during which
+lock must stay low. Each test ends with a line ``N passed, M failed``.

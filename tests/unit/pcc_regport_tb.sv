@@ -44,12 +44,16 @@ module pcc_regport_tb;
   logic rst_n = 1'b0;
   logic axi_rst_n = 1'b0;
   logic rst;
+  logic port_reset;
   logic scan_en = 1'b0;
 
-  pcc_reset_sync u_reset_sync (
-    .clk     (clk),
-    .reset_n (rst_n),
-    .reset   (rst)
+  // The datapath reset has no load here
+  pcc_core_reset u_core_reset (
+    .clk            (clk),
+    .reset_n        (rst_n),
+    .port_reset     (port_reset),
+    .reset          (),
+    .register_reset (rst)
   );
 
   // AXI4-Lite
@@ -145,6 +149,7 @@ module pcc_regport_tb;
     .request_address (request_address),
     .request_data    (request_data),
     .request_strobe  (request_strobe),
+    .core_reset      (port_reset),
     .core_ready      (core_ready),
     .slot_busy       (slot_busy),
     .response        (response),
@@ -559,6 +564,9 @@ module pcc_regport_tb;
         if (rst_history[2]) begin
           fail("READY high although the core reset reached the front end");
         end
+        if (rst) begin
+          fail("READY high while the registers are in reset");
+        end
         if (axi_rst_n_history[2] == 1'b0) begin
           fail("READY high within two cycles of the AXI reset");
         end
@@ -620,7 +628,7 @@ module pcc_regport_tb;
             end
           end
         end
-      end else if (current_open && !current_answered && !core_ready) begin
+      end else if (current_open && !current_answered && (!core_ready || port_reset)) begin
         current_saw_reset = 1'b1;
       end
 
@@ -653,11 +661,11 @@ module pcc_regport_tb;
         current_answered = 1'b0;
         current_write = write_address_seen && write_data_seen;
         current_address = current_write ? seen_address : araddr;
-        current_saw_reset = !core_ready;
+        current_saw_reset = !core_ready || port_reset;
         previous_accept_time = last_accept_time;
         last_accept_time = $time;
         accept_id = current_id;
-        accept_core_ready = core_ready;
+        accept_core_ready = core_ready && !port_reset;
         reset_since_accept = 1'b0;
         write_address_seen = 1'b0;
         write_data_seen = 1'b0;

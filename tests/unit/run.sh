@@ -17,7 +17,7 @@ declare -A sources=(
   [sequencer]="rtl/pcc_pkg.sv rtl/pcc_clock_gate.sv models/fakeram7_64x256.v rtl/pcc_ram_64x256.sv rtl/pcc_sequencer.sv"
   [predictor]="rtl/pcc_pkg.sv rtl/pcc_clock_gate.sv models/fakeram_256x128.v rtl/pcc_ram_256x128.sv rtl/pcc_predictor.sv"
   [echo]="rtl/pcc_pkg.sv rtl/pcc_echo.sv"
-  [regport]="rtl/pcc_pkg.sv rtl/pcc_clock_gate.sv rtl/pcc_reset_sync.sv rtl/pcc_axil.sv rtl/pcc_regs.sv"
+  [regport]="rtl/pcc_pkg.sv rtl/pcc_clock_gate.sv rtl/pcc_reset_sync.sv rtl/pcc_core_reset.sv rtl/pcc_axil.sv rtl/pcc_regs.sv"
   [memclock]="$design models/fakeregfile_128x64.v models/fakeram7_64x256.v models/fakeram_256x128.v tb/pcc_tb.sv"
 )
 
