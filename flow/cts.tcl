@@ -797,7 +797,8 @@ report_clock_latency
 
 # Stop on a clock pin over the clock-path limit on the estimates, since the extracted slews come out higher
 if {[report_clock_slews tree]} {
-  error "the clock tree leaves pins over the clock-path slew limit on the placement estimates"
+  write_db $build/cts_failed.odb
+  error "the clock tree leaves pins over the clock-path slew limit on the placement estimates (tree in cts_failed.odb)"
 }
 
 # Read the constraints again, now that port budgets can count from the built tree

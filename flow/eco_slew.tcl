@@ -9,7 +9,8 @@
 set leaf_slew_limit 48.0
 set signal_slew_limit 280.0
 
-# Branch nets, whose loads are the leaf buffers and the memory clock buffers, are judged at 60 ps at their loads.
+# Branch nets, whose loads are mostly the leaf buffers and the memory clock buffers, are judged at 60 ps at their
+# loads.
 # Run route5 read 38 to 50 ps at the loads of most branches, and 134 to 144 ps at the register files, where a
 # branch buffer in one channel between register-file columns fed leaf buffers in the next channel but one: its
 # wire went round the columns, since their blockages take M1 to M4, and gave 72 ps from branch to leaf input.
@@ -176,8 +177,8 @@ proc split_leaves {block slow prefix} {
   return $changed
 }
 
-# Clock branches whose loads see more than the limit: nets driven by a clock buffer whose loads are all buffers
-# or clock gates (leaf, branch, channel root and memory clock buffers), each with its slow loads and its worst slew
+# Clock branches whose loads see more than the limit: nets driven by a clock buffer other than the leaves, each
+# with its slow loads and its worst slew
 proc find_slow_branches {block limit} {
   set slow {}
   foreach net [$block getNets] {
@@ -188,15 +189,14 @@ proc find_slow_branches {block limit} {
     if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
       continue
     }
-    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-    set branch 1
-    foreach iterm $loads {
-      set master [[$iterm getInst] getMaster]
-      if {![string match BUF* [$master getName]] && ![is_clock_gate $master]} {
-        set branch 0
-      }
+    # Take every buffer-driven clock net but the leaves, which have limits of their own, since a branch can carry
+    # registers as well. In run route11's tree stage 9 pins read 72.8 to 98.1 ps, leaf buffers, register gates
+    # and one register, and no branch was split, while this test wanted buffers and gates alone.
+    if {[string match clknet_leaf_* [$net getName]] || [string match *_leaf_net_* [$net getName]]} {
+      continue
     }
-    if {!$branch || [llength $loads] < 2} {
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] < 2} {
       continue
     }
     set worst 0.0
