@@ -678,7 +678,12 @@ source flow/eco_slew.tcl
 proc split_tree {prefix} {
   global block branch_slew_limit leaf_slew_limit tree_split_passes
   for {set pass 1} {1} {incr pass} {
+    # Time the tree again before reading its slews, which the reads alone do not bring up to date. Without it
+    # each pass in run route11 judged the slews of the pass before: every copy of pass 1 read exactly what its
+    # branch had read, and the tree stage ended with 4 gates at 148 to 179 ps on a branch that the passes called
+    # clean.
     estimate_parasitics -placement
+    sta::worst_slack_cmd max
     set slow_branches [find_slow_branches $block $branch_slew_limit]
     set slow_leaves [find_slow_leaves $block $leaf_slew_limit]
     puts "Tree pass $pass: [llength $slow_branches] clock branches over $branch_slew_limit ps and\

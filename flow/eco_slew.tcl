@@ -190,8 +190,7 @@ proc find_slow_branches {block limit} {
       continue
     }
     # Take every buffer-driven clock net but the leaves, which have limits of their own, since a branch can carry
-    # registers as well. In run route11's tree stage 9 pins read 72.8 to 98.1 ps, leaf buffers, register gates
-    # and one register, and no branch was split, while this test wanted buffers and gates alone.
+    # a register as well
     if {[string match clknet_leaf_* [$net getName]] || [string match *_leaf_net_* [$net getName]]} {
       continue
     }
