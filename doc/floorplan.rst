@@ -337,9 +337,10 @@ Clock tree
   branch or leaf gets a copy of its buffer, fed from the same net, for its slow loads, or for
   the farther half of its loads where all of them are slow but the buffer's input is not. The
   copy is placed halfway from its buffer toward those loads, so that the net above it and the
-  copy each drive half the distance. Each pass judges the tree that the last one left, and the
-  stage stops with an error when any pin of either tree reads over the clock-path limit after
-  legalization. The ECO makes the same splits on its own extraction, as a fallback for what
+  copy each drive half the distance. Each pass times the tree again and judges what the last
+  one left. Any clock net that a buffer drives and that is not a leaf counts as a branch, whatever
+  its loads. The stage stops with an error, and writes its tree to ``cts_failed.odb``, when any
+  pin of either tree reads over the clock-path limit after legalization. The ECO makes the same splits on its own extraction, as a fallback for what
   routing adds.
 * After the splits, each leaf buffer, gate copy or memory gate whose ``clk`` sinks are clocked
   more than 35 ps before the mean of all ``clk`` registers gets a ``BUFx4`` delay in front of
@@ -434,7 +435,7 @@ stage. That branch and the one above it crossed the register-file columns by rou
 south end, about 120 and 207 um of wire for loads within 33 and 59 um.
 
 Run route6 splits such branches in the ECO as well: a clock net that a buffer drives and whose
-loads are all buffers gets a copy of its buffer, fed from the same input net, for the loads that
+loads were then all buffers gets a copy of its buffer, fed from the same input net, for the loads that
 see over 60 ps at SS on the ECO's extraction. Its tree reaches its latest sink at 333.8 ps with
 57.7 ps of skew at SS (56.0 ps at FF), and its register files by 330.1 ps, within the targets
 (``runs/route6.rst``). The east-edge loads now hang on a copy of a level-4 buffer at (267, 150)

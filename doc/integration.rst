@@ -356,9 +356,11 @@ derivations and the edge at which the first transfer after each reset is accepte
      - Alone, it
    * - ``rst_n``
      - 4 ``clk`` cycles (3.7 ns)
-     - clears the datapath, sequencer and registers and all context valid bits. The streams
-       are not processed (``out_valid`` low), hop notices are refused, and the AXI port holds
-       all READY signals low.
+     - clears the control state of the datapath, the sequencer, the registers and all context
+       valid bits. The streams are not processed (``out_valid`` low), hop notices are refused,
+       and the AXI port holds all READY signals low. The tap banks keep their contents, so
+       ``out_i`` and ``out_q`` are undefined and ``out_lock`` is low until the first dwell
+       starts.
    * - ``axi_rst_n``
      - 102 ``axi_clk`` cycles (188.9 ns)
      - clears the AXI front end and the core's request slot. A response in flight is dropped,

@@ -360,3 +360,19 @@ uncertainty, in ps. A record of each run that decided something follows the tabl
      - 0
      - not run
      - not read
+   * - Route11: the RTL of the reset mend, from an empty build folder (:doc:`route11`)
+     - placement
+     - -47.7
+     - -532
+     - not run
+     - not run
+     - not run
+     - 26,481 (design area)
+   * - Same, third try of the tree stage, splits timed in each pass (:doc:`route11`)
+     - clock tree
+     - -1.1
+     - -3
+     - 8.9 (FF)
+     - not run
+     - not run
+     - not read

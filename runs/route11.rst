@@ -1,0 +1,74 @@
+Eleventh route of the full design: the RTL of the reset mend
+============================================================
+
+This run took the RTL of commit ``dc919c7``, which closes the register port before the core
+reset acts and holds lock low from a core reset to the first dwell start, from an empty build
+folder, as ``make signoff`` on a clean clone, with OpenROAD on 12 threads and 14 for the
+detailed route, as the Makefile pins them. The tree stage stopped twice, and the flow was
+mended between the tries (commits ``1013395`` and ``d1850f0``); the stages before it were kept,
+since their keys did not change. Slack is in ps, at SS with 5% OCV unless a corner is named.
+
+Placement
+---------
+
+The mend adds five flops and a few gates, and the netlist places differently from route10's:
+96,453 cells, 26,481 um2 of design area (53% of the core) and, with ideal clocks::
+
+    worst slack max -47.73
+    tns max -531.76
+
+against -19.4 ps and -338.9 ps in route10. The worst paths end in the filter's live bank and its
+tap arithmetic (``u_filter.live_i[5][20]`` at -47.7 ps, ``u_filter.half_k1_high[1][21]`` at
+-31.7 ps). The placement ended 13 minutes after the start.
+
+Tree stage
+----------
+
+The first try stopped on the placement estimates with 9 clock pins over the 74 ps clock-path
+limit, from 72.8 to 98.1 ps, at leaf buffer inputs (``clkbuf_leaf_470`` to ``487_clk_regs``),
+predictor register gates and one predictor register, although its last split pass had reported
+no branch over 60 ps. Its database was
+not kept. The branch test of the splits then took only nets whose loads were all buffers or clock
+gates; it now takes every buffer-driven clock net that is not a leaf (``1013395``). The stage now
+writes its tree to ``cts_failed.odb`` before it stops.
+
+The second try stopped again, with 8 pins over the limit: 4 filter register gates
+(``u_filter.u_live_gate.kit_cell.u_cell_15`` to ``_18``) at 147.7 to 178.7 ps and 4 ring
+register-file gates at 72.6 to 78.8 ps. Read on ``cts_failed.odb``, the 4 filter gates hang on
+``clknet_4_15_0_clk_regs``, whose buffer stands at (189.6, 71.0) um while they lie 40 to 75 um
+east of it at y = 106 um; the balance step had moved them up two buffers. The log showed why the
+splits had passed them: in the second pass every copy made in the first read exactly the slew
+that its branch had read in the first (134.4, 104.5, 94.0, 89.9, 87.5, 84.1 and 73.4 ps), since
+reading a pin's slew does not bring the timing up to date after the passes' changes. Each pass
+now times the tree before it reads (``d1850f0``). Whether the first try's 9 pins had the same
+cause was not read, since its database was not kept.
+
+The third try split 11, 3 and 1 branches in three passes (``clknet_4_15_0_clk_regs`` at 199.7 ps
+among them), delayed 17 early groups against a mean of 313.5 ps and a latest sink of 346.7 ps,
+and found nothing to split after the delays. On the placement estimates, before its repairs::
+
+    tree: 18838 clock pins, worst 59.3 ps, 0 over the 74 ps clock-path limit
+    tree SS: setup WNS -62.7 ps, hold WNS -54.5 ps
+    tree FF: setup WNS 261.8 ps, hold WNS -50.6 ps
+
+It took 30 memory gates and 780 register gates (645 of them copies) off the clock net. Its
+repairs added 327 delay cells on the shared memory input nets and left 102,383 cells::
+
+    cts SS: setup WNS -1.1 ps, hold WNS 20.4 ps
+    cts FF: setup WNS 245.8 ps, hold WNS 8.9 ps
+    cts: setup TNS -2.6 ps
+
+The project's clock report on the stage's database (``scripts/clock_report.tcl`` with
+``CLOCK_DB`` set to it), on placement estimates, at SS::
+
+    group                   sinks earliest     mean   latest     skew
+    clk flops               15642    275.9    312.1    341.3     65.3  ok
+    axi_clk flops              88    323.0    336.2    341.2     18.1  ok
+    history memories            4    301.9    310.4    318.9     17.1  ok
+    register files             24    279.6    294.1    312.3     32.6  ok
+    context memories            2    308.1    312.7    317.3      9.3  ok
+    clk, all sinks          15672    275.9    312.0    341.3     65.3  ok
+
+and 196.1 to 242.3 ps at FF (46.2 ps of skew). Route10's tree stage, on 12 threads with the
+same stale readings, gave 88.8 ps and 356.0 ps on these estimates, and trial 20 on 1 thread
+68.2 ps and 343.1 ps (:doc:`route10`, :doc:`gate_trials`). The third try took 23 minutes.

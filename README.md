@@ -26,7 +26,19 @@ light blue, lock detector yellow, register port pink and purple, the rest grey.
 | route5 (runs/route5.rst) | `44d1dd0`, same RTL | SIGNOFF PASS: 28 passed; the own clock report missed |
 | First release run (runs/release1.rst) | `dd15be1`, same RTL | SIGNOFF FAIL: 22 passed; failed rtl, routing, ir, slack; open clocks, electrical. No release was made from it |
 | Release 1.2, main line (runs/gate_trials.rst, runs/route10.rst) | from `a6803e3`, RTL of the gated memories and capture registers; tree stage of `8cc3906` | not signed off: route10, built from an empty build folder, reached the detailed route with no marker and 19.1 ps of setup slack on its extraction; the sign-off's power check on its routed database, before the ECO, gives 107.2 mW at SS on the sustained workload (memories 66.1 mW), against 197.0 mW in release 1.1 and the target of 120 mW, a development reading and not a sign-off figure; the ECO, the final layout and the sign-off were not reached in that run; the main bench alone catches 25 of 30 mutants |
+| Reset mend, main line (runs/route11.rst) | RTL of `dc919c7` (the register port closed before the core reset acts, lock held low from a core reset to the first dwell start), flow of `1013395` | not signed off: no layout of this RTL has reached the sign-off; run route11 started its layout from an empty build folder (runs/route11.rst gives the stage that it reached) |
 | Open: `cancellation_envelope` (signoff/pending) | all of the above | a miss of the specification that the sign-off does not judge: the reference model gives 24.5 dB over 64 contexts and 13.5 dB over revisits of 1.0 to 1.3 million slots, against 25 dB |
+
+**The RTL of the main line has no signed-off layout.** Commit `dc919c7` mends two reset defects:
+the register port could accept a transfer after the core had taken its reset, and `out_lock`
+could rise after `rst_n`, before any dwell, on the taps that the reset leaves. The port now takes
+the synchronized core reset one `clk` cycle before the core and two before the register file
+(doc/interface.rst, Resets), and the lock detector holds lock low from a core reset to the first
+dwell start. The locked testbench passes on it, and the new tests `make reset-port` and the
+longer `make reset-sim`, both in `make ci`, failed on the RTL before it and pass on it
+(doc/verification.rst). Its layout, run route11 from an empty build folder, had not reached the
+sign-off when this README was written (runs/route11.rst), so every layout figure below is of an
+earlier RTL.
 
 **Release 1.2 (power recovery by clock gating) is in progress and is not signed off.** The main
 line gates every memory clock pin by its enable (30 gates), the memory capture registers and
@@ -104,7 +116,7 @@ figures are in runs/release1_0.rst and runs/route6.rst.
 | Clock-path slew | closed | release 1.0's constraints set no limit on clock paths, and its worst tree pin, the input of an ECO copy at the east edge, has 125.3 ps at SS and 126.9 ps at FF, with 14 pins over 74 ps at SS (runs/release1_0.rst). The constraints now set 74 ps, and the tree stage stops on a pin over it. Route7's final layout: no pin over in either mode, worst 59.1 ps SS, 54.1 TT, 55.2 FF (runs/route7.rst). Release 1.1: the same, inside `make signoff` (runs/release1_1.rst) |
 | Detailed route memory | open | 43.4 GB in route5's detailed route, and 44.2 GB in its ECO route and 45.3 GB in route6's first ECO route, on a machine of 47 GB; it follows neither the thread count nor the allocator (runs/closure_trials.rst). In the release 1.0 rebuild the detailed route peaked at 42.7 GB, its memory growing with the share of the area routed in the first iteration, from 3.9 to 38.2 GB; what the router holds is not found (runs/release1_0.rst). Route7: 43.5 GB in the detailed route on 14 threads, 42.5 GB in its first ECO route on 12; that ECO route, which had only the nets of 229 new cells and one split to route, read every net's guides and rose in its first iteration as a full route does, to 33.4 GB at 20% of it, so the memory follows the share of the core that the router has visited, not the nets that it routes (runs/route7.rst). The release 1.1 build: 43.5 GB in the detailed route and 42.3 GB in the ECO's routes (runs/release1_1.rst). Route10, the gated layout: 41.8 GB in the detailed route on 14 threads (runs/route10.rst) |
 | ECO route markers (release 1.1) | open | route7's first ECO route left 535 markers (243 shorts, 91 of them against VDD or VSS) that the router did not clear from its fifth iteration to its 64th, 419 of them on M2 and M3, spread over the core; route6's left none. The second pass routed those nets again and left none, so the final layout is clean, but the cause is not found (runs/route7.rst). The release 1.1 build left the same 535 markers in its first ECO route and none after the second (runs/release1_1.rst) |
-| Clock tree with the gates (release 1.2) | open | the tree builder put the 135 register gates on a tree of their own and balanced it with 131 delay buffers: 281.7 ps of skew and 68 pins over the clock-path limit at the tree stage. Register gates split into copies of at most 16 registers, channel roots judged through their gates, a trunk without the buffer at the roots' end and one round of delays ahead of early groups met both targets at the tree stage on 1 thread: 68.2 ps of skew and 343.1 ps at the latest `clk` sink at SS on placement estimates (trial 20, runs/gate_trials.rst). The same stage on 12 threads in route10 gave 88.8 ps and 356.0 ps on those estimates, with no pin over the clock-path limit (worst 59.7 ps, 72.9 ps at global route); the routed figures were not read, since the run did not reach its final layout (runs/route10.rst) |
+| Clock tree with the gates (release 1.2) | open | the tree builder put the 135 register gates on a tree of their own and balanced it with 131 delay buffers: 281.7 ps of skew and 68 pins over the clock-path limit at the tree stage. Register gates split into copies of at most 16 registers, channel roots judged through their gates, a trunk without the buffer at the roots' end and one round of delays ahead of early groups met both targets at the tree stage on 1 thread: 68.2 ps of skew and 343.1 ps at the latest `clk` sink at SS on placement estimates (trial 20, runs/gate_trials.rst). The same stage on 12 threads in route10 gave 88.8 ps and 356.0 ps on those estimates, with no pin over the clock-path limit (worst 59.7 ps, 72.9 ps at global route); the routed figures were not read, since the run did not reach its final layout (runs/route10.rst). The split passes had judged stale slews: reading a pin's slew did not bring the timing up to date after a pass's changes, so every pass after the first judged the tree before it. With each pass timed again, route11's tree stage, on the reset mend's RTL and 12 threads, gave 65.3 ps of skew and 341.3 ps at the latest `clk` sink on those estimates, no pin over the clock-path limit (worst 59.3 ps) (runs/route11.rst) |
 | Power (release 1.2) | open | route10's routed database before its ECO, by the sign-off's power check run alone: 107.2 mW at SS on the sustained workload, the memories 66.1 mW (kit views 6.1 mW against 89.5 mW ungated, plus the 60 mW that the sign-off adds) and the rest 41.1 mW; the drop at that power is 0.93% on VDD and 1.48% on VSS against 3%. No final gated layout has been signed off, so the release's figure is not yet read (doc/integration.rst, Power) |
 | Mutants at a release (release 1.2) | open | gating the capture registers moved the draw; the main bench catches 25 of 30 over all modules, under the bar of 26, and the history testbench, which catches the 26th, does not count at a release. Survivor 7 changes no output (doc/verification.rst) |
 | Floorplan utilization (release 1.2) | noted | the outline stays that of the RTL freeze, drawn at 53%, and the gated netlist fills 51.7% of it with scan flops; the floorplan check now allows a frozen core to be filled less than its target, never more |
@@ -120,7 +132,8 @@ Verilator 5, Icarus Verilog, KLayout, Python 3 with numpy, and the ORFS ASAP7 pl
     make ci
 
 It checks the locked limits, the design description and every testbench run with `signoff`,
-with coverage and mutants, then runs the flow through global placement and holds the placed
+with coverage and mutants, runs the register port across core resets (`make reset-port`) and
+the four-state reset simulation with its self-test, then runs the flow through global placement and holds the placed
 design to its floorplan and scan targets. The stages of the flow are make targets (`synth`,
 `floorplan`, `pdn`, `scan`, `place`, `cts`, `grt`, `route`, `eco`, `final`), each saving a
 database under `build/pcc` with a key made from the content of its inputs, so a stage is rebuilt
