@@ -376,3 +376,11 @@ uncertainty, in ps. A record of each run that decided something follows the tabl
      - not run
      - not run
      - not read
+   * - Same, global route (:doc:`route11`)
+     - global route
+     - 14.6
+     - 0
+     - 2.4 (FF)
+     - 0
+     - not run
+     - not read

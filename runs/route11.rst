@@ -72,3 +72,35 @@ The project's clock report on the stage's database (``scripts/clock_report.tcl``
 and 196.1 to 242.3 ps at FF (46.2 ps of skew). Route10's tree stage, on 12 threads with the
 same stale readings, gave 88.8 ps and 356.0 ps on these estimates, and trial 20 on 1 thread
 68.2 ps and 343.1 ps (:doc:`route10`, :doc:`gate_trials`). The third try took 23 minutes.
+
+Global route
+------------
+
+The global route left no overflow (total 0 on every layer, 21.88% of the resources used,
+936,035 um of wire) and read, before its repairs::
+
+    grt_before_repair SS: setup WNS -88.2 ps, hold WNS 23.8 ps
+    grt_before_repair FF: setup WNS 237.8 ps, hold WNS 0.5 ps
+    grt_before_repair: setup TNS -7345.8 ps
+
+Its repairs fixed 206 slew misses (304 buffers, 153 resized cells), repaired setup at 525
+endpoints (674 resized cells, 505 of them by threshold voltage, 16 buffers), added 401 hold
+buffers for 625 endpoints and repaired setup again at 765 endpoints (2,949 resized cells, 2,675
+of them by threshold voltage, 46 buffers), holding 4,251 delay cells through that last repair.
+It left 103,233 cells and::
+
+    grt SS: setup WNS 14.6 ps, hold WNS 13.0 ps
+    grt FF: setup WNS 237.8 ps, hold WNS 2.4 ps
+    grt: setup TNS 0.0 ps
+    grt: 18838 clock pins, worst 88.6 ps, 7 over the 74 ps clock-path limit
+
+The pins over the limit on the global-route estimates are those of the tree stage's first try:
+the inputs of ``clkbuf_leaf_487``, ``472``, ``470`` and ``473_clk_regs`` (88.6 to 73.6 ps), the
+register ``u_predictor.high_rows[1][10]`` (86.8 ps) and the register gates ``bank_gate_36``,
+``38`` and ``41`` (82.9 to 79.2 ps), which read 56.0 to 59.3 ps on the tree stage's placement
+estimates. On the stage's database they all hang on one net, ``tree_1_branch_net_9``, a copy
+that the first split pass made of ``clknet_6_8__leaf_clk_regs``: a ``BUFx16f`` at (88.2, 44.0) um
+drives 5 leaf buffers, 4 register gates and the register, all within 14 um of it. It is a branch
+with a register among its loads, of the kind that the branch test of the first try passed over,
+and the same pins were those over the limit in the first try. The stage does not stop on them;
+the ECO splits the branches that read over 60 ps on its extraction. The stage took 27 minutes, against 64 in route10.
