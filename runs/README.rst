@@ -384,3 +384,11 @@ uncertainty, in ps. A record of each run that decided something follows the tabl
      - 0
      - not run
      - not read
+   * - Same, detailed route (:doc:`route11`)
+     - detailed route
+     - not read
+     - not read
+     - not read
+     - 0
+     - 0 router markers
+     - 27,987 (design area)

@@ -104,3 +104,14 @@ drives 5 leaf buffers, 4 register gates and the register, all within 14 um of it
 with a register among its loads, of the kind that the branch test of the first try passed over,
 and the same pins were those over the limit in the first try. The stage does not stop on them;
 the ECO splits the branches that read over 60 ps on its extraction. The stage took 27 minutes, against 64 in route10.
+
+Detailed route
+--------------
+
+The route took 54 minutes 4 seconds in the router on 14 threads (its own figure) and left no
+marker, in 31 iterations: 43,198 violations after the first, 8,679 after the second, 7,037
+after the third, 442 after the fourth, then 50, 37 and 31, under 40 from there on, and none
+after the last. That is the course of route10's route (43,543, 8,620, 7,036, 496, 74, 40),
+which took 2 h 4 min 45 s. The router's memory peaked at 42.3 GB by its own figure (41.8 GB in
+route10). It left 754,364 um of wire and 27,987 um2 of design area (56% of the core), and the
+routed database was written at 21:10, 2 h 45 min after the start.
