@@ -115,3 +115,46 @@ after the last. That is the course of route10's route (43,543, 8,620, 7,036, 496
 which took 2 h 4 min 45 s. The router's memory peaked at 42.3 GB by its own figure (41.8 GB in
 route10). It left 754,364 um of wire and 27,987 um2 of design area (56% of the core), and the
 routed database was written at 21:10, 2 h 45 min after the start.
+
+ECO
+---
+
+The first pass read the extracted detailed route::
+
+    eco_1_before SS: setup WNS 8.8 ps, hold WNS 15.4 ps
+    eco_1_before FF: setup WNS 238.0 ps, hold WNS 2.9 ps
+    eco_1_before: setup TNS 0.0 ps
+    2 clock branches over 60.0 ps, 0 clock leaves over 48.0 ps and 1 signal nets over 280.0 ps
+
+It found no setup violation, added 85 hold buffers for 282 endpoints, split the 2 branches
+(``tree_1_branch_net_9`` at 73.7 ps, 8 of its 10 loads to a copy, and
+``clknet_6_26__leaf_clk_regs`` at 60.3 ps, 2 of its 6 loads) and buffered one signal net
+(289.0 ps), then placed the 259 new or resized cells with the other 103,199 locked, and took the
+wires off 525 nets. Its route stopped three times on a scan-enable pin with no access point
+(``DRT-1231``) beside the new cells, took the wires off that pin's net each time, and in the
+fourth try ran its iterations in 20 minutes 45 seconds, 1,413 markers after the first, 805 after
+the second, then 1,530, 897 and 887, and 802 from the sixth iteration to the last. The pass
+ended at 22:36, 77 minutes after the route started, with::
+
+    802 router markers left after ECO pass 1, listed in build/pcc/reports/eco_1_drc.rpt
+    eco_1_after SS: setup WNS 8.3 ps, hold WNS 23.6 ps
+    eco_1_after FF: setup WNS 237.3 ps, hold WNS 0.4 ps
+
+``scripts/route_markers.py`` on that report::
+
+    802 markers in build/pcc/reports/eco_1_drc.rpt
+    By type: Short 331, Lef58EolKeepOut 229, Metal Spacing 192, Lef58SpacingEndOfLine 29, Lef58CutSpacingTable 15, Cut Short 6
+    By layer: M2 446, M3 187, M4 83, M1 23, M5 21, M6 21, V3 9, V4 5, V2 5, V5 2
+    With a supply net among the sources: none 621, VDD 96, VSS 85
+    423 signal and clock nets among the sources
+    Spread over 50 um squares: 23 squares hold markers, the most (0, 50) 106, (150, 150) 93, (150, 50) 90, (100, 50) 79, (200, 50) 67
+
+The nets with the most markers are clock nets: ``clknet_4_6_0_clk_regs`` 25,
+``clknet_0_axi_clk`` 19, ``delaynet_9_clk`` 14 and two channel roots, 12 and 11. This is the
+pattern of route7's first ECO route (535 markers, 419 of them on M2 and M3, spread over the
+core, stuck from the fifth iteration on), here with 633 of 802 on M2 and M3. Its cause is still
+not found; the ECO reroutes in its second pass the nets that the markers name.
+
+The second pass read the first pass's extraction, cleared the 422 nets named by the markers,
+added 4 hold buffers for 31 endpoints and split one branch (``clknet_4_6_0_clk_regs`` at
+73.0 ps, 4 of its 6 loads), and took the wires off 478 nets.
