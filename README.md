@@ -26,7 +26,7 @@ light blue, lock detector yellow, register port pink and purple, the rest grey.
 | route5 (runs/route5.rst) | `44d1dd0`, same RTL | SIGNOFF PASS: 28 passed; the own clock report missed |
 | First release run (runs/release1.rst) | `dd15be1`, same RTL | SIGNOFF FAIL: 22 passed; failed rtl, routing, ir, slack; open clocks, electrical. No release was made from it |
 | Release 1.2, main line (runs/gate_trials.rst, runs/route10.rst) | from `a6803e3`, RTL of the gated memories and capture registers; tree stage of `8cc3906` | not signed off: route10, built from an empty build folder, reached the detailed route with no marker and 19.1 ps of setup slack on its extraction; the sign-off's power check on its routed database, before the ECO, gives 107.2 mW at SS on the sustained workload (memories 66.1 mW), against 197.0 mW in release 1.1 and the target of 120 mW, a development reading and not a sign-off figure; the ECO, the final layout and the sign-off were not reached in that run; the main bench alone catches 25 of 30 mutants |
-| Reset mend, main line (runs/route11.rst) | RTL of `dc919c7` (the register port closed before the core reset acts, lock held low from a core reset to the first dwell start), flow of `1013395` | not signed off: no layout of this RTL has reached the sign-off; run route11 started its layout from an empty build folder (runs/route11.rst gives the stage that it reached) |
+| Reset mend, main line (runs/route11.rst) | RTL of `dc919c7` (the register port closed before the core reset acts, lock held low from a core reset to the first dwell start), flow of `d1850f0` | not signed off: no layout of this RTL has reached the sign-off; run route11 started its layout from an empty build folder (runs/route11.rst gives the stage that it reached) |
 | Open: `cancellation_envelope` (signoff/pending) | all of the above | a miss of the specification that the sign-off does not judge: the reference model gives 24.5 dB over 64 contexts and 13.5 dB over revisits of 1.0 to 1.3 million slots, against 25 dB |
 
 **The RTL of the main line has no signed-off layout.** Commit `dc919c7` mends two reset defects:
