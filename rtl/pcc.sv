@@ -342,14 +342,16 @@ module pcc #(
     end
   end
 
-  // Register the outputs at the pins
+  // Register the outputs at the pins. Valid and lock take the port's view of the core reset, which acts one
+  // clk cycle before the core's own, so that they are low by the third edge after rst_n falls, as from power-up;
+  // both resets end at the same edge.
   always_ff @(posedge clk) begin
     out_i <= e_line[OUTPUT_DELAY-1][23:12];
     out_q <= e_line[OUTPUT_DELAY-1][11:0];
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (port_reset) begin
       out_valid <= 1'b0;
       out_lock  <= 1'b0;
     end else begin
