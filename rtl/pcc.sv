@@ -62,6 +62,7 @@ module pcc #(
   localparam int OUTPUT_DELAY = LOCKDET_LATENCY + 1;
   localparam int READY_DELAY = 12;
 
+  logic axi_phase;
   logic port_reset;
   logic rst;
   logic register_reset;
@@ -70,6 +71,7 @@ module pcc #(
   pcc_core_reset u_core_reset (
     .clk            (clk),
     .reset_n        (rst_n),
+    .axi_phase      (axi_phase),
     .port_reset     (port_reset),
     .reset          (rst),
     .register_reset (register_reset)
@@ -342,16 +344,14 @@ module pcc #(
     end
   end
 
-  // Register the outputs at the pins. Valid and lock take the port's view of the core reset, which acts one
-  // clk cycle before the core's own, so that they are low by the third edge after rst_n falls, as from power-up;
-  // both resets end at the same edge.
+  // Register the outputs at the pins
   always_ff @(posedge clk) begin
     out_i <= e_line[OUTPUT_DELAY-1][23:12];
     out_q <= e_line[OUTPUT_DELAY-1][11:0];
   end
 
   always_ff @(posedge clk) begin
-    if (port_reset) begin
+    if (rst) begin
       out_valid <= 1'b0;
       out_lock  <= 1'b0;
     end else begin
@@ -559,6 +559,7 @@ module pcc #(
     .request_address (request_address),
     .request_data    (request_data),
     .request_strobe  (request_strobe),
+    .axi_phase       (axi_phase),
     .core_reset      (port_reset),
     .core_ready      (core_ready),
     .slot_busy       (slot_busy),

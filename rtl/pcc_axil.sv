@@ -27,6 +27,7 @@ module pcc_axil (
   output logic [9:0]  request_address,
   output logic [31:0] request_data,
   output logic [3:0]  request_strobe,
+  output logic        axi_phase,
   input  logic        core_reset,
   input  logic        core_ready,
   input  logic        slot_busy,
@@ -47,6 +48,15 @@ module pcc_axil (
     .reset   (reset)
   );
 
+  // Toggle at each axi_clk edge, so that the core can tell which clk edges are also axi_clk edges
+  always_ff @(posedge axi_clk) begin
+    if (reset) begin
+      axi_phase <= 1'b0;
+    end else begin
+      axi_phase <= !axi_phase;
+    end
+  end
+
   // Offer one transfer at a time, a complete write ahead of a read
   logic write_ready;
   logic read_ready;
@@ -55,8 +65,8 @@ module pcc_axil (
   logic write_waiting;
 
   assign idle          = !(write_ready || read_ready || request || s_axi_bvalid || s_axi_rvalid);
-  // Close on the synchronized core reset, which reaches the port one clk cycle before the core
-  // takes it and two before the register logic does
+  // Close on the synchronized core reset. The core takes it at the first axi_clk edge after it
+  // rises, at which the port closes, and the register logic at least one clk cycle later.
   assign port_open     = idle && core_ready && !core_reset && !slot_busy;
   assign write_waiting = s_axi_awvalid && s_axi_wvalid;
 

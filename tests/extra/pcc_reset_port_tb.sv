@@ -406,10 +406,9 @@ module pcc_reset_port_tb;
     end
 
     // Edges that the Resets section of the interface gives: the synchronizer output rises after edge
-    // reset_fall + 2, the core takes the reset one cycle later, and the port sees it at the first axi_clk edge
-    // after the rise
-    expected_fall = reset_fall + 4;
+    // reset_fall + 2, and the port sees it and the core takes it at the first axi_clk edge after the rise
     port_edge = (reset_fall + 3) % 2 == 0 ? reset_fall + 3 : reset_fall + 4;
+    expected_fall = port_edge;
     first_edge = (reset_rise + 1) % 2 == 0 ? reset_rise + 1 : reset_rise + 2;
     documented = (reset_rise + 1) % 2 == 0 ? reset_rise + 7 : reset_rise + 6;
     if (valid_fall != expected_fall) begin
