@@ -6,13 +6,13 @@ source flow/post_common.tcl
 source flow/eco_slew.tcl
 set_thread_count $route_threads
 
-# Read the routed layout with its extracted parasitics. The first pass starts from the route and the second from the
-# first, so that the second repairs on the parasitics of the wires that the first left.
+# Read the routed layout with its extracted parasitics. The first pass starts from the route and each later pass
+# from the one before, so that it repairs on the parasitics of the wires that the pass before left.
 set pass [expr {[info exists ::env(ECO_PASS)] ? $::env(ECO_PASS) : 1}]
-set eco_first_db [file rootname $eco_db]_1.odb
-set input_db [expr {$pass == 1 ? $route_db : $eco_first_db}]
-set output_db [expr {$pass == 1 ? $eco_first_db : $eco_db}]
-set drc_report [expr {$pass == 1 ? "$reports/route_drc.rpt" : "$reports/eco_1_drc.rpt"}]
+set eco_passes [expr {[info exists ::env(ECO_PASSES)] ? $::env(ECO_PASSES) : 3}]
+set input_db [expr {$pass == 1 ? $route_db : "[file rootname $eco_db]_[expr {$pass - 1}].odb"}]
+set output_db [expr {$pass == $eco_passes ? $eco_db : "[file rootname $eco_db]_$pass.odb"}]
+set drc_report [expr {$pass == 1 ? "$reports/route_drc.rpt" : "$reports/eco_[expr {$pass - 1}]_drc.rpt"}]
 set eco_drc_report $reports/eco_${pass}_drc.rpt
 set repaired_db [file rootname $eco_db]_${pass}_repaired.odb
 file delete -force $repaired_db
@@ -97,6 +97,15 @@ if {[file exists $drc_report]} {
 set slow_branches [find_slow_branches $block $branch_slew_limit]
 set slow_leaves [find_slow_leaves $block $leaf_slew_limit]
 set slow_nets [find_slow_nets $block $signal_slew_limit]
+
+# The last pass changes no clock net: its splits would come after its own repairs, and no extraction would time
+# them. In run route11 the second and then last pass split a branch after its hold repair, and the final layout
+# missed hold at FF by 2.9 ps. Slow branches that this pass finds are left to the sign-off's clock-slew check.
+if {$pass == $eco_passes && ([llength $slow_branches] || [llength $slow_leaves])} {
+  puts "The last pass splits no clock net; left: [join [concat $slow_branches $slow_leaves] {, }]"
+  set slow_branches {}
+  set slow_leaves {}
+}
 puts "[llength $slow_branches] clock branches over $branch_slew_limit ps, [llength $slow_leaves] clock leaves over\
   $leaf_slew_limit ps and [llength $slow_nets] signal nets over $signal_slew_limit ps"
 

@@ -5,8 +5,8 @@ source flow/post_config.tcl
 source flow/post_common.tcl
 set_thread_count $threads
 
-# Read the layout after the ECO
-read_db $eco_db
+# Read the layout after the ECO and the cut repair
+read_db $build/cuts.odb
 read_corner_views
 set ::clock_tree_built 1
 read_constraints constraints/func.sdc

@@ -4,10 +4,12 @@ POST_COMMON := flow/config.tcl flow/common.tcl flow/post_config.tcl flow/post_co
 CTS_KEY := $(PLACE_KEY)-$(call hash,flow/cts.tcl flow/eco_slew.tcl $(POST_COMMON))
 GRT_KEY := $(CTS_KEY)-$(call hash,flow/grt.tcl $(POST_COMMON))
 ROUTE_KEY := $(GRT_KEY)-$(call hash,flow/route.tcl $(POST_COMMON))
-ECO_KEY := $(ROUTE_KEY)-$(call hash,flow/eco.tcl flow/eco_slew.tcl flow/eco_route.tcl $(POST_COMMON))
-FINAL_KEY := $(ECO_KEY)-$(call hash,flow/final.tcl flow/liberty.tcl flow/gds.py constraints/shift.sdc $(POST_COMMON))
+ECO_PASSES := 3
+ECO_KEY := $(ROUTE_KEY)-$(call hash,flow/eco.tcl flow/eco_slew.tcl flow/eco_route.tcl flow/detail.tcl $(POST_COMMON))-$(ECO_PASSES)
+CUTS_KEY := $(ECO_KEY)-$(call hash,flow/cuts.tcl flow/detail.tcl $(POST_COMMON))
+FINAL_KEY := $(CUTS_KEY)-$(call hash,flow/final.tcl flow/liberty.tcl flow/gds.py constraints/shift.sdc $(POST_COMMON))
 
-.PHONY: cts grt route eco final views views-selftest clock-report clock-report-selftest clock-slew clock-slew-selftest \
+.PHONY: cts grt route eco cuts final views views-selftest clock-report clock-report-selftest clock-slew clock-slew-selftest \
   clock-gates clock-gates-selftest clock-guides \
   cell-mix cell-mix-selftest scan-sim scan-sim-selftest reset-sim reset-sim-selftest
 
@@ -15,6 +17,7 @@ cts: $(BUILD)/cts.odb
 grt: $(BUILD)/grt.odb
 route: $(BUILD)/route.odb
 eco: $(BUILD)/eco.odb
+cuts: $(BUILD)/cuts.odb
 final: $(BUILD)/final.odb
 
 $(BUILD)/cts.odb: $(BUILD)/place.odb FORCE
@@ -26,14 +29,21 @@ $(BUILD)/grt.odb: $(BUILD)/cts.odb FORCE
 $(BUILD)/route.odb: $(BUILD)/grt.odb FORCE
 	$(call stage,route,$(ROUTE_KEY),$(subst -threads $(THREADS),-threads $(ROUTE_THREADS),$(OPENROAD)) flow/route.tcl)
 
-# Two ECO passes, the second on the extracted layout of the first. Each repairs in one session and routes in
-# another, so that the router does not share the machine's memory with the timing data.
+# ECO passes, each on the extracted layout of the one before. Each repairs in one session and routes in another,
+# so that the router does not share the machine's memory with the timing data. A pass that finds nothing to fix
+# keeps the layout that it read, and the last changes no clock net (flow/eco.tcl).
 $(BUILD)/eco.odb: $(BUILD)/route.odb FORCE
-	$(call stage,eco,$(ECO_KEY),{ ECO_PASS=1 $(OPENROAD) flow/eco.tcl && ECO_PASS=1 $(OPENROAD) flow/eco_route.tcl && \
-	  ECO_PASS=2 $(OPENROAD) flow/eco.tcl && ECO_PASS=2 $(OPENROAD) flow/eco_route.tcl; })
+	$(call stage,eco,$(ECO_KEY),{ for pass in $$(seq $(ECO_PASSES)); do \
+	    export ECO_PASS=$$pass ECO_PASSES=$(ECO_PASSES); \
+	    $(OPENROAD) flow/eco.tcl && $(OPENROAD) flow/eco_route.tcl || exit 1; \
+	  done; })
+
+# Router cuts beside the cuts of cells' own pins, repaired after the ECO (flow/cuts.tcl)
+$(BUILD)/cuts.odb: $(BUILD)/eco.odb FORCE
+	$(call stage,cuts,$(CUTS_KEY),$(subst -threads $(THREADS),-threads $(ROUTE_THREADS),$(OPENROAD)) flow/cuts.tcl)
 
 # Final layout, netlist, SPEF, SDC, LEF, GDS, and one Liberty view a corner, each from a session of its own
-$(BUILD)/final.odb: $(BUILD)/eco.odb FORCE
+$(BUILD)/final.odb: $(BUILD)/cuts.odb FORCE
 	$(call stage,final,$(FINAL_KEY),{ $(OPENROAD) flow/final.tcl && VIEW_CORNER=SS $(OPENROAD) flow/liberty.tcl && VIEW_CORNER=FF $(OPENROAD) flow/liberty.tcl; })
 
 # Hand-off views in $(BUILD)/views under the design's name: the final stage's GDS, abstract, netlist, parasitics
