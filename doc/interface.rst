@@ -52,9 +52,13 @@ that dwell start, and then follow the lock detector, which can raise lock only
 The AXI front end is not reset by ``rst_n``, so a response that it already presents stays
 until you take it. The port sees the core reset at the first ``axi_clk`` edge after the
 synchronizer output rises, and keeps every READY low from that edge until the core has left
-reset. The core takes the reset one ``clk`` cycle after the synchronizer output rises and the
-register file one cycle later, so READY is low after the edge at which ``out_valid`` falls,
-and no transfer is accepted while the register file is in reset. A transfer that meets a core
+reset. The core takes the reset at that same edge: the first ``clk`` edge after the synchronizer
+output rises if ``axi_clk`` rises with it, the second otherwise. The core tells the two cases from
+a flop that the AXI front end toggles at each ``axi_clk`` edge. The register file takes the reset
+at the third ``clk`` edge after the rise. So ``out_valid`` falls at the edge at which the port
+sees the reset, READY is low after it, and no transfer is accepted while the register file is in
+reset. Counted from the first ``clk`` edge that samples ``rst_n`` low, ``out_valid`` falls at the
+third edge if ``axi_clk`` rises at it and at the fourth otherwise. A transfer that meets a core
 reset completes with ``SLVERR`` (a read returns zero). That is a transfer whose handshake is
 at the edge at which the port sees the reset, or one that the core has not yet answered by
 then. It is answered with ``SLVERR`` at the first ``axi_clk`` edge at which the port sees the

@@ -750,8 +750,8 @@ reset. A core reset of the minimum 4 cycles starts after an even and after an od
 edge, against reads of ``CTRL`` or writes of ``TRACK`` offered back to back from 16 cycles
 before it to 11 cycles after it, 112 trials in all. At every ``clk`` edge it checks:
 
-* ``out_valid`` falls at the fourth edge after ``rst_n`` falls, as Resets in :doc:`interface`
-  gives;
+* ``out_valid`` falls at the first ``axi_clk`` edge after the synchronizer output rises, the
+  third or fourth ``clk`` edge after ``rst_n`` falls, as Resets in :doc:`interface` gives;
 * no READY is high after that edge and no handshake comes after it until the core leaves
   reset;
 * every transfer gets exactly one response, ``SLVERR`` when it met the reset and its normal

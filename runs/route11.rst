@@ -158,3 +158,66 @@ not found; the ECO reroutes in its second pass the nets that the markers name.
 The second pass read the first pass's extraction, cleared the 422 nets named by the markers,
 added 4 hold buffers for 31 endpoints and split one branch (``clknet_4_6_0_clk_regs`` at
 73.0 ps, 4 of its 6 loads), and took the wires off 478 nets.
+Its route ran its iterations in 11 minutes 26 seconds and ended at 23:06 with::
+
+    0 router markers left after ECO pass 2, listed in build/pcc/reports/eco_2_drc.rpt
+    eco_2_after SS: setup WNS 8.7 ps, hold WNS 19.0 ps
+    eco_2_after FF: setup WNS 233.0 ps, hold WNS -2.9 ps
+
+The 31 endpoints that the pass repaired stood at 0.4 ps or more before it; the miss after it
+is on ``u_predictor.rec_x[26]`` to ``u_predictor.age_bits[26]``, 6 endpoints in all, whose
+clock the split of ``clknet_4_6_0_clk_regs`` moved after the pass had timed them. The pass
+splits after its repairs, so that they read whole extracted wires, and no later extraction fed
+a repair, since this was the last pass.
+
+Final stage and sign-off
+------------------------
+
+The final stage wrote the layout, netlist, parasitics, GDS, LEF and the two Liberty views by
+23:11, and ``make signoff`` ran the command and the project's own checks on them. The command
+gave::
+
+    SIGNOFF FAIL pcc (not signed off): 24 passed; failed: gatesim, drc, slack, record; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+* ``gatesim``: 2 of 24 items passed. Every run of the locked bench on the synthesized netlist
+  and one on the final netlist, each from a random start state, failed one check at edge 3 from
+  power-up: ``out_valid 1 out_lock 0 while the core is in reset``. From power-up the bench
+  wants the outputs low after the third edge, counting the first edge that samples ``rst_n``
+  low as edge 1. Commit ``dc919c7`` delays the core reset by one cycle after the synchronizer
+  for the register port's sake, so the output registers took their reset at edge 4 and held
+  their random start value at edge 3. The RTL runs of the bench start from zeros and did not
+  show it; built from a random start state they fail ``core_reset`` and ``cold`` on seeds 1
+  and 3 in the same way.
+* ``slack``: hold at FF -2.9 ps in both modes, 6 of 34,246 endpoints, 10.5 ps in all, the miss
+  of the second ECO pass above. Setup at SS passed with 8.7 ps.
+* ``drc``: 2 markers of rule ``V1.S.2`` (corner-to-corner spacing of 23 nm between two V1
+  cuts with a 5 nm M2 end-cap) in the 105 windows that the deck ran, at (83.22, 57.95) and
+  (81.32, 58.15) um. Both are at the ``CLK`` pin of an ``ICGx8DC`` register gate, on
+  ``clknet_leaf_99_clk_regs`` and ``clknet_leaf_98_clk_regs``: the router's V1 on the pin's M1
+  lies 10 nm across and 18 nm up from a V1 that the cell's own pin carries under its M2. The
+  kit's LEF gives the router no such corner rule. No other rule failed beyond those that stock
+  blocks break.
+* ``record``: the figures differ from ``runs/signoff.csv``, which holds those of release 1.1:
+  power 106.94 mW against 196.88, 89,848 synthesized cells against 100,510, 15,713 um2 of cell
+  area against 16,250, 754,580 um of wire against 819,600 and 68,642 timed endpoints against
+  66,990. These are the release 1.2 memory gates, which no signed-off run has recorded.
+
+The other 24 checks passed, among them ``rtl`` (equivalence), ``coverage``, ``mutants``,
+``lvs``, ``routing``, ``electrical``, ``power`` (106.94 mW at SS on the sustained workload)
+and ``ir``. The project's own checks all passed on the final layout: scan chain flush, the
+four-state reset simulation (``RESET PASS`` in 3,400 cycles), the clock report (skew 71.7 ps
+at SS and 51.9 ps at FF over 15,672 clk sinks against 80 ps, latest arrival 318.8 ps against
+350 ps), clock slew at each corner and mode (worst 59.9 ps at SS against 74 ps), clock gates,
+cell mix (hold buffers 3.0% of cell area against 10%, SLVT 4.8% of cells against 28%) and the
+floorplan rules, and each self-test failed on its bad input as it should.
+
+What follows from it:
+
+* the RTL takes the core reset at the first ``axi_clk`` edge after the synchronizer output
+  rises, the edge at which the register port closes, told by a flop that the AXI front end
+  toggles at each of its edges (commit ``fbf046a``): from power-up that is edge 3, and mid-run
+  the third or the fourth edge after ``rst_n`` falls;
+* the ECO runs a third pass, which repairs on the second pass's extraction and splits no
+  clock net. The pass run alone on route11's ECO database is below;
+* the V1 corner rule at the register gates' clock pins has no fix in the flow; it is listed in
+  the README as a risk of the next sign-off.
