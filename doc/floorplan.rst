@@ -521,24 +521,28 @@ of its extracted wire, so only the next pass's extraction times them. The last p
 splits no clock net: in run route11 the second and then last pass split a branch after its
 hold repair, and the final layout missed hold at FF by 2.9 ps on 6 endpoints.
 
-The cut repair (``flow/cuts.tcl``, ``make cuts``) comes after the ECO. The kit's LEF gives the
-router the spacing of V1 cuts but not the deck's corner rules between them, 23 nm between two
+The last ECO pass and the cut repair stage that follows it (``flow/cuts.tcl``, ``make cuts``)
+also route past V1 cuts that the router put too close to a cell's own (``flow/cut_search.tcl``).
+The kit's LEF gives the router the spacing of V1 cuts but not the deck's corner rules between
+them, 23 nm between two
 cuts with a 5 nm M2 end-cap (``V1.S.2``) and 27 nm between one with and one without, nor the
 27 nm between cuts on neighbouring M2 tracks that are not aligned. The sign-off judges the
 first; it does not judge the second, which stock blocks break too (1,091 markers in route11's
 windows), and those windows held no marker of the third. Some cells carry V1 cuts in
 their own pins: the clock pin of the register gates' ``ICGx8DC`` has six. In route11 the router
 put its own V1 on that pin's M1 10 nm beside and 18 nm above one of them, on two register gates
-in the windows that the sign-off's deck ran. The stage places every cell's own V1 cuts, decodes
+in the windows that the sign-off's deck ran. The search places every cell's own V1 cuts, decodes
 the vias of every routed net, and lists in ``build/pcc/reports/cuts.txt`` each router cut that
 comes closer than 23 nm to a cell's cut without overlapping it. On route11's ECO layout it
 listed 23, the deck's two among them: 7 corner to corner at 18.4 to 20.6 nm, 8 diagonal with
 their sides in line, 18 nm apart, and 8 on neighbouring tracks 18 nm apart and not aligned.
 Another 2,768 router cuts sit 18 nm across and 18 nm up from a cell's cut, 25.5 nm corner to
-corner, which the 23 nm rule allows. It then blocks V1 at each such
-cut, takes the wires off its net and routes that net again, so that the router reaches the pin
-elsewhere, up to three rounds, and takes the blockages off before it writes the layout. The
-final stage reads that layout.
+corner, which the 23 nm rule allows. The last ECO pass runs the search on the layout that it
+reads, blocks V1 at each cut found and takes the wires off its net, so that its route reaches
+the pin elsewhere, and takes the blockages off after that route. The cut repair stage runs the
+search again on the ECO's layout and, for any cut that the ECO's route left, does the same with
+a route of its own, up to three rounds, each of which takes about as long as an ECO route. It
+writes ``build/pcc/reports/cuts.txt`` and the layout that the final stage reads.
 
 Checks
 ------

@@ -92,6 +92,14 @@ if {[file exists $drc_report]} {
   puts "[dict size $cleared] nets cleared for the ECO route"
 }
 
+# On the last pass, block the router cuts that come too close to a cell's cut and route their nets again, so that
+# the route that follows reaches those pins elsewhere (flow/cut_search.tcl; the blockages come off after it)
+if {$pass == $eco_passes} {
+  source flow/cut_search.tcl
+  file delete -force $reports/eco_cuts.txt
+  set cleared [dict merge $cleared [block_close_cuts $block "ECO pass $pass" $reports/eco_cuts.txt]]
+}
+
 # Find the clock branches and leaves whose loads see too slow an edge on the extracted wires, and the signal nets
 # that do
 set slow_branches [find_slow_branches $block $branch_slew_limit]

@@ -5,6 +5,7 @@ source flow/common.tcl
 source flow/post_config.tcl
 source flow/post_common.tcl
 source flow/detail.tcl
+source flow/cut_search.tcl
 set_thread_count $route_threads
 
 set pass [expr {[info exists ::env(ECO_PASS)] ? $::env(ECO_PASS) : 1}]
@@ -25,8 +26,10 @@ read_db $repaired_db
 set_routing_layers -signal [join $route_signal_layers -] -clock [join $route_clock_layers -]
 set block [ord::get_db_block]
 
-# Route them in detail
+# Route them in detail, then take off the blockages that the last pass put on router cuts too close to a cell's
+# cut (flow/cut_search.tcl)
 route_unrouted $block $eco_drc_report "ECO route"
+clear_cut_blockages $block
 
 # Count the markers left, which the sign-off's routing check judges on the final layout
 set markers [count_markers $eco_drc_report]

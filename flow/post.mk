@@ -5,8 +5,8 @@ CTS_KEY := $(PLACE_KEY)-$(call hash,flow/cts.tcl flow/eco_slew.tcl $(POST_COMMON
 GRT_KEY := $(CTS_KEY)-$(call hash,flow/grt.tcl $(POST_COMMON))
 ROUTE_KEY := $(GRT_KEY)-$(call hash,flow/route.tcl $(POST_COMMON))
 ECO_PASSES := 3
-ECO_KEY := $(ROUTE_KEY)-$(call hash,flow/eco.tcl flow/eco_slew.tcl flow/eco_route.tcl flow/detail.tcl $(POST_COMMON))-$(ECO_PASSES)
-CUTS_KEY := $(ECO_KEY)-$(call hash,flow/cuts.tcl flow/detail.tcl $(POST_COMMON))
+ECO_KEY := $(ROUTE_KEY)-$(call hash,flow/eco.tcl flow/eco_slew.tcl flow/eco_route.tcl flow/detail.tcl flow/cut_search.tcl $(POST_COMMON))-$(ECO_PASSES)
+CUTS_KEY := $(ECO_KEY)-$(call hash,flow/cuts.tcl flow/cut_search.tcl flow/detail.tcl $(POST_COMMON))
 FINAL_KEY := $(CUTS_KEY)-$(call hash,flow/final.tcl flow/liberty.tcl flow/gds.py constraints/shift.sdc $(POST_COMMON))
 
 .PHONY: cts grt route eco cuts final views views-selftest clock-report clock-report-selftest clock-slew clock-slew-selftest \

@@ -392,3 +392,43 @@ uncertainty, in ps. A record of each run that decided something follows the tabl
      - 0
      - 0 router markers
      - 27,987 (design area)
+   * - Same, second ECO pass (:doc:`route11`)
+     - ECO
+     - 8.7
+     - 0
+     - -2.9 (FF)
+     - 0
+     - 0 router markers
+     - not read
+   * - Same, sign-off: SIGNOFF FAIL on gatesim, slack, drc and record (:doc:`route11`)
+     - sign-off
+     - 8.7
+     - 0
+     - -2.9 (FF)
+     - 0
+     - 2 markers of V1.S.2
+     - 15,713 (cells)
+   * - Route11's ECO layout, third ECO pass run alone (:doc:`route11`)
+     - ECO
+     - 8.9
+     - 0
+     - 5.8 (FF)
+     - 0
+     - 0 router markers
+     - not read
+   * - Route12: the core reset at the port's edge, from an empty build folder (:doc:`route12`)
+     - placement
+     - -24.1
+     - -532
+     - not run
+     - not run
+     - not run
+     - not read
+   * - Same, tree stage (:doc:`route12`)
+     - clock tree
+     - -0.8
+     - -1
+     - 7.5 (FF)
+     - not run
+     - not run
+     - not read

@@ -221,3 +221,24 @@ What follows from it:
   clock net. The pass run alone on route11's ECO database is below;
 * the V1 corner rule at the register gates' clock pins has no fix in the flow; it is listed in
   the README as a risk of the next sign-off.
+
+Third ECO pass, run alone
+-------------------------
+
+The third pass of commit ``d454ada`` ran alone on route11's ECO database and its extraction,
+in a build folder of its own. It found no marker to clear, no setup miss, no clock branch or
+leaf over its limits and 74 endpoints under the 10 ps hold margin at FF, the worst at
+-2.9 ps. Its hold repair brought them to the margin, it placed the 53 new or resized cells
+with the other 103,487 locked, and took the wires off 105 nets. The route of those nets took
+24 minutes 43 seconds in the router and left no marker; the router's memory peaked at
+42.4 GB. The pass ended with::
+
+    0 router markers left after ECO pass 3
+    eco_3_after SS: setup WNS 8.9 ps, hold WNS 23.6 ps
+    eco_3_after FF: setup WNS 231.8 ps, hold WNS 5.8 ps
+
+The cut search of the cut repair stage, run on that layout, placed 250,594 cell cuts on V1 and
+listed 23 router cuts closer than 23 nm to one of them, among them the two of the sign-off's
+deck: ``clknet_leaf_99_clk_regs`` at ``u_predictor.bank_gate_34_1``, 10 nm across and 18 nm
+up (20.6 nm corner to corner), and ``clknet_leaf_98_clk_regs`` at
+``u_predictor.bank_gate_32_1``, 4 nm across and 18 nm up (18.4 nm).

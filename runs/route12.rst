@@ -1,0 +1,33 @@
+Route12: the core reset at the port's edge, three ECO passes and the cut repair
+=================================================================================
+
+Run route12 builds the RTL of commit ``fbf046a`` from an empty build folder. That commit takes
+the core reset at the first ``axi_clk`` edge after the synchronizer output rises, the edge at
+which the register port closes, which route11's sign-off asked for (:doc:`route11`). The run
+started at 03:43 with ``make route`` on a clean checkout of ``fbf046a``; the flow of ``d454ada``
+(a third ECO pass that splits no clock net, and the cut repair stage) was pulled into the
+checkout before the ECO, whose inputs alone it changes, and ``make signoff
+SIGNOFF_FLAGS=--record`` then carried it on. Every stage ran on 12 threads and the detailed
+routes on 14.
+
+Synthesis and placement
+-----------------------
+
+Synthesis gave 89,934 cells (89,848 in route11; the toggle of the AXI port and the wider
+reset term of the core). Placement ended at 03:59 with 96,582 cells and a worst setup slack of
+-24.1 ps at SS on its estimates (TNS -532.4 ps), against -47.7 ps in route11.
+
+Tree stage
+----------
+
+The tree stage ran once, from 03:59 to 04:35. Its split passes took 19, 6 and 3 branches over
+60 ps and found none in a fourth pass, and 17 early groups were delayed, against a mean of
+312.0 ps and a latest sink at 348.4 ps. The worst of the 18,888 tree pins read 59.6 ps on
+the estimates, none over the 74 ps limit. The memory hold stage added 204 delay cells, and the
+stage ended with::
+
+    cts SS: setup WNS -0.8 ps, hold WNS 22.6 ps
+    cts FF: setup WNS 218.3 ps, hold WNS 7.5 ps
+    cts: setup TNS -1.1 ps
+
+with 102,449 cells.
