@@ -41,6 +41,14 @@ files = ["models/fakeregfile_128x64.v", "models/fakeram7_64x256.v", "models/fake
 timescale = "1ps/1ps"
 plusargs = ["+seed=1"]
 
+# The register port across core resets of the minimum length, offered reads and writes in every cycle around them,
+# and lock after a core reset (make reset-port)
+[[extra_bench]]
+top = "pcc_reset_port_tb"
+files = ["models/fakeregfile_128x64.v", "models/fakeram7_64x256.v", "models/fakeram_256x128.v", "tests/extra/pcc_reset_port_tb.sv"]
+timescale = "1ps/1ps"
+plusargs = ["+watchdog=60000"]
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "axi_rst_n"]

@@ -120,6 +120,19 @@ module pcc_reset_port_tb;
     end
   end
 
+  // Stop a hung run, such as a core that never leaves reset or a transfer that is never answered. A whole run
+  // takes about 18,000 clk edges.
+  int watchdog_edges = 60000;
+
+  initial begin
+    void'($value$plusargs("watchdog=%d", watchdog_edges));
+    wait (clk_edge > watchdog_edges);
+    $display("watchdog expired after %0d clk edges", watchdog_edges);
+    $display("BENCH FAIL watchdog expired");
+    $error("watchdog expired");
+    $finish;
+  end
+
   // Failures
   int failures = 0;
   int trial_failures = 0;
@@ -757,6 +770,12 @@ module pcc_reset_port_tb;
       $display("RESET PORT FAIL: %0d of %0d trials, %0d failed checks", trials_failed, trials, failures);
     end
     $display("%0d passed, %0d failed", trials - trials_failed, trials_failed);
+    if (failures == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d failed checks", failures);
+      $error("%0d failed checks", failures);
+    end
     $finish;
   end
 
