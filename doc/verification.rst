@@ -744,7 +744,12 @@ Register port across a core reset
 
 ``tests/extra/pcc_reset_port_tb.sv`` (module ``pcc_reset_port_tb``, ``make reset-port``, run by
 ``make ci``) checks the rule that no port accepts a transfer while the logic behind it is in
-reset. It builds ``pcc`` with the memory models under Verilator and needs about 30 s. Both
+reset. The sign-off also runs it as an extra bench (``signoff/pcc.toml``), so its runs count
+for coverage and mutants, though not at a release; it ends with ``BENCH PASS`` or ``BENCH
+FAIL``, and a watchdog (``+watchdog=60000`` clk edges, about three times a whole run) fails a
+hung run. It was added there because a drawn mutant, ``axi_edge_next`` stuck at 0 in
+``pcc_core_reset``, which takes the core reset a cycle late at every phase, passed the main
+bench and the records bench, which start from zeros. It builds ``pcc`` with the memory models under Verilator and needs about 30 s. Both
 streams carry valid samples, so ``out_valid`` shows the edge at which the core takes the
 reset. A core reset of the minimum 4 cycles starts after an even and after an odd ``clk``
 edge, against reads of ``CTRL`` or writes of ``TRACK`` offered back to back from 16 cycles

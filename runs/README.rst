@@ -416,6 +416,14 @@ uncertainty, in ps. A record of each run that decided something follows the tabl
      - 0
      - 0 router markers
      - not read
+   * - Same, cut repair and the sign-off's DRC check alone (:doc:`route11`)
+     - cut repair
+     - not read
+     - not read
+     - not read
+     - 0
+     - no judged marker
+     - not read
    * - Route12: the core reset at the port's edge, from an empty build folder (:doc:`route12`)
      - placement
      - -24.1
@@ -430,5 +438,13 @@ uncertainty, in ps. A record of each run that decided something follows the tabl
      - -1
      - 7.5 (FF)
      - not run
+     - not run
+     - not read
+   * - Same, global route (:doc:`route12`)
+     - global route
+     - 20.6
+     - 0
+     - 0.1 (FF)
+     - 0
      - not run
      - not read

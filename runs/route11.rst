@@ -242,3 +242,12 @@ listed 23 router cuts closer than 23 nm to one of them, among them the two of th
 deck: ``clknet_leaf_99_clk_regs`` at ``u_predictor.bank_gate_34_1``, 10 nm across and 18 nm
 up (20.6 nm corner to corner), and ``clknet_leaf_98_clk_regs`` at
 ``u_predictor.bank_gate_32_1``, 4 nm across and 18 nm up (18.4 nm).
+
+The cut repair stage, run on the third pass's layout with the cut search of commit
+``d454ada``, blocked V1 at the 23 cuts and routed their 23 nets again: 27 minutes 47 seconds in
+the router, no marker left, and no cut within 23 nm of a cell's cut on the search that
+followed. The final stage made its GDS, and the sign-off's DRC check alone (``signoff run
+--only drc``) on it, with the deck on the same 105 windows, gave::
+
+    PASS  drc          3 of 3 items passed, 770 s
+            note: 105059 markers lie in 17 rules that stock blocks break too, and are not judged

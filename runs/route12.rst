@@ -31,3 +31,19 @@ stage ended with::
     cts: setup TNS -1.1 ps
 
 with 102,449 cells.
+
+Global route
+------------
+
+The global route ran from 04:35 to 05:17, 41 minutes, beside other jobs on the machine. It
+left no overflow, with 22.06% of the routing resources used and 944,752 um of wire. The timing
+on its estimates before the repair, and after it::
+
+    grt_before_repair SS: setup WNS -33.7 ps, hold WNS 18.3 ps
+    grt_before_repair FF: setup WNS 209.4 ps, hold WNS 3.4 ps
+    grt SS: setup WNS 20.6 ps, hold WNS 16.2 ps
+    grt FF: setup WNS 209.4 ps, hold WNS 0.1 ps
+    grt: setup TNS 0.0 ps
+
+with 103,397 cells. The worst of the 18,888 tree pins read 69.5 ps, none over the 74 ps limit.
+The detailed route started at 05:17.
