@@ -4,10 +4,12 @@ Route12: the core reset at the port's edge, three ECO passes and the cut repair
 Run route12 builds the RTL of commit ``fbf046a`` from an empty build folder. That commit takes
 the core reset at the first ``axi_clk`` edge after the synchronizer output rises, the edge at
 which the register port closes, which route11's sign-off asked for (:doc:`route11`). The run
-started at 03:43 with ``make route`` on a clean checkout of ``fbf046a``; the flow of ``d454ada``
-(a third ECO pass that splits no clock net, and the cut repair stage) was pulled into the
-checkout before the ECO, whose inputs alone it changes, and ``make signoff
-SIGNOFF_FLAGS=--record`` then carried it on. Every stage ran on 12 threads and the detailed
+started at 03:43 with ``make route`` on a clean checkout of ``fbf046a``. Commits up to
+``ce7075a`` were pulled into the checkout while the route ran: the ECO's third pass, which
+splits no clock net, the cut search in that pass and the cut repair stage (``e15ebb1``), and
+the register-port sweep as an extra bench of the sign-off (``ce7075a``). They change only the
+inputs of the ECO and later stages and the sign-off's configuration, so no earlier stage's key
+moved. ``make signoff SIGNOFF_FLAGS=--record`` then carried the run on from the route. Every stage ran on 12 threads and the detailed
 routes on 14.
 
 Synthesis and placement

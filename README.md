@@ -26,19 +26,24 @@ light blue, lock detector yellow, register port pink and purple, the rest grey.
 | route5 (runs/route5.rst) | `44d1dd0`, same RTL | SIGNOFF PASS: 28 passed; the own clock report missed |
 | First release run (runs/release1.rst) | `dd15be1`, same RTL | SIGNOFF FAIL: 22 passed; failed rtl, routing, ir, slack; open clocks, electrical. No release was made from it |
 | Release 1.2, main line (runs/gate_trials.rst, runs/route10.rst) | from `a6803e3`, RTL of the gated memories and capture registers; tree stage of `8cc3906` | not signed off: route10, built from an empty build folder, reached the detailed route with no marker and 19.1 ps of setup slack on its extraction; the sign-off's power check on its routed database, before the ECO, gives 107.2 mW at SS on the sustained workload (memories 66.1 mW), against 197.0 mW in release 1.1 and the target of 120 mW, a development reading and not a sign-off figure; the ECO, the final layout and the sign-off were not reached in that run; the main bench alone catches 25 of 30 mutants |
-| Reset mend, main line (runs/route11.rst) | RTL of `dc919c7` (the register port closed before the core reset acts, lock held low from a core reset to the first dwell start), flow of `d1850f0` | not signed off: no layout of this RTL has reached the sign-off; run route11 started its layout from an empty build folder (runs/route11.rst gives the stage that it reached) |
+| Reset mend, main line (runs/route12.rst) | RTL of `fbf046a` (the core reset taken at the port's `axi_clk` edge), flow of `e15ebb1` | not signed off: run route12 builds this RTL from an empty build folder, with the third ECO pass and the cut repair; runs/route12.rst gives the stage that it reached |
+| Reset mend, route11 (runs/route11.rst) | RTL of `dc919c7`, flow of `d1850f0` | SIGNOFF FAIL: 24 passed; failed gatesim (from a random start state the outputs were still high at the third edge from power-up, a cycle after the locked bench wants them low), slack (hold -2.9 ps at FF on 6 endpoints, after the last ECO pass split a clock branch), drc (2 `V1.S.2` markers at register gates' clock pins) and record (the release 1.2 figures against release 1.1's); every own check passed |
 | Open: `cancellation_envelope` (signoff/pending) | all of the above | a miss of the specification that the sign-off does not judge: the reference model gives 24.5 dB over 64 contexts and 13.5 dB over revisits of 1.0 to 1.3 million slots, against 25 dB |
 
 **The RTL of the main line has no signed-off layout.** Commit `dc919c7` mends two reset defects:
 the register port could accept a transfer after the core had taken its reset, and `out_lock`
-could rise after `rst_n`, before any dwell, on the taps that the reset leaves. The port now takes
-the synchronized core reset one `clk` cycle before the core and two before the register file
-(doc/interface.rst, Resets), and the lock detector holds lock low from a core reset to the first
-dwell start. The locked testbench passes on it, and the new tests `make reset-port` and the
-longer `make reset-sim`, both in `make ci`, failed on the RTL before it and pass on it
-(doc/verification.rst). Its layout, run route11 from an empty build folder, had not reached the
-sign-off when this README was written (runs/route11.rst), so every layout figure below is of an
-earlier RTL.
+could rise after `rst_n`, before any dwell, on the taps that the reset leaves. The lock detector
+holds lock low from a core reset to the first dwell start. Commit `fbf046a` sets the edges: the
+port sees the synchronized core reset at the first `axi_clk` edge after it rises and closes
+there, the core takes it at that same edge, which it tells from a flop that the AXI front end
+toggles at each of its edges, and the register file takes it at the third `clk` edge after the
+rise (doc/interface.rst, Resets). `dc919c7` had delayed the core by one cycle in every case, and
+route11's sign-off found that from power-up, from a random start state, the outputs were then
+still high at the third edge, where the locked bench wants them low (runs/route11.rst). The
+locked testbench passes on `fbf046a` from zeros and from random start states, and `make
+reset-port` and the longer `make reset-sim`, both in `make ci`, failed on the RTL before
+`dc919c7` and pass on it (doc/verification.rst). Its layout, run route12 from an empty build folder, had not reached the sign-off when this
+README was written (runs/route12.rst), so every layout figure below is of an earlier RTL.
 
 **Release 1.2 (power recovery by clock gating) is in progress and is not signed off.** The main
 line gates every memory clock pin by its enable (30 gates), the memory capture registers and
@@ -118,7 +123,7 @@ figures are in runs/release1_0.rst and runs/route6.rst.
 | ECO route markers (release 1.1) | open | route7's first ECO route left 535 markers (243 shorts, 91 of them against VDD or VSS) that the router did not clear from its fifth iteration to its 64th, 419 of them on M2 and M3, spread over the core; route6's left none. The second pass routed those nets again and left none, so the final layout is clean, but the cause is not found (runs/route7.rst). The release 1.1 build left the same 535 markers in its first ECO route and none after the second (runs/release1_1.rst) |
 | Clock tree with the gates (release 1.2) | open | the tree builder put the 135 register gates on a tree of their own and balanced it with 131 delay buffers: 281.7 ps of skew and 68 pins over the clock-path limit at the tree stage. Register gates split into copies of at most 16 registers, channel roots judged through their gates, a trunk without the buffer at the roots' end and one round of delays ahead of early groups met both targets at the tree stage on 1 thread: 68.2 ps of skew and 343.1 ps at the latest `clk` sink at SS on placement estimates (trial 20, runs/gate_trials.rst). The same stage on 12 threads in route10 gave 88.8 ps and 356.0 ps on those estimates, with no pin over the clock-path limit (worst 59.7 ps, 72.9 ps at global route); the routed figures were not read, since the run did not reach its final layout (runs/route10.rst). The split passes had judged stale slews: reading a pin's slew did not bring the timing up to date after a pass's changes, so every pass after the first judged the tree before it. With each pass timed again, route11's tree stage, on the reset mend's RTL and 12 threads, gave 65.3 ps of skew and 341.3 ps at the latest `clk` sink on those estimates, no pin over the clock-path limit (worst 59.3 ps) (runs/route11.rst) |
 | Power (release 1.2) | open | route10's routed database before its ECO, by the sign-off's power check run alone: 107.2 mW at SS on the sustained workload, the memories 66.1 mW (kit views 6.1 mW against 89.5 mW ungated, plus the 60 mW that the sign-off adds) and the rest 41.1 mW; the drop at that power is 0.93% on VDD and 1.48% on VSS against 3%. No final gated layout has been signed off, so the release's figure is not yet read (doc/integration.rst, Power) |
-| Mutants at a release (release 1.2) | open | gating the capture registers moved the draw; the main bench catches 25 of 30 over all modules, under the bar of 26, and the history testbench, which catches the 26th, does not count at a release. Survivor 7 changes no output (doc/verification.rst) |
+| Mutants at a release (release 1.2) | open | gating the capture registers moved the draw; the main bench catches 25 of 30 over all modules, under the bar of 26, and the history testbench, which catches the 26th, does not count at a release. Survivor 7 changes no output (doc/verification.rst). The reset mend of `fbf046a` moved the draw again: the mutant that takes the core reset a cycle late at every phase passes the main and records benches, which start from zeros, and the register-port sweep, now an extra bench, catches it, so the benches together catch 26 of 30 and 17 of 20 in control logic (`make ci` on `ce7075a`), and the main bench alone 24 of 30 |
 | Floorplan utilization (release 1.2) | noted | the outline stays that of the RTL freeze, drawn at 53%, and the gated netlist fills 51.7% of it with scan flops; the floorplan check now allows a frozen core to be filled less than its target, never more |
 | Cancellation over the hop schedule | partly closed | the bench gives 25.70 dB over the mixed dwells and a rotation of 64 contexts; the model misses over part of the envelope (24.5 dB over 64 contexts on 12 seeds, 13.5 dB over revisits of 1.0 to 1.3 million slots) |
 
@@ -135,7 +140,7 @@ It checks the locked limits, the design description and every testbench run with
 with coverage and mutants, runs the register port across core resets (`make reset-port`) and
 the four-state reset simulation with its self-test, then runs the flow through global placement and holds the placed
 design to its floorplan and scan targets. The stages of the flow are make targets (`synth`,
-`floorplan`, `pdn`, `scan`, `place`, `cts`, `grt`, `route`, `eco`, `final`), each saving a
+`floorplan`, `pdn`, `scan`, `place`, `cts`, `grt`, `route`, `eco`, `cuts`, `final`), each saving a
 database under `build/pcc` with a key made from the content of its inputs, so a stage is rebuilt
 only when one of them changes. `make views` collects the hand-off views in `build/pcc/views`:
 the GDS, the abstract LEF, a Liberty view and a SPEF file for each corner, the netlist and the
@@ -152,7 +157,10 @@ final layout, 1 h 36 min of it in the detailed route and 2 h 3 min in the two EC
 routes need up to 44 GB of memory, so nothing else of size should run beside them
 (runs/release1_1.rst). Each ECO pass repairs in one OpenROAD session and routes in
 another, since together they outgrew the machine's 47 GB (runs/route5.rst). In route6 the two
-ECO passes took 1 h 4 min and the sign-off 31 min (runs/route6.rst).
+ECO passes took 1 h 4 min and the sign-off 31 min (runs/route6.rst). The ECO now runs three
+passes, the last of which splits no clock net and routes past the V1 cuts that the router put
+too close to a cell's own, and the cut repair stage (`cuts`) routes past any that are left
+(doc/floorplan.rst, Routing and ECO).
 
 `make signoff` exits with an error while a check misses. `make signoff SIGNOFF_FLAGS=--record`
 also renews `runs/signoff.csv`, the figures that the sign-off's record check compares, and
