@@ -42,9 +42,10 @@ run that covers it. Bench runs are named as in :doc:`verification` (``+test=NAME
      - With the core in reset the AXI port answered with SLVERR, so it accepted transfers while
        the registers behind it were in reset.
      - serious
-     - The port takes the synchronized core reset, which the core takes one ``clk`` cycle later
-       and the register file two, so READY is low after the edge at which ``out_valid`` falls.
-       A transfer that meets the reset is answered with SLVERR.
+     - The port takes the synchronized core reset at the first ``axi_clk`` edge after it rises,
+       the core takes it at that same edge and the register file at the third ``clk`` edge
+       after the rise, so READY is low after the edge at which ``out_valid`` falls. A transfer
+       that meets the reset is answered with SLVERR.
      - ``core_reset``, ``resets``, ``reset-port``
    * - 5
      - ``D`` = 0 reads a ring word on the edge that it is written, and the register file
