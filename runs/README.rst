@@ -448,3 +448,11 @@ uncertainty, in ps. A record of each run that decided something follows the tabl
      - 0
      - not run
      - not read
+   * - Same, detailed route (:doc:`route12`)
+     - detailed route
+     - 19.7
+     - 0
+     - -3.2 (FF)
+     - 0
+     - 0 router markers
+     - 28,006 (design area)

@@ -49,3 +49,18 @@ on its estimates before the repair, and after it::
 
 with 103,397 cells. The worst of the 18,888 tree pins read 69.5 ps, none over the 74 ps limit.
 The detailed route started at 05:17.
+
+Detailed route
+--------------
+
+The route took 1 hour 0 minutes 26 seconds in the router on 14 threads (its own figure), part
+of it beside other jobs on the machine, and left no marker after 32 iterations (7 optimization
+iterations, 21 on guide tiles and 4 on stubborn tiles): 43,699 violations after the first,
+8,678 after the second, 7,180 after the third, 513 after the fourth, then 68, 41, 36 and 35, and
+none after the last. The router's memory peaked at 42.3 GB. It left 756,976 um of wire and
+28,006 um2 of design area (56% of the core), and the routed database was written at 06:26. The
+ECO's first pass then read its extraction::
+
+    eco_1_before SS: setup WNS 19.7 ps, hold WNS 15.9 ps
+    eco_1_before FF: setup WNS 211.6 ps, hold WNS -3.2 ps
+    eco_1_before: setup TNS 0.0 ps
