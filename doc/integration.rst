@@ -612,29 +612,36 @@ the estimate above. The saving rests on the kit views, which charge every edge o
 memory's clock pin: a gated pin that sees no edge costs only leakage in them, and the 60 mW that
 the sign-off adds for the memories' own power is unchanged by the gates.
 
-.. list-table:: Power at SS by part, sustained workload (``signoff`` power, route7 and route10)
+.. list-table:: Power at SS by part, sustained workload (``signoff`` power, route7, route10 and route12)
    :header-rows: 1
 
    * - Part
      - Route7, release 1.1 (mW)
      - Route10, before its ECO (mW)
-   * - clock tree (clock buffers and the 813 clock gates in route10)
+     - Route12, signed off (mW)
+   * - clock tree (clock buffers and the clock gates: 813 in route10, 818 in route12)
      - 12.4
      - 15.1
+     - 15.0
    * - flops
      - 20.1
+     - 11.9
      - 11.9
    * - combinational logic
      - 15.0
      - 14.2
+     - 14.3
    * - memories, as above
      - 149.5
+     - 66.1
      - 66.1
    * - total
      - 197.0
      - 107.2
+     - 107.3
    * - leakage, included above
      - 4.2
+     - 4.5
      - 4.5
 
 The route10 column is the check's own split (``clock_power_mw``, ``sequential_power_mw``,
@@ -648,6 +655,18 @@ The drop analysis of the same run, at that power, reads 5.87 mV (0.93%) on ``VDD
 (1.48%) on ``VSS``, against 2.02% and 2.72% in route7 and the 3% limit per rail, with ideal
 sources at the same 296 and 224 points (``signoff`` ir, route10's routed database). Where on the
 core the worst points lie was not read.
+
+Power of the signed-off gated layout (route12)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run route12 built the RTL of the reset mend, which keeps release 1.2's gates, from an empty
+build folder to its final layout, and its sign-off passed (``runs/route12.rst``). Its power
+check gives 107.3 mW at SS on the sustained workload (``power_mw`` 107.26; the route12 column
+above is the check's own split, with the memories at 66.09 mW), against 197.0 mW in release 1.1
+and the target of 120 mW. The drop analysis of that sign-off reads 11.1 mV (1.76%) on ``VDD``,
+at a clock buffer near the core's centre, and 8.16 mV (1.30%) on ``VSS``, against 3%. This is a
+sign-off figure of the main line; it is not a release's, since release 1.2 has not passed the
+release bars (README, Sign-off state).
 
 Registers
 ---------

@@ -557,6 +557,14 @@ Note that the release bar counts the main bench alone, and the check reports 83.
 over all modules for it. A release run would therefore fail the mutants check until the main
 bench catches one more mutant or the draw changes. No release run was made on this RTL.
 
+On the RTL of the reset mend (``fbf046a``) the draw moved again: the mutant that holds
+``axi_edge_next`` at 0 in ``pcc_core_reset`` passes the main bench and is caught by the
+register-port sweep (Register port across a core reset). Run route12's sign-off counted 26 of
+30 over all modules and 17 of 20 in control logic with all benches; ``signoff run --release``
+on its layout, where the main bench alone counts, gave 24 of 30 (survivors 13 and 15 being the
+mutants that only the extra benches catch) and 17 of 20, and failed on that check alone
+(``runs/route12.rst``, Release bars).
+
 History testbench
 ~~~~~~~~~~~~~~~~~
 

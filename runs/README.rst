@@ -456,3 +456,35 @@ uncertainty, in ps. A record of each run that decided something follows the tabl
      - 0
      - 0 router markers
      - 28,006 (design area)
+   * - Same, first ECO pass (:doc:`route12`)
+     - ECO
+     - -34.5
+     - -150
+     - -6.3 (FF)
+     - 0
+     - 0 router markers
+     - not read
+   * - Same, second ECO pass (:doc:`route12`)
+     - ECO
+     - 19.9
+     - 0
+     - 9.4 (FF)
+     - 0
+     - 0 router markers
+     - not read
+   * - Same, third ECO pass and cut repair (:doc:`route12`)
+     - ECO
+     - 19.9
+     - 0
+     - 9.6 (FF)
+     - 0
+     - 0 router markers, 0 close cuts
+     - not read
+   * - Same, sign-off: SIGNOFF PASS, 27 passed, every own check passing (:doc:`route12`)
+     - sign-off
+     - 19.9
+     - 0
+     - 9.6 (FF)
+     - 0
+     - no judged marker
+     - 15,752 (cells)
