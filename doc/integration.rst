@@ -132,6 +132,53 @@ endpoints that only they feed are left untimed in plain OpenSTA. The check accep
 unconstrained endpoint only where all the start points that feed it are such registers. The
 sign-off tool times those paths.
 
+On the main line's signed-off layout (run route12, ``runs/route12.rst``) the bank gates put
+9,376 registers behind clock gates, the AXI read data and response registers among them. In
+the shift mode the plain read then leaves output ports untimed as well, among them
+``s_axi_rdata``, ``s_axi_rresp[1]`` and ``scan_out[7]``, whose chain ends on a gated register, and the check,
+which had looked up only register pins, failed on ``s_axi_rdata[0]``. It now traces an output
+port's start points as it does a pin's, and ``views-selftest`` shows it failing on a written
+shift-mode file in which the ungated ``out_valid`` register launches nothing. ``make views``
+and ``make views-selftest`` then passed on route12's layout:
+
+.. list-table:: Plain ``sta`` read of the written constraints (``make views``, route12)
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Read
+     - Setup WNS (ps)
+     - Hold WNS (ps)
+     - Untimed endpoints
+   * - ``func``
+     - SS
+     - no warning
+     - 19.9
+     - 25.4
+     - 0
+   * - ``func``
+     - FF
+     - no warning
+     - 199.3
+     - 9.6
+     - 0
+   * - ``shift``
+     - SS
+     - no warning
+     - 5,605.0
+     - 25.9
+     - 13,413
+   * - ``shift``
+     - FF
+     - no warning
+     - 5,753.3
+     - 9.7
+     - 13,413
+
+The ``func`` slacks equal route12's sign-off at SS and FF. ``scan_en`` reaches 16,550 pins in
+route12's layout, the farthest at 2,924.9 ps at SS (1,978.0 ps at FF) and the nearest at
+91.5 ps (55.9 ps).
+
 The netlist holds fill and tap cells, which have no Liberty view. A plain ``sta`` reads each of
 them as a black box with a warning. They have no signal pins.
 

@@ -74,13 +74,17 @@ views: $(BUILD)/final.odb
 	done
 	ls -l $(BUILD)/views
 
-# Show that the plain read fails on the project's own constraints, which source the sign-off helper, and on a
-# constraint that names a missing port
+# Show that the plain read fails on the project's own constraints, which source the sign-off helper, on a
+# constraint that names a missing port, and on an output port whose ungated register launches nothing
 views-selftest: views
 	! VIEW_MODE=func VIEW_CORNER=SS VIEW_SDC=constraints/func.sdc sta -no_splash -exit flow/views_check.tcl
 	{ cat $(BUILD)/views/pcc_func.sdc; echo 'set_load 5 [get_ports out_missing]'; } > $(BUILD)/views_bad_func.sdc
 	! VIEW_MODE=func VIEW_CORNER=SS VIEW_SDC=$(BUILD)/views_bad_func.sdc sta -no_splash -exit flow/views_check.tcl
-	@echo "views-selftest: the plain read failed on both bad constraint files, as it should"
+	{ cat $(BUILD)/views/pcc_shift.sdc; echo 'set_disable_timing -from CLK -to QN [get_cells {out_valid$$*}]'; } > $(BUILD)/views_bad_shift.sdc
+	! VIEW_MODE=shift VIEW_CORNER=SS VIEW_SDC=$(BUILD)/views_bad_shift.sdc sta -no_splash -exit flow/views_check.tcl \
+	  > $(BUILD)/logs/views_bad_shift.log 2>&1
+	grep -q 'Views check: FAIL, out_valid is unconstrained' $(BUILD)/logs/views_bad_shift.log
+	@echo "views-selftest: the plain read failed on the three bad constraint files, as it should"
 
 # Clock guides of the global route against their pins' boxes, a reading with no limit
 clock-guides: $(BUILD)/grt.odb

@@ -70,8 +70,9 @@ foreach gate [get_cells -filter "ref_name =~ ICG*" *] {
   }
 }
 
-# Fail on an unconstrained endpoint unless registers behind a clock gate are all that feed it. With scan_en held
-# high, OpenSTA passes no clock through the kit's clock gate, so those registers launch nothing in shift mode.
+# Fail on an unconstrained endpoint, a register pin or an output port, unless registers behind a clock gate are
+# all that feed it. With scan_en held high, OpenSTA passes no clock through the kit's clock gate, so those
+# registers launch nothing in shift mode.
 sta::redirect_string_begin
 check_setup -verbose -unconstrained_endpoints
 set report [sta::redirect_string_end]
@@ -83,6 +84,9 @@ foreach line [split $report \n] {
   set starts {}
   if {[llength [get_pins -quiet $endpoint]]} {
     set starts [get_fanin -to [get_pins $endpoint] -flat -startpoints_only -only_cells]
+  } elseif {[llength [get_ports -quiet $endpoint]]} {
+    # An output port, such as the AXI read data, whose registers sit behind a bank gate
+    set starts [get_fanin -to [get_ports $endpoint] -flat -startpoints_only -only_cells]
   }
   if {![llength $starts]} {
     puts "Views check: FAIL, $endpoint is unconstrained"
