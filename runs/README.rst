@@ -488,3 +488,11 @@ uncertainty, in ps. A record of each run that decided something follows the tabl
      - 0
      - no judged marker
      - 15,752 (cells)
+   * - Same, sign-off at ``c5ff6a5``: SIGNOFF PASS, 29 passed (:doc:`route12`)
+     - sign-off
+     - 19.9
+     - 0
+     - 9.6 (FF)
+     - 0
+     - no judged marker
+     - 15,752 (cells)

@@ -167,3 +167,19 @@ late at every phase), which the register-port sweep catches, and survivor 15 (bi
 bank 3's read data stuck at 1), which the history testbench catches. In control logic it
 catches 17 of 20, as in the sign-off. The main testbench is release 1.1's and stays so while
 release 1.2's power is recovered, so the main line is signed off and is not a release.
+
+Sign-off at ``c5ff6a5``
+-----------------------
+
+After the records above and a fix to the project's own views check, the run's checkout was
+brought to ``c5ff6a5`` and ``make signoff`` was run again on the same build folder, with the
+locked folder beside the checkout. Every stage reported itself up to date, since none of its
+inputs had changed, and the run ended at 19:25 with exit 0::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  mutants      2 of 2 items passed, 1280 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS pcc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+with every own check passing and each self-test failing as it should. The record check compared
+the figures with ``runs/signoff.csv`` as written by the run above.

@@ -26,14 +26,15 @@ light blue, lock detector yellow, register port pink and purple, the rest grey.
 | route5 (runs/route5.rst) | `44d1dd0`, same RTL | SIGNOFF PASS: 28 passed; the own clock report missed |
 | First release run (runs/release1.rst) | `dd15be1`, same RTL | SIGNOFF FAIL: 22 passed; failed rtl, routing, ir, slack; open clocks, electrical. No release was made from it |
 | Release 1.2, route10 (runs/gate_trials.rst, runs/route10.rst) | from `a6803e3`, RTL of the gated memories and capture registers; tree stage of `8cc3906` | not signed off: route10, built from an empty build folder, reached the detailed route with no marker and 19.1 ps of setup slack on its extraction; the sign-off's power check on its routed database, before the ECO, gives 107.2 mW at SS on the sustained workload (memories 66.1 mW), against 197.0 mW in release 1.1 and the target of 120 mW, a development reading and not a sign-off figure; the ECO, the final layout and the sign-off were not reached in that run; the main bench alone catches 25 of 30 mutants |
-| **Main line**: the reset mend, run route12 from an empty build folder (runs/route12.rst) | RTL of `fbf046a` (the core reset taken at the port's `axi_clk` edge), flow and sign-off configuration of `ce7075a` | SIGNOFF PASS: 27 passed with `make signoff SIGNOFF_FLAGS=--record`, every own check passing; the lock check, not applicable in that run's checkout, passed alone on the project's (3 of 3). `signoff run --release` on the same layout: SIGNOFF FAIL, 28 passed, failed mutants only (the main bench alone catches 24 of 30, against 26), so this is not a release |
+| **Main line**: the reset mend, run route12 from an empty build folder (runs/route12.rst) | RTL of `fbf046a` (the core reset taken at the port's `axi_clk` edge), flow and sign-off configuration of `ce7075a` | SIGNOFF PASS: 27 passed with `make signoff SIGNOFF_FLAGS=--record`, every own check passing; `make signoff` on the same build folder at `c5ff6a5`, every stage up to date, SIGNOFF PASS with 29 passed, lock and record included, every own check passing. `signoff run --release` on the same layout: SIGNOFF FAIL, 28 passed, failed mutants only (the main bench alone catches 24 of 30, against 26), so this is not a release |
 | Reset mend, route11 (runs/route11.rst) | RTL of `dc919c7`, flow of `d1850f0` | SIGNOFF FAIL: 24 passed; failed gatesim (from a random start state the outputs were still high at the third edge from power-up, a cycle after the locked bench wants them low), slack (hold -2.9 ps at FF on 6 endpoints, after the last ECO pass split a clock branch), drc (2 `V1.S.2` markers at register gates' clock pins) and record (the release 1.2 figures against release 1.1's); every own check passed |
 | Open: `cancellation_envelope` (signoff/pending) | all of the above | a miss of the specification that the sign-off does not judge: the reference model gives 24.5 dB over 64 contexts and 13.5 dB over revisits of 1.0 to 1.3 million slots, against 25 dB |
 
 **The main line is signed off, and is not a release.** Run route12 took the RTL of `fbf046a`
 with the flow of `ce7075a` from an empty build folder to its final layout, and `make signoff
-SIGNOFF_FLAGS=--record` gave SIGNOFF PASS, 27 passed, with every own check passing
-(runs/route12.rst). Its figures stand in `runs/signoff.csv` and in the table below. The
+SIGNOFF_FLAGS=--record` gave SIGNOFF PASS, 27 passed, with every own check passing; `make
+signoff` at `c5ff6a5` on the same build folder, every stage up to date, gave SIGNOFF PASS with
+29 passed, lock and record included (runs/route12.rst). Its figures stand in `runs/signoff.csv` and in the table below. The
 release bars fail on one check: with `--release`, only the main testbench counts for the
 mutation check, and it catches 24 of 30 mutants against 26. That testbench is release 1.1's
 and stays as it is while release 1.2's power is recovered; the two it misses are caught by the
