@@ -43,9 +43,10 @@ run that covers it. Bench runs are named as in :doc:`verification` (``+test=NAME
        the registers behind it were in reset.
      - serious
      - The port takes the synchronized core reset at the first ``axi_clk`` edge after it rises,
-       the core takes it at that same edge and the register file at the third ``clk`` edge
-       after the rise, so READY is low after the edge at which ``out_valid`` falls. A transfer
-       that meets the reset is answered with SLVERR.
+       the core takes it at that same edge (at the first ``clk`` edge after the rise while the
+       AXI front end is in reset) and the register file at the third ``clk`` edge after the
+       rise, so READY is low after the edge at which ``out_valid`` falls. A transfer that meets
+       the reset is answered with SLVERR.
      - ``core_reset``, ``resets``, ``reset-port``
    * - 5
      - ``D`` = 0 reads a ring word on the edge that it is written, and the register file

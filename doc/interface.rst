@@ -54,17 +54,19 @@ until you take it. The port sees the core reset at the first ``axi_clk`` edge af
 synchronizer output rises, and keeps every READY low from that edge until the core has left
 reset. The core takes the reset at that same edge: the first ``clk`` edge after the synchronizer
 output rises if ``axi_clk`` rises with it, the second otherwise. The core tells the two cases from
-a flop that the AXI front end toggles at each ``axi_clk`` edge. The register file takes the reset
-at the third ``clk`` edge after the rise. So ``out_valid`` falls at the edge at which the port
-sees the reset, READY is low after it, and no transfer is accepted while the register file is in
-reset. Counted from the first ``clk`` edge that samples ``rst_n`` low, ``out_valid`` falls at the
-third edge if ``axi_clk`` rises at it and at the fourth otherwise. A transfer that meets a core
-reset completes with ``SLVERR`` (a read returns zero). That is a transfer whose handshake is
-at the edge at which the port sees the reset, or one that the core has not yet answered by
-then. It is answered with ``SLVERR`` at the first ``axi_clk`` edge at which the port sees the
-reset, which can be the edge of its handshake or come before the second edge after it. Such
-a transfer changes no register. A ``WINDOW_CMD`` write among them may or may not have reached
-the record, which is undefined in either case.
+a flop that the AXI front end toggles at each ``axi_clk`` edge. That flop does not toggle while
+the AXI front end is in reset, so a core reset whose synchronizer output rises then is taken at
+the first ``clk`` edge after the rise whatever the phase. The register file takes the reset at
+the third ``clk`` edge after the rise. So ``out_valid`` falls no later than the edge at which the
+port sees the reset, READY is low after it, and no transfer is accepted while the register file
+is in reset. Counted from the first ``clk`` edge that samples ``rst_n`` low, ``out_valid`` falls
+at the third edge if ``axi_clk`` rises at it or the AXI front end is in reset, and at the fourth
+otherwise. A transfer that meets a core reset completes with ``SLVERR`` (a read returns zero).
+That is a transfer whose handshake is at the edge at which the port sees the reset, or one that
+the core has not yet answered by then. It is answered with ``SLVERR`` at the first ``axi_clk``
+edge at which the port sees the reset, which can be the edge of its handshake or come before the
+second edge after it. Such a transfer changes no register. A ``WINDOW_CMD`` write among them may
+or may not have reached the record, which is undefined in either case.
 
 The first slot that the core processes after ``rst_n`` rises is the slot of the third rising
 ``clk`` edge after the rise. Its output has ``out_valid`` high and a notice in it is accepted.

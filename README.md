@@ -46,15 +46,17 @@ core had taken its reset, and `out_lock` could rise after `rst_n`, before any dw
 that the reset leaves. The lock detector holds lock low from a core reset to the first dwell
 start. Commit `fbf046a` sets the edges: the port sees the synchronized core reset at the first
 `axi_clk` edge after it rises and closes there, the core takes it at that same edge, which it
-tells from a flop that the AXI front end toggles at each of its edges, and the register file
-takes it at the third `clk` edge after the rise (doc/interface.rst, Resets). `dc919c7` had
-delayed the core by one cycle in every case, and route11's sign-off found that from power-up,
-from a random start state, the outputs were then still high at the third edge, where the locked
-bench wants them low (runs/route11.rst). The locked testbench passes on `fbf046a` from zeros
-and from random start states, and `make reset-port` and the longer `make reset-sim`, both in
-`make ci`, failed on the RTL before `dc919c7` and pass on it (doc/verification.rst); route12's
-sign-off ran the sweep as an extra bench and the locked bench on the synthesized and final
-netlists from random start states, and its own checks ran the four-state reset simulation.
+tells from a flop that the AXI front end toggles at each of its edges (while the front end is in
+reset that flop stands still and the core takes it at the first `clk` edge after the rise), and
+the register file takes it at the third `clk` edge after the rise (doc/interface.rst, Resets).
+`dc919c7` had delayed the core by one cycle in every case, and route11's sign-off found that
+from power-up, from a random start state, the outputs were then still high at the third edge,
+where the locked bench wants them low (runs/route11.rst). The locked testbench passes on
+`fbf046a` from zeros and from random start states, and `make reset-port` and the longer
+`make reset-sim`, both in `make ci`, failed on the RTL before `dc919c7` and pass on it
+(doc/verification.rst); route12's sign-off ran the sweep as an extra bench and the locked bench
+on the synthesized and final netlists from random start states, and its own checks ran the
+four-state reset simulation.
 
 **Release 1.2 (power recovery by clock gating) is signed off on the main line but not
 released.** The main line gates every memory clock pin by its enable (30 gates), the memory
